@@ -1,0 +1,349 @@
+Purslane-URE interface
+======================
+
+This document gives what you see at the ports of ``ure_top`` and of the
+hardened partition ``ure_partition``: the signals, the link protocols, the
+AHB-Lite registers, and the outcome wherever two requests can meet on one
+entry or resource. Times are in cycles of ``core_clk`` unless stated.
+
+Top-level ports
+---------------
+
+All descriptor and verdict ports are on the south edge. AHB-Lite, scan,
+clocks and resets are on the west edge. Every input is registered at the
+pin and every output comes from a register.
+
+======================= ===== ====== ============ ==================================================
+port                    dir   width  clock        description
+======================= ===== ====== ============ ==================================================
+``core_clk``            in    1      \-           core clock, 1.06 GHz
+``fabric_clk``          in    1      \-           AHB-Lite clock, 500 MHz, asynchronous to the core
+``test_clk``            in    1      \-           test clock, 400 MHz
+``core_rst_n``          in    1      async        core reset, active low
+``fabric_rst_n``        in    1      async        fabric reset, active low
+``test_mode``           in    1      static       selects the shift phases as clocks
+``scan_en``             in    1      test_phase0  shift enable
+``scan_in``             in    40     test_phaseN  chain inputs; bits 8k+7:8k feed partition k, 39:32 the top
+``scan_out``            out   40     test_phaseN  chain outputs, same grouping
+``test_phase0_out``     out   1      \-           shift phase 0, forwarded for the tester
+``desc<k>_valid``       in    1      core_clk     descriptor valid, stream k = 0 to 3
+``desc<k>_data``        in    64     core_clk     descriptor
+``desc<k>_ready``       out   1      core_clk     descriptor ready
+``verdict<k>_valid``    out   1      core_clk     verdict valid
+``verdict<k>_data``     out   32     core_clk     verdict
+``verdict<k>_ready``    in    1      core_clk     verdict ready
+``ahb_hsel``            in    1      fabric_clk   slave select
+``ahb_haddr``           in    17     fabric_clk   byte address
+``ahb_htrans``          in    2      fabric_clk   transfer type
+``ahb_hwrite``          in    1      fabric_clk   write
+``ahb_hsize``           in    3      fabric_clk   transfer size
+``ahb_hwdata``          in    32     fabric_clk   write data
+``ahb_hready``          in    1      fabric_clk   bus ready
+``ahb_hrdata``          out   32     fabric_clk   read data
+``ahb_hreadyout``       out   1      fabric_clk   slave ready
+``ahb_hresp``           out   1      fabric_clk   0 OKAY, 1 ERROR
+======================= ===== ====== ============ ==================================================
+
+Descriptor and verdict
+----------------------
+
+========================== ======== ===
+descriptor field           bits     
+========================== ======== ===
+length in bytes            15:0
+slice                      25:16
+session                    33:26
+rating group               41:34
+flow                       50:42
+tag                        63:51
+========================== ======== ===
+
+=================================== ======
+verdict field                       bits
+=================================== ======
+forwarded                           0
+session over threshold              1
+slice over threshold                2
+tag, echoed                         15:3
+length, echoed                      31:16
+=================================== ======
+
+A descriptor is forwarded when neither its session nor its slice is over
+threshold. Bit 1 is set when the session's byte count before this descriptor,
+in arrival order within the stream, is greater than or equal to the session's
+threshold. Bit 2 is 0 whenever bit 1 is 1. Otherwise it is set when the
+slice was over threshold for this descriptor. Bit 0 is therefore set exactly
+when bits 2:1 are both 0.
+
+A length of 0 is legal. It counts one packet and no bytes.
+
+Entries and counters
+--------------------
+
+Every entry is 128 bits wide.
+
+============= ======= ==============================================
+field         bits    meaning
+============= ======= ==============================================
+bytes         47:0    byte count, saturates at all ones
+packets       79:48   packet count, wraps modulo 2^32
+threshold     127:80  session and slice entries
+timestamp     127:80  flow and rating-group entries
+============= ======= ==============================================
+
+Each stream has its own 512 flow, 256 rating-group and 256 session entries.
+The 1,024 slice entries are shared by all four streams.
+
+For a forwarded descriptor of length L, each of its four entries takes
+bytes = min(bytes + L, 2^48 - 1) and packets = packets + 1. The flow and
+rating-group entries also take the timestamp. A dropped descriptor changes
+no entry. The session or slice is over threshold when its byte count before
+the descriptor is greater than or equal to its threshold, so the descriptor
+that crosses the threshold is still forwarded. A count at all ones is over
+even for a threshold of all ones.
+
+The timestamp is the value of a 48-bit counter of ``core_clk`` cycles that
+the core reset clears. It is taken when the descriptor commits, which is
+after the cycle in which the descriptor was accepted at the pin and before
+the cycle in which its verdict is first valid at the pin.
+
+After a core reset every byte and packet count and every timestamp is zero,
+and every threshold is all ones.
+
+Descriptor link
+---------------
+
+A descriptor is transferred at a rising edge of ``core_clk`` at which
+``desc<k>_valid`` and ``desc<k>_ready`` are both high. ``desc<k>_ready``
+does not depend on ``desc<k>_valid`` in the same cycle. The engine raises
+ready at most every other cycle, so one stream carries at most one
+descriptor every two cycles. Ready is low during a core reset and until
+initialization has ended (about 260 cycles after the reset is released), and
+while a maintenance operation holds the stream.
+
+Verdict link
+------------
+
+Each accepted descriptor gives exactly one verdict on ``verdict<k>``, in the
+order in which the descriptors were accepted on that stream. A verdict is
+transferred at an edge where ``verdict<k>_valid`` and ``verdict<k>_ready``
+are both high. Valid, once high, stays high with stable data until the
+transfer. Holding ready low stops the stream's commits after at most two
+more verdicts, and intake stops once the window is full. No verdict is lost.
+
+Throughput and latency
+----------------------
+
+With ``verdict<k>_ready`` held high, the round trip from the edge that
+accepts a descriptor to the first edge at which its verdict is valid at the
+pin is 13 cycles when its slice bank is free, and at most 15. Each stream
+sustains one descriptor every two cycles when its session is decided at the
+gate (as it is for every session far from its threshold) and its slice bank
+is not contended, so the block sustains two descriptors per cycle when the
+four streams use four different banks in each slot.
+
+A descriptor whose session is within the lengths in flight of its threshold
+waits at the gate, with every descriptor behind it on that stream, until
+older verdicts decide it. This slows only that stream.
+
+Requests that meet
+------------------
+
+============================================== ============================================================
+case                                           outcome
+============================================== ============================================================
+descriptors of one stream to one flow,         each sees every older descriptor of the stream, at any
+rating group or session                        spacing, including back-to-back
+descriptors of one stream, one slice           each sees every older descriptor of the stream
+descriptors of several streams to one slice    the order between streams is chosen by the crossbar and is
+                                               free; each descriptor sees the slice wholly before or after
+                                               each other one, and the final count is the sum
+several streams to one bank                    round robin, one request every two cycles for each bank;
+                                               a waiting stream stalls at its gate, nothing is lost
+AHB read against descriptors in flight         the entry is read between two commits, so it holds a whole
+                                               number of descriptors; the four words of one snapshot agree
+AHB clear or threshold write, partition level  the owning stream stops accepting, every accepted descriptor
+                                               commits, the entry is written, the stream resumes; each
+                                               descriptor sees the entry wholly before or wholly after it
+AHB clear or threshold write, slice level      ordered in the bank's stream with slice requests; each
+                                               descriptor sees it wholly before or after
+filter of over slices against a slice write    every partition empties and disables its filter before the
+                                               write enters the bank, and keeps it disabled until the write
+                                               has been committed and every earlier response has arrived
+============================================== ============================================================
+
+AHB-Lite slave
+--------------
+
+The slave answers word transfers (``ahb_hsize`` = 2) on aligned addresses.
+Any other size, a misaligned address, an unmapped address or a write to a
+read-only word gets an ERROR response. Transfers with ``ahb_htrans`` IDLE or
+BUSY get an OKAY response with no wait state.
+
+============ ===================== =====================================================
+base         region                address fields
+============ ===================== =====================================================
+0x00000      flow entries          stream 14:13, index 12:4, word 3:2
+0x08000      rating-group entries  stream 13:12, index 11:4, word 3:2
+0x0C000      session entries       stream 13:12, index 11:4, word 3:2
+0x10000      slice entries         index 13:4, word 3:2
+0x14000      status                word 3:2; addresses from 0x14010 are unmapped
+============ ===================== =====================================================
+
+Word n of an entry holds entry bits 32n+31:32n.
+
+================ ====== =========================================================================
+word             access action
+================ ====== =========================================================================
+entry word 0     read   reads the whole entry into the snapshot and returns bits 31:0
+entry word 1-3   read   returns the snapshot's word if the snapshot holds this entry, otherwise
+                        takes a new snapshot first
+entry word 0     write  clears bytes and packets; the write data is ignored
+session or slice write  stages write data bits 31:16 as threshold bits 15:0; bits 15:0 are
+word 2                  ignored
+session or slice write  writes threshold = {write data, staged bits}
+word 3
+other words      write  ERROR
+status word 0    read   bit 0 initialization done, bit 1 core reset seen
+status word 0    write  writing 1 to bit 1 clears it
+status word 1    read   timestamp bits 31:0; takes the whole timestamp into the snapshot
+status word 2    read   timestamp bits 47:32 from that snapshot
+status word 3    read   reads 0
+================ ====== =========================================================================
+
+The staged threshold bits are cleared by a fabric reset. A threshold write
+takes effect at once: the session or slice is over from the next descriptor
+on if its count is at or above the new threshold. A clear keeps the
+threshold or timestamp.
+
+A read or write of an entry waits, with ``ahb_hreadyout`` low, until the
+core has done it. A read takes one free read slot of the owning partition or
+bank. A partition-level write waits for the owning stream's accepted
+descriptors to commit, so it can wait for as long as that stream's verdict
+link is held.
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are asynchronous at the pins and are
+released inside through synchronizers. Every register inside the block has
+a synchronous reset.
+
+=========================================== =================================================================
+event                                       outcome
+=========================================== =================================================================
+core reset alone                            every descriptor in flight is dropped without a verdict;
+                                            ``desc<k>_ready`` and ``verdict<k>_valid`` fall within three
+                                            cycles of the pin falling and stay low until initialization
+                                            ends; every entry is reinitialized
+AHB transfer while the core is in reset     ERROR, also for a transfer already waiting on the core
+AHB transfer before initialization ends     ERROR
+fabric reset alone                          the slave returns to idle; an operation already handed to the
+                                            core completes there and its result is discarded; descriptors
+                                            are not affected
+AHB transfer after a fabric reset           waits until the core has finished any operation handed over
+                                            before the reset, then proceeds
+=========================================== =================================================================
+
+``ahb_hreadyout`` is high during a fabric reset. The status bit "core reset
+seen" is set by every core reset and cleared by software.
+
+Test mode
+---------
+
+With ``test_mode`` high, ``test_clk`` is divided into four 100 MHz phases,
+``test_phase0`` to ``test_phase3``, each rising 2.5 ns after the one before.
+Phase 0 clocks the top's own registers and partition 0, phase k clocks
+partition k. ``test_phase0_out`` carries phase 0 to the tester. The divider
+is held cleared while ``test_mode`` is low, so phase 0 is the first to rise.
+``scan_en`` may change only between a rising edge of phase 3 and the next
+rising edge of phase 0, so each capture pulses the phases in the order 0, 1,
+2, 3. Scan data is launched and captured 5 ns from the chain's own phase.
+
+======== ============== ==========
+mode     ``test_mode``  ``scan_en``
+======== ============== ==========
+func     0              0
+shift    1              1
+capture  1              0
+======== ============== ==========
+
+Partition ports
+---------------
+
+``ure_partition`` is hardened once and placed four times. Its ports face the
+top only. Every output comes from a register, and every input except the
+clock goes to a register or to logic that ends at one in the same cycle.
+An edge of ``clk`` is odd when the register ``slot_odd`` is 1 before it.
+``slot_odd`` is cleared during reset and toggles every cycle, in every
+partition and in the top alike, so all levels agree on the parity.
+
+================= ===== ====== =====================================================================
+port              dir   width  description
+================= ===== ====== =====================================================================
+``clk``           in    1      core clock, or the partition's shift phase in test mode
+``rst_n``         in    1      synchronous reset, active low, from the top
+``desc_valid``    in    1      descriptor from the top's pin register, never refused
+``desc_data``     in    64     descriptor
+``desc_ready``    out   1      the top copies it into ``desc<k>_ready`` one cycle later
+``verdict_valid`` out   1      one-cycle pulse for each verdict, raised only at even edges
+``verdict_data``  out   32     verdict
+``verdict_ready`` in    1      the top can take a verdict at the next even edge
+``slreq_valid``   out   1      one-cycle pulse for each slice request, raised only at even edges
+``slreq_slice``   out   10     slice index; bits 1:0 select the bank
+``slreq_length``  out   16     length
+``slreq_slot``    out   4      window slot of the descriptor
+``slreq_credit``  in    1      one request credit returned
+``slrsp_valid``   in    4      one response lane per bank
+``slrsp_slot``    in    16     slot of lane b in bits 4b+3:4b
+``slrsp_forward`` in    4      the slice was below threshold and has counted the descriptor
+``slrsp_over``    in    4      the slice is at or above threshold after this response
+``mnt_valid``     in    1      maintenance request, held until ``mnt_done``
+``mnt_op``        in    2      0 read, 1 clear, 2 threshold write
+``mnt_level``     in    2      0 flow, 1 rating group, 2 session
+``mnt_index``     in    9      entry index
+``mnt_threshold`` in    48     new threshold
+``mnt_rvalid``    out   1      read data beat
+``mnt_rdata``     out   32     read data, words 0 to 3 in four consecutive beats
+``mnt_done``      out   1      operation done; held until ``mnt_valid`` falls
+``mnt_filter_hold`` in  1      empties the over-slice filter and keeps it disabled
+``mnt_init_done`` out   1      the partition's SRAMs are initialized
+``scan_en``       in    1      shift enable
+``scan_in``       in    8      chain inputs
+``scan_out``      out   8      chain outputs
+================= ===== ====== =====================================================================
+
+Descriptor path
+  The top registers the pin transfer at an odd edge and presents it on
+  ``desc_valid`` and ``desc_data`` until the next edge, which registers it in
+  the partition. The partition raises ``desc_ready`` for one cycle at an odd
+  edge only when it can take a descriptor at the even edge three edges
+  later. The top's pin register copies it at the following even edge.
+
+Verdicts
+  The partition raises ``verdict_valid`` at an even edge only if
+  ``verdict_ready`` was high in the cycle before that edge. The top keeps
+  ``verdict_ready`` high only while its skid buffer, counting a verdict
+  already on the way, has room for one more.
+
+Slice requests
+  The partition starts with two credits, spends one on each request and gets
+  one back in each cycle in which ``slreq_credit`` is high. The crossbar
+  holds up to two requests of each partition. It grants each bank at odd
+  edges, round robin over the partitions, and can grant a request at the
+  first odd edge after the one that registered it at the partition.
+
+Slice responses
+  Each bank registers its response at an even edge and drives only the lane
+  of the requesting partition. A partition takes every response. Up to four
+  responses, one per bank, can arrive in one cycle, each for a different
+  slot.
+
+Maintenance
+  The top raises ``mnt_valid`` with stable fields and holds them until it
+  sees ``mnt_done``. The partition holds ``mnt_done`` until ``mnt_valid`` is
+  low. A read takes one free read slot, so at most one descriptor slot is
+  lost, and returns four beats before ``mnt_done``. A clear or threshold
+  write stops intake, waits until every descriptor that was accepted at the
+  pin has entered the window and then until the window is empty, writes the
+  entry and resumes. ``mnt_filter_hold`` may rise at any time.
