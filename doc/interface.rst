@@ -136,7 +136,9 @@ Throughput and latency
 
 With ``verdict<k>_ready`` held high, the round trip from the edge that
 accepts a descriptor to the first edge at which its verdict is valid at the
-pin is 13 cycles when its slice bank is free, and at most 15. Each stream
+pin is 13 cycles when its slice bank is free and its session is decided at
+the gate. The specification's limit for this uncontended round trip is 15
+cycles. Bank contention and waits at the gate add to it. Each stream
 sustains one descriptor every two cycles when its session is decided at the
 gate (as it is for every session far from its threshold) and its slice bank
 is not contended, so the block sustains two descriptors per cycle when the
@@ -278,40 +280,40 @@ An edge of ``clk`` is odd when the register ``slot_odd`` is 1 before it.
 ``slot_odd`` is cleared during reset and toggles every cycle, in every
 partition and in the top alike, so all levels agree on the parity.
 
-================= ===== ====== =====================================================================
-port              dir   width  description
-================= ===== ====== =====================================================================
-``clk``           in    1      core clock, or the partition's shift phase in test mode
-``rst_n``         in    1      synchronous reset, active low, from the top
-``desc_valid``    in    1      descriptor from the top's pin register, never refused
-``desc_data``     in    64     descriptor
-``desc_ready``    out   1      the top copies it into ``desc<k>_ready`` one cycle later
-``verdict_valid`` out   1      one-cycle pulse for each verdict, raised only at even edges
-``verdict_data``  out   32     verdict
-``verdict_ready`` in    1      the top can take a verdict at the next even edge
-``slreq_valid``   out   1      one-cycle pulse for each slice request, raised only at even edges
-``slreq_slice``   out   10     slice index; bits 1:0 select the bank
-``slreq_length``  out   16     length
-``slreq_slot``    out   4      window slot of the descriptor
-``slreq_credit``  in    1      one request credit returned
-``slrsp_valid``   in    4      one response lane per bank
-``slrsp_slot``    in    16     slot of lane b in bits 4b+3:4b
-``slrsp_forward`` in    4      the slice was below threshold and has counted the descriptor
-``slrsp_over``    in    4      the slice is at or above threshold after this response
-``mnt_valid``     in    1      maintenance request, held until ``mnt_done``
-``mnt_op``        in    2      0 read, 1 clear, 2 threshold write
-``mnt_level``     in    2      0 flow, 1 rating group, 2 session
-``mnt_index``     in    9      entry index
-``mnt_threshold`` in    48     new threshold
-``mnt_rvalid``    out   1      read data beat
-``mnt_rdata``     out   32     read data, words 0 to 3 in four consecutive beats
-``mnt_done``      out   1      operation done; held until ``mnt_valid`` falls
-``mnt_filter_hold`` in  1      empties the over-slice filter and keeps it disabled
-``mnt_init_done`` out   1      the partition's SRAMs are initialized
-``scan_en``       in    1      shift enable
-``scan_in``       in    8      chain inputs
-``scan_out``      out   8      chain outputs
-================= ===== ====== =====================================================================
+=================== ===== ====== =====================================================================
+port                dir   width  description
+=================== ===== ====== =====================================================================
+``clk``             in    1      core clock, or the partition's shift phase in test mode
+``rst_n``           in    1      synchronous reset, active low, from the top
+``desc_valid``      in    1      descriptor from the top's pin register, never refused
+``desc_data``       in    64     descriptor
+``desc_ready``      out   1      the top copies it into ``desc<k>_ready`` one cycle later
+``verdict_valid``   out   1      one-cycle pulse for each verdict, raised only at even edges
+``verdict_data``    out   32     verdict
+``verdict_ready``   in    1      the top can take a verdict at the next even edge
+``slreq_valid``     out   1      one-cycle pulse for each slice request, raised only at even edges
+``slreq_slice``     out   10     slice index; bits 1:0 select the bank
+``slreq_length``    out   16     length
+``slreq_slot``      out   4      window slot of the descriptor
+``slreq_credit``    in    1      one request credit returned
+``slrsp_valid``     in    4      one response lane per bank
+``slrsp_slot``      in    16     slot of lane b in bits 4b+3:4b
+``slrsp_forward``   in    4      the slice was below threshold and has counted the descriptor
+``slrsp_over``      in    4      the slice is at or above threshold after this response
+``mnt_valid``       in    1      maintenance request, held until ``mnt_done``
+``mnt_op``          in    2      0 read, 1 clear, 2 threshold write
+``mnt_level``       in    2      0 flow, 1 rating group, 2 session
+``mnt_index``       in    9      entry index
+``mnt_threshold``   in    48     new threshold
+``mnt_rvalid``      out   1      read data beat
+``mnt_rdata``       out   32     read data, words 0 to 3 in four consecutive beats
+``mnt_done``        out   1      operation done; held until ``mnt_valid`` falls
+``mnt_filter_hold`` in    1      empties the over-slice filter and keeps it disabled
+``mnt_init_done``   out   1      the partition's SRAMs are initialized
+``scan_en``         in    1      shift enable
+``scan_in``         in    8      chain inputs
+``scan_out``        out   8      chain outputs
+=================== ===== ====== =====================================================================
 
 Descriptor path
   The top registers the pin transfer at an odd edge and presents it on
@@ -344,6 +346,7 @@ Maintenance
   sees ``mnt_done``. The partition holds ``mnt_done`` until ``mnt_valid`` is
   low. A read takes one free read slot, so at most one descriptor slot is
   lost, and returns four beats before ``mnt_done``. A clear or threshold
-  write stops intake, waits until every descriptor that was accepted at the
-  pin has entered the window and then until the window is empty, writes the
-  entry and resumes. ``mnt_filter_hold`` may rise at any time.
+  write stops raising ``desc_ready``, waits until every ready pulse already
+  given has either brought its descriptor into the window or lapsed (three
+  edges), then until the window is empty, writes the entry and resumes.
+  ``mnt_filter_hold`` may rise at any time.

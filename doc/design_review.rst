@@ -1,0 +1,209 @@
+Purslane-URE design review
+==========================
+
+The architecture was reviewed before any design work by reviewers who had no
+part in it and worked from the requirements and the architecture alone. They
+worked concrete cases through it step by step, covering the floorplan's areas
+and pin counts, timing budgets across the boundaries and corners, the clock
+and power plans and the design's own hazards, and they recomputed its budgets.
+Only faults that could be shown with a failing case were recorded. That
+review gave R1 to R12. A second reading of the revised architecture gave R13
+to R17. Every fault is fixed in the specification and the interface document
+as they stand.
+
+The last column names the model, testbench run or script that must show each
+fix. At the time of writing none of them has produced a result, and the
+scripts for R7 and R8 run only after clock tree synthesis. Results are
+recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - One session at full rate, with every descriptor reading its counter
+       from the SRAM. D0 commits at edge 12 and writes at edge 14, but D5
+       reads at edge 13 and gets the count without D0. D0's bytes are lost,
+       one update in five at every level. D4's read data and D0's forwarded
+       result also land on one edge with no priority.
+     - critical
+     - At intake each entry links to the youngest older entry with the same
+       index at each level and then never uses its own SRAM read there. It
+       takes the predecessor's result from the commit bus or the write
+       register, and the predecessor stays until its write.
+     - pipeline model, ``same_index`` (one flow, rating group and session at
+       full rate, and the same index 4, 5 and 6 descriptors apart)
+   * - R2
+     - Partitions 0 and 1 both request bank 0 at edge 6. Partition 1 loses,
+       and its next request, to bank 2, overwrites the waiting one, so that
+       entry never gets a verdict and stream 1 stops. Queuing the loser
+       instead brings two responses to partition 1 on one edge over one link
+       with no ready. Random slices fall in four different banks in only 9%
+       of slots.
+     - critical
+     - Each partition has two request credits, the crossbar holds up to two
+       requests of each, and the gate stalls without a credit. Each bank has
+       its own response lane into every partition, never refused.
+     - messages model, ``contention``, ``random``
+   * - R3
+     - Threshold 10,000 bytes, session at 9,900. D1 (200 bytes) has its
+       forwarded verdict back, but its commit waits behind an older one. D2
+       (64 bytes) folds the committed count and the pending entries, misses
+       D1, and is forwarded with 10,100 bytes counted before it.
+     - major
+     - The lowest count adds older uncommitted entries whose verdict came
+       back forwarded, and the highest adds those still waiting.
+     - pipeline model, ``thresholds`` (this order, with the older commit held
+       by bank contention)
+   * - R4
+     - Bytes at 0x0000_FFFF_FFC0. Software reads word 0, a 64-byte packet
+       commits, software reads word 1 and assembles a count about 4 GiB too
+       high. Each word read also drained all four streams for about 15
+       cycles, so back-to-back reads cut the block to about 1.06 descriptors
+       per cycle, and a held verdict link hung the AHB bus.
+     - major
+     - A read of word 0 takes the whole entry into a snapshot, and words 1
+       to 3 return it. Reads take one free slot and drain nothing.
+       Partition-level writes drain only the owning stream, and slice writes
+       enter the bank's request stream.
+     - ``ahb`` (reads across a 2^32-byte carry during traffic, throughput
+       with reads running), ``backpressure``
+   * - R5
+     - Session at 1,000 bytes, descriptors A, B and C of 100 bytes, B's slice
+       over. A commits 1,100. B is dropped but commits its base plus the
+       increment (1,200), and C commits 1,300 instead of 1,200.
+     - major
+     - A dropped descriptor's result is its unchanged base, and it writes
+       nothing.
+     - ``thresholds`` (these three descriptors, at each partition level)
+   * - R6
+     - A window of 6 lies inside the accepted range of 6 to 12. An entry
+       serves one descriptor every 14 cycles, so 6 entries give 0.43 per
+       stream and 1.71 per cycle for the block, against the target of 1.995.
+     - major
+     - The window is set between 8 and 12. Below 7 the rate is lost.
+     - cell-count table in ``runs/`` for each window size tried,
+       ``workload`` descriptors per cycle at the chosen size
+   * - R7
+     - The four slice banks have 552 SRAM inputs with a 50 ps hold
+       requirement. At about five hold buffers each, they alone take 8% of
+       the top's own cell area, against a budget of 10%.
+     - major
+     - SRAM clock pins hang on the register tree, and each SRAM's input
+       registers sit beside its pins on the same leaf. Hold-buffer area is
+       reported for each level after the tree and after routing.
+     - hold-buffer share script, each level and mode, after clock tree
+       synthesis and after routing (not yet run)
+   * - R8
+     - Domains 1 to 3 each drive one partition clock pin, 390 um from the
+       root for ``u_part3``. With 180 ps of wire and 250 to 300 ps inside the
+       partition, its registers are clocked about 155 ps after the top's,
+       beyond the 100 ps limit, because the tree builder balances each mux
+       output alone.
+     - major
+     - Every domain is built to one target latency that counts the
+       partitions' insertion delay from their timing views, and the shorter
+       domains are padded. Skew is measured right after the tree.
+     - flat skew and phase-offset scripts at both corners, after clock tree
+       synthesis and after routing (not yet run)
+   * - R9
+     - A fabric reset during a read drops the request. The next transfer
+       raises it again before the core has finished the first, the core's
+       acknowledge of the first ends the second with OKAY, and the second is
+       never done. A core reset with the fabric running leaves a waiting
+       transfer unanswered, with HREADYOUT low through the reset and the 260
+       cycles of initialization.
+     - critical
+     - A request and busy handshake, with busy dropped only when the core is
+       done and the request is low. After a fabric reset the slave waits for
+       busy low. ``core_rst_n`` is synchronized into the fabric domain and
+       ends a waiting transfer with ERROR.
+     - messages model with both resets, ``core_reset`` and ``fabric_reset``
+       (each reset alone during AHB traffic, and a transfer in the first
+       cycle after it ends)
+   * - R10
+     - The two flops of the Johnson counter had no reset, so which phase
+       pulsed first after ``scan_en`` fell depended on power-up. Captures
+       across phases then depended on it, and a four-state simulation kept
+       them unknown.
+     - major
+     - The counter is held cleared while ``test_mode`` is low, so phase 0
+       always pulses first.
+     - four-state simulation of test-mode entry, scan shift simulation
+   * - R11
+     - Slice over threshold, session just below its own. A passes the gate
+       and is dropped by its slice, B waits for A's verdict and C for B's, so
+       the stream falls to one descriptor every 8 cycles for as long as the
+       slice stays over.
+     - major
+     - Each partition keeps a small fully associative filter of slices
+       reported over, and a descriptor to one of them is dropped at the gate.
+       Every slice clear or threshold write empties all filters first.
+     - ``thresholds`` (rate of such a stream, and a slice clear during that
+       traffic)
+   * - R12
+     - Threshold all ones, session at 0xFFFF_FFFF_FF00 with 1,024 bytes
+       pending. A 48-bit highest count wraps to 0x300, below the threshold,
+       and the next descriptor is forwarded although the count before it
+       will have saturated.
+     - major
+     - The gate's prefix adder is 49 bits wide, and its carry out counts as
+       over.
+     - ``thresholds`` (near saturation with packets pending)
+   * - R13
+     - A slice is over and sits in partition 1's filter. Software clears the
+       slice, and every filter is emptied. A response that the bank sent
+       before the clear arrives afterwards with its over flag and puts the
+       slice back into the filter, so stream 1 keeps dropping descriptors to
+       a slice whose count is now zero.
+     - critical
+     - The filters stay empty and take no insertion until the bank has
+       committed the operation and every earlier response has arrived
+       (``mnt_filter_hold``).
+     - messages model, ``thresholds`` (slice clear with over responses still
+       in flight)
+   * - R14
+     - A session clear stops intake and finds the window empty. A descriptor
+       to that session, accepted at the pin one edge earlier, is not yet in
+       the window. It reads the entry before the clear is written and later
+       writes the old count plus its length over it, so the clear is lost.
+     - major
+     - After stopping intake, the partition waits until every descriptor it
+       has given a ready for has reached the window, and then for an empty
+       window.
+     - pipeline model, ``ahb`` (a clear in the cycle a descriptor is
+       accepted)
+   * - R15
+     - The tester had no view of the shift phases, so it could not time the
+       scan ports against them. If ``scan_en`` fell between phase 1 and phase
+       2, phases 2 and 3 captured in one period and phases 0 and 1 in the
+       next, so the capture order was not 0, 1, 2, 3.
+     - major
+     - ``test_phase0_out`` forwards phase 0, and the scan ports are timed
+       from it. ``scan_en`` may change only between a rising edge of phase 3
+       and the next rising edge of phase 0.
+     - ``test_mode``, scan shift simulation
+   * - R16
+     - Session at its threshold and slice over. A descriptor was dropped by
+       the session, and bit 2 was set only if the filter happened to hold
+       the slice, so one descriptor could get verdict bits 0b110 on one
+       stream and 0b010 on another, which no reference model could predict.
+     - minor
+     - Fixed in the specification. Bit 1 is computed at commit from the
+       session's final base, and bit 2 is 0 whenever bit 1 is 1.
+     - ``thresholds`` (session and slice both over, verdicts compared with
+       the reference model)
+   * - R17
+     - One description staged threshold bits 31:0 and committed them with
+       bits 47:32, while a read returns bits 15:0 in word 2 bits 31:16 and
+       bits 47:16 in word 3. A threshold of 2^32 written the first way reads
+       back as 65,536. A clear had no address.
+     - major
+     - Threshold writes go to word 2 and then word 3, in the read layout,
+       with word 2 bits 15:0 ignored. A write to word 0 clears.
+     - ``ahb``
