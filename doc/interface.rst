@@ -213,7 +213,8 @@ status word 2    read   timestamp bits 47:32 from that snapshot
 status word 3    read   reads 0
 ================ ====== =========================================================================
 
-The staged threshold bits are cleared by a fabric reset. A threshold write
+The staged threshold bits are cleared by a fabric reset. A clear or a
+threshold write empties the snapshot. A threshold write
 takes effect at once: the session or slice is over from the next descriptor
 on if its count is at or above the new threshold. A clear keeps the
 threshold or timestamp.
@@ -228,8 +229,9 @@ Resets
 ------
 
 ``core_rst_n`` and ``fabric_rst_n`` are asynchronous at the pins and are
-released inside through synchronizers. Every register inside the block has
-a synchronous reset.
+released inside through synchronizers. Every control register inside the
+block has a synchronous reset. Data registers that a valid bit qualifies
+have none.
 
 =========================================== =================================================================
 event                                       outcome
@@ -239,7 +241,7 @@ core reset alone                            every descriptor in flight is droppe
                                             cycles of the pin falling and stay low until initialization
                                             ends; every entry is reinitialized
 AHB transfer while the core is in reset     ERROR, also for a transfer already waiting on the core
-AHB transfer before initialization ends     ERROR
+AHB transfer before initialization ends     ERROR, except the status words served without the core
 fabric reset alone                          the slave returns to idle; an operation already handed to the
                                             core completes there and its result is discarded; descriptors
                                             are not affected
@@ -247,8 +249,15 @@ AHB transfer after a fabric reset           waits until the core has finished an
                                             before the reset, then proceeds
 =========================================== =================================================================
 
-``ahb_hreadyout`` is high during a fabric reset. The status bit "core reset
-seen" is set by every core reset and cleared by software.
+``ahb_hreadyout`` is low from the second ``fabric_clk`` edge of a fabric
+reset until the slave can take a transfer, so no transfer completes while
+the slave is in reset. The status bit "core reset seen" is set while the
+core is in reset or initializing, and a fabric reset or a write of 1
+clears it.
+
+Status words 0, 2 and 3 and the staging write to word 2 are served without
+the core, so they never get the ERROR of an uninitialized core. Every other
+entry or timestamp access gets ERROR until initialization ends.
 
 Test mode
 ---------

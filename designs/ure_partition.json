@@ -1,0 +1,91 @@
+{
+  "top": "ure_partition",
+  "files": [
+    "rtl/ure_sram_256x128.sv",
+    "rtl/ure_clock_gate.sv",
+    "rtl/ure_part_commit.sv",
+    "rtl/ure_part_counter.sv",
+    "rtl/ure_part_filter.sv",
+    "rtl/ure_part_fold_adder.sv",
+    "rtl/ure_part_gate.sv",
+    "rtl/ure_part_intake.sv",
+    "rtl/ure_part_maintenance.sv",
+    "rtl/ure_part_memory.sv",
+    "rtl/ure_part_prefix_adder.sv",
+    "rtl/ure_part_slice_link.sv",
+    "rtl/ure_part_window.sv",
+    "rtl/ure_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "ure_tb",
+    "files": [
+      "rtl/ure_sram_256x128.sv",
+      "rtl/ure_clock_gate.sv",
+      "rtl/ure_sync.sv",
+      "rtl/ure_clock_mux.sv",
+      "rtl/ure_part_commit.sv",
+      "rtl/ure_part_counter.sv",
+      "rtl/ure_part_filter.sv",
+      "rtl/ure_part_fold_adder.sv",
+      "rtl/ure_part_gate.sv",
+      "rtl/ure_part_intake.sv",
+      "rtl/ure_part_maintenance.sv",
+      "rtl/ure_part_memory.sv",
+      "rtl/ure_part_prefix_adder.sv",
+      "rtl/ure_part_slice_link.sv",
+      "rtl/ure_part_window.sv",
+      "rtl/ure_partition.sv",
+      "rtl/ure_top_ahb_slave.sv",
+      "rtl/ure_top_crossbar.sv",
+      "rtl/ure_top_descriptor_link.sv",
+      "rtl/ure_top_maintenance.sv",
+      "rtl/ure_top_request_queue.sv",
+      "rtl/ure_top_slice_bank.sv",
+      "rtl/ure_top_test_clocks.sv",
+      "rtl/ure_top_verdict_link.sv",
+      "rtl/ure_top.sv",
+      "tests/ure_ref_model.sv",
+      "tests/ure_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tests/ure_ref_model.sv",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ure_partition/config.mk",
+    "sdc": [
+      "constraints/ure_partition_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
