@@ -1,0 +1,16 @@
+# Layout picture
+
+# laypnr draws no picture, so OpenROAD reads the DEF and saves the image. The
+# offscreen view needs the area given, or it writes nothing.
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+set die [[ord::get_db_block] getDieArea]
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Misc/Instances/*" visible false
+save_image -width 400 -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] $::env(PICTURE_PNG)
