@@ -32,22 +32,8 @@
   "bench": {
     "top": "ure_tb",
     "files": [
-      "rtl/ure_sram_256x128.sv",
-      "rtl/ure_clock_gate.sv",
       "rtl/ure_sync.sv",
       "rtl/ure_clock_mux.sv",
-      "rtl/ure_part_commit.sv",
-      "rtl/ure_part_counter.sv",
-      "rtl/ure_part_filter.sv",
-      "rtl/ure_part_fold_adder.sv",
-      "rtl/ure_part_gate.sv",
-      "rtl/ure_part_intake.sv",
-      "rtl/ure_part_maintenance.sv",
-      "rtl/ure_part_memory.sv",
-      "rtl/ure_part_prefix_adder.sv",
-      "rtl/ure_part_slice_link.sv",
-      "rtl/ure_part_window.sv",
-      "rtl/ure_partition.sv",
       "rtl/ure_top_ahb_slave.sv",
       "rtl/ure_top_crossbar.sv",
       "rtl/ure_top_descriptor_link.sv",

@@ -1,0 +1,64 @@
+# SRAM placement
+
+# The four SRAMs sit in one row along the north edge, in two pairs. Their pins
+# are all on the left edge (M4), so the west macro of each pair is mirrored
+# (MY) and both pin edges face the pair's channel. The backs of the two pairs
+# abut in the middle.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set top [$die yMax]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+
+# Find the SRAMs by master
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend srams $inst
+  }
+}
+if {[llength $srams] != 4} {
+  utl::error FLW 910 "macros: expected 4 fakeram_256x128, found [llength $srams]"
+}
+
+# Order them west to east
+set order {u_sram_flow0 u_sram_flow1 u_sram_group u_sram_session}
+set channel [ord::microns_to_dbu $::env(SRAM_CHANNEL)]
+set x [$die xMin]
+foreach wrapper $order orient {MY R0 MY R0} {
+  set inst ""
+  foreach sram $srams {
+    if {[string match "${wrapper}*" [$sram getName]]} {
+      set inst $sram
+    }
+  }
+  if {$inst eq ""} {
+    utl::error FLW 911 "macros: no SRAM under $wrapper"
+  }
+  set master [$inst getMaster]
+  set y [expr {$top - [$master getHeight]}]
+  place_macro -macro_name [$inst getName] -orientation $orient -exact \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  $inst setPlacementStatus FIRM
+  puts "macros: [$inst getName] at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $orient"
+  set x [expr {$x + [$master getWidth]}]
+  if {$orient eq "MY"} {
+    set x [expr {$x + $channel}]
+  }
+}
+
+# Clear the SRAM band of rows and cells
+# Rows in the channels would be under 14 um and get no tap, so the whole band,
+# with its halo below the macros, is left without rows.
+set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+set band_height [expr {[[[lindex $srams 0] getMaster] getHeight] + $halo}]
+set band_bottom [expr {$top - int(ceil(double($band_height) / $row_height)) * $row_height}]
+set removed 0
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] > $band_bottom} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+odb::dbBlockage_create $block [$die xMin] $band_bottom [$die xMax] $top
+puts "macros: $removed rows removed above y = [ord::dbu_to_microns $band_bottom]"

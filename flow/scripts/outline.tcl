@@ -1,0 +1,84 @@
+# Partition outline
+
+# The outline is sized from the netlist before the floorplan is made. The SRAM
+# row sets the width: four macros and one pin channel for each facing pair. The
+# height is the SRAM band plus the rows that hold the standard cells at the
+# target utilization, once scan, taps, the clock tree and repair are in.
+# Utilization counts standard cells with taps, tree and buffers, without fill,
+# over the rows left after the macros are placed.
+#
+# For the netlist of the CI-style run in build/part_ci (17,176 cells, 2,781
+# um2 with 4,800 flops) scan adds 350 um2 and tree and repair a tenth, so
+# 3,444 um2 and about 57 um2 of taps need 6,482 um2 of rows at 54%. At the
+# SRAM row's width of 80.03 um that is 300 rows (81.0 um) below a band of
+# 86.13 um, which holds the 84 um macros and their 2 um halo: 80.03 x 167.13
+# um. The plan's estimate of about 80 x 156 um has room for neither the halo
+# nor the 77.5 um of rows that its own 3,350 um2 need.
+set block [ord::get_db_block]
+set db [ord::get_db]
+foreach lib [$db getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+
+# Sum the cell area and the cost of scan
+set cell_area 0.0
+set scan_area 0.0
+set flop_count 0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    continue
+  }
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^DFFHQNx(\d)_(.*)$} [$master getName] -> size suffix]} {
+    set twin [$db findMaster SDFHx${size}_$suffix]
+    set twin_area [expr {[ord::dbu_to_microns [$twin getWidth]] * [ord::dbu_to_microns [$twin getHeight]]}]
+    set scan_area [expr {$scan_area + $twin_area - $area}]
+    incr flop_count
+  }
+}
+
+# Width from the SRAM row
+set macro_master [[lindex $macros 0] getMaster]
+set macro_width [ord::dbu_to_microns [$macro_master getWidth]]
+set macro_height [ord::dbu_to_microns [$macro_master getHeight]]
+set channel $::env(SRAM_CHANNEL)
+set pairs [expr {[llength $macros] / 2}]
+set raw_width [expr {[llength $macros] * $macro_width + $pairs * $channel}]
+set width [expr {ceil($raw_width / $site_width - 1e-6) * $site_width}]
+
+# Tree and repair were seen to add about a tenth to the placed scan netlist.
+set growth 0.10
+set utilization $::env(TARGET_UTILIZATION)
+set placed_area [expr {($cell_area + $scan_area) * (1.0 + $growth)}]
+
+# Add taps, one per distance along each row plus the end caps
+set tap [$db findMaster $::env(TAP_CELL_NAME)]
+set tap_area [expr {[ord::dbu_to_microns [$tap getWidth]] * $row_height}]
+set taps_per_row [expr {ceil($width / $::env(TAP_DISTANCE)) + 2}]
+set row_area [expr {$placed_area / $utilization}]
+set rows [expr {int(ceil($row_area / $width / $row_height))}]
+set row_area [expr {($placed_area + $rows * $taps_per_row * $tap_area) / $utilization}]
+set rows [expr {int(ceil($row_area / $width / $row_height))}]
+
+# Height from the SRAM band and the rows
+set band [expr {$macro_height + $::env(MACRO_HALO)}]
+set band_rows [expr {int(ceil($band / $row_height))}]
+set height [expr {($rows + $band_rows) * $row_height}]
+
+puts [format "outline: %d cells of %.1f um2, %d flops adding %.1f um2 for scan" \
+  [expr {[llength [$block getInsts]] - [llength $macros]}] $cell_area $flop_count $scan_area]
+puts [format "outline: %.1f um2 expected after tree and repair, %.1f um2 of rows at %.0f%%" \
+  $placed_area [expr {$rows * $row_height * $width}] [expr {$utilization * 100}]]
+puts [format "outline: %.3f x %.3f um (SRAM band %.2f um, %d rows below it)" $width $height $band $rows]
+
+set ::env(DIE_AREA) "0 0 $width $height"
+set ::env(CORE_AREA) "0 0 $width $height"

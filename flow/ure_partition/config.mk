@@ -1,0 +1,53 @@
+# Partition flow settings
+
+# Design
+export DESIGN_NAME = ure_partition
+export DESIGN_NICKNAME = ure_partition
+export PLATFORM = asap7
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+export SDC_FILE = $(PROJECT_ROOT)/constraints/ure_partition_flow.sdc
+export SYNTH_NETLIST_FILES ?= $(WORK_HOME)/synth/$(DESIGN_NAME).v
+
+# Libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+# Pin channels of 6.56 um keep the SRAM row at the plan's width of 80 um. The
+# SRAM pins escape on M4 into the channel, and their wires can leave over the
+# macros on M5 and M6, which the macros leave free.
+export PLACE_SITE = asap7sc7p5t
+export TARGET_UTILIZATION = 0.54
+export SRAM_CHANNEL = 6.56
+export MACRO_HALO = 2.0
+export TAP_DISTANCE = 25
+# Synthesis builds slack-rich trees of buffers for placement to rebuild, so
+# they go before the floorplan instead of being repaired without placement.
+export REMOVE_ABC_BUFFERS = 1
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+
+# Scan
+export SCAN_CHAINS = 8
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Placement and repair
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_settings.tcl
+export PLACE_DENSITY = 0.62
+export TNS_END_PERCENT = 100

@@ -1,0 +1,108 @@
+include = "signoff/ure_partition.limits.toml"
+design = "designs/ure_partition.json"
+
+[files]
+synth = "build/ure_partition/synth/ure_partition.v"
+def = "build/ure_partition/results/6_final.def"
+gds = "build/ure_partition/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ure_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ure_partition_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ure_partition_capture.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+# Port budgets of the partition, from the top's register-to-register paths
+# (derivation in the mode SDC files). In shift and capture the top and the
+# partition can be 7.5 ns apart in phase, so the setup budgets move out by
+# that much and the hold budgets stay those of partition 0.
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "desc_ready"
+modes = ["func"]
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "desc_ready"
+modes = ["shift", "capture"]
+output_ns = [0.0, 8.05]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "verdict_*"
+modes = ["func"]
+input_ns = [0.015, 0.3]
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "verdict_*"
+modes = ["shift", "capture"]
+input_ns = [0.015, 7.8]
+output_ns = [0.0, 8.05]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "slreq_*"
+modes = ["func"]
+input_ns = [0.015, 0.3]
+output_ns = [0.0, 0.64]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "slreq_*"
+modes = ["shift", "capture"]
+input_ns = [0.015, 7.8]
+output_ns = [0.0, 8.14]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.015, 0.3]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.015, 7.8]
+output_ns = [0.0, 7.9]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
