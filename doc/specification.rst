@@ -147,9 +147,11 @@ length to the gate's carry-save fold and three 128-bit bases, so within that
 range the value is the one whose partition comes nearest the planned 24,000
 cells.
 
-``WINDOW`` is a parameter of ``ure_partition`` and stands at 8. The value is
-chosen by trial synthesis at each candidate size, and the chosen value, with
-the cell count at each size, is recorded in the runs table in ``runs/``.
+``WINDOW`` is a parameter of ``ure_partition`` and stands at 12. Trial
+synthesis and placement at 8, 10 and 12 gave the counts in the window table
+of ``runs/``. At 12 the placed partition holds about 24,100 cells, the
+nearest to the plan, and still meets the clock after placement. With 12
+entries an entry may stay up to 24 cycles before the stream loses rate.
 The slot number on the slice request is 4 bits wide, which covers every
 value in the range.
 

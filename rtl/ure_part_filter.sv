@@ -12,8 +12,8 @@ module ure_part_filter #(
   output logic                   lookup_hit,
 
   // insertion from the response lanes
+  input  logic [15:0]            arriving_slot,
   input  logic [3:0]             response_valid,
-  input  logic [15:0]            response_slot,
   input  logic [3:0]             response_over,
   input  logic [WINDOW-1:0][9:0] entry_slice
 );
@@ -23,6 +23,7 @@ module ure_part_filter #(
   logic [ENTRIES-1:0]      valid;
   logic [ENTRIES-1:0][9:0] slice;
   logic [2:0]              pointer;
+  logic [3:0][9:0]         arriving_slice;
   logic [3:0][9:0]         lane_slice;
   logic [3:0]              candidate_valid;
   logic [3:0][9:0]         candidate_slice;
@@ -41,15 +42,21 @@ module ure_part_filter #(
   end
 
   // Find the slice of each answered slot
+  // The slot is taken as it arrives, so the slice is registered together with
+  // the response. An answered entry is in flight and keeps its slice.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      lane_slice[lane] = '0;
+      arriving_slice[lane] = '0;
       for (int slot = 0; slot < WINDOW; slot++) begin
-        if (response_slot[4*lane +: 4] == 4'(slot)) begin
-          lane_slice[lane] = lane_slice[lane] | entry_slice[slot];
+        if (arriving_slot[4*lane +: 4] == 4'(slot)) begin
+          arriving_slice[lane] = arriving_slice[lane] | entry_slice[slot];
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_slice <= arriving_slice;
   end
 
   // Stage the over slices

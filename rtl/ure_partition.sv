@@ -1,7 +1,7 @@
 // Usage rollup partition
 
 module ure_partition #(
-  parameter int WINDOW = 8
+  parameter int WINDOW = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -280,8 +280,8 @@ module ure_partition #(
     .hold           (mnt_filter_hold),
     .lookup_slice   (lookup_slice),
     .lookup_hit     (lookup_hit),
+    .arriving_slot  (slrsp_slot),
     .response_valid (response_valid),
-    .response_slot  (response_slot),
     .response_over  (response_over),
     .entry_slice    (entry_slice)
   );
