@@ -1,0 +1,59 @@
+# Purslane-URE build
+
+.DEFAULT_GOAL := all
+
+include flow/partition.mk
+include flow/top.mk
+-include model/model.mk
+
+.PHONY: all bench xprop ci signoff signoff-partition signoff-top partition-check-bad-input
+
+# Every level through placement, with its checks
+all: partition top
+
+# Testbench, every run
+bench:
+	tests/run_bench.sh
+
+# Four-state run of reset and test-mode entry
+XPROP := build/xprop
+XPROP_SOURCES = $(sort $(wildcard tests/models/*.sv)) $(sort $(wildcard rtl/*.sv)) tests/xprop/ure_xprop_tb.sv
+
+xprop: $(XPROP)/pass
+
+$(XPROP)/pass: $(XPROP_SOURCES)
+	rm -f $@
+	mkdir -p $(XPROP)
+	$(call simulate,$(XPROP_SOURCES),ure_xprop_tb,1) > $(XPROP)/xprop.log 2>&1 \
+	  || (tail -20 $(XPROP)/xprop.log; exit 1)
+	grep -q "^xprop: 1 passed, 0 failed" $(XPROP)/xprop.log || (tail -20 $(XPROP)/xprop.log; exit 1)
+	grep "^xprop:" $(XPROP)/xprop.log
+	touch $@
+
+# Checks that CI runs on every landing
+ci:
+	scripts/ci.sh
+
+# Whole sign-off, partition first
+signoff: signoff-partition signoff-top
+
+signoff-partition:
+	signoff run signoff/ure_partition.toml
+
+signoff-top: signoff-partition
+	signoff run signoff/ure_top.toml
+
+# Floorplan check on a bad input: a descriptor pin moved to the west edge.
+# The check must run to its verdict and that verdict must be FAIL.
+PARTITION_BAD := $(PARTITION)/bad_input
+
+partition-check-bad-input: $(PARTITION_RESULTS)/3_6_place_repair_timing.odb
+	rm -rf $(PARTITION_BAD)
+	mkdir -p $(PARTITION_BAD)
+	scripts/move_pin.py $(PARTITION_RESULTS)/3_6_place_repair_timing.def desc_valid $(PARTITION_BAD)/moved_pin.def
+	-$(call layout,ure_partition,run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan_bad \
+	  CHECK_VERDICT=$(abspath $(PARTITION_BAD))/verdict CHECK_DEF=$(abspath $(PARTITION_BAD))/moved_pin.def)
+	test "$$(cat $(PARTITION_BAD)/verdict 2>/dev/null)" = FAIL \
+	  || (echo "floorplan check: no FAIL verdict on a moved pin"; exit 1)
+	grep -h "desc_valid" $(PARTITION)/logs/check_floorplan_bad.log
+	echo "floorplan check: fails on a moved pin, as it must"
