@@ -19,12 +19,18 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# Pin channels of 6.56 um keep the SRAM row at the plan's width of 80 um. The
-# SRAM pins escape on M4 into the channel, and their wires can leave over the
-# macros on M5 and M6, which the macros leave free.
+# The pin channels set the partition's width. The die is 2.4 times as wide as
+# it is tall, and its height is a partition plus the 25 um strip, so a
+# narrow, tall partition forces a wide die with an empty bank column. With
+# the 8,600 um2 of rows that WINDOW 12 needs, the die is smallest with a
+# partition about 92 um wide (4 w + 98 = 2.4 (86 + 8600 / w + 25), where 98 um
+# is the west column, four channels and a bank column of two SRAMs and a
+# spine). The four SRAMs take 67 um, so each pair's pin channel is 12.5 um.
+# The SRAM pins escape on M4 into it, and their wires leave over the macros
+# on M5 and M6, which the macros leave free.
 export PLACE_SITE = asap7sc7p5t
 export TARGET_UTILIZATION = 0.54
-export SRAM_CHANNEL = 6.56
+export SRAM_CHANNEL = 12.5
 export MACRO_HALO = 2.0
 export TAP_DISTANCE = 25
 # Synthesis builds slack-rich trees of buffers for placement to rebuild, so
