@@ -1,0 +1,79 @@
+# Top level flow settings
+
+export DESIGN_NAME = ure_top
+export DESIGN_NICKNAME = ure_top
+export PLATFORM = asap7
+
+TOP_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+TOP_SCRIPTS = $(TOP_ROOT)/flow/scripts
+
+# Libraries and corners
+# The partition views are the abstract that flow/top.mk writes.
+export CORNER = WC
+export CORNERS = slow fast
+export ASAP7_USE_VT = LVT RVT SLVT
+export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export PARTITION_SDC = $(TOP_ROOT)/constraints/ure_partition_func.sdc
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(PARTITION_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(PARTITION_LIB_SLOW)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION_LIB_FAST)
+
+# Inputs
+export SDC_FILE = $(TOP_ROOT)/constraints/ure_top.sdc
+
+# Floorplan plan
+# The die height is the south strip plus the partition row, and the width
+# follows from the 2.4:1 outline. From west to east the row holds the west
+# column, u_part0, u_part1, the bank column, u_part2 and u_part3, with a
+# channel between neighbours, and the bank column's spine takes what is left:
+#   height = strip + partition         = 25.0 + 163.62           = 188.73 um (whole rows)
+#   width  = 2.4 x height                                        = 452.95 um (whole sites)
+#   spine  = width - west column - 4 partitions - 4 channels - 2 SRAMs - east margin
+#          = 452.95 - 12.0 - 4 x 80.03 - 4 x 8.0 - 2 x 16.72 - 1.5 = 53.9 um
+# The bank column is two SRAM stacks of 2 x 84.0 um, which is taller than
+# the partition row, so it reaches 20 um into the strip. The strip's buses
+# cross it on M5 and M6, above the SRAMs' M1 to M4 blockage. A strip of
+# 25 um gives 520 M4 and 390 M6 tracks against the 410 signals of its busiest
+# cut, beside the bank column.
+export TOP_ASPECT = 2.4
+export TOP_WEST_COLUMN = 12.0
+export TOP_CHANNEL = 8.0
+export TOP_EAST_MARGIN = 1.5
+export TOP_STRIP = 25.0
+PARTITION_HEIGHT = $(shell awk '$$1 == "SIZE" {print $$4; exit}' $(PARTITION_LEF))
+TOP_DIE_HEIGHT = $(shell echo $(PARTITION_HEIGHT) | awk '{ \
+  printf "%.3f", int(($(TOP_STRIP) + $$1) / 0.27 + 0.999) * 0.27 }')
+TOP_DIE_WIDTH = $(shell echo $(TOP_DIE_HEIGHT) | awk '{ \
+  printf "%.3f", int($(TOP_ASPECT) * $$1 / 0.054 + 0.5) * 0.054 }')
+export DIE_AREA = 0 0 $(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT)
+export CORE_AREA = 0 0 $(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT)
+
+# Floorplan
+# Synthesis builds buffer trees for placement to rebuild, so they go before
+# the floorplan instead of being repaired without placement.
+export REMOVE_ABC_BUFFERS = 1
+export PRE_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_keep.tcl
+export FOOTPRINT_TCL = $(TOP_SCRIPTS)/top_pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(TOP_SCRIPTS)/top_tapcell.tcl
+export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL = $(TOP_SCRIPTS)/top_bumps.tcl
+
+# Placement
+export PRE_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/place_settings.tcl
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_scan_stitch.tcl
+export TNS_END_PERCENT = 100
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_layer_rc.tcl
