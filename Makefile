@@ -9,7 +9,7 @@ include flow/top.mk
 .PHONY: all bench xprop ci signoff signoff-partition signoff-top partition-check-bad-input
 
 # Every level through placement, with its checks
-all: partition top
+all: partition top-abstract top
 
 # Testbench, every run
 bench:
