@@ -6,7 +6,22 @@ include flow/partition.mk
 include flow/top.mk
 -include model/model.mk
 
-.PHONY: all bench xprop ci signoff signoff-partition signoff-top partition-check-bad-input
+# Gate fold near saturation, which no descriptor run can reach
+UNIT := build/unit
+
+unit: $(UNIT)/fold_pass
+
+$(UNIT)/fold_pass: tests/unit/ure_fold_adder_tb.sv rtl/ure_part_fold_adder.sv rtl/ure_part_prefix_adder.sv
+	rm -f $@
+	mkdir -p $(UNIT)
+	verilator --binary --timing -Wno-fatal -Mdir $(UNIT)/obj -o fold_tb --top-module ure_fold_adder_tb $^ > $(UNIT)/build.log 2>&1 \
+	  || (tail -20 $(UNIT)/build.log; exit 1)
+	$(UNIT)/obj/fold_tb > $(UNIT)/fold.log 2>&1 || (tail -20 $(UNIT)/fold.log; exit 1)
+	grep -q "^fold: 1 passed, 0 failed" $(UNIT)/fold.log
+	grep "^fold:" $(UNIT)/fold.log
+	touch $@
+
+.PHONY: all bench unit xprop ci signoff signoff-partition signoff-top partition-check-bad-input
 
 # Every level through placement, with its checks
 all: partition top-abstract top

@@ -39,6 +39,7 @@ expect_failure() {
 step partition-function signoff_step signoff/ure_partition.toml --only lock,design,bench
 step top-function signoff_step signoff/ure_top.toml --only lock,design,bench
 step four-state make xprop
+step gate-fold make unit
 step partition-placement make partition-place
 step partition-placed-checks make partition-check
 step partition-equivalence make partition-equivalence
