@@ -171,7 +171,9 @@ AHB clear or threshold write, slice level      ordered in the bank's stream with
                                                descriptor sees it wholly before or after
 filter of over slices against a slice write    every partition empties and disables its filter before the
                                                write enters the bank, and keeps it disabled until the write
-                                               has been committed and every earlier response has arrived
+                                               has been committed and every earlier response has arrived;
+                                               the write enters the bank only after every request that was
+                                               waiting for that bank when the filters were emptied
 ============================================== ============================================================
 
 AHB-Lite slave
@@ -240,7 +242,9 @@ core reset alone                            every descriptor in flight is droppe
                                             ``desc<k>_ready`` and ``verdict<k>_valid`` fall within three
                                             cycles of the pin falling and stay low until initialization
                                             ends; every entry is reinitialized
-AHB transfer while the core is in reset     ERROR, also for a transfer already waiting on the core
+AHB transfer while the core is in reset     ERROR, also for a transfer already waiting on the core,
+                                            unless its operation had finished before the reset, in which
+                                            case it ends OKAY with its data
 AHB transfer before initialization ends     ERROR, except the status words served without the core
 fabric reset alone                          the slave returns to idle; an operation already handed to the
                                             core completes there and its result is discarded; descriptors

@@ -1,0 +1,705 @@
+-- Slice and maintenance messages
+
+const
+  -- Checked as one model, the product ran past five minutes, so it runs in
+  -- two configurations. With CROSSING false, clears come straight from the core,
+  -- no reset is modelled and each partition has two window slots. With
+  -- CROSSING true, the fabric side, both resets and reads are added and each
+  -- partition has one slot.
+  CROSSING : false;
+  SLOTS : CROSSING ? 1 : 2;
+  THRESHOLD : 1;
+  CREDITS : 2;
+  TRANSFERS : 3;
+
+  -- Each of these is true in the design. Setting one to false rebuilds the
+  -- model with that safeguard removed, and the run must then fail.
+  HOLD_WAITS_FOR_RESPONSES : true;
+  CLEAR_BEHIND_EARLY_REQUESTS : true;
+  FABRIC_RESET_SETTLES : true;
+  REQUEST_DATA_KEPT : true;
+  RESULT_KEPT : true;
+  CORE_RESET_SEEN_FIRST : true;
+
+type
+  partition_t : scalarset(2);
+
+  -- Slice s lives in bank s, so one type names both.
+  bank_t : scalarset(2);
+  slot_t : 0..SLOTS-1;
+  depth_t : 0..SLOTS;
+  credit_t : 0..CREDITS;
+  count_t : 0..THRESHOLD;
+  transfer_t : scalarset(TRANSFERS);
+
+  -- Forwarded, dropped and filtered verdicts retire alike, so one state holds them.
+  entry_state_t : enum { FREE, QUEUED, SENT, DECIDED };
+
+  entry_t : record
+    state : entry_state_t;
+    slice : bank_t;
+    stale : boolean;
+  end;
+
+  request_t : record
+    slot : slot_t;
+    slice : bank_t;
+    early : boolean;
+  end;
+
+  response_t : record
+    slot : slot_t;
+    over : boolean;
+  end;
+
+  partition_r : record
+    entry : array [slot_t] of entry_t;
+    oldest : slot_t;
+    filter : array [bank_t] of boolean;
+    hold_applied : boolean;
+    credits : credit_t;
+  end;
+
+  crossbar_r : record
+    request : array [0..CREDITS-1] of request_t;
+    count : credit_t;
+  end;
+
+  lane_r : record
+    response : array [slot_t] of response_t;
+    count : depth_t;
+    before_clear : depth_t;
+  end;
+
+  operation_kind_t : enum { READ_ENTRY, CLEAR_ENTRY };
+
+  operation_t : record
+    kind : operation_kind_t;
+    slice : bank_t;
+    transfer : transfer_t;
+  end;
+
+  fabric_state_t : enum { F_RESET, F_WAIT_BUSY, F_IDLE, F_REQUEST, F_WAIT_DONE };
+  core_state_t : enum { C_RESET, C_INIT, C_IDLE, C_READ, C_HOLD, C_DRAIN, C_DONE };
+
+var
+  -- partitions, crossbar and banks
+  part : array [partition_t] of partition_r;
+  crossbar : array [partition_t] of crossbar_r;
+  lane : array [bank_t] of array [partition_t] of lane_r;
+  count : array [bank_t] of count_t;
+  round_robin : array [bank_t] of partition_t;
+  filter_hold : boolean;
+
+  -- fabric side of the crossing
+  fabric_state : fabric_state_t;
+  fabric_transfer : transfer_t;
+  request : boolean;
+  request_data : operation_t;
+  busy_seen : boolean;
+  core_up_seen : boolean;
+
+  -- core side of the crossing
+  core_state : core_state_t;
+  core_pin : boolean;
+  busy : boolean;
+  request_seen : boolean;
+  core_operation : operation_t;
+  result : transfer_t;
+
+  -- transfer bookkeeping for the checks
+  active : array [transfer_t] of boolean;
+  performed : array [transfer_t] of boolean;
+  resets_allowed : boolean;
+
+-- Helpers
+
+function core_up() : boolean;
+begin
+  return !core_pin & core_state != C_RESET & core_state != C_INIT;
+end;
+
+function is_free(t : transfer_t) : boolean;
+begin
+  if active[t] then return false; endif;
+  if !isundefined(request_data.transfer) then
+    if request_data.transfer = t then return false; endif;
+  endif;
+  if !isundefined(core_operation.transfer) then
+    if core_operation.transfer = t then return false; endif;
+  endif;
+  if !isundefined(result) then
+    if result = t then return false; endif;
+  endif;
+  return true;
+end;
+
+function other_slot(x : slot_t) : slot_t;
+begin
+  return SLOTS - 1 - x;
+end;
+
+procedure clear_entry(p : partition_t; x : slot_t);
+begin
+  part[p].entry[x].state := FREE;
+  undefine part[p].entry[x].slice;
+  undefine part[p].entry[x].stale;
+end;
+
+procedure reset_slices();
+begin
+  for p : partition_t do
+    for x : slot_t do
+      clear_entry(p, x);
+    endfor;
+    undefine part[p].oldest;
+    for b : bank_t do
+      part[p].filter[b] := false;
+    endfor;
+    part[p].hold_applied := false;
+    part[p].credits := CREDITS;
+    undefine crossbar[p].request;
+    crossbar[p].count := 0;
+  endfor;
+  for b : bank_t do
+    count[b] := 0;
+    for p : partition_t do
+      undefine lane[b][p].response;
+      lane[b][p].count := 0;
+      lane[b][p].before_clear := 0;
+    endfor;
+  endfor;
+  filter_hold := false;
+end;
+
+procedure end_transfer();
+begin
+  active[fabric_transfer] := false;
+  undefine fabric_transfer;
+  fabric_state := F_IDLE;
+end;
+
+-- Forget values that nothing reads any more, so that equal states compare equal.
+procedure tidy();
+begin
+  if !request & !request_seen then
+    undefine request_data;
+  endif;
+  for t : transfer_t do
+    if is_free(t) then
+      performed[t] := false;
+    endif;
+  endfor;
+end;
+
+-- Start after both resets
+
+startstate
+begin
+  reset_slices();
+  for b : bank_t do
+    for p : partition_t do
+      round_robin[b] := p;
+    endfor;
+  endfor;
+
+  fabric_state := F_IDLE;
+  undefine fabric_transfer;
+  request := false;
+  undefine request_data;
+  busy_seen := false;
+  core_up_seen := true;
+
+  core_state := C_IDLE;
+  core_pin := false;
+  busy := false;
+  request_seen := false;
+  undefine core_operation;
+  undefine result;
+
+  for t : transfer_t do
+    active[t] := false;
+    performed[t] := false;
+  endfor;
+  resets_allowed := CROSSING;
+end;
+
+-- Descriptor intake and verdicts
+
+ruleset p : partition_t; s : bank_t; x : slot_t do
+  rule "accept descriptor"
+    core_up()
+    & part[p].entry[x].state = FREE
+    & (x = 0 | part[p].entry[0].state != FREE)
+    & ((!part[p].hold_applied & part[p].filter[s]) | part[p].credits > 0)
+  ==>
+  begin
+    part[p].entry[x].slice := s;
+    part[p].entry[x].stale := false;
+    if part[p].entry[other_slot(x)].state = FREE then
+      part[p].oldest := x;
+    endif;
+
+    -- drop at the gate on a filter hit
+    if !part[p].hold_applied & part[p].filter[s] then
+      part[p].entry[x].state := DECIDED;
+    else
+      assert crossbar[p].count < CREDITS "slice request sent with the crossbar hold full";
+      part[p].entry[x].state := QUEUED;
+      part[p].credits := part[p].credits - 1;
+      crossbar[p].request[crossbar[p].count].slot := x;
+      crossbar[p].request[crossbar[p].count].slice := s;
+      crossbar[p].request[crossbar[p].count].early := false;
+      crossbar[p].count := crossbar[p].count + 1;
+    endif;
+  end;
+endruleset;
+
+ruleset p : partition_t do
+  rule "retire verdict"
+    !isundefined(part[p].oldest)
+  ==>
+  var x : slot_t;
+  begin
+    x := part[p].oldest;
+    assert part[p].entry[x].state != FREE "oldest entry is free";
+    if part[p].entry[x].state = DECIDED then
+      clear_entry(p, x);
+      if part[p].entry[other_slot(x)].state != FREE then
+        part[p].oldest := other_slot(x);
+      else
+        undefine part[p].oldest;
+      endif;
+    endif;
+  end;
+
+  rule "apply filter hold"
+    filter_hold & !part[p].hold_applied
+  ==>
+  begin
+    for b : bank_t do
+      part[p].filter[b] := false;
+    endfor;
+    part[p].hold_applied := true;
+    for i : 0..CREDITS-1 do
+      if i < crossbar[p].count then
+        crossbar[p].request[i].early := true;
+      endif;
+    endfor;
+  end;
+endruleset;
+
+-- Responses on the lanes
+
+ruleset b : bank_t; p : partition_t do
+  rule "receive response"
+    lane[b][p].count > 0
+  ==>
+  var response : response_t;
+  begin
+    response := lane[b][p].response[0];
+    assert part[p].entry[response.slot].state = SENT "response for an entry that is not waiting";
+    assert part[p].entry[response.slot].slice = b "response on the lane of another bank";
+
+    part[p].entry[response.slot].state := DECIDED;
+
+    -- fill the filter unless held
+    if response.over & !part[p].hold_applied then
+      part[p].filter[b] := true;
+    endif;
+
+    -- pop the lane
+    for i : slot_t do
+      if i + 1 < SLOTS then
+        lane[b][p].response[i] := lane[b][p].response[i + 1];
+      endif;
+    endfor;
+    undefine lane[b][p].response[SLOTS - 1];
+    lane[b][p].count := lane[b][p].count - 1;
+    if lane[b][p].before_clear > 0 then
+      lane[b][p].before_clear := lane[b][p].before_clear - 1;
+    endif;
+  end;
+endruleset;
+
+-- Crossbar grant and bank commit
+
+function requests_bank(p : partition_t; b : bank_t) : boolean;
+begin
+  for i : 0..CREDITS-1 do
+    if i < crossbar[p].count then
+      if crossbar[p].request[i].slice = b then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function early_for_bank(b : bank_t) : boolean;
+begin
+  for p : partition_t do
+    for i : 0..CREDITS-1 do
+      if i < crossbar[p].count then
+        if crossbar[p].request[i].slice = b & crossbar[p].request[i].early then
+          return true;
+        endif;
+      endif;
+    endfor;
+  endfor;
+  return false;
+end;
+
+ruleset b : bank_t; p : partition_t do
+  rule "grant slice request"
+    core_up()
+    & requests_bank(p, b)
+    & (round_robin[b] = p
+       | !exists q : partition_t do q != p & requests_bank(q, b) endexists)
+  ==>
+  var i : 0..CREDITS-1;
+  var x : slot_t;
+  begin
+    -- take the oldest request of p for this bank
+    i := 0;
+    while crossbar[p].request[i].slice != b do
+      i := i + 1;
+    endwhile;
+    x := crossbar[p].request[i].slot;
+    for j : 0..CREDITS-2 do
+      if j >= i then
+        crossbar[p].request[j] := crossbar[p].request[j + 1];
+      endif;
+    endfor;
+    undefine crossbar[p].request[CREDITS - 1];
+    crossbar[p].count := crossbar[p].count - 1;
+    assert part[p].credits < CREDITS "credit returned beyond the initial count";
+    part[p].credits := part[p].credits + 1;
+
+    -- an older request must not see a later state of the slice than a younger one
+    assert part[p].entry[x].state = QUEUED "granted request has no queued entry";
+    if part[p].entry[other_slot(x)].state != FREE & part[p].oldest = x then
+      assert !(part[p].entry[other_slot(x)].slice = b & part[p].entry[other_slot(x)].stale)
+        "younger descriptor decided before a slice clear that an older one follows";
+    endif;
+
+    -- decide and commit the slice
+    if count[b] < THRESHOLD then
+      count[b] := count[b] + 1;
+    endif;
+    assert lane[b][p].count < SLOTS "response lane overflow";
+    lane[b][p].response[lane[b][p].count].slot := x;
+    lane[b][p].response[lane[b][p].count].over := count[b] >= THRESHOLD;
+    lane[b][p].count := lane[b][p].count + 1;
+    part[p].entry[x].state := SENT;
+
+    for q : partition_t do
+      if q != p then
+        round_robin[b] := q;
+      endif;
+    endfor;
+  end;
+endruleset;
+
+-- AHB transfers on the fabric side
+
+ruleset t : transfer_t; kind : operation_kind_t; s : bank_t do
+  rule "start transfer"
+    CROSSING
+    & fabric_state = F_IDLE & core_up_seen & !busy_seen & is_free(t)
+  ==>
+  begin
+    active[t] := true;
+    performed[t] := false;
+    fabric_transfer := t;
+    request_data.kind := kind;
+    request_data.slice := s;
+    request_data.transfer := t;
+    request := true;
+    fabric_state := F_REQUEST;
+  end;
+endruleset;
+
+rule "request taken"
+  fabric_state = F_REQUEST & core_up_seen & busy_seen
+==>
+begin
+  request := false;
+  fabric_state := F_WAIT_DONE;
+end;
+
+rule "transfer done"
+  fabric_state = F_WAIT_DONE & core_up_seen & !busy_seen
+==>
+begin
+  assert !isundefined(result) "transfer ended with no result";
+  assert result = fabric_transfer "transfer ended with the result of another operation";
+  assert performed[fabric_transfer] "transfer ended before its operation was done";
+  undefine result;
+  end_transfer();
+  tidy();
+end;
+
+rule "core reset ends transfer"
+  (fabric_state = F_REQUEST | fabric_state = F_WAIT_DONE) & !core_up_seen
+==>
+begin
+  request := false;
+  end_transfer();
+  tidy();
+end;
+
+rule "wait for busy low"
+  fabric_state = F_WAIT_BUSY & !busy_seen
+==>
+begin
+  fabric_state := F_IDLE;
+end;
+
+-- Core side of the crossing
+
+rule "take request"
+  core_state = C_IDLE & request_seen
+==>
+begin
+  assert !isundefined(request_data.transfer) "request taken with cleared data";
+  assert !performed[request_data.transfer] "operation taken a second time";
+  core_operation := request_data;
+  busy := true;
+  if request_data.kind = READ_ENTRY then
+    core_state := C_READ;
+  else
+    filter_hold := true;
+    core_state := C_HOLD;
+  endif;
+end;
+
+ruleset t : transfer_t; s : bank_t do
+  rule "software starts clear"
+    !CROSSING & core_state = C_IDLE & is_free(t)
+  ==>
+  begin
+    core_operation.kind := CLEAR_ENTRY;
+    core_operation.slice := s;
+    core_operation.transfer := t;
+    busy := true;
+    filter_hold := true;
+    core_state := C_HOLD;
+  end;
+endruleset;
+
+rule "read entry"
+  core_state = C_READ
+==>
+begin
+  performed[core_operation.transfer] := true;
+  result := core_operation.transfer;
+  undefine core_operation;
+  core_state := C_DONE;
+end;
+
+rule "enter clear in bank stream"
+  core_state = C_HOLD
+  & forall p : partition_t do part[p].hold_applied endforall
+  & (!CLEAR_BEHIND_EARLY_REQUESTS | !early_for_bank(core_operation.slice))
+==>
+var b : bank_t;
+begin
+  b := core_operation.slice;
+  count[b] := 0;
+  assert !performed[core_operation.transfer] "operation done a second time";
+  performed[core_operation.transfer] := true;
+
+  -- mark descriptors already decided for this slice
+  for p : partition_t do
+    lane[b][p].before_clear := lane[b][p].count;
+    for x : slot_t do
+      if part[p].entry[x].state != FREE & part[p].entry[x].state != QUEUED then
+        if part[p].entry[x].slice = b then
+          part[p].entry[x].stale := true;
+        endif;
+      endif;
+    endfor;
+  endfor;
+  core_state := C_DRAIN;
+end;
+
+rule "drop filter hold"
+  core_state = C_DRAIN
+  & (!HOLD_WAITS_FOR_RESPONSES
+     | forall p : partition_t do lane[core_operation.slice][p].before_clear = 0 endforall)
+==>
+begin
+  filter_hold := false;
+  for p : partition_t do
+    part[p].hold_applied := false;
+  endfor;
+  result := core_operation.transfer;
+  undefine core_operation;
+  core_state := C_DONE;
+end;
+
+rule "drop busy"
+  core_state = C_DONE & !request_seen
+==>
+begin
+  busy := false;
+  core_state := C_IDLE;
+  if !CROSSING then
+    undefine result;
+    tidy();
+  endif;
+end;
+
+-- Synchronizers
+
+-- Each crossing copies its source after an unknown delay. The flops have no
+-- reset, so they keep following their source through either reset.
+
+rule "busy crosses"
+  busy_seen != busy
+==>
+begin
+  busy_seen := busy;
+end;
+
+rule "request crosses"
+  request_seen != request
+==>
+begin
+  request_seen := request;
+  tidy();
+end;
+
+rule "core state crosses"
+  core_up_seen != core_up()
+==>
+begin
+  core_up_seen := core_up();
+end;
+
+-- Core reset alone
+
+rule "assert core reset"
+  resets_allowed & !core_pin & core_state != C_RESET
+==>
+begin
+  core_pin := true;
+end;
+
+rule "core enters reset"
+  core_pin & core_state != C_RESET
+==>
+begin
+  core_state := C_RESET;
+  if !CORE_RESET_SEEN_FIRST then
+    busy := false;
+  endif;
+  undefine core_operation;
+  if !RESULT_KEPT then
+    undefine result;
+  endif;
+  reset_slices();
+  tidy();
+end;
+
+-- The slave needs busy low in two cycles running to end a transfer and
+-- tests the core reset first, so busy cleared by the reset is never seen
+-- before the reset itself.
+rule "reset clears busy"
+  core_state = C_RESET & busy
+  & (!CORE_RESET_SEEN_FIRST | !core_up_seen)
+==>
+begin
+  busy := false;
+end;
+
+rule "release core reset"
+  core_pin & core_state = C_RESET & !busy
+==>
+begin
+  core_pin := false;
+  core_state := C_INIT;
+end;
+
+-- Initialization takes about 260 core cycles, long enough for the fabric to
+-- end a waiting transfer and for the request to settle low.
+rule "initialization ends"
+  core_state = C_INIT
+  & !core_up_seen
+  & fabric_state != F_REQUEST & fabric_state != F_WAIT_DONE
+  & !request & !request_seen
+==>
+begin
+  core_state := C_IDLE;
+end;
+
+-- Fabric reset alone
+
+rule "assert fabric reset"
+  CROSSING & resets_allowed & fabric_state != F_RESET
+==>
+begin
+  if !isundefined(fabric_transfer) then
+    active[fabric_transfer] := false;
+    undefine fabric_transfer;
+  endif;
+  request := false;
+  if !REQUEST_DATA_KEPT then
+    undefine request_data;
+  endif;
+  fabric_state := F_RESET;
+  tidy();
+end;
+
+-- The slave ignores busy for its first cycles after reset, which lets the
+-- core see the request low and lets any late take show up as busy.
+rule "release fabric reset"
+  fabric_state = F_RESET
+  & (!FABRIC_RESET_SETTLES | (!request_seen & busy_seen = busy))
+==>
+begin
+  fabric_state := F_WAIT_BUSY;
+end;
+
+rule "stop resets"
+  resets_allowed
+==>
+begin
+  resets_allowed := false;
+end;
+
+-- Checks
+
+invariant "filter holds only slices at or over threshold"
+  forall p : partition_t do
+    forall b : bank_t do
+      part[p].filter[b] -> count[b] >= THRESHOLD
+    endforall
+  endforall;
+
+invariant "credits conserved"
+  forall p : partition_t do
+    part[p].credits + crossbar[p].count = CREDITS
+  endforall;
+
+invariant "busy while the core holds an operation"
+  (core_state = C_READ | core_state = C_HOLD | core_state = C_DRAIN | core_state = C_DONE)
+  -> busy;
+
+invariant "busy low while the core is idle"
+  (core_state = C_IDLE | core_state = C_INIT) -> !busy;
+
+invariant "filter hold only during a clear"
+  filter_hold = (core_state = C_HOLD | core_state = C_DRAIN);
+
+invariant "one transfer active at a time"
+  forall t : transfer_t do
+    active[t] -> (!isundefined(fabric_transfer) & fabric_transfer = t)
+  endforall;
+
+liveness "descriptors and transfers finish"
+  fabric_state = F_IDLE & core_state = C_IDLE
+  & forall p : partition_t do
+      forall x : slot_t do
+        part[p].entry[x].state = FREE
+      endforall
+    endforall;
