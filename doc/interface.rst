@@ -253,7 +253,7 @@ AHB transfer after a fabric reset           waits until the core has finished an
                                             before the reset, then proceeds
 =========================================== =================================================================
 
-``ahb_hreadyout`` is low from the second ``fabric_clk`` edge of a fabric
+``ahb_hreadyout`` is low from the third ``fabric_clk`` edge of a fabric
 reset until the slave can take a transfer, so no transfer completes while
 the slave is in reset. The status bit "core reset seen" is set while the
 core is in reset or initializing, and a fabric reset or a write of 1

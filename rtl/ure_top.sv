@@ -124,6 +124,8 @@ module ure_top (
   logic [3:0][31:0]   maintenance_rdata;
   logic [3:0]         maintenance_done;
   logic [3:0]         maintenance_bank_request;
+  logic               maintenance_queue_mark;
+  logic [3:0]         bank_waiting;
 
   // Divide the test clock into the shift phases
   ure_top_test_clocks u_test_clocks (
@@ -332,6 +334,8 @@ module ure_top (
     .request_credit      (slice_request_credit),
     .maintenance_request (maintenance_bank_request),
     .maintenance_index   (maintenance_index[9:2]),
+    .maintenance_mark    (maintenance_queue_mark),
+    .bank_waiting        (bank_waiting),
     .grant_valid         (grant_valid),
     .grant_maintenance   (grant_maintenance),
     .grant_partition     (grant_partition),
@@ -493,6 +497,8 @@ module ure_top (
     .partition_rvalid (maintenance_rvalid),
     .partition_rdata  (maintenance_rdata),
     .partition_done   (maintenance_done),
+    .queue_mark       (maintenance_queue_mark),
+    .bank_waiting     (bank_waiting),
     .bank_request     (maintenance_bank_request),
     .bank_done        (bank_maintenance_done),
     .bank_entry       (bank_entry)

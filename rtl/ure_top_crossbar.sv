@@ -15,6 +15,8 @@ module ure_top_crossbar (
   // maintenance operation, one bank at a time
   input  logic [3:0]       maintenance_request,
   input  logic [7:0]       maintenance_index,
+  input  logic             maintenance_mark,
+  output logic [3:0]       bank_waiting,
 
   // grants, one per bank
   output logic [3:0]       grant_valid,
@@ -30,6 +32,8 @@ module ure_top_crossbar (
   logic [3:0][3:0][15:0] queue_length;
   logic [3:0][3:0][3:0]  queue_slot;
   logic [3:0][3:0]       queue_grant;
+  logic [3:0][3:0]       queue_marked;
+  logic [3:0]            marked_any;
 
   logic [3:0][1:0]       last_granted;
   logic [3:0][3:0][1:0]  candidate;
@@ -51,8 +55,28 @@ module ure_top_crossbar (
       .bank_index     (queue_index[partition]),
       .bank_length    (queue_length[partition]),
       .bank_slot      (queue_slot[partition]),
-      .bank_grant     (queue_grant[partition])
+      .bank_grant     (queue_grant[partition]),
+      .mark           (maintenance_mark),
+      .bank_marked    (queue_marked[partition])
     );
+  end
+
+  // Register the banks with marked requests left
+  // Every bank counts as waiting while the mark is high, because the tags it
+  // sets reach this register one edge later.
+  always_comb begin
+    marked_any = 4'd0;
+    for (int partition = 0; partition < 4; partition++) begin
+      marked_any = marked_any | queue_marked[partition];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_waiting <= 4'd0;
+    end else begin
+      bank_waiting <= marked_any | {4{maintenance_mark}};
+    end
   end
 
   // Rotate the search to start after the last partition granted

@@ -29,6 +29,10 @@ module ure_top_maintenance (
   input  logic [3:0][31:0]   partition_rdata,
   input  logic [3:0]         partition_done,
 
+  // crossbar queues
+  output logic               queue_mark,
+  input  logic [3:0]         bank_waiting,
+
   // slice banks
   output logic [3:0]         bank_request,
   input  logic [3:0]         bank_done,
@@ -39,7 +43,9 @@ module ure_top_maintenance (
   localparam logic [1:0] KIND_TIMESTAMP = 2'd3;
   localparam logic [1:0] LEVEL_SLICE = 2'd3;
 
-  // Wait after raising the filter hold so that every partition has emptied its filter
+  // Raise the queue mark four edges after the filter hold.
+  // A gate decides with the old filter no later than the edge that raises
+  // the hold, and its request is in a crossbar queue one edge after that.
   localparam logic [1:0] HOLD_CYCLES = 2'd3;
 
   typedef enum logic [2:0] {
@@ -47,6 +53,7 @@ module ure_top_maintenance (
     STATE_PARTITION,
     STATE_RELEASE,
     STATE_HOLD,
+    STATE_QUEUE_WAIT,
     STATE_BANK,
     STATE_BANK_WAIT,
     STATE_FINISH
@@ -97,6 +104,7 @@ module ure_top_maintenance (
       busy <= 1'b0;
       partition_valid <= 4'd0;
       filter_hold <= 1'b0;
+      queue_mark <= 1'b0;
       bank_request <= 4'd0;
       hold_count <= 2'd0;
     end else begin
@@ -136,6 +144,18 @@ module ure_top_maintenance (
         STATE_HOLD: begin
           hold_count <= hold_count + 2'd1;
           if (hold_count == HOLD_CYCLES) begin
+            queue_mark <= 1'b1;
+            state <= STATE_QUEUE_WAIT;
+          end
+        end
+
+        // Let every marked request of the bank go first.
+        // The report seen with the mark high is older than the tags, so it is
+        // skipped. The crossbar then shows every bank waiting until the tags
+        // reach its register.
+        STATE_QUEUE_WAIT: begin
+          queue_mark <= 1'b0;
+          if (!queue_mark && !bank_waiting[index[1:0]]) begin
             bank_request <= 4'd1 << index[1:0];
             state <= STATE_BANK;
           end

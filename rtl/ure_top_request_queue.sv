@@ -16,13 +16,18 @@ module ure_top_request_queue (
   output logic [3:0][7:0] bank_index,
   output logic [3:0][15:0] bank_length,
   output logic [3:0][3:0] bank_slot,
-  input  logic [3:0]      bank_grant
+  input  logic [3:0]      bank_grant,
+
+  // requests ahead of a slice write
+  input  logic            mark,
+  output logic [3:0]      bank_marked
 );
 
   logic [1:0]       held_valid;
   logic [1:0][9:0]  held_slice;
   logic [1:0][15:0] held_length;
   logic [1:0][3:0]  held_slot;
+  logic [1:0]       held_marked;
   logic             older0;
 
   logic [3:0] match0;
@@ -89,15 +94,28 @@ module ure_top_request_queue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid <= 2'b00;
+      held_marked <= 2'b00;
       older0 <= 1'b0;
     end else begin
       held_valid[0] <= (held_valid[0] & ~leave0) | store0;
       held_valid[1] <= (held_valid[1] & ~leave1) | store1;
+      held_marked[0] <= mark | (held_marked[0] & ~write0);
+      held_marked[1] <= mark | (held_marked[1] & ~write1);
       if (store0) begin
         older0 <= 1'b0;
       end else if (store1) begin
         older0 <= 1'b1;
       end
+    end
+  end
+
+  // Report the banks that still hold a marked request
+  // The mark tags both entries, and a tag counts only while its entry is
+  // valid. A free entry loses its tag when it is written, so the tags stay
+  // off the grant path.
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_marked[bank] = (held_marked[0] & match0[bank]) | (held_marked[1] & match1[bank]);
     end
   end
 
