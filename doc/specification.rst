@@ -256,6 +256,15 @@ the bank sent before it has arrived. A response that left the bank before a
 clear would otherwise put the slice back into an emptied filter, and the
 slice would stay blocked after the clear.
 
+Three cycles after the hold rises, every descriptor that met the old filter
+has its request in the crossbar. The crossbar then tags every request that
+waits in its queues, and the operation takes its bank's slot only when no
+tagged request for that bank is left. Without this, a clear could overtake
+an older request of a stream whose younger descriptor the filter had
+already dropped, and that stream would see the clear both before and after
+the same point. A queue holds two requests and grants are round robin, so
+the wait is at most 16 cycles.
+
 Ordered commit
 --------------
 
