@@ -216,8 +216,9 @@ status word 3    read   reads 0
 ================ ====== =========================================================================
 
 The staged threshold bits are cleared by a fabric reset. A clear or a
-threshold write empties the snapshot. A threshold write
-takes effect at once: the session or slice is over from the next descriptor
+threshold write empties the snapshot, and so does a core reset, from the
+time the slave sees it until initialization ends. A threshold write takes
+effect at once: the session or slice is over from the next descriptor
 on if its count is at or above the new threshold. A clear keeps the
 threshold or timestamp.
 

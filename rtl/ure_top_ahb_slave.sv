@@ -383,9 +383,13 @@ module ure_top_ahb_slave (
   end
 
   // Snapshot the whole entry on every entry read from the core.
-  // Drop the snapshot after a clear or threshold write so that no later word shows the old entry.
+  // Drop the snapshot after a clear or threshold write, and while the core is
+  // in reset or initializing, so that no later word shows an entry that has
+  // since been written.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      snapshot_valid <= 1'b0;
+    end else if (!core_available) begin
       snapshot_valid <= 1'b0;
     end else if (entry_complete) begin
       snapshot_valid <= 1'b1;
