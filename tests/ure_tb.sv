@@ -1,0 +1,1943 @@
+// Usage rollup engine testbench
+
+`timescale 1ns/1ps
+
+module ure_tb;
+
+  import ure_ref_model::*;
+
+  localparam int STREAMS = 4;
+  localparam logic [1:0] TRANS_IDLE = 2'd0;
+  localparam logic [1:0] TRANS_BUSY = 2'd1;
+  localparam logic [1:0] TRANS_NONSEQ = 2'd2;
+  localparam int AHB_WAIT_LIMIT = 4000;
+  localparam int ROUND_TRIP_LIMIT = 15;
+  localparam int ROUND_TRIP_FREE = 13;
+  localparam real RATE_TARGET = 1.995;
+
+  // AHB transfer as the bench drives it
+  class AhbTransfer;
+    logic [16:0] address;
+    logic write;
+    logic [2:0] size;
+    logic [1:0] trans;
+    logic select;
+    logic [31:0] wdata;
+    bit done;
+    bit aborted;
+    logic response;
+    logic [31:0] rdata;
+    longint start_ps;
+    longint end_ps;
+    longint start_cycle;
+    longint end_cycle;
+    int wait_cycles;
+
+    function new(logic [16:0] address, logic write, logic [2:0] size, logic [31:0] wdata);
+      this.address = address;
+      this.write = write;
+      this.size = size;
+      this.wdata = wdata;
+      trans = TRANS_NONSEQ;
+      select = 1;
+      done = 0;
+      aborted = 0;
+      response = 0;
+      rdata = '0;
+      start_ps = 0;
+      end_ps = 0;
+      start_cycle = 0;
+      end_cycle = 0;
+      wait_cycles = 0;
+    endfunction
+  endclass
+
+  // Clocks and resets
+  real core_period = 0.943;
+  logic core_clk = 0;
+  logic fabric_clk = 0;
+  logic test_clk = 0;
+  logic core_rst_n = 0;
+  logic fabric_rst_n = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [39:0] scan_in = '0;
+  logic [39:0] scan_out;
+  logic test_phase0_out;
+
+  // Descriptor and verdict links
+  logic desc_valid [STREAMS];
+  logic [63:0] desc_data [STREAMS];
+  logic desc_ready [STREAMS];
+  logic verdict_valid [STREAMS];
+  logic [31:0] verdict_data [STREAMS];
+  logic verdict_ready [STREAMS];
+
+  // AHB-Lite
+  logic ahb_hsel = 0;
+  logic [16:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = TRANS_IDLE;
+  logic ahb_hwrite = 0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  ure_top dut (
+    .core_clk        (core_clk),
+    .fabric_clk      (fabric_clk),
+    .test_clk        (test_clk),
+    .core_rst_n      (core_rst_n),
+    .fabric_rst_n    (fabric_rst_n),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .test_phase0_out (test_phase0_out),
+    .desc0_valid     (desc_valid[0]),
+    .desc0_data      (desc_data[0]),
+    .desc0_ready     (desc_ready[0]),
+    .desc1_valid     (desc_valid[1]),
+    .desc1_data      (desc_data[1]),
+    .desc1_ready     (desc_ready[1]),
+    .desc2_valid     (desc_valid[2]),
+    .desc2_data      (desc_data[2]),
+    .desc2_ready     (desc_ready[2]),
+    .desc3_valid     (desc_valid[3]),
+    .desc3_data      (desc_data[3]),
+    .desc3_ready     (desc_ready[3]),
+    .verdict0_valid  (verdict_valid[0]),
+    .verdict0_data   (verdict_data[0]),
+    .verdict0_ready  (verdict_ready[0]),
+    .verdict1_valid  (verdict_valid[1]),
+    .verdict1_data   (verdict_data[1]),
+    .verdict1_ready  (verdict_ready[1]),
+    .verdict2_valid  (verdict_valid[2]),
+    .verdict2_data   (verdict_data[2]),
+    .verdict2_ready  (verdict_ready[2]),
+    .verdict3_valid  (verdict_valid[3]),
+    .verdict3_data   (verdict_data[3]),
+    .verdict3_ready  (verdict_ready[3]),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp)
+  );
+
+  // Bench state
+  Model model;
+  string test_name = "workload";
+  int seed = 1;
+  longint unsigned random_state = 64'h9e37_79b9_7f4a_7c15;
+  longint core_cycle = 0;
+  int error_count = 0;
+  string first_error = "";
+  bit finished = 0;
+
+  Descriptor queued [STREAMS][$];
+  Descriptor presented [STREAMS];
+  Descriptor outstanding [STREAMS][$];
+  int next_number [STREAMS];
+  int valid_percent [STREAMS];
+  int ready_percent [STREAMS];
+  bit ready_hold [STREAMS];
+  bit drive_enable = 1;
+  bit link_checks = 0;
+  longint accept_count [STREAMS];
+  longint verdict_count [STREAMS];
+
+  // Verdict monitor state
+  bit verdict_waiting [STREAMS];
+  logic [31:0] verdict_first_data [STREAMS];
+  longint verdict_first_cycle [STREAMS];
+  longint verdict_first_ps [STREAMS];
+  logic ready_before [STREAMS];
+
+  // Reset and initialization tracking
+  int core_reset_edges = 0;
+  bit stream_initializing [STREAMS];
+  longint core_release_cycle = 0;
+  longint core_fall_ps = 0;
+  longint core_rise_ps = 0;
+  int fabric_reset_edges = 0;
+  int ready_fall_edge = -1;
+
+  // Throughput and latency figures
+  longint window_start = 64'h7fff_ffff_ffff;
+  longint window_end = 64'h7fff_ffff_ffff;
+  longint window_verdicts = 0;
+  longint forwarded_count = 0;
+  longint session_over_count = 0;
+  longint slice_over_count = 0;
+  bit latency_on = 0;
+  int max_latency = 0;
+  int min_latency = 1000;
+
+  // AHB bench state
+  AhbTransfer ahb_queue [$];
+  AhbTransfer ahb_address_phase;
+  AhbTransfer ahb_data_phase;
+  logic last_hresp = 0;
+  logic last_hreadyout = 1;
+  int ready_low_cycles = 0;
+  // The snapshot holds no entry (empty), one entry (its id), or may hold any after a failed read or a reset
+  localparam int SNAPSHOT_EMPTY = -1;
+  localparam int SNAPSHOT_UNKNOWN = -2;
+  int snapshot_id = SNAPSHOT_UNKNOWN;
+  bit background_reads = 0;
+  bit held_write_done = 0;
+  bit cut_done = 0;
+  longint background_read_count = 0;
+
+  // Build objects from plain variables because Verilator passes 0 for a call result given to new
+  function automatic AhbTransfer make_transfer(logic [16:0] address, logic write, logic [2:0] size, logic [31:0] wdata);
+    AhbTransfer transfer;
+    transfer = new(address, write, size, wdata);
+    return transfer;
+  endfunction
+
+  function automatic AhbEvent make_event(int kind, longint start_ps, longint end_ps, string label);
+    AhbEvent item;
+    item = new(kind, start_ps, end_ps, label);
+    return item;
+  endfunction
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial forever #1.0 fabric_clk = ~fabric_clk;
+
+  initial forever #1.25 test_clk = ~test_clk;
+
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  // Draw random numbers from the bench's own generator so that every simulator repeats a seed
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[31:0];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  // Failure reporting
+  int repeats[string];
+
+  // Print a repeated message once, count every one
+  function automatic void fail(string message);
+    error_count++;
+    if (repeats.exists(message)) begin
+      repeats[message]++;
+      return;
+    end
+    repeats[message] = 1;
+    $display("ERROR cycle %0d: %s", core_cycle, message);
+    if (first_error == "")
+      first_error = message;
+  endfunction
+
+  task automatic finish_bench();
+    if (finished)
+      return;
+    finished = 1;
+    $display("SUMMARY entries checked %0d, entries failed %0d, errors %0d", model.checked, model.failed, error_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s", first_error);
+    $finish;
+  endtask
+
+  function automatic void phase(string name);
+    $display("PHASE %s at cycle %0d", name, core_cycle);
+  endfunction
+
+  // Descriptor drivers and verdict monitors
+  always @(posedge core_clk) begin
+    longint time_ps;
+    time_ps = now_ps();
+    if (!core_rst_n)
+      core_reset_edges++;
+    for (int k = 0; k < STREAMS; k++) begin
+
+      // take an accepted descriptor
+      if (desc_valid[k] && desc_ready[k] && presented[k] != null) begin
+        Descriptor item;
+        item = presented[k];
+        item.accepted = 1;
+        item.accept_cycle = core_cycle;
+        item.accept_ps = time_ps;
+        outstanding[k].push_back(item);
+        model.add_descriptor(item);
+        accept_count[k]++;
+        presented[k] = null;
+      end
+
+      // check ready
+      if (link_checks) begin
+        if (desc_ready[k] && ready_before[k])
+          fail($sformatf("stream %0d: desc_ready high in two consecutive cycles", k));
+        if (desc_ready[k] && ((!core_rst_n && core_reset_edges > 3) || (core_rst_n && stream_initializing[k] && core_cycle - core_release_cycle < 250)))
+          fail($sformatf("stream %0d: desc_ready high during reset or initialization", k));
+        if (desc_ready[k] && core_rst_n && stream_initializing[k]) begin
+          stream_initializing[k] = 0;
+          $display("INFO stream %0d ready after %0d cycles of initialization", k, core_cycle - core_release_cycle);
+        end
+      end
+      ready_before[k] = desc_ready[k];
+
+      // present the next descriptor
+      if (presented[k] == null) begin
+        if (drive_enable && queued[k].size() > 0 && random_range(0, 99) < valid_percent[k]) begin
+          presented[k] = queued[k].pop_front();
+          desc_valid[k] <= 1'b1;
+          desc_data[k] <= presented[k].data();
+        end else begin
+          desc_valid[k] <= 1'b0;
+          desc_data[k] <= '0;
+        end
+      end
+
+      // watch the verdict link
+      if (link_checks) begin
+        if (verdict_valid[k]) begin
+          if ((!core_rst_n && core_reset_edges > 3) || (core_rst_n && stream_initializing[k])) begin
+            fail($sformatf("stream %0d: verdict_valid high during reset or initialization", k));
+          end else if (outstanding[k].size() == 0) begin
+            fail($sformatf("stream %0d: verdict 0x%h with no descriptor outstanding", k, verdict_data[k]));
+          end else begin
+            if (!verdict_waiting[k]) begin
+              verdict_waiting[k] = 1;
+              verdict_first_data[k] = verdict_data[k];
+              verdict_first_cycle[k] = core_cycle;
+              verdict_first_ps[k] = time_ps;
+            end else if (verdict_data[k] != verdict_first_data[k]) begin
+              fail($sformatf("stream %0d: verdict data changed from 0x%h to 0x%h before the transfer",
+                             k, verdict_first_data[k], verdict_data[k]));
+            end
+            if (verdict_ready[k]) begin
+              judge(k, outstanding[k].pop_front());
+              verdict_waiting[k] = 0;
+            end
+          end
+        end else if (verdict_waiting[k] && core_rst_n) begin
+          fail($sformatf("stream %0d: verdict_valid fell before the transfer", k));
+          verdict_waiting[k] = 0;
+        end
+      end
+
+      // drive verdict ready
+      verdict_ready[k] <= !ready_hold[k] && (random_range(0, 99) < ready_percent[k]);
+    end
+  end
+
+  // Check one verdict against its descriptor
+  function automatic void judge(int k, Descriptor item);
+    logic [31:0] data;
+    int latency;
+    data = verdict_first_data[k];
+    item.answered = 1;
+    item.verdict_cycle = verdict_first_cycle[k];
+    item.verdict_ps = verdict_first_ps[k];
+    item.forwarded = data[0];
+    item.session_over = data[1];
+    item.slice_over = data[2];
+    verdict_count[k]++;
+    if (data[0])
+      forwarded_count++;
+    if (data[1])
+      session_over_count++;
+    if (data[2])
+      slice_over_count++;
+    if (data[15:3] != item.tag[12:0])
+      fail($sformatf("stream %0d: verdict tag %0d, expected %0d (%s): lost or reordered verdict",
+                     k, data[15:3], item.tag, item.describe()));
+    if (data[31:16] != item.length[15:0])
+      fail($sformatf("stream %0d: verdict length %0d, expected %0d (%s)", k, data[31:16], item.length, item.describe()));
+    if (data[0] != !(data[1] || data[2]))
+      fail($sformatf("stream %0d: verdict bits 2:0 = %b are inconsistent (%s)", k, data[2:0], item.describe()));
+    if (data[1] && data[2])
+      fail($sformatf("stream %0d: slice bit set with session bit (%s)", k, item.describe()));
+    latency = int'(item.verdict_cycle - item.accept_cycle);
+    if (latency_on) begin
+      if (latency > max_latency)
+        max_latency = latency;
+      if (latency < min_latency)
+        min_latency = latency;
+      if (latency > ROUND_TRIP_LIMIT)
+        fail($sformatf("stream %0d: round trip %0d cycles over the limit of %0d (%s)",
+                       k, latency, ROUND_TRIP_LIMIT, item.describe()));
+      else if (latency != ROUND_TRIP_FREE)
+        fail($sformatf("stream %0d: round trip %0d cycles with a free bank and a decided session, expected %0d (%s)",
+                       k, latency, ROUND_TRIP_FREE, item.describe()));
+    end
+    if (verdict_first_cycle[k] >= window_start && verdict_first_cycle[k] < window_end)
+      window_verdicts++;
+  endfunction
+
+  // AHB master
+  always @(posedge fabric_clk) begin
+    longint time_ps;
+    time_ps = now_ps();
+    if (!fabric_rst_n) begin
+      fabric_reset_edges++;
+      if (ahb_address_phase != null) begin
+        ahb_address_phase.aborted = 1;
+        ahb_address_phase = null;
+      end
+      if (ahb_data_phase != null) begin
+        ahb_data_phase.aborted = 1;
+        ahb_data_phase = null;
+      end
+      ahb_hsel <= 1'b0;
+      ahb_htrans <= TRANS_IDLE;
+      ahb_hwrite <= 1'b0;
+    end else begin
+      if (fabric_reset_edges > 0)
+        $display("INFO fabric reset of %0d edges, ahb_hreadyout low from edge %0d", fabric_reset_edges, ready_fall_edge);
+      fabric_reset_edges = 0;
+      ready_fall_edge = -1;
+
+      // end the data phase
+      if (ahb_data_phase != null) begin
+        if (ahb_hreadyout) begin
+          ahb_data_phase.done = 1;
+          ahb_data_phase.response = ahb_hresp;
+          ahb_data_phase.rdata = ahb_hrdata;
+          ahb_data_phase.end_ps = time_ps;
+          ahb_data_phase.end_cycle = core_cycle;
+          if (ahb_data_phase.trans != TRANS_NONSEQ && (ahb_data_phase.wait_cycles > 0 || ahb_hresp))
+            fail($sformatf("AHB IDLE or BUSY at 0x%h got a wait state or ERROR", ahb_data_phase.address));
+          if (ahb_hresp && !(last_hresp && !last_hreadyout))
+            fail($sformatf("AHB ERROR at 0x%h without its first cycle (hresp high, hreadyout low)", ahb_data_phase.address));
+          ahb_data_phase = null;
+        end else begin
+          ahb_data_phase.wait_cycles++;
+          if (ahb_data_phase.wait_cycles == AHB_WAIT_LIMIT)
+            fail($sformatf("AHB transfer at 0x%h has waited %0d cycles", ahb_data_phase.address, AHB_WAIT_LIMIT));
+        end
+      end
+      if (last_hresp && !last_hreadyout && !(ahb_hresp && ahb_hreadyout))
+        fail("AHB ERROR first cycle not followed by its second cycle");
+
+      // bound a low ahb_hreadyout with no transfer in its data phase
+      if (ahb_data_phase == null && !ahb_hreadyout) begin
+        ready_low_cycles++;
+        if (ready_low_cycles == AHB_WAIT_LIMIT)
+          fail($sformatf("ahb_hreadyout low for %0d cycles with no transfer waiting", AHB_WAIT_LIMIT));
+      end else begin
+        ready_low_cycles = 0;
+      end
+
+      // move the address phase on
+      if (ahb_hreadyout) begin
+        if (ahb_address_phase != null) begin
+          ahb_data_phase = ahb_address_phase;
+          ahb_data_phase.start_ps = time_ps;
+          ahb_data_phase.start_cycle = core_cycle;
+          ahb_address_phase = null;
+        end
+        if (ahb_queue.size() > 0) begin
+          ahb_address_phase = ahb_queue.pop_front();
+          ahb_hsel <= ahb_address_phase.select;
+          ahb_htrans <= ahb_address_phase.trans;
+          ahb_haddr <= ahb_address_phase.address;
+          ahb_hwrite <= ahb_address_phase.write;
+          ahb_hsize <= ahb_address_phase.size;
+        end else begin
+          ahb_hsel <= 1'b0;
+          ahb_htrans <= TRANS_IDLE;
+          ahb_hwrite <= 1'b0;
+        end
+        ahb_hwdata <= ahb_data_phase != null ? ahb_data_phase.wdata : 32'h0;
+      end
+    end
+    last_hresp = ahb_hresp;
+    last_hreadyout = ahb_hreadyout;
+  end
+
+  // Check ahb_hreadyout between edges, where no edge can race the sample
+  always @(negedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      if (!ahb_hreadyout && ready_fall_edge < 0)
+        ready_fall_edge = fabric_reset_edges;
+      if (fabric_reset_edges >= 2 && ahb_hreadyout)
+        fail($sformatf("ahb_hreadyout high after %0d fabric_clk edges of a fabric reset", fabric_reset_edges));
+    end
+  end
+
+  // Test phase 0 at the pin
+  longint phase_rise_ps = 0;
+  longint phase_fall_ps = 0;
+  int phase_rises = 0;
+  bit phase_watch = 0;
+
+  always @(posedge test_phase0_out) begin
+    if (phase_watch) begin
+      if (phase_rises > 0 && (now_ps() - phase_rise_ps < 9990 || now_ps() - phase_rise_ps > 10010))
+        fail($sformatf("test_phase0_out period %0d ps, expected 10000", now_ps() - phase_rise_ps));
+      phase_rises++;
+      phase_rise_ps = now_ps();
+    end
+  end
+
+  always @(negedge test_phase0_out) begin
+    if (phase_watch && phase_rises > 0) begin
+      phase_fall_ps = now_ps();
+      if (phase_fall_ps - phase_rise_ps < 4990 || phase_fall_ps - phase_rise_ps > 5010)
+        fail($sformatf("test_phase0_out high for %0d ps, expected 5000", phase_fall_ps - phase_rise_ps));
+    end
+  end
+
+  // Entry addresses
+  function automatic logic [16:0] entry_address(int level, int stream, int index, int word);
+    logic [16:0] address;
+    case (level)
+      LEVEL_FLOW: address = {2'b00, 2'(stream), 9'(index), 2'(word), 2'b00};
+      LEVEL_RATING_GROUP: address = 17'h08000 | {3'b000, 2'(stream), 8'(index), 2'(word), 2'b00};
+      LEVEL_SESSION: address = 17'h0C000 | {3'b000, 2'(stream), 8'(index), 2'(word), 2'b00};
+      default: address = 17'h10000 | {3'b000, 10'(index), 2'(word), 2'b00};
+    endcase
+    return address;
+  endfunction
+
+  function automatic int entry_id(int level, int stream, int index);
+    return model.key(level, stream, index);
+  endfunction
+
+  // Run AHB transfers back to back and wait for all of them
+  task automatic ahb_run(AhbTransfer transfers[$]);
+    bit pending;
+    foreach (transfers[i])
+      ahb_queue.push_back(transfers[i]);
+    do begin
+      @(posedge fabric_clk);
+      pending = 0;
+      foreach (transfers[i])
+        if (!transfers[i].done && !transfers[i].aborted)
+          pending = 1;
+    end while (pending && !finished);
+  endtask
+
+  task automatic ahb_single(AhbTransfer transfer);
+    AhbTransfer list[$];
+    list.push_back(transfer);
+    ahb_run(list);
+  endtask
+
+  // Read entry words, the first one taking the snapshot
+  task automatic read_entry(int level, int stream, int index, int words, bit expect_okay, output bit okay,
+                            output logic [127:0] value);
+    AhbTransfer list[$];
+    AhbEvent read_event;
+    int first_word;
+    value = '0;
+    first_word = -1;
+    for (int word = 0; word < 4; word++) begin
+      if (words[word]) begin
+        AhbTransfer transfer;
+        transfer = make_transfer(entry_address(level, stream, index, word), 1'b0, 3'd2, 32'h0);
+        if (first_word < 0)
+          first_word = word;
+        list.push_back(transfer);
+      end
+    end
+    if (first_word > 0 && (snapshot_id == entry_id(level, stream, index) || snapshot_id == SNAPSHOT_UNKNOWN))
+      fail("bench: a lone word read of the snapshot entry is ambiguous");
+    ahb_run(list);
+    okay = 1;
+    foreach (list[i])
+      if (!list[i].done || list[i].response)
+        okay = 0;
+    if (!okay) begin
+      if (expect_okay)
+        fail($sformatf("AHB read of stream %0d %s %0d got ERROR or no response", stream, level_name(level), index));
+      snapshot_id = SNAPSHOT_UNKNOWN;
+      return;
+    end
+    snapshot_id = entry_id(level, stream, index);
+    read_event = make_event(EVENT_READ, list[0].start_ps, list[0].end_ps,
+                     $sformatf("read at cycle %0d", list[0].start_cycle));
+    foreach (list[i]) begin
+      int word;
+      word = int'(list[i].address[3:2]);
+      value[32 * word +: 32] = list[i].rdata;
+      read_event.value[32 * word +: 32] = list[i].rdata;
+      read_event.mask[32 * word +: 32] = '1;
+    end
+    model.add_event(level, stream, index, read_event);
+  endtask
+
+  task automatic read_all(int level, int stream, int index);
+    bit okay;
+    logic [127:0] value;
+    read_entry(level, stream, index, 15, 1, okay, value);
+  endtask
+
+  // Clear an entry through a write of word 0
+  task automatic clear_entry(int level, int stream, int index, bit expect_okay, output bit okay);
+    AhbTransfer transfer;
+    AhbEvent clear_event;
+    transfer = make_transfer(entry_address(level, stream, index, 0), 1'b1, 3'd2, random32());
+    ahb_single(transfer);
+    okay = transfer.done && !transfer.response;
+    if (okay)
+      snapshot_id = SNAPSHOT_EMPTY;
+    if (transfer.aborted) begin
+      snapshot_id = SNAPSHOT_UNKNOWN;
+      clear_event = make_event(EVENT_CLEAR, transfer.start_ps, NEVER, "clear cut by a fabric reset");
+      clear_event.optional = 1;
+      clear_event.drains = level != LEVEL_SLICE;
+      if (transfer.start_ps != 0)
+        model.add_event(level, stream, index, clear_event);
+      return;
+    end
+    if (!okay) begin
+      if (expect_okay)
+        fail($sformatf("AHB clear of stream %0d %s %0d got ERROR", stream, level_name(level), index));
+      return;
+    end
+    clear_event = make_event(EVENT_CLEAR, transfer.start_ps, transfer.end_ps,
+                      $sformatf("clear at cycle %0d", transfer.start_cycle));
+    clear_event.drains = level != LEVEL_SLICE;
+    model.add_event(level, stream, index, clear_event);
+  endtask
+
+  task automatic clear(int level, int stream, int index);
+    bit okay;
+    clear_entry(level, stream, index, 1, okay);
+  endtask
+
+  // Write a 48-bit threshold as word 2 then word 3
+  task automatic write_threshold(int level, int stream, int index, logic [47:0] threshold);
+    AhbTransfer list[$];
+    AhbTransfer low;
+    AhbTransfer high;
+    AhbEvent threshold_event;
+    low = make_transfer(entry_address(level, stream, index, 2), 1'b1, 3'd2, {threshold[15:0], 16'(random32())});
+    high = make_transfer(entry_address(level, stream, index, 3), 1'b1, 3'd2, threshold[47:16]);
+    list.push_back(low);
+    list.push_back(high);
+    ahb_run(list);
+    if (high.done && !high.response)
+      snapshot_id = SNAPSHOT_EMPTY;
+    if (!low.done || low.response || !high.done || high.response) begin
+      fail($sformatf("AHB threshold write of stream %0d %s %0d got ERROR", stream, level_name(level), index));
+      return;
+    end
+    threshold_event = make_event(EVENT_THRESHOLD, high.start_ps, high.end_ps,
+                          $sformatf("threshold write at cycle %0d", high.start_cycle));
+    threshold_event.threshold = threshold;
+    threshold_event.drains = level != LEVEL_SLICE;
+    model.add_event(level, stream, index, threshold_event);
+  endtask
+
+  // One transfer that must get ERROR and change nothing
+  task automatic expect_error(logic [16:0] address, logic write, logic [2:0] size, string what);
+    AhbTransfer transfer;
+    transfer = make_transfer(address, write, size, random32());
+    ahb_single(transfer);
+    if (!transfer.done || !transfer.response)
+      fail($sformatf("AHB %s at 0x%h (size %0d, write %0d) got OKAY, expected ERROR", what, address, size, write));
+  endtask
+
+  // Status word 0 and the timestamp
+  // Words 0, 2 and 3 never wait on the core, so only word 1 may get ERROR while the core is in reset or initializing.
+  task automatic read_status(output logic [31:0] status, output bit okay);
+    AhbTransfer list[$];
+    AhbTransfer word0;
+    AhbTransfer word1;
+    AhbTransfer word2;
+    AhbTransfer word3;
+    string reason;
+    word0 = make_transfer(17'h14000, 1'b0, 3'd2, 32'h0);
+    word1 = make_transfer(17'h14004, 1'b0, 3'd2, 32'h0);
+    word2 = make_transfer(17'h14008, 1'b0, 3'd2, 32'h0);
+    word3 = make_transfer(17'h1400C, 1'b0, 3'd2, 32'h0);
+    list.push_back(word0);
+    list.push_back(word1);
+    list.push_back(word2);
+    list.push_back(word3);
+    ahb_run(list);
+    status = word0.rdata;
+    foreach (list[i])
+      if (i != 1 && (!list[i].done || list[i].response))
+        fail($sformatf("AHB read of status word %0d got ERROR or no response", i));
+    if (word3.done && word3.rdata != 0)
+      fail($sformatf("status word 3 read 0x%h, expected 0", word3.rdata));
+    okay = word0.done && !word0.response && word1.done && !word1.response;
+    if (word0.done && !word0.response && word0.rdata[0] && word1.done && word1.response)
+      fail("status word 0 showed initialization done, then the timestamp read got ERROR");
+    if (!okay || !word2.done || word2.response)
+      return;
+    if (!model.stamp_read({word2.rdata[15:0], word1.rdata}, word1.start_cycle, word1.end_cycle, reason))
+      fail(reason);
+    if (word2.rdata[31:16] != 0)
+      fail($sformatf("status word 2 bits 31:16 read 0x%h, expected 0", word2.rdata[31:16]));
+  endtask
+
+  // One status word 0 read or write, which the core never delays
+  task automatic status_word0(logic write, logic [31:0] wdata, output logic [31:0] status);
+    AhbTransfer transfer;
+    transfer = make_transfer(17'h14000, write, 3'd2, wdata);
+    ahb_single(transfer);
+    if (!transfer.done || transfer.response)
+      fail($sformatf("AHB %s of status word 0 got ERROR or no response", write ? "write" : "read"));
+    status = transfer.rdata;
+  endtask
+
+  // Background AHB reads of random entries that streams have used
+  task automatic background_reader();
+    while (!finished) begin
+      if (background_reads) begin
+        int level;
+        int stream;
+        int index;
+        level = random_range(0, 3);
+        stream = random_range(0, 3);
+        index = level == LEVEL_SLICE ? random_range(0, 63) : random_range(0, 15);
+        read_all(level, stream, index);
+        background_read_count++;
+      end else begin
+        @(posedge fabric_clk);
+      end
+    end
+  endtask
+
+  // Queue one descriptor on a stream
+  function automatic Descriptor send(int k, int flow, int rating_group, int session, int slice, int length);
+    Descriptor item;
+    item = new(k, next_number[k], flow, rating_group, session, slice, length);
+    next_number[k]++;
+    queued[k].push_back(item);
+    return item;
+  endfunction
+
+  function automatic void send_void(int k, int flow, int rating_group, int session, int slice, int length);
+    Descriptor item;
+    item = send(k, flow, rating_group, session, slice, length);
+  endfunction
+
+  function automatic bit stream_idle(int k);
+    return queued[k].size() == 0 && presented[k] == null && outstanding[k].size() == 0;
+  endfunction
+
+  // Wait until every queued descriptor has its verdict
+  task automatic drain(int limit);
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+      busy = 0;
+      for (int k = 0; k < STREAMS; k++)
+        if (!stream_idle(k))
+          busy = 1;
+    end while (busy && waited < limit && !finished);
+    if (busy) begin
+      for (int k = 0; k < STREAMS; k++) begin
+        if (!stream_idle(k)) begin
+          string oldest;
+          oldest = outstanding[k].size() > 0 ? outstanding[k][0].describe() : "none";
+          fail($sformatf("stream %0d: %0d queued, %0d without verdict after %0d cycles, oldest %s",
+                         k, queued[k].size(), outstanding[k].size(), limit, oldest));
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_fabric(int cycles);
+    repeat (cycles) @(posedge fabric_clk);
+  endtask
+
+  // Wait until every stream has raised ready once after a core reset
+  task automatic wait_initialized();
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+      busy = 0;
+      for (int k = 0; k < STREAMS; k++)
+        if (stream_initializing[k])
+          busy = 1;
+    end while (busy && waited < 1000);
+    if (busy)
+      fail("initialization did not end within 1000 cycles of the core reset release");
+  endtask
+
+  // Core reset at the pin, asynchronous to the clock
+  task automatic core_reset(int cycles, real offset);
+    @(posedge core_clk);
+    #(offset);
+    core_rst_n = 0;
+    core_fall_ps = now_ps();
+    core_reset_edges = 0;
+    repeat (cycles) @(posedge core_clk);
+    #(offset);
+    core_rst_n = 1;
+    core_rise_ps = now_ps();
+    core_release_cycle = core_cycle;
+    snapshot_id = SNAPSHOT_UNKNOWN;
+
+    // every descriptor still in flight is dropped
+    for (int k = 0; k < STREAMS; k++) begin
+      foreach (outstanding[k][i])
+        outstanding[k][i].discarded = 1;
+      outstanding[k].delete();
+      verdict_waiting[k] = 0;
+      stream_initializing[k] = 1;
+    end
+    void'(model.check_all());
+    report_model_failures();
+    model.restart(core_release_cycle);
+  endtask
+
+  task automatic fabric_reset(int cycles, real offset);
+    @(posedge fabric_clk);
+    #(offset);
+    fabric_rst_n = 0;
+    repeat (cycles) @(posedge fabric_clk);
+    #(offset);
+    fabric_rst_n = 1;
+    snapshot_id = SNAPSHOT_UNKNOWN;
+  endtask
+
+  int reported_failures = 0;
+
+  function automatic void report_model_failures();
+    while (reported_failures < model.failures.size()) begin
+      fail(model.failures[reported_failures]);
+      reported_failures++;
+    end
+  endfunction
+
+  // Power-on reset of both domains
+  task automatic start_up();
+    for (int k = 0; k < STREAMS; k++) begin
+      presented[k] = null;
+      next_number[k] = 0;
+      valid_percent[k] = 100;
+      ready_percent[k] = 100;
+      ready_hold[k] = 0;
+      accept_count[k] = 0;
+      verdict_count[k] = 0;
+      verdict_waiting[k] = 0;
+      stream_initializing[k] = 1;
+      ready_before[k] = 0;
+      desc_valid[k] = 0;
+      desc_data[k] = '0;
+      verdict_ready[k] = 1;
+    end
+    core_rst_n = 0;
+    fabric_rst_n = 0;
+    wait_core(20);
+    link_checks = 1;
+    wait_core(10);
+    fabric_rst_n = 1;
+    #0.3;
+    core_rst_n = 1;
+    core_release_cycle = core_cycle;
+    model.restart(core_release_cycle);
+    wait_initialized();
+    phase("initialized");
+  endtask
+
+  // Final checks of a run
+  task automatic finish_checks();
+    drain(20000);
+    phase("reference model check");
+    void'(model.check_all());
+    report_model_failures();
+    $display("INFO verdicts per stream %0d %0d %0d %0d, forwarded %0d, session over %0d, slice over %0d",
+             verdict_count[0], verdict_count[1], verdict_count[2], verdict_count[3],
+             forwarded_count, session_over_count, slice_over_count);
+  endtask
+
+  // Read back a sample of the entries that the run touched
+  task automatic read_back(int limit);
+    int ids[$];
+    int picked;
+    picked = 0;
+    foreach (model.entries[id])
+      ids.push_back(id);
+    for (int i = ids.size() - 1; i > 0; i--) begin
+      int j;
+      int swap;
+      j = random_range(0, i);
+      swap = ids[i];
+      ids[i] = ids[j];
+      ids[j] = swap;
+    end
+    foreach (ids[i]) begin
+      Entry target;
+      if (picked >= limit)
+        break;
+      target = model.entries[ids[i]];
+      read_all(target.level, target.stream, target.index);
+      picked++;
+    end
+    $display("INFO read back %0d entries", picked);
+  endtask
+
+  function automatic int random_length();
+    int pick;
+    pick = random_range(0, 99);
+    if (pick < 3)
+      return 0;
+    if (pick < 40)
+      return 64;
+    if (pick < 97)
+      return random_range(65, 1500);
+    return random_range(1501, 9000);
+  endfunction
+
+  // Start measuring verdicts once traffic runs
+  task automatic open_window(int fill, int length);
+    bit running;
+    do begin
+      @(posedge core_clk);
+      running = 0;
+      for (int k = 0; k < STREAMS; k++)
+        if (accept_count[k] > 0)
+          running = 1;
+    end while (!running);
+    window_verdicts = 0;
+    window_start = core_cycle + fill;
+    window_end = window_start + length;
+  endtask
+
+  // Sustained minimum-size workload
+  task automatic test_workload();
+    real rate;
+    phase("workload traffic, 64-byte descriptors, four banks");
+    for (int i = 0; i < 2400; i++)
+      for (int k = 0; k < STREAMS; k++)
+        send_void(k, random_range(0, 511), random_range(0, 255), random_range(0, 255),
+                  (random_range(0, 255) << 2) | k, 64);
+    latency_on = 1;
+    open_window(300, 4000);
+    drain(20000);
+    latency_on = 0;
+    rate = real'(window_verdicts) / 4000.0;
+    $display("FIGURE descriptors_per_cycle %0.4f", rate);
+    $display("FIGURE round_trip_cycles %0d", max_latency);
+    $display("INFO shortest round trip %0d cycles", min_latency);
+    if (rate < RATE_TARGET)
+      fail($sformatf("workload rate %0.4f descriptors per cycle, below %0.3f", rate, RATE_TARGET));
+
+    phase("counter read back");
+    read_back(48);
+    finish_checks();
+  endtask
+
+  // Repeated indices and drops in between
+  task automatic test_same_index();
+    phase("back-to-back descriptors to one flow, rating group, session and slice");
+    write_threshold(LEVEL_SESSION, 0, 7, 48'd100000);
+    write_threshold(LEVEL_SLICE, 0, 9, 48'd150000);
+    for (int i = 0; i < 300; i++)
+      for (int k = 0; k < STREAMS; k++)
+        send_void(k, 5, 6, 7, 8 + k, random_range(64, 1500));
+    drain(10000);
+    for (int k = 0; k < STREAMS; k++) begin
+      read_all(LEVEL_FLOW, k, 5);
+      read_all(LEVEL_RATING_GROUP, k, 6);
+      read_all(LEVEL_SESSION, k, 7);
+      read_all(LEVEL_SLICE, 0, 8 + k);
+    end
+
+    phase("same index 4, 5 and 6 descriptors apart");
+    for (int i = 0; i < 240; i++) begin
+      send_void(0, 100 + i % 4, 100 + i % 4, 100 + i % 4, ((60 + i % 4) << 2) | 0, random_range(0, 1500));
+      send_void(1, 100 + i % 5, 100 + i % 5, 100 + i % 5, ((60 + i % 5) << 2) | 1, random_range(0, 1500));
+      send_void(2, 100 + i % 6, 100 + i % 6, 100 + i % 6, ((60 + i % 6) << 2) | 2, random_range(0, 1500));
+      send_void(3, 100 + i % 4, 110 + i % 5, 120 + i % 6, ((60 + i % 4) << 2) | 3, random_range(0, 1500));
+    end
+    drain(10000);
+    for (int k = 0; k < STREAMS; k++)
+      for (int j = 0; j < 6; j++) begin
+        read_all(LEVEL_FLOW, k, 100 + j);
+        read_all(LEVEL_RATING_GROUP, k, 100 + j);
+        read_all(LEVEL_SESSION, k, 100 + j);
+        read_all(LEVEL_SLICE, 0, ((60 + j) << 2) | k);
+      end
+    for (int j = 0; j < 6; j++) begin
+      read_all(LEVEL_RATING_GROUP, 3, 110 + j);
+      read_all(LEVEL_SESSION, 3, 120 + j);
+    end
+
+    phase("drops by slice and by session in between");
+    for (int j = 0; j < 32; j++)
+      write_threshold(LEVEL_SLICE, 0, 512 + j, 48'd0);
+    write_threshold(LEVEL_SESSION, 0, 150, 48'd0);
+    write_threshold(LEVEL_SESSION, 1, 150, 48'd0);
+    write_threshold(LEVEL_SESSION, 2, 150, 48'd0);
+    write_threshold(LEVEL_SESSION, 3, 150, 48'd0);
+    for (int i = 0; i < 200; i++) begin
+      for (int k = 0; k < STREAMS; k++) begin
+        int pick;
+        int spacing;
+        int slice;
+        int session;
+        pick = random_range(0, 9);
+        spacing = 3 + k;
+        slice = ((130 + i % spacing) << 2) | k;
+        session = 140 + i % spacing;
+        if (pick < 3)
+          slice = 512 + random_range(0, 31);
+        else if (pick < 5)
+          session = 150;
+        send_void(k, 140 + i % spacing, 140 + i % spacing, session, slice, random_range(0, 1500));
+      end
+    end
+    drain(10000);
+    for (int k = 0; k < STREAMS; k++)
+      for (int j = 0; j < 6; j++) begin
+        read_all(LEVEL_FLOW, k, 140 + j);
+        read_all(LEVEL_RATING_GROUP, k, 140 + j);
+        read_all(LEVEL_SESSION, k, 140 + j);
+      end
+
+    phase("three descriptors, the middle one dropped by its slice, at each level");
+    for (int j = 0; j < 12; j++)
+      write_threshold(LEVEL_SLICE, 0, 544 + j, 48'd0);
+    for (int k = 0; k < STREAMS; k++)
+      for (int level = 0; level < 3; level++) begin
+        int base;
+        base = 200 + 4 * level;
+        write_threshold(LEVEL_SESSION, k, base, 48'd1200);
+        for (int i = 0; i < 10; i++)
+          send_void(k, base, base, base, (70 << 2) | k, 100);
+      end
+    drain(10000);
+    for (int k = 0; k < STREAMS; k++)
+      for (int level = 0; level < 3; level++) begin
+        int base;
+        int shared_flow;
+        int shared_group;
+        int shared_session;
+        base = 200 + 4 * level;
+        shared_flow = level == LEVEL_FLOW ? base : base + 1;
+        shared_group = level == LEVEL_RATING_GROUP ? base : base + 1;
+        shared_session = level == LEVEL_SESSION ? base : base + 1;
+        send_void(k, shared_flow, shared_group, shared_session, (71 << 2) | k, 100);
+        send_void(k, level == LEVEL_FLOW ? base : base + 2, level == LEVEL_RATING_GROUP ? base : base + 2,
+                  level == LEVEL_SESSION ? base : base + 2, 544 + 3 * k + level, 100);
+        send_void(k, shared_flow, shared_group, shared_session, (72 << 2) | k, 100);
+        send_void(k, level == LEVEL_FLOW ? base : base + 3, level == LEVEL_RATING_GROUP ? base : base + 3,
+                  level == LEVEL_SESSION ? base : base + 3, (73 << 2) | k, 100);
+      end
+    drain(10000);
+    for (int k = 0; k < STREAMS; k++)
+      for (int level = 0; level < 3; level++)
+        read_all(level, k, 200 + 4 * level);
+    finish_checks();
+  endtask
+
+  // Thresholds, session gate and slice filter
+  task automatic test_threshold();
+    int accepted_before;
+    int accepted_after;
+    real rate;
+
+    phase("session and slice crossings at full rate");
+    for (int k = 0; k < STREAMS; k++) begin
+      write_threshold(LEVEL_SESSION, k, 10, 48'(random_range(3000, 20000)));
+      write_threshold(LEVEL_SLICE, 0, (20 << 2) | k, 48'(random_range(3000, 20000)));
+    end
+    for (int i = 0; i < 120; i++)
+      for (int k = 0; k < STREAMS; k++) begin
+        send_void(k, 10, 10, 10, (30 << 2) | k, random_range(0, 600));
+        send_void(k, 11, 11, 11, (20 << 2) | k, random_range(0, 600));
+      end
+    drain(10000);
+    for (int k = 0; k < STREAMS; k++) begin
+      read_all(LEVEL_SESSION, k, 10);
+      read_all(LEVEL_SLICE, 0, (20 << 2) | k);
+    end
+
+    phase("counts equal to the threshold");
+    for (int k = 0; k < STREAMS; k++) begin
+      write_threshold(LEVEL_SESSION, k, 12, 48'd1000);
+      write_threshold(LEVEL_SLICE, 0, (21 << 2) | k, 48'd1000);
+    end
+    for (int i = 0; i < 12; i++)
+      for (int k = 0; k < STREAMS; k++) begin
+        send_void(k, 12, 12, 12, (22 << 2) | k, 100);
+        send_void(k, 13, 13, 13, (21 << 2) | k, 100);
+      end
+    drain(10000);
+
+    phase("younger descriptor while an older forwarded one waits for its commit");
+    for (int offset = 0; offset < 8; offset++) begin
+      write_threshold(LEVEL_SESSION, 0, 40 + offset, 48'd10000);
+      for (int i = 0; i < 9; i++)
+        send_void(0, 40, 40, 40 + offset, (31 << 2) | 1, 1100);
+    end
+    drain(10000);
+    for (int offset = 0; offset < 8; offset++) begin
+      for (int k = 1; k < STREAMS; k++)
+        for (int i = 0; i < 40; i++)
+          send_void(k, 50, 50, 50, (random_range(32, 200) << 2) | 0, 64);
+      for (int i = 0; i < offset; i++)
+        send_void(0, 51, 51, 51, (33 << 2) | 2, 64);
+      send_void(0, 52, 52, 52, (34 << 2) | 0, 64);
+      send_void(0, 53, 53, 40 + offset, (35 << 2) | 1, 200);
+      send_void(0, 53, 53, 40 + offset, (36 << 2) | 2, 64);
+      send_void(0, 53, 53, 40 + offset, (37 << 2) | 3, 64);
+      drain(10000);
+      read_all(LEVEL_SESSION, 0, 40 + offset);
+    end
+
+    phase("saturation with pending lengths");
+    $display("NOTE a count near 2^48 needs about 2^32 descriptors and is not reachable at the ports; this case is not run");
+
+    phase("stream rate with its session near threshold and its slice over");
+    write_threshold(LEVEL_SLICE, 0, 4, 48'd1000);
+    for (int i = 0; i < 16; i++)
+      send_void(1, 60, 60, 60, 4, 64);
+    write_threshold(LEVEL_SESSION, 0, 30, 48'd10000);
+    for (int i = 0; i < 9; i++)
+      send_void(0, 61, 61, 30, (101 << 2) | 1, 1100);
+    drain(10000);
+    for (int i = 0; i < 700; i++)
+      send_void(0, random_range(0, 511), 62, 30, 4, 64);
+    accepted_before = accept_count[0];
+    wait_core(200);
+    accepted_before = accept_count[0];
+    wait_core(400);
+    accepted_after = accept_count[0];
+    rate = real'(accepted_after - accepted_before) / 400.0;
+    $display("INFO stream 0 rate %0.3f descriptors per cycle with its session near threshold and its slice over", rate);
+    if (accepted_after - accepted_before < 196)
+      fail($sformatf("stream 0 rate %0.3f with its slice over, expected one descriptor every two cycles", rate));
+
+    phase("slice clears during that traffic");
+    for (int k = 1; k < 3; k++) begin
+      valid_percent[k] = 70;
+      for (int i = 0; i < 500; i++)
+        send_void(k, 63, 63, 63, 4, 64);
+    end
+    for (int i = 0; i < 4; i++) begin
+      wait_fabric(random_range(20, 120));
+      clear(LEVEL_SLICE, 0, 4);
+      read_all(LEVEL_SLICE, 0, 4);
+    end
+    wait_fabric(50);
+    write_threshold(LEVEL_SLICE, 0, 4, 48'd1000000);
+    drain(20000);
+    valid_percent[1] = 100;
+    valid_percent[2] = 100;
+    read_all(LEVEL_SLICE, 0, 4);
+    read_all(LEVEL_SESSION, 0, 30);
+    finish_checks();
+  endtask
+
+  // Streams contending for banks and slices
+  task automatic test_contention();
+    longint start_count [STREAMS];
+    longint share [STREAMS];
+    longint total;
+
+    phase("four streams on one bank");
+    for (int i = 0; i < 400; i++)
+      for (int k = 0; k < STREAMS; k++)
+        send_void(k, random_range(0, 511), random_range(0, 255), random_range(0, 255),
+                  random_range(0, 255) << 2, random_range(64, 1500));
+
+    // measure the share of each stream while the bank is saturated
+    wait_core(200);
+    for (int k = 0; k < STREAMS; k++)
+      start_count[k] = accept_count[k];
+    wait_core(1000);
+    total = 0;
+    for (int k = 0; k < STREAMS; k++) begin
+      share[k] = accept_count[k] - start_count[k];
+      total += share[k];
+    end
+    $display("INFO one bank, descriptors accepted in 1000 cycles per stream %0d %0d %0d %0d", share[0], share[1], share[2], share[3]);
+    for (int k = 0; k < STREAMS; k++)
+      if (share[k] < 100)
+        fail($sformatf("stream %0d got %0d of %0d descriptors at a shared bank, not a round-robin share", k, share[k], total));
+    if (total < 450)
+      fail($sformatf("a saturated bank took %0d descriptors in 1000 cycles, expected one every two cycles", total));
+    drain(20000);
+
+    phase("four streams on one slice");
+    for (int i = 0; i < 150; i++)
+      for (int k = 0; k < STREAMS; k++)
+        send_void(k, random_range(0, 511), random_range(0, 255), random_range(0, 255), 12, random_range(0, 1500));
+    drain(20000);
+    read_all(LEVEL_SLICE, 0, 12);
+
+    phase("four streams crossing one slice threshold");
+    write_threshold(LEVEL_SLICE, 0, 13, 48'd60000);
+    for (int i = 0; i < 80; i++)
+      for (int k = 0; k < STREAMS; k++)
+        send_void(k, random_range(0, 511), random_range(0, 255), 20 + k, 13, random_range(200, 1000));
+    drain(20000);
+    read_all(LEVEL_SLICE, 0, 13);
+
+    phase("random slices");
+    for (int i = 0; i < 300; i++)
+      for (int k = 0; k < STREAMS; k++)
+        send_void(k, random_range(0, 511), random_range(0, 255), random_range(0, 255),
+                  random_range(0, 1023), random_range(0, 1500));
+    drain(20000);
+    read_back(40);
+    finish_checks();
+  endtask
+
+  // AHB during traffic, errors and status
+  task automatic test_ahb();
+    logic [31:0] status;
+    bit okay;
+    int carry_reads;
+
+    phase("AHB status register");
+    read_status(status, okay);
+    if (!okay)
+      fail("status read got ERROR after initialization");
+    if (status[1:0] != 2'b11)
+      fail($sformatf("status word 0 read 0x%h, expected initialization done and core reset seen", status));
+    begin
+      AhbTransfer transfer;
+      transfer = make_transfer(17'h14000, 1'b1, 3'd2, 32'h2);
+      ahb_single(transfer);
+      if (transfer.response)
+        fail("status write of bit 1 got ERROR");
+    end
+    read_status(status, okay);
+    if (status[1:0] != 2'b01)
+      fail($sformatf("status word 0 read 0x%h after clearing bit 1, expected 0x1", status));
+
+    phase("AHB error responses");
+    expect_error(entry_address(LEVEL_SESSION, 1, 3, 0), 1'b0, 3'd0, "byte read");
+    expect_error(entry_address(LEVEL_SESSION, 1, 3, 0), 1'b0, 3'd1, "halfword read");
+    expect_error(entry_address(LEVEL_SESSION, 1, 3, 0), 1'b0, 3'd3, "doubleword read");
+    expect_error(entry_address(LEVEL_SLICE, 0, 9, 2), 1'b1, 3'd0, "byte write");
+    expect_error(entry_address(LEVEL_FLOW, 2, 9, 0), 1'b1, 3'd1, "halfword write");
+    expect_error(entry_address(LEVEL_SESSION, 1, 3, 3), 1'b1, 3'd3, "doubleword write");
+    expect_error(entry_address(LEVEL_FLOW, 2, 9, 1) | 17'h1, 1'b0, 3'd2, "misaligned read");
+    expect_error(entry_address(LEVEL_FLOW, 2, 9, 0) | 17'h2, 1'b1, 3'd2, "misaligned write");
+    expect_error(entry_address(LEVEL_SLICE, 0, 9, 3) | 17'h3, 1'b0, 3'd2, "misaligned read");
+    expect_error(17'h14010, 1'b0, 3'd2, "unmapped read");
+    expect_error(17'h14ffc, 1'b1, 3'd2, "unmapped write");
+    expect_error(17'h1fffc, 1'b0, 3'd2, "unmapped read");
+    expect_error(17'h18000, 1'b1, 3'd2, "unmapped write");
+    for (int word = 1; word < 4; word++) begin
+      expect_error(entry_address(LEVEL_FLOW, 1, 17, word), 1'b1, 3'd2, "read-only flow word write");
+      expect_error(entry_address(LEVEL_RATING_GROUP, 1, 17, word), 1'b1, 3'd2, "read-only rating-group word write");
+      expect_error(17'h14000 | 17'(word << 2), 1'b1, 3'd2, "read-only status word write");
+    end
+    expect_error(entry_address(LEVEL_SESSION, 1, 17, 1), 1'b1, 3'd2, "read-only session word write");
+    expect_error(entry_address(LEVEL_SLICE, 0, 17, 1), 1'b1, 3'd2, "read-only slice word write");
+    begin
+      AhbTransfer list[$];
+      AhbTransfer idle;
+      AhbTransfer busy;
+      idle = make_transfer(17'h00000, 1'b0, 3'd2, 32'h0);
+      busy = make_transfer(17'h10000, 1'b1, 3'd2, 32'h0);
+      idle.trans = TRANS_IDLE;
+      busy.trans = TRANS_BUSY;
+      list.push_back(idle);
+      list.push_back(busy);
+      ahb_run(list);
+    end
+    read_all(LEVEL_FLOW, 2, 9);
+    read_all(LEVEL_SESSION, 1, 3);
+    read_all(LEVEL_SLICE, 0, 9);
+    read_all(LEVEL_FLOW, 1, 17);
+    read_all(LEVEL_RATING_GROUP, 1, 17);
+    read_all(LEVEL_SESSION, 1, 17);
+    read_all(LEVEL_SLICE, 0, 17);
+
+    phase("snapshot kept until a clear or threshold write of another entry");
+    for (int variant = 0; variant < 2; variant++) begin
+      int level;
+      int index;
+      logic [127:0] first;
+      logic [127:0] second;
+      AhbTransfer lone;
+      level = variant == 0 ? LEVEL_SESSION : LEVEL_SLICE;
+      index = variant == 0 ? 12 : 48;
+      read_entry(level, 0, index, 15, 1, okay, first);
+      for (int i = 0; i < 5; i++)
+        send_void(0, 12, 12, 12, 48, 100);
+      drain(2000);
+
+      // read word 1 alone from the snapshot taken before the traffic
+      lone = make_transfer(entry_address(level, 0, index, 1), 1'b0, 3'd2, 32'h0);
+      ahb_single(lone);
+      if (!lone.done || lone.response)
+        fail("AHB read of word 1 of the snapshot entry got ERROR");
+      else if (lone.rdata != first[63:32])
+        fail($sformatf("word 1 of the snapshot entry read 0x%h, expected the snapshot's 0x%h", lone.rdata, first[63:32]));
+
+      // empty the snapshot through another entry, so word 1 takes a new one
+      if (variant == 0)
+        clear(LEVEL_FLOW, 0, 13);
+      else
+        write_threshold(LEVEL_SESSION, 1, 13, 48'd500000);
+      read_entry(level, 0, index, 2, 1, okay, second);
+      if (okay && second[63:32] == first[63:32])
+        fail($sformatf("word 1 of stream 0 %s %0d still read the old snapshot after a %s of another entry",
+                       level_name(level), index, variant == 0 ? "clear" : "threshold write"));
+    end
+
+    phase("clears and threshold writes during traffic");
+    for (int i = 0; i < 700; i++)
+      for (int k = 0; k < STREAMS; k++)
+        send_void(k, random_range(0, 3), random_range(0, 3), random_range(0, 3),
+                  (random_range(0, 3) << 2) | k, random_range(64, 1500));
+    wait_core(100);
+    for (int round = 0; round < 3; round++) begin
+      int k;
+      k = random_range(0, 3);
+      clear(LEVEL_FLOW, k, random_range(0, 3));
+      read_all(LEVEL_FLOW, k, random_range(0, 3));
+      clear(LEVEL_RATING_GROUP, k, random_range(0, 3));
+      read_all(LEVEL_RATING_GROUP, k, random_range(0, 3));
+      write_threshold(LEVEL_SESSION, k, random_range(0, 3), 48'(random_range(20000, 200000)));
+      clear(LEVEL_SESSION, k, random_range(0, 3));
+      read_all(LEVEL_SESSION, k, random_range(0, 3));
+      write_threshold(LEVEL_SLICE, 0, (random_range(0, 3) << 2) | k, 48'(random_range(20000, 200000)));
+      clear(LEVEL_SLICE, 0, (random_range(0, 3) << 2) | k);
+      read_all(LEVEL_SLICE, 0, (random_range(0, 3) << 2) | k);
+    end
+    drain(20000);
+    for (int k = 0; k < STREAMS; k++)
+      for (int j = 0; j < 4; j++) begin
+        read_all(LEVEL_FLOW, k, j);
+        read_all(LEVEL_RATING_GROUP, k, j);
+        read_all(LEVEL_SESSION, k, j);
+        read_all(LEVEL_SLICE, 0, (j << 2) | k);
+      end
+
+    phase("throughput with AHB reads running");
+    for (int i = 0; i < 2400; i++)
+      for (int k = 0; k < STREAMS; k++)
+        send_void(k, random_range(0, 15), random_range(0, 15), random_range(0, 15),
+                  (random_range(0, 15) << 2) | k, 64);
+    background_read_count = 0;
+    background_reads = 1;
+    open_window(300, 4000);
+    begin
+      longint reads_before;
+      longint reads_in_window;
+      real rate;
+      while (core_cycle < window_start)
+        @(posedge core_clk);
+      reads_before = background_read_count;
+      while (core_cycle < window_end)
+        @(posedge core_clk);
+      reads_in_window = background_read_count - reads_before + 1;
+      background_reads = 0;
+      rate = real'(window_verdicts) / 4000.0;
+      $display("INFO %0d entry reads in the window, %0.4f descriptors per cycle", reads_in_window, rate);
+      if (window_verdicts < 8000 - reads_in_window - 8)
+        fail($sformatf("rate %0.4f with %0d entry reads running; each read may take one slot", rate, reads_in_window));
+    end
+    drain(20000);
+
+    phase("reads across a 2^32-byte carry");
+    for (int i = 0; i < 65600; i++)
+      send_void(0, 7, 7, 7, 28, 65535);
+    carry_reads = 0;
+    while (accept_count[0] < 65300)
+      @(posedge core_clk);
+    while (accept_count[0] < 65560 && !finished) begin
+      read_all(LEVEL_SESSION, 0, 7);
+      read_all(LEVEL_FLOW, 0, 7);
+      read_all(LEVEL_RATING_GROUP, 0, 7);
+      read_all(LEVEL_SLICE, 0, 28);
+      carry_reads += 4;
+    end
+    $display("INFO %0d snapshot reads across the carry", carry_reads);
+    drain(20000);
+    read_all(LEVEL_SESSION, 0, 7);
+    read_all(LEVEL_SLICE, 0, 28);
+    finish_checks();
+  endtask
+
+  // Verdict backpressure
+  task automatic random_traffic(int count, int pool);
+    for (int i = 0; i < count; i++)
+      for (int k = 0; k < STREAMS; k++)
+        send_void(k, random_range(0, pool - 1), random_range(0, pool - 1), random_range(0, pool - 1),
+                  random_range(0, 4 * pool - 1), random_length());
+  endtask
+
+  task automatic test_backpressure();
+    int most;
+    most = 0;
+
+    phase("long holds of verdict ready");
+    for (int k = 0; k < STREAMS; k++)
+      write_threshold(LEVEL_SESSION, k, 3, 48'(random_range(20000, 60000)));
+    write_threshold(LEVEL_SLICE, 0, 5, 48'd40000);
+    random_traffic(600, 8);
+    for (int round = 0; round < 6; round++) begin
+      int k;
+      k = round % STREAMS;
+      ready_hold[k] = 1;
+      for (int wait_cycle = 0; wait_cycle < random_range(300, 700); wait_cycle++) begin
+        @(posedge core_clk);
+        if (outstanding[k].size() > most)
+          most = outstanding[k].size();
+      end
+      ready_hold[k] = 0;
+    end
+    $display("INFO at most %0d descriptors accepted without a verdict while ready was held", most);
+    if (most > 40)
+      fail($sformatf("stream kept accepting with verdict ready held: %0d outstanding", most));
+    drain(20000);
+
+    phase("verdict ready toggled at random");
+    ready_percent[0] = 50;
+    ready_percent[1] = 20;
+    ready_percent[2] = 90;
+    ready_percent[3] = 35;
+    random_traffic(500, 8);
+    drain(40000);
+
+    phase("partition write while the verdict link is held");
+    ready_percent[0] = 100;
+    ready_percent[1] = 100;
+    ready_percent[2] = 100;
+    ready_percent[3] = 100;
+    random_traffic(200, 8);
+    wait_core(100);
+    ready_hold[2] = 1;
+    held_write_done = 0;
+    fork
+      begin
+        clear(LEVEL_SESSION, 2, 3);
+        held_write_done = 1;
+      end
+    join_none
+    wait_core(500);
+    ready_hold[2] = 0;
+    drain(20000);
+    while (!held_write_done)
+      @(posedge fabric_clk);
+    for (int j = 0; j < 8; j++) begin
+      read_all(LEVEL_SESSION, 2, j);
+      read_all(LEVEL_SLICE, 0, j);
+    end
+    read_back(30);
+    finish_checks();
+  endtask
+
+  // Core reset alone during traffic
+  task automatic test_core_reset();
+    logic [31:0] status;
+    bit okay;
+    logic [127:0] value;
+
+    for (int round = 0; round < 2; round++) begin
+      AhbTransfer waiting;
+      AhbTransfer during[$];
+      bit during_served[$];
+      AhbTransfer after[$];
+      bit after_served[$];
+      AhbTransfer staging;
+      AhbTransfer status_during [4];
+      AhbTransfer status_after [4];
+      AhbTransfer status_last;
+      AhbTransfer high;
+      AhbEvent threshold_event;
+      logic [15:0] staged;
+      logic [31:0] high_word;
+      int staged_stream;
+      longint release_ps;
+
+      phase($sformatf("core reset %0d in mid-traffic with AHB reads", round));
+      write_threshold(LEVEL_SESSION, 1, 200, 48'd5000);
+      write_threshold(LEVEL_SLICE, 0, 900, 48'd7000);
+      for (int k = 0; k < STREAMS; k++)
+        for (int i = 0; i < 10; i++)
+          send_void(k, 300, 200, 200, 900 + k, 500);
+      random_traffic(400, 8);
+      background_reads = 1;
+      wait_core(500 + 100 * round);
+      background_reads = 0;
+      while (ahb_queue.size() != 0 || ahb_address_phase != null || ahb_data_phase != null)
+        @(posedge fabric_clk);
+
+      // clear core reset seen before the reset
+      status_word0(1'b1, 32'h2, status);
+      status_word0(1'b0, 32'h0, status);
+      if (status[1:0] != 2'b01)
+        fail($sformatf("status word 0 read 0x%h after clearing bit 1, expected 0x1", status));
+
+      // reset while one read waits on the core, with the entry in the snapshot
+      read_all(LEVEL_SESSION, 1, 2);
+      waiting = make_transfer(entry_address(LEVEL_SESSION, 1, 2, 0), 1'b0, 3'd2, 32'h0);
+      ahb_queue.push_back(waiting);
+      while (waiting.start_ps == 0)
+        @(posedge fabric_clk);
+      fork
+        core_reset(100, 0.2 + 0.3 * round);
+      join_none
+      wait_fabric(4);
+
+      // entry and timestamp accesses get ERROR, the status words and the staging write do not
+      staged_stream = 2 + round;
+      staged = 16'(random32());
+      staging = make_transfer(entry_address(LEVEL_SESSION, staged_stream, 210, 2), 1'b1, 3'd2, {staged, 16'(random32())});
+      for (int i = 0; i < 3; i++) begin
+        during.push_back(make_transfer(entry_address(LEVEL_FLOW, 0, i, 0), 1'b0, 3'd2, 32'h0));
+        during_served.push_back(0);
+      end
+      during.push_back(make_transfer(entry_address(LEVEL_FLOW, 0, 3, 0), 1'b1, 3'd2, 32'h0));
+      during_served.push_back(0);
+      during.push_back(make_transfer(entry_address(LEVEL_SLICE, 0, 3, 3), 1'b1, 3'd2, 32'h1));
+      during_served.push_back(0);
+      during.push_back(make_transfer(entry_address(LEVEL_SESSION, 1, 2, 1), 1'b0, 3'd2, 32'h0));
+      during_served.push_back(0);
+      for (int word = 0; word < 4; word++) begin
+        status_during[word] = make_transfer(17'h14000 | 17'(word << 2), 1'b0, 3'd2, 32'h0);
+        during.push_back(status_during[word]);
+        during_served.push_back(word != 1);
+      end
+      if (round == 0) begin
+        during.push_back(staging);
+        during_served.push_back(1);
+      end
+      ahb_run(during);
+      if (waiting.done && !waiting.response && waiting.end_ps > 0)
+        $display("INFO the waiting read ended with OKAY before the reset was seen");
+      else if (!waiting.done || !waiting.response)
+        fail("AHB read waiting on the core at the core reset did not end with ERROR");
+      foreach (during[i]) begin
+        if (during_served[i] && (!during[i].done || during[i].response))
+          fail($sformatf("AHB transfer at 0x%h (write %0d) during the core reset got ERROR, expected OKAY",
+                         during[i].address, during[i].write));
+        if (!during_served[i] && (!during[i].done || !during[i].response))
+          fail($sformatf("AHB transfer at 0x%h (write %0d) during the core reset got OKAY, expected ERROR",
+                         during[i].address, during[i].write));
+      end
+      if (status_during[0].start_ps - core_fall_ps < longint'(20.0 * core_period * 1000.0)
+          || (core_rst_n == 1 && during[during.size() - 1].end_ps > core_rise_ps))
+        fail("bench: the transfers meant for the core reset did not fall inside it");
+      if (status_during[0].rdata[1:0] != 2'b10)
+        fail($sformatf("status word 0 read 0x%h during the core reset, expected 0x2", status_during[0].rdata));
+      if (status_during[3].rdata != 0)
+        fail($sformatf("status word 3 read 0x%h during the core reset, expected 0", status_during[3].rdata));
+
+      // transfers in the first fabric cycle after the release and during initialization
+      wait (core_rst_n == 1);
+      release_ps = now_ps();
+      for (int i = 0; i < 3; i++) begin
+        after.push_back(make_transfer(entry_address(LEVEL_SESSION, 1, 2, i), 1'b0, 3'd2, 32'h0));
+        after_served.push_back(0);
+      end
+      for (int word = 0; word < 4; word++) begin
+        status_after[word] = make_transfer(17'h14000 | 17'(word << 2), 1'b0, 3'd2, 32'h0);
+        after.push_back(status_after[word]);
+        after_served.push_back(word != 1);
+      end
+      after.push_back(make_transfer(entry_address(LEVEL_RATING_GROUP, 1, 2, 0), 1'b1, 3'd2, 32'h0));
+      after_served.push_back(0);
+      if (round == 1) begin
+        after.push_back(staging);
+        after_served.push_back(1);
+      end
+
+      // write 1 to bit 1 while the core initializes
+      after.push_back(make_transfer(17'h14000, 1'b1, 3'd2, 32'h2));
+      after_served.push_back(1);
+      status_last = make_transfer(17'h14000, 1'b0, 3'd2, 32'h0);
+      after.push_back(status_last);
+      after_served.push_back(1);
+      ahb_run(after);
+      foreach (after[i]) begin
+        if (after_served[i] && (!after[i].done || after[i].response))
+          fail($sformatf("AHB transfer at 0x%h (write %0d) during initialization got ERROR, expected OKAY",
+                         after[i].address, after[i].write));
+        if (!after_served[i] && (!after[i].done || !after[i].response))
+          fail($sformatf("AHB transfer at 0x%h (write %0d) during initialization got OKAY, expected ERROR",
+                         after[i].address, after[i].write));
+      end
+      if (after[0].start_ps - release_ps > 4000)
+        fail("bench: the first transfer after the core reset started late");
+      if (status_last.end_cycle - core_release_cycle > 200)
+        fail("bench: the transfers during initialization ended more than 200 cycles after the release");
+      if (status_after[0].rdata[1:0] != 2'b10)
+        fail($sformatf("status word 0 read 0x%h during initialization, expected 0x2", status_after[0].rdata));
+      if (status_after[3].rdata != 0)
+        fail($sformatf("status word 3 read 0x%h during initialization, expected 0", status_after[3].rdata));
+      if (status_last.rdata[1:0] != 2'b10)
+        fail($sformatf("status word 0 read 0x%h after writing 1 to bit 1 during initialization, expected 0x2",
+                       status_last.rdata));
+      wait_initialized();
+
+      // the first status read after initialization, then an entry read
+      begin
+        int tries;
+        tries = 0;
+        do begin
+          read_status(status, okay);
+          tries++;
+        end while (!okay && tries < 20);
+        if (!okay)
+          fail("status reads still get ERROR 20 reads after initialization ended");
+        if (status[1:0] != 2'b11)
+          fail($sformatf("status word 0 read 0x%h after a core reset, expected 0x3", status));
+      end
+      read_entry(LEVEL_SESSION, 1, 200, 15, 1, okay, value);
+      if (okay && value != {48'hffff_ffff_ffff, 32'h0, 48'h0})
+        fail($sformatf("session entry not reinitialized after the core reset: 0x%h", value));
+      read_entry(LEVEL_SLICE, 0, 900, 15, 1, okay, value);
+      if (okay && value != {48'hffff_ffff_ffff, 32'h0, 48'h0})
+        fail($sformatf("slice entry not reinitialized after the core reset: 0x%h", value));
+      for (int k = 0; k < STREAMS; k++) begin
+        read_entry(LEVEL_FLOW, k, 300, 15, 1, okay, value);
+        if (okay && value != '0)
+          fail($sformatf("flow entry not reinitialized after the core reset: 0x%h", value));
+        read_all(LEVEL_RATING_GROUP, k, 200);
+        read_all(LEVEL_SESSION, k, 200);
+      end
+
+      // complete the threshold staged while the core was away
+      high_word = random32();
+      high = make_transfer(entry_address(LEVEL_SESSION, staged_stream, 210, 3), 1'b1, 3'd2, high_word);
+      ahb_single(high);
+      if (!high.done || high.response) begin
+        fail("threshold high word write after the core reset got ERROR");
+      end else begin
+        snapshot_id = SNAPSHOT_EMPTY;
+        threshold_event = make_event(EVENT_THRESHOLD, high.start_ps, high.end_ps,
+                                     $sformatf("threshold write at cycle %0d, staged during the core reset", high.start_cycle));
+        threshold_event.threshold = {high_word, staged};
+        threshold_event.drains = 1;
+        model.add_event(LEVEL_SESSION, staged_stream, 210, threshold_event);
+      end
+      read_all(LEVEL_SESSION, staged_stream, 210);
+
+      // traffic resumes with the descriptors presented through the reset
+      drain(20000);
+      random_traffic(200, 8);
+      drain(20000);
+      read_back(20);
+    end
+    finish_checks();
+  endtask
+
+  // Fabric reset alone during AHB traffic
+  task automatic test_fabric_reset();
+    logic [127:0] value;
+    bit okay;
+    logic [31:0] status;
+
+    phase("staged threshold bits and core reset seen cleared by a fabric reset");
+    status_word0(1'b0, 32'h0, status);
+    if (status[1:0] != 2'b11)
+      fail($sformatf("status word 0 read 0x%h after start-up, expected 0x3", status));
+    begin
+      AhbTransfer low;
+      low = make_transfer(entry_address(LEVEL_SESSION, 0, 5, 2), 1'b1, 3'd2, 32'habcd_0000);
+      ahb_single(low);
+      if (low.response)
+        fail("threshold low word write got ERROR");
+    end
+    fabric_reset(6, 0.7);
+    begin
+      AhbTransfer high;
+      AhbEvent threshold_event;
+      high = make_transfer(entry_address(LEVEL_SESSION, 0, 5, 3), 1'b1, 3'd2, 32'h0000_0001);
+      ahb_single(high);
+      if (high.response)
+        fail("threshold high word write got ERROR");
+      snapshot_id = SNAPSHOT_EMPTY;
+      threshold_event = make_event(EVENT_THRESHOLD, high.start_ps, high.end_ps, "threshold write after a fabric reset");
+      threshold_event.threshold = 48'h0000_0001_0000;
+      threshold_event.drains = 1;
+      model.add_event(LEVEL_SESSION, 0, 5, threshold_event);
+    end
+    read_all(LEVEL_SESSION, 0, 5);
+    status_word0(1'b0, 32'h0, status);
+    if (status[1:0] != 2'b01)
+      fail($sformatf("status word 0 read 0x%h after a fabric reset, expected 0x1", status));
+
+    for (int round = 0; round < 4; round++) begin
+      AhbTransfer first[$];
+      phase($sformatf("fabric reset %0d during AHB traffic", round));
+      random_traffic(300, 6);
+      for (int j = 0; j < 6; j++)
+        send_void(0, 1, 1, 5, 1, 1000);
+      wait_core(150);
+
+      // cut a transfer in its data phase
+      cut_done = 0;
+      fork
+        begin
+          bit cleared;
+          case (round)
+            0: read_entry(LEVEL_SESSION, 1, 2, 15, 0, cleared, value);
+            1: clear_entry(LEVEL_SESSION, 2, 3, 0, cleared);
+            2: clear_entry(LEVEL_SLICE, 0, 5, 0, cleared);
+            default: clear_entry(LEVEL_FLOW, 3, 1, 0, cleared);
+          endcase
+          cut_done = 1;
+        end
+      join_none
+      while (ahb_data_phase == null)
+        @(posedge fabric_clk);
+      wait_fabric(round == 0 ? 1 : 3);
+      fork
+        fabric_reset(5, 0.4 + 0.2 * round);
+      join_none
+      wait (fabric_rst_n == 0);
+      while (!cut_done)
+        @(posedge fabric_clk);
+
+      // a transfer in the first cycle after the release
+      for (int word = 0; word < 4; word++) begin
+        AhbTransfer transfer;
+        transfer = make_transfer(entry_address(LEVEL_SESSION, round % 4, 2 + round % 2, word), 1'b0, 3'd2, 32'h0);
+        first.push_back(transfer);
+      end
+      wait (fabric_rst_n == 1);
+      ahb_run(first);
+      begin
+        AhbEvent read_event;
+        bit all_okay;
+        read_event = make_event(EVENT_READ, first[0].start_ps, first[0].end_ps, "read in the first cycle after a fabric reset");
+        all_okay = 1;
+        foreach (first[i]) begin
+          if (!first[i].done || first[i].response)
+            all_okay = 0;
+          read_event.value[32 * i +: 32] = first[i].rdata;
+        end
+        read_event.mask = '1;
+        if (!all_okay)
+          fail("AHB read in the first cycle after a fabric reset did not complete with OKAY");
+        else
+          model.add_event(LEVEL_SESSION, round % 4, 2 + round % 2, read_event);
+        snapshot_id = entry_id(LEVEL_SESSION, round % 4, 2 + round % 2);
+      end
+      drain(20000);
+      read_all(LEVEL_SESSION, 2, 3);
+      read_all(LEVEL_SLICE, 0, 5);
+      read_all(LEVEL_FLOW, 3, 1);
+      read_all(LEVEL_SESSION, 0, 5);
+    end
+    read_back(20);
+    finish_checks();
+  endtask
+
+  // Test mode and the return to functional mode
+  task automatic test_test_mode();
+    phase("functional traffic before test mode");
+    random_traffic(100, 8);
+    drain(10000);
+    read_back(10);
+    void'(model.check_all());
+    report_model_failures();
+
+    phase("phase 0 held low outside test mode");
+    repeat (40) begin
+      @(posedge test_clk);
+      if (test_phase0_out !== 1'b0)
+        fail("test_phase0_out not low while test_mode is low");
+    end
+
+    phase("test mode, capture, phases at 100 MHz");
+    link_checks = 0;
+    drive_enable = 0;
+    @(posedge test_clk);
+    #0.2;
+    phase_rises = 0;
+    phase_watch = 1;
+    test_mode = 1;
+    begin
+      longint entered_ps;
+      entered_ps = now_ps();
+      while (phase_rises == 0 && now_ps() - entered_ps < 30000)
+        #0.1;
+      if (phase_rises == 0)
+        fail("test_phase0_out did not rise within 30 ns of test mode");
+      else if (phase_rise_ps - entered_ps > 5100)
+        fail($sformatf("test_phase0_out first rose %0d ps after test mode, so phase 0 was not the first phase", phase_rise_ps - entered_ps));
+      while (now_ps() - entered_ps < 230000)
+        #1.0;
+      $display("INFO test_phase0_out rose %0d times in 230 ns of test mode", phase_rises);
+      if (phase_rises < 22 || phase_rises > 24)
+        fail($sformatf("test_phase0_out rose %0d times in 230 ns, expected 23", phase_rises));
+    end
+    phase_watch = 0;
+    test_mode = 0;
+    repeat (10) @(posedge test_clk);
+    if (test_phase0_out !== 1'b0)
+      fail("test_phase0_out not low after test mode ended");
+
+    phase("back to functional mode");
+    for (int k = 0; k < STREAMS; k++) begin
+      outstanding[k].delete();
+      verdict_waiting[k] = 0;
+      stream_initializing[k] = 1;
+    end
+    core_rst_n = 0;
+    fabric_rst_n = 0;
+    wait_core(20);
+    link_checks = 1;
+    drive_enable = 1;
+    fabric_rst_n = 1;
+    #0.3;
+    core_rst_n = 1;
+    core_release_cycle = core_cycle;
+    snapshot_id = SNAPSHOT_UNKNOWN;
+    model.restart(core_release_cycle);
+    wait_initialized();
+    random_traffic(300, 8);
+    drain(10000);
+    read_back(30);
+    finish_checks();
+  endtask
+
+  // Random mixed traffic
+  task automatic ahb_random_operation();
+    int level;
+    int stream;
+    int index;
+    int pick;
+    logic [127:0] value;
+    bit okay;
+    logic [31:0] status;
+    level = random_range(0, 3);
+    stream = random_range(0, 3);
+    index = random_range(0, 7);
+    pick = random_range(0, 99);
+    if (level == LEVEL_SLICE)
+      index = random_range(0, 31);
+    if (pick < 40) begin
+      read_all(level, stream, index);
+    end else if (pick < 48) begin
+      int word;
+      word = random_range(1, 3);
+      if (snapshot_id != entry_id(level, stream, index) && snapshot_id != SNAPSHOT_UNKNOWN)
+        read_entry(level, stream, index, 1 << word, 1, okay, value);
+    end else if (pick < 62) begin
+      clear(level, stream, index);
+    end else if (pick < 78) begin
+      if (level >= LEVEL_SESSION)
+        write_threshold(level, stream, index, 48'(random_range(0, 60000)));
+      else
+        write_threshold(LEVEL_SESSION, stream, index, 48'(random_range(5000, 60000)));
+    end else if (pick < 86) begin
+      read_status(status, okay);
+      if (!okay || status[0] != 1'b1)
+        fail($sformatf("status read 0x%h, okay %0d", status, okay));
+    end else if (pick < 94) begin
+      expect_error(entry_address(level, stream, index, random_range(0, 3)) | 17'(random_range(1, 3)), 1'b0, 3'd2, "misaligned read");
+    end else begin
+      expect_error(entry_address(LEVEL_FLOW, stream, index, random_range(1, 3)), 1'b1, 3'd2, "read-only word write");
+    end
+  endtask
+
+  task automatic test_random();
+    phase($sformatf("random mixed traffic, seed %0d", seed));
+    for (int j = 0; j < 6; j++)
+      write_threshold(LEVEL_SESSION, random_range(0, 3), random_range(0, 7), 48'(random_range(2000, 40000)));
+    for (int j = 0; j < 8; j++)
+      write_threshold(LEVEL_SLICE, 0, random_range(0, 31), 48'(random_range(4000, 60000)));
+    for (int k = 0; k < STREAMS; k++) begin
+      valid_percent[k] = random_range(40, 100);
+      ready_percent[k] = random_range(50, 100);
+    end
+    for (int i = 0; i < 1500; i++)
+      for (int k = 0; k < STREAMS; k++)
+        send_void(k, random_range(0, 7), random_range(0, 7), random_range(0, 7), random_range(0, 31), random_length());
+    for (int round = 0; round < 60; round++) begin
+      ahb_random_operation();
+      if (random_range(0, 9) == 0) begin
+        int k;
+        k = random_range(0, 3);
+        ready_hold[k] = 1;
+        wait_core(random_range(50, 300));
+        ready_hold[k] = 0;
+      end
+      if (random_range(0, 9) == 0) begin
+        int k;
+        k = random_range(0, 3);
+        valid_percent[k] = random_range(30, 100);
+        ready_percent[k] = random_range(30, 100);
+      end
+    end
+    for (int k = 0; k < STREAMS; k++)
+      ready_percent[k] = 100;
+    drain(40000);
+    read_back(40);
+    finish_checks();
+  endtask
+
+  // Watchdog
+  initial begin
+    #3000000.0;
+    fail("watchdog: the run did not finish within 3 ms of simulated time");
+    finish_bench();
+  end
+
+  // Main sequence
+  initial begin
+    model = new;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ (64'(seed) * 64'h2545_f491_4f6c_dd1d);
+    for (int k = 0; k < STREAMS; k++) begin
+      desc_valid[k] = 0;
+      desc_data[k] = '0;
+      verdict_ready[k] = 1;
+      presented[k] = null;
+    end
+    $display("INFO test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+    fork
+      background_reader();
+    join_none
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "same_index": test_same_index();
+      "threshold": test_threshold();
+      "contention": test_contention();
+      "ahb": test_ahb();
+      "backpressure": test_backpressure();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "test_mode": test_test_mode();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
