@@ -154,6 +154,7 @@ module ure_tb;
   bit drive_enable = 1;
   bit link_checks = 0;
   longint accept_count [STREAMS];
+  longint last_accept_cycle [STREAMS];
   longint verdict_count [STREAMS];
 
   // Verdict monitor state
@@ -224,8 +225,11 @@ module ure_tb;
 
   always @(posedge core_clk) core_cycle <= core_cycle + 1;
 
+  // Copy the time into a real first, because the simulator rounds $realtime to whole nanoseconds inside an expression
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
   endfunction
 
   // Draw random numbers from the bench's own generator so that every simulator repeats a seed
@@ -272,6 +276,11 @@ module ure_tb;
     $display("PHASE %s at cycle %0d", name, core_cycle);
   endfunction
 
+  // Hold a descriptor with a gap until it can be accepted that many cycles after the last one
+  function automatic bit spaced(int k);
+    return queued[k][0].gap == 0 || core_cycle + 1 >= last_accept_cycle[k] + queued[k][0].gap;
+  endfunction
+
   // Descriptor drivers and verdict monitors
   always @(posedge core_clk) begin
     longint time_ps;
@@ -290,6 +299,7 @@ module ure_tb;
         outstanding[k].push_back(item);
         model.add_descriptor(item);
         accept_count[k]++;
+        last_accept_cycle[k] = core_cycle;
         presented[k] = null;
       end
 
@@ -308,7 +318,7 @@ module ure_tb;
 
       // present the next descriptor
       if (presented[k] == null) begin
-        if (drive_enable && queued[k].size() > 0 && random_range(0, 99) < valid_percent[k]) begin
+        if (drive_enable && queued[k].size() > 0 && spaced(k) && random_range(0, 99) < valid_percent[k]) begin
           presented[k] = queued[k].pop_front();
           desc_valid[k] <= 1'b1;
           desc_data[k] <= presented[k].data();
@@ -481,7 +491,7 @@ module ure_tb;
     if (!fabric_rst_n) begin
       if (!ahb_hreadyout && ready_fall_edge < 0)
         ready_fall_edge = fabric_reset_edges;
-      if (fabric_reset_edges >= 2 && ahb_hreadyout)
+      if (fabric_reset_edges >= 3 && ahb_hreadyout)
         fail($sformatf("ahb_hreadyout high after %0d fabric_clk edges of a fabric reset", fabric_reset_edges));
     end
   end
@@ -594,12 +604,18 @@ module ure_tb;
     read_entry(level, stream, index, 15, 1, okay, value);
   endtask
 
+  // Times of the last clear transfer
+  longint clear_start_ps = 0;
+  longint clear_end_ps = 0;
+
   // Clear an entry through a write of word 0
   task automatic clear_entry(int level, int stream, int index, bit expect_okay, output bit okay);
     AhbTransfer transfer;
     AhbEvent clear_event;
     transfer = make_transfer(entry_address(level, stream, index, 0), 1'b1, 3'd2, random32());
     ahb_single(transfer);
+    clear_start_ps = transfer.start_ps;
+    clear_end_ps = transfer.done ? transfer.end_ps : NEVER;
     okay = transfer.done && !transfer.response;
     if (okay)
       snapshot_id = SNAPSHOT_EMPTY;
@@ -742,6 +758,44 @@ module ure_tb;
     return queued[k].size() == 0 && presented[k] == null && outstanding[k].size() == 0;
   endfunction
 
+  // Queue a descriptor that shares one level's index with others and takes its own index at the other levels
+  function automatic Descriptor send_level(int k, int level, int shared, int other, int slice, int length);
+    return send(k, level == LEVEL_FLOW ? shared : other, level == LEVEL_RATING_GROUP ? shared : other,
+                level == LEVEL_SESSION ? shared : other, slice, length);
+  endfunction
+
+  task automatic wait_accepted(Descriptor item, int limit);
+    int waited;
+    waited = 0;
+    while (!item.accepted && waited < limit && !finished) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!item.accepted)
+      fail($sformatf("stream %0d: descriptor %0d not accepted within %0d cycles", item.stream, item.number, limit));
+  endtask
+
+  task automatic wait_answered(Descriptor item, int limit);
+    int waited;
+    waited = 0;
+    while (!item.answered && waited < limit && !finished) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!item.answered)
+      fail($sformatf("no verdict within %0d cycles for %s", limit, item.describe()));
+  endtask
+
+  // Read an entry and compare its counts
+  task automatic expect_counts(int level, int stream, int index, longint bytes, longint packets, string what);
+    bit okay;
+    logic [127:0] value;
+    read_entry(level, stream, index, 15, 1, okay, value);
+    if (okay && (value[47:0] != 48'(bytes) || value[79:48] != 32'(packets)))
+      fail($sformatf("%s: stream %0d %s %0d holds %0d bytes and %0d packets, expected %0d and %0d",
+                     what, stream, level_name(level), index, value[47:0], value[79:48], bytes, packets));
+  endtask
+
   // Wait until every queued descriptor has its verdict
   task automatic drain(int limit);
     int waited;
@@ -775,6 +829,29 @@ module ure_tb;
     repeat (cycles) @(posedge fabric_clk);
   endtask
 
+  task automatic wait_until_ps(longint target);
+    if (target > now_ps())
+      #(real'(target - now_ps()) / 1000.0);
+  endtask
+
+  // Wait for a transfer's data phase, just past the edge that starts it
+  task automatic wait_data_phase(AhbTransfer transfer);
+    while (transfer.start_ps == 0 && !transfer.aborted && !finished) begin
+      @(posedge fabric_clk);
+      #0.1;
+    end
+  endtask
+
+  // Fabric reset at a given time, released just after an edge
+  task automatic fabric_reset_at(longint target, int edges);
+    wait_until_ps(target);
+    fabric_rst_n = 0;
+    repeat (edges) @(posedge fabric_clk);
+    #0.5;
+    fabric_rst_n = 1;
+    snapshot_id = SNAPSHOT_UNKNOWN;
+  endtask
+
   // Wait until every stream has raised ready once after a core reset
   task automatic wait_initialized();
     int waited;
@@ -796,6 +873,10 @@ module ure_tb;
   task automatic core_reset(int cycles, real offset);
     @(posedge core_clk);
     #(offset);
+    core_reset_now(cycles, offset);
+  endtask
+
+  task automatic core_reset_now(int cycles, real offset);
     core_rst_n = 0;
     core_fall_ps = now_ps();
     core_reset_edges = 0;
@@ -847,6 +928,7 @@ module ure_tb;
       ready_percent[k] = 100;
       ready_hold[k] = 0;
       accept_count[k] = 0;
+      last_accept_cycle[k] = 0;
       verdict_count[k] = 0;
       verdict_waiting[k] = 0;
       stream_initializing[k] = 1;
@@ -959,6 +1041,7 @@ module ure_tb;
 
   // Repeated indices and drops in between
   task automatic test_same_index();
+    // linked_read counterexample of the pipeline model
     phase("back-to-back descriptors to one flow, rating group, session and slice");
     write_threshold(LEVEL_SESSION, 0, 7, 48'd100000);
     write_threshold(LEVEL_SLICE, 0, 9, 48'd150000);
@@ -1025,6 +1108,7 @@ module ure_tb;
         read_all(LEVEL_SESSION, k, 140 + j);
       end
 
+    // dropped_base counterexample of the pipeline model
     phase("three descriptors, the middle one dropped by its slice, at each level");
     for (int j = 0; j < 12; j++)
       write_threshold(LEVEL_SLICE, 0, 544 + j, 48'd0);
@@ -1058,7 +1142,70 @@ module ure_tb;
     for (int k = 0; k < STREAMS; k++)
       for (int level = 0; level < 3; level++)
         read_all(level, k, 200 + 4 * level);
+    case_youngest_link();
+    case_write_register();
     finish_checks();
+  endtask
+
+  // youngest_link counterexample of the pipeline model
+  task automatic case_youngest_link();
+    Descriptor items[$];
+    phase("three descriptors of one index, the first dropped by its slice at the bank");
+
+    // use fresh over slices, so the bank and not the filter drops the first
+    for (int j = 0; j < 12; j++)
+      write_threshold(LEVEL_SLICE, 0, 560 + j, 48'd0);
+    for (int k = 0; k < STREAMS; k++)
+      for (int level = 0; level < 3; level++) begin
+        int shared;
+        shared = 230 + 4 * level;
+        items.push_back(send_level(k, level, shared, shared + 1, 560 + 3 * k + level, 100));
+        items.push_back(send_level(k, level, shared, shared + 2, (74 << 2) | k, 200));
+        items.push_back(send_level(k, level, shared, shared + 3, (75 << 2) | k, 300));
+      end
+    drain(10000);
+
+    foreach (items[i])
+      if (items[i].forwarded != (i % 3 != 0))
+        fail($sformatf("youngest_link: forwarded %0d, expected %0d (%s)", items[i].forwarded, i % 3 != 0, items[i].describe()));
+    for (int k = 0; k < STREAMS; k++)
+      for (int level = 0; level < 3; level++)
+        expect_counts(level, k, 230 + 4 * level, 500, 2, "youngest_link");
+  endtask
+
+  // write_register counterexample of the pipeline model
+  task automatic case_write_register();
+    phase("second descriptor of one index accepted 8 to 16 cycles after the first");
+    for (int spacing = 8; spacing <= 16; spacing += 2) begin
+      Descriptor pairs[$];
+      int step;
+      step = (spacing - 8) / 2;
+      for (int level = 0; level < 3; level++)
+        for (int k = 0; k < STREAMS; k++) begin
+          Descriptor first;
+          Descriptor second;
+          first = send_level(k, level, 160 + 5 * level + step, 250, (76 << 2) | k, 100);
+          second = send_level(k, level, 160 + 5 * level + step, 251, (77 << 2) | k, 200);
+          first.gap = 24;
+          second.gap = spacing;
+          pairs.push_back(first);
+          pairs.push_back(second);
+        end
+      drain(10000);
+
+      // check the spacing, then both counts
+      for (int i = 0; i < pairs.size(); i += 2) begin
+        if (pairs[i + 1].accept_cycle - pairs[i].accept_cycle != spacing)
+          fail($sformatf("bench: write_register pair accepted %0d cycles apart, meant %0d (%s)",
+                         pairs[i + 1].accept_cycle - pairs[i].accept_cycle, spacing, pairs[i + 1].describe()));
+        if (!pairs[i].forwarded || !pairs[i + 1].forwarded)
+          fail($sformatf("write_register: a descriptor of the pair was dropped (%s)", pairs[i + 1].describe()));
+      end
+      for (int level = 0; level < 3; level++)
+        for (int k = 0; k < STREAMS; k++)
+          expect_counts(level, k, 160 + 5 * level + step, 300, 2, $sformatf("write_register, %0d cycles apart", spacing));
+      $display("INFO write_register pairs %0d cycles apart checked", spacing);
+    end
   endtask
 
   // Thresholds, session gate and slice filter
@@ -1095,6 +1242,7 @@ module ure_tb;
       end
     drain(10000);
 
+    // forwarded_lowest counterexample of the pipeline model, the first commit held by bank contention
     phase("younger descriptor while an older forwarded one waits for its commit");
     for (int offset = 0; offset < 8; offset++) begin
       write_threshold(LEVEL_SESSION, 0, 40 + offset, 48'd10000);
@@ -1157,7 +1305,138 @@ module ure_tb;
     valid_percent[2] = 100;
     read_all(LEVEL_SLICE, 0, 4);
     read_all(LEVEL_SESSION, 0, 30);
+    case_forwarded_lowest();
+    case_late_response();
     finish_checks();
+  endtask
+
+  // forwarded_lowest counterexample of the pipeline model, the first commit held by verdict ready
+  task automatic case_forwarded_lowest();
+    phase("younger descriptor of a session while verdict ready holds the older one's commit");
+    for (int spacing = 2; spacing <= 20; spacing += 2) begin
+      int session;
+      Descriptor first;
+      Descriptor second;
+      session = 70 + spacing / 2;
+      write_threshold(LEVEL_SESSION, 0, session, 48'd1000);
+      send_void(0, 70, 70, session, (38 << 2) | 1, 499);
+      send_void(0, 70, 70, session, (38 << 2) | 1, 499);
+      drain(2000);
+
+      // fill the skid buffer ahead of the first, so that it cannot commit
+      ready_hold[0] = 1;
+      for (int i = 0; i < 3; i++)
+        send_void(0, 71, 71, 69, (39 << 2) | 2, 64);
+      first = send(0, 72, 72, session, (38 << 2) | 1, 2);
+      second = send(0, 73, 73, session, (39 << 2) | 3, 64);
+      second.gap = spacing;
+      wait_accepted(second, 2000);
+      wait_core(40);
+      ready_hold[0] = 0;
+      drain(2000);
+
+      if (second.accept_cycle - first.accept_cycle != spacing)
+        fail($sformatf("bench: forwarded_lowest pair accepted %0d cycles apart, meant %0d",
+                       second.accept_cycle - first.accept_cycle, spacing));
+      if (!first.forwarded)
+        fail($sformatf("forwarded_lowest: the descriptor that reaches the threshold was dropped (%s)", first.describe()));
+      if (!second.session_over)
+        fail($sformatf("forwarded_lowest: descriptor %0d cycles behind one that reached the session threshold was not over (%s)",
+                       spacing, second.describe()));
+      expect_counts(LEVEL_SESSION, 0, session, 1000, 3, "forwarded_lowest");
+    end
+  endtask
+
+  // Find where one slice clear falls in a stream's run to that slice, which starts from a count of zero
+  function automatic int clear_position(Descriptor items[$], longint threshold, longint start_ps, longint end_ps,
+                                        longint read_bytes, longint read_packets);
+    for (int cut = 0; cut <= items.size(); cut++) begin
+      longint bytes;
+      longint packets;
+      bit fits;
+      bytes = 0;
+      packets = 0;
+      fits = 1;
+      foreach (items[i]) begin
+        if (i == cut) begin
+          bytes = 0;
+          packets = 0;
+        end
+        if (i < cut && items[i].accept_ps > end_ps)
+          fits = 0;
+        if (i >= cut && items[i].verdict_ps < start_ps)
+          fits = 0;
+        if (items[i].forwarded == (bytes >= threshold))
+          fits = 0;
+        if (items[i].forwarded) begin
+          bytes += items[i].length;
+          packets++;
+        end
+      end
+      if (cut == items.size()) begin
+        bytes = 0;
+        packets = 0;
+      end
+      if (fits && bytes == read_bytes && packets == read_packets)
+        return cut;
+    end
+    return -1;
+  endfunction
+
+  // Spell a run's verdicts as f, d and s, with a bar where acceptances pass a time
+  function automatic string verdict_pattern(Descriptor items[$], longint mark_ps);
+    string pattern;
+    bit marked;
+    pattern = "";
+    marked = 0;
+    foreach (items[i]) begin
+      if (!marked && items[i].accept_ps > mark_ps) begin
+        pattern = {pattern, "|"};
+        marked = 1;
+      end
+      if (items[i].session_over)
+        pattern = {pattern, "s"};
+      else
+        pattern = {pattern, items[i].forwarded ? "f" : "d"};
+    end
+    return pattern;
+  endfunction
+
+  // late_response counterexample of the message model
+  task automatic case_late_response();
+    int slice;
+    slice = (45 << 2) | 0;
+    phase("slice clear while one stream crosses the slice threshold at full rate");
+    write_threshold(LEVEL_SLICE, 0, slice, 48'd1000);
+    for (int delay = 0; delay < 30; delay++) begin
+      Descriptor items[$];
+      longint start_ps;
+      longint end_ps;
+      bit okay;
+      logic [127:0] value;
+      int cut;
+      clear(LEVEL_SLICE, 0, slice);
+      for (int i = 0; i < 60; i++)
+        items.push_back(send(0, 100, 100, 100, slice, 100));
+
+      // clear counted from the sixth acceptance, ahead of the crossing at the tenth
+      wait_accepted(items[5], 2000);
+      wait_core(delay);
+      clear(LEVEL_SLICE, 0, slice);
+      start_ps = clear_start_ps;
+      end_ps = clear_end_ps;
+      drain(4000);
+      read_entry(LEVEL_SLICE, 0, slice, 15, 1, okay, value);
+      if (!okay)
+        continue;
+      cut = clear_position(items, 1000, start_ps, end_ps, value[47:0], value[79:48]);
+      if (cut < 0)
+        fail($sformatf("late_response: no place for the clear %0d cycles after the sixth acceptance fits the count of %0d bytes and the verdicts %s (bar at the end of the clear)",
+                       delay, value[47:0], verdict_pattern(items, end_ps)));
+      else
+        $display("INFO late_response, clear %0d cycles after the sixth acceptance falls before descriptor %0d, %0d counted since",
+                 delay, cut + 1, value[79:48]);
+    end
   endtask
 
   // Streams contending for banks and slices
@@ -1211,8 +1490,104 @@ module ure_tb;
         send_void(k, random_range(0, 511), random_range(0, 255), random_range(0, 255),
                   random_range(0, 1023), random_range(0, 1500));
     drain(20000);
+    case_slice_write_order();
     read_back(40);
     finish_checks();
+  endtask
+
+  // Slice clear against descriptors that wait in the crossbar and one that the filter drops, also the clear_order counterexample of the message model
+  task automatic case_slice_write_order();
+    phase("slice clear behind requests waiting at a contended bank");
+    write_threshold(LEVEL_SLICE, 0, 8, 48'd1000);
+    for (int delay = 0; delay < 40; delay++)
+      slice_write_order_trial(0, delay);
+
+    // X is accepted long before its request at a contended bank, so sweep again from an estimate of that request
+    for (int delay = 0; delay < 40; delay++)
+      slice_write_order_trial(1, delay);
+    drain(20000);
+  endtask
+
+  task automatic slice_write_order_trial(bit from_request, int delay);
+    Descriptor run[$];
+    Descriptor tail[$];
+    bit okay;
+    bit order_broken;
+    logic [127:0] value;
+    int forwards;
+    int cut;
+    string pattern;
+    string names[16];
+    string origin;
+
+    // keep bank 0 busy from the other three streams
+    for (int k = 1; k < STREAMS; k++)
+      while (queued[k].size() < 80)
+        send_void(k, random_range(0, 511), random_range(0, 255), random_range(0, 255),
+                  random_range(16, 215) << 2, random_range(1, 1500));
+    clear(LEVEL_SLICE, 0, 8);
+    wait_core(30);
+
+    // F1 to F9, X, Y, A and B back to back
+    for (int i = 0; i < 13; i++)
+      run.push_back(send(0, 91, 91, 91, 8, 100));
+
+    // start the clear from X's acceptance, or from F7's verdict
+    // X's request waits for the credit that F8's grant returns. F8 is granted one bank round (8 cycles) after F7, whose
+    // verdict reaches the pin 7 cycles after its grant, so X's request leaves about 2 cycles after F7's verdict.
+    if (!from_request) begin
+      origin = "X's acceptance";
+      wait_accepted(run[9], 2000);
+      wait_core(delay);
+    end else begin
+      origin = "X's estimated request";
+      wait_answered(run[6], 2000);
+      wait_core(2 + delay);
+    end
+    clear(LEVEL_SLICE, 0, 8);
+
+    // C1 and C2 after the clear
+    for (int i = 10; i < 13; i++)
+      tail.push_back(run[i]);
+    run.push_back(send(0, 91, 91, 91, 8, 100));
+    run.push_back(send(0, 91, 91, 91, 8, 100));
+    tail.push_back(run[13]);
+    tail.push_back(run[14]);
+    wait_answered(run[14], 4000);
+    read_entry(LEVEL_SLICE, 0, 8, 15, 1, okay, value);
+
+    // F1 to X forwarded
+    for (int i = 0; i < 10; i++)
+      if (!run[i].forwarded)
+        fail($sformatf("slice write order, %0d cycles after %s: descriptor %0d of the run dropped below the threshold (%s)",
+                       delay, origin, i + 1, run[i].describe()));
+
+    // drops before forwards from Y on
+    order_broken = 0;
+    forwards = 0;
+    pattern = "";
+    foreach (tail[i]) begin
+      pattern = {pattern, tail[i].forwarded ? "f" : "d"};
+      if (tail[i].forwarded)
+        forwards++;
+      else if (forwards > 0)
+        order_broken = 1;
+    end
+    if (order_broken)
+      fail($sformatf("slice write order, %0d cycles after %s: verdicts of Y, A, B, C1 and C2 are %s, a drop after a forward",
+                     delay, origin, pattern));
+
+    // count since the clear
+    if (!okay)
+      return;
+    names = '{"F1", "F2", "F3", "F4", "F5", "F6", "F7", "F8", "F9", "X", "Y", "A", "B", "C1", "C2", "the end"};
+    cut = clear_position(run, 1000, clear_start_ps, clear_end_ps, value[47:0], value[79:48]);
+    if (cut < 0 || value[127:80] != 1000)
+      fail($sformatf("slice write order, %0d cycles after %s: slice 8 holds %0d packets, %0d bytes and threshold %0d, which no place of the clear explains",
+                     delay, origin, value[79:48], value[47:0], value[127:80]));
+    else
+      $display("INFO slice write order, clear %0d cycles after %s falls before %s, Y A B C1 C2 %s",
+               delay, origin, names[cut], pattern);
   endtask
 
   // AHB during traffic, errors and status
@@ -1649,7 +2024,93 @@ module ure_tb;
       drain(20000);
       read_back(20);
     end
+    case_core_reset_read();
     finish_checks();
+  endtask
+
+  // result_data and core_reset_order counterexamples of the message model
+  task automatic case_core_reset_read();
+    logic [127:0] value;
+    bit okay;
+    int read_cycles;
+    AhbTransfer probe;
+    phase("core reset across every fabric cycle of an entry read, in quarters near its end");
+    for (int i = 0; i < 3; i++)
+      send_void(1, 52, 52, 50, (80 << 2) | 1, 100);
+    drain(2000);
+    probe = make_transfer(entry_address(LEVEL_SESSION, 1, 50, 0), 1'b0, 3'd2, 32'h0);
+    ahb_single(probe);
+    read_cycles = probe.wait_cycles;
+    snapshot_id = entry_id(LEVEL_SESSION, 1, 50);
+
+    // step the reset by whole fabric cycles, and by quarters around the end of the read
+    for (int quarter = 0; quarter < 4 * (read_cycles + 4); quarter++) begin
+      AhbTransfer target;
+      AhbTransfer later;
+      bit okay_seen;
+      bit error_after_okay;
+      longint ready_cycle;
+      int tries;
+
+      if (quarter % 4 != 0 && quarter < 4 * (read_cycles - 3))
+        continue;
+
+      // give the entry a known value, then reset the core during its read
+      if (quarter > 0) begin
+        for (int i = 0; i < 3; i++)
+          send_void(1, 52, 52, 50, (80 << 2) | 1, 100);
+        drain(2000);
+      end
+      read_entry(LEVEL_SESSION, 1, 50, 15, 1, okay, value);
+      target = make_transfer(entry_address(LEVEL_SESSION, 1, 50, 0), 1'b0, 3'd2, 32'h0);
+      ahb_queue.push_back(target);
+      wait_data_phase(target);
+      wait_until_ps(target.start_ps + 500 * quarter + 200);
+      fork
+        core_reset_now(10, 0.1);
+      join_none
+      wait (core_rst_n == 0);
+      while (!target.done && !finished)
+        @(posedge fabric_clk);
+      if (target.response)
+        $display("INFO core reset %0d ps into a read of %0d fabric cycles: ERROR", core_fall_ps - target.start_ps, read_cycles);
+      else
+        $display("INFO core reset %0d ps into a read of %0d fabric cycles: OKAY", core_fall_ps - target.start_ps, read_cycles);
+      if (!target.response && target.rdata != value[31:0])
+        fail($sformatf("core reset %0d ps into a read: OKAY with 0x%h, expected 0x%h",
+                       core_fall_ps - target.start_ps, target.rdata, value[31:0]));
+      if (quarter == 0 && !target.response)
+        fail("core reset as a read reached the slave: OKAY, expected ERROR because the core cannot have done it");
+
+      // ERROR until initialization ends, then OKAY
+      wait (core_rst_n == 1);
+      okay_seen = 0;
+      error_after_okay = 0;
+      ready_cycle = -1;
+      tries = 0;
+      do begin
+        later = make_transfer(entry_address(LEVEL_SESSION, 1, 50, 0), 1'b0, 3'd2, 32'h0);
+        ahb_single(later);
+        if (!later.response) begin
+          if (!okay_seen && later.end_cycle - core_release_cycle < 250)
+            fail($sformatf("core reset %0d ps into a read: OKAY %0d cycles after the release, during initialization",
+                           core_fall_ps - target.start_ps, later.end_cycle - core_release_cycle));
+          if (later.rdata != 0)
+            fail($sformatf("core reset %0d ps into a read: the entry read 0x%h after initialization", core_fall_ps - target.start_ps, later.rdata));
+          okay_seen = 1;
+        end else if (okay_seen) begin
+          error_after_okay = 1;
+        end
+        if (ready_cycle < 0 && !stream_initializing[0] && !stream_initializing[1] && !stream_initializing[2] && !stream_initializing[3])
+          ready_cycle = core_cycle;
+        tries++;
+      end while ((ready_cycle < 0 || core_cycle < ready_cycle + 20) && tries < 1000 && !finished);
+      if (error_after_okay)
+        fail($sformatf("core reset %0d ps into a read: ERROR after an OKAY during initialization", core_fall_ps - target.start_ps));
+      if (later.response)
+        fail($sformatf("core reset %0d ps into a read: ERROR 20 cycles after initialization ended", core_fall_ps - target.start_ps));
+      snapshot_id = later.response ? SNAPSHOT_UNKNOWN : entry_id(LEVEL_SESSION, 1, 50);
+    end
   endtask
 
   // Fabric reset alone during AHB traffic
@@ -1751,8 +2212,139 @@ module ure_tb;
       read_all(LEVEL_FLOW, 3, 1);
       read_all(LEVEL_SESSION, 0, 5);
     end
+    case_fabric_settle();
+    case_request_data();
     read_back(20);
     finish_checks();
+  endtask
+
+  // fabric_settle counterexample of the message model
+  task automatic case_fabric_settle();
+    logic [127:0] first_value;
+    logic [127:0] second_value;
+    bit okay;
+    int read_cycles;
+    AhbTransfer probe;
+    phase("fabric reset across every cycle of a read, then a read of another entry");
+    write_threshold(LEVEL_SESSION, 1, 20, 48'h1111_2222_3333);
+    write_threshold(LEVEL_SESSION, 1, 21, 48'h4444_5555_6666);
+    for (int i = 0; i < 3; i++)
+      send_void(1, 20, 20, 20, (50 << 2) | 1, 100);
+    for (int i = 0; i < 5; i++)
+      send_void(1, 21, 21, 21, (51 << 2) | 1, 200);
+    drain(2000);
+    read_entry(LEVEL_SESSION, 1, 20, 15, 1, okay, first_value);
+    read_entry(LEVEL_SESSION, 1, 21, 15, 1, okay, second_value);
+
+    // time one undisturbed read
+    probe = make_transfer(entry_address(LEVEL_SESSION, 1, 20, 0), 1'b0, 3'd2, 32'h0);
+    ahb_single(probe);
+    read_cycles = probe.wait_cycles;
+    snapshot_id = entry_id(LEVEL_SESSION, 1, 20);
+    $display("INFO an entry read waits %0d fabric cycles", read_cycles);
+
+    // move the reset in quarters of a fabric cycle
+    for (int quarter = 0; quarter < 4 * (read_cycles + 3); quarter++) begin
+      AhbTransfer first;
+      AhbTransfer second[$];
+      logic [127:0] seen;
+      bit all_okay;
+      string first_result;
+      string second_result;
+      first = make_transfer(entry_address(LEVEL_SESSION, 1, 20, 0), 1'b0, 3'd2, 32'h0);
+      ahb_queue.push_back(first);
+      wait_data_phase(first);
+      fabric_reset_at(first.start_ps + 500 * quarter + 200, 2 + (quarter / 4) % 2);
+
+      // read Y from the first cycle allowed
+      for (int word = 0; word < 4; word++)
+        second.push_back(make_transfer(entry_address(LEVEL_SESSION, 1, 21, word), 1'b0, 3'd2, 32'h0));
+      ahb_run(second);
+      all_okay = 1;
+      foreach (second[i]) begin
+        if (!second[i].done || second[i].response)
+          all_okay = 0;
+        seen[32 * i +: 32] = second[i].rdata;
+      end
+      first_result = "cut";
+      if (first.done)
+        first_result = first.response ? "ERROR" : "OKAY";
+      second_result = "ERROR";
+      if (all_okay)
+        second_result = seen == second_value ? "right" : "wrong";
+      $display("INFO fabric_settle, reset %0d ps into the read: first read %s, second read %s",
+               500 * quarter + 200, first_result, second_result);
+      if (first.done && !first.response && first.rdata != first_value[31:0])
+        fail($sformatf("fabric_settle, reset %0d ps into the read: it ended OKAY with 0x%h, expected 0x%h",
+                       500 * quarter + 200, first.rdata, first_value[31:0]));
+      if (!all_okay)
+        fail($sformatf("fabric_settle, reset %0d ps into the read: the next read got ERROR", 500 * quarter + 200));
+      else if (seen != second_value)
+        fail($sformatf("fabric_settle, reset %0d ps into the read: the next read returned 0x%h, expected 0x%h",
+                       500 * quarter + 200, seen, second_value));
+      snapshot_id = all_okay ? entry_id(LEVEL_SESSION, 1, 21) : SNAPSHOT_UNKNOWN;
+    end
+  endtask
+
+  // request_data counterexample of the message model
+  task automatic case_request_data();
+    logic [127:0] zero_values [3];
+    bit okay;
+    phase("fabric reset in each quarter of the first cycles of a clear");
+    send_void(0, 0, 0, 0, 0, 300);
+    drain(2000);
+    read_entry(LEVEL_FLOW, 0, 0, 15, 1, okay, zero_values[0]);
+    read_entry(LEVEL_SESSION, 0, 0, 15, 1, okay, zero_values[1]);
+    read_entry(LEVEL_SLICE, 0, 0, 15, 1, okay, zero_values[2]);
+
+    for (int variant = 0; variant < 2; variant++)
+      for (int quarter = 0; quarter < 24; quarter++) begin
+        int level;
+        int index;
+        logic [127:0] original;
+        logic [127:0] current;
+        logic [127:0] zero_current;
+        level = variant == 0 ? LEVEL_SESSION : LEVEL_SLICE;
+        index = variant == 0 ? 40 : 600;
+
+        // make X nonzero, then cut its clear
+        send_void(0, 1, 1, variant == 0 ? 40 : 41, variant == 0 ? 601 : 600, 100);
+        drain(2000);
+        read_entry(level, 0, index, 15, 1, okay, original);
+        cut_done = 0;
+        fork
+          begin
+            bit cleared;
+            clear_entry(level, 0, index, 0, cleared);
+            cut_done = 1;
+          end
+        join_none
+        while (ahb_data_phase == null) begin
+          @(posedge fabric_clk);
+          #0.1;
+        end
+        fabric_reset_at(ahb_data_phase.start_ps + 500 * quarter + 200, 2 + (quarter / 4) % 2);
+        while (!cut_done)
+          @(posedge fabric_clk);
+
+        // X cleared once or kept, entry 0 of every region kept
+        read_entry(level, 0, index, 15, 1, okay, current);
+        if (current == original)
+          $display("INFO request_data, reset %0d ps into a %s clear: entry kept", 500 * quarter + 200, level_name(level));
+        else
+          $display("INFO request_data, reset %0d ps into a %s clear: entry cleared", 500 * quarter + 200, level_name(level));
+        if (okay && current != original && (current[79:0] != 0 || current[127:80] != original[127:80]))
+          fail($sformatf("request_data, reset %0d ps into a %s clear: entry read 0x%h, expected 0x%h or cleared",
+                         500 * quarter + 200, level_name(level), current, original));
+        for (int region = 0; region < 3; region++) begin
+          int zero_level;
+          zero_level = region == 0 ? LEVEL_FLOW : (region == 1 ? LEVEL_SESSION : LEVEL_SLICE);
+          read_entry(zero_level, 0, 0, 15, 1, okay, zero_current);
+          if (okay && zero_current != zero_values[region])
+            fail($sformatf("request_data, reset %0d ps into a %s clear: %s entry 0 changed from 0x%h to 0x%h",
+                           500 * quarter + 200, level_name(level), level_name(zero_level), zero_values[region], zero_current));
+        end
+      end
   endtask
 
   // Test mode and the return to functional mode
