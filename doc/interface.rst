@@ -272,8 +272,11 @@ With ``test_mode`` high, ``test_clk`` is divided into four 100 MHz phases,
 Phase 0 clocks the top's own registers and partition 0, phase k clocks
 partition k. ``test_phase0_out`` carries phase 0 to the tester. The divider
 is held cleared while ``test_mode`` is low, so phase 0 is the first to rise.
-``scan_en`` may change only between a rising edge of phase 3 and the next
-rising edge of phase 0, so each capture pulses the phases in the order 0, 1,
+The divider holds phases 2 and 3 high while it is cleared, so when
+``test_mode`` rises while ``core_clk`` is low, the clocks of partitions 2 and
+3 rise once at that moment. That edge comes before any shift and does no
+harm. ``scan_en`` may change only between a rising edge of phase 3 and the
+next rising edge of phase 0, so each capture pulses the phases in the order 0, 1,
 2, 3. Scan data is launched and captured 5 ns from the chain's own phase.
 
 ======== ============== ==========
