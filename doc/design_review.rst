@@ -11,10 +11,11 @@ review gave R1 to R12. A second reading of the revised architecture gave R13
 to R17. Every fault is fixed in the specification and the interface document
 as they stand.
 
-The last column names the model, testbench run or script that must show each
-fix. At the time of writing none of them has produced a result, and the
-scripts for R7 and R8 run only after clock tree synthesis. Results are
-recorded in ``runs/``.
+The last column names the model, testbench run or script that shows each
+fix. Testbench runs are those of ``tests/ure_tb.sv``. Every named run and
+model passes on the current design, except where the entry says that it has
+not run yet. Results are recorded in ``runs/``. R18 was found later, while
+the protocol models were written, and was put through the same review.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +59,7 @@ recorded in ``runs/``.
      - major
      - The lowest count adds older uncommitted entries whose verdict came
        back forwarded, and the highest adds those still waiting.
-     - pipeline model, ``thresholds`` (this order, with the older commit held
+     - pipeline model, ``threshold`` (this order, with the older commit held
        by bank contention)
    * - R4
      - Bytes at 0x0000_FFFF_FFC0. Software reads word 0, a 64-byte packet
@@ -80,7 +81,7 @@ recorded in ``runs/``.
      - major
      - A dropped descriptor's result is its unchanged base, and it writes
        nothing.
-     - ``thresholds`` (these three descriptors, at each partition level)
+     - ``threshold`` (these three descriptors, at each partition level)
    * - R6
      - A window of 6 lies inside the accepted range of 6 to 12. An entry
        serves one descriptor every 14 cycles, so 6 entries give 0.43 per
@@ -97,8 +98,10 @@ recorded in ``runs/``.
      - SRAM clock pins hang on the register tree, and each SRAM's input
        registers sit beside its pins on the same leaf. Hold-buffer area is
        reported for each level after the tree and after routing.
-     - hold-buffer share script, each level and mode, after clock tree
-       synthesis and after routing (not yet run)
+     - hold-buffer share script (``flow/scripts/hold_share.tcl``) after
+       clock tree synthesis and after routing: routed partition 7.56% in the
+       flow's functional repair; the top and the per-mode figures have not
+       run yet
    * - R8
      - Domains 1 to 3 each drive one partition clock pin, 390 um from the
        root for ``u_part3``. With 180 ps of wire and 250 to 300 ps inside the
@@ -109,8 +112,10 @@ recorded in ``runs/``.
      - Every domain is built to one target latency that counts the
        partitions' insertion delay from their timing views, and the shorter
        domains are padded. Skew is measured right after the tree.
-     - flat skew and phase-offset scripts at both corners, after clock tree
-       synthesis and after routing (not yet run)
+     - flat skew and phase-offset scripts (``scripts/clock_skew.tcl``) at
+       both corners: routed partition alone 28.3 ps at the slow corner and
+       25.4 ps at the fast one; the hierarchy has not run yet, since the top
+       has no tree
    * - R9
      - A fabric reset during a read drops the request. The next transfer
        raises it again before the core has finished the first, the core's
@@ -144,7 +149,7 @@ recorded in ``runs/``.
      - Each partition keeps a small fully associative filter of slices
        reported over, and a descriptor to one of them is dropped at the gate.
        Every slice clear or threshold write empties all filters first.
-     - ``thresholds`` (rate of such a stream, and a slice clear during that
+     - ``threshold`` (rate of such a stream, and a slice clear during that
        traffic)
    * - R12
      - Threshold all ones, session at 0xFFFF_FFFF_FF00 with 1,024 bytes
@@ -154,7 +159,10 @@ recorded in ``runs/``.
      - major
      - The gate's prefix adder is 49 bits wide, and its carry out counts as
        over.
-     - ``thresholds`` (near saturation with packets pending)
+     - ``make unit`` (the fold alone: the review's case must carry out of
+       48 bits, and 40,000 random operand sets must equal the plain sum).
+       No descriptor run can bring a session near saturation, since the
+       count can only be cleared, so no testbench run covers it
    * - R13
      - A slice is over and sits in partition 1's filter. Software clears the
        slice, and every filter is emptied. A response that the bank sent
@@ -165,7 +173,7 @@ recorded in ``runs/``.
      - The filters stay empty and take no insertion until the bank has
        committed the operation and every earlier response has arrived
        (``mnt_filter_hold``).
-     - messages model, ``thresholds`` (slice clear with over responses still
+     - messages model, ``threshold`` (slice clear with over responses still
        in flight)
    * - R14
      - A session clear stops intake and finds the window empty. A descriptor
@@ -196,7 +204,7 @@ recorded in ``runs/``.
      - minor
      - Fixed in the specification. Bit 1 is computed at commit from the
        session's final base, and bit 2 is 0 whenever bit 1 is 1.
-     - ``thresholds`` (session and slice both over, verdicts compared with
+     - ``threshold`` (session and slice both over, verdicts compared with
        the reference model)
    * - R17
      - One description staged threshold bits 31:0 and committed them with
@@ -207,3 +215,18 @@ recorded in ``runs/``.
      - Threshold writes go to word 2 and then word 3, in the read layout,
        with word 2 bits 15:0 ignored. A write to word 0 clears.
      - ``ahb``
+   * - R18
+     - Slice S is over and in partition 0's filter. Descriptor A of stream 0
+       to S passed the gate earlier and waits in the crossbar behind other
+       streams' requests to S's bank, and the younger B of stream 0 is
+       dropped by the filter. Software clears S, and the clear takes the
+       bank's next slot ahead of A, so A is forwarded with the cleared count
+       while the younger B saw S over. No single position of the clear in
+       stream 0's order explains both verdicts.
+     - major
+     - Three cycles after the filter hold rises, the crossbar tags every
+       request waiting in its queues, and the clear takes its bank's slot
+       only when no tagged request for that bank is left, at most 16 cycles
+       later.
+     - messages model (fault ``clear_order``), ``contention`` (slice-write
+       order swept over 40 clear times from two reference points)
