@@ -60,6 +60,10 @@ define layout_script
 	  || (echo "$(3): failed, see $($(1)_BUILD)/logs/$(3).log"; exit 1)
 endef
 
+# $(call layout_clock_tree,SKEW): the tree builder's settings with its skew
+# bounded to SKEW in ps, since it spends skew on data paths where unbounded
+layout_clock_tree = CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew $(1)"
+
 # $(call layout_defs,SCRIPT,DATABASES,SETTINGS): a DEF beside each saved database
 define layout_defs
 	for database in $(abspath $(2)); do \
