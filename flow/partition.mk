@@ -1,4 +1,4 @@
-# Partition build: synthesis, floorplan and placement
+# Partition build: synthesis, layout, final database and views
 
 include tools/tools.mk
 
@@ -12,6 +12,9 @@ ure_partition_BUILD ?= build/ure_partition
 PARTITION := $(ure_partition_BUILD)
 PARTITION_RESULTS := $(PARTITION)/results
 PARTITION_SCRIPTS := flow/scripts
+PARTITION_VIEWS := $(PARTITION)/views
+PARTITION_MODES := func shift capture
+PARTITION_MODE_SDC = $(foreach mode,$(PARTITION_MODES),constraints/ure_partition_$(mode).sdc)
 PARTITION_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
 
@@ -20,11 +23,19 @@ PARTITION_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201
 # content alone redoes nothing.
 partition_synth_inputs = $(ure_partition_RTL) $(ure_partition_SDC) $(SYNTHESIS_INPUTS)
 partition_floorplan_inputs = $(PARTITION)/synth/$(ure_partition_TOP).v $(ure_partition_FLOW_CONFIG) \
-  $(ure_partition_SDC) tools/tools.mk $(addprefix $(PARTITION_SCRIPTS)/,outline.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl)
+  $(ure_partition_SDC) tools/tools.mk $(addprefix $(PARTITION_SCRIPTS)/,outline.tcl scan_swap.tcl macros.tcl \
+  sram_tracks.tcl tapcell.tcl pdn.tcl)
 partition_place_inputs = $(addprefix $(PARTITION_SCRIPTS)/,pins.tcl scan_stitch.tcl place_settings.tcl) $(ure_partition_FLOW_CONFIG)
 partition_check_inputs = $(addprefix $(PARTITION_SCRIPTS)/,placed_checks.tcl) scripts/check_floorplan.tcl \
   constraints/ure_partition_func.sdc
 partition_equivalence_inputs = $(EQUIVALENCE_INPUTS)
+partition_cts_inputs = $(addprefix $(PARTITION_SCRIPTS)/,clock_tree_setup.tcl clock_tree_repair.tcl hold_repair.tcl) \
+  $(ure_partition_FLOW_CONFIG) $(ure_partition_SDC) tools/tools.mk
+partition_route_inputs = $(addprefix $(PARTITION_SCRIPTS)/,global_route_repair.tcl hold_repair.tcl) $(ure_partition_FLOW_CONFIG)
+partition_final_inputs = $(ure_partition_FLOW_CONFIG)
+partition_timing_inputs = $(PARTITION_SCRIPTS)/final_timing.tcl $(PARTITION_MODE_SDC)
+partition_views_inputs = $(PARTITION_SCRIPTS)/views.tcl constraints/ure_partition_func.sdc
+partition_share_inputs = $(PARTITION_SCRIPTS)/hold_share.tcl
 
 $(PARTITION)/stamps/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -33,7 +44,8 @@ $(PARTITION)/stamps/%.sum: FORCE
 
 $(PARTITION)/stamps/floorplan.sum: $(PARTITION)/synth/$(ure_partition_TOP).v
 
-.PHONY: FORCE partition-synth partition-floorplan partition-place partition-check partition-equivalence partition
+.PHONY: FORCE partition-synth partition-floorplan partition-place partition-check partition-equivalence partition \
+  partition-cts partition-route partition-final partition-views partition-hold-share-bad-input
 
 partition-synth: $(PARTITION)/synth/$(ure_partition_TOP).v
 partition-floorplan: $(PARTITION_RESULTS)/2_floorplan.odb
@@ -41,6 +53,11 @@ partition-place: $(PARTITION_RESULTS)/3_6_place_repair_timing.odb
 partition-check: $(PARTITION)/placed_checks.verdict $(PARTITION)/check_floorplan.verdict
 partition-equivalence: $(PARTITION)/equivalence/pass
 partition: partition-check partition-equivalence
+partition-cts: $(PARTITION_RESULTS)/4_cts.odb $(PARTITION)/hold_share_cts.verdict
+partition-route: $(PARTITION_RESULTS)/5_route.odb
+partition-final: $(PARTITION_RESULTS)/6_final.gds $(PARTITION)/hold_share_route.verdict \
+  $(foreach mode,$(PARTITION_MODES),$(PARTITION)/reports/final_timing_$(mode).rpt)
+partition-views: $(foreach corner,slow typical fast,$(PARTITION_VIEWS)/ure_partition_$(corner).lib)
 
 # Synthesis
 $(PARTITION)/synth/$(ure_partition_TOP).v: $(PARTITION)/stamps/synth.sum
@@ -73,3 +90,68 @@ $(PARTITION)/equivalence/pass: $(PARTITION_RESULTS)/3_6_place_repair_timing.odb 
 	rm -f $@
 	$(call equivalence,ure_partition,$(PARTITION_RESULTS)/3_6_place_repair_timing.v,$(PARTITION)/equivalence)
 	touch $@
+
+# Clock tree, with the SRAMs on the register tree and repair after it
+# The flow's tree step starts from 3_place.odb, so the repaired placement
+# takes that name first.
+$(PARTITION_RESULTS)/4_cts.odb: $(PARTITION_RESULTS)/3_6_place_repair_timing.odb $(PARTITION)/stamps/cts.sum
+	cp $(PARTITION_RESULTS)/3_6_place_repair_timing.odb $(PARTITION_RESULTS)/3_place.odb
+	$(call layout,ure_partition,$(call layout_clock_tree,20) do-4_1_cts do-4_cts)
+
+# Global and detailed routing with fill
+$(PARTITION_RESULTS)/5_route.odb: $(PARTITION_RESULTS)/4_cts.odb $(PARTITION)/stamps/route.sum
+	$(call layout,ure_partition,do-route)
+
+# Final database, DEF, netlist, parasitics and GDS
+$(PARTITION_RESULTS)/6_final.gds: $(PARTITION_RESULTS)/5_route.odb $(PARTITION)/stamps/final.sum
+	$(call layout,ure_partition,do-finish do-gds)
+	test -s $(PARTITION_RESULTS)/6_final.def && test -s $(PARTITION_RESULTS)/6_final.v \
+	  && test -s $(PARTITION_RESULTS)/6_final.spef && test -s $@
+
+# Setup and hold of each mode at both corners
+$(PARTITION)/reports/final_timing_%.rpt: $(PARTITION_RESULTS)/6_final.gds $(PARTITION)/stamps/timing.sum
+	rm -f $@
+	$(call layout,ure_partition,run RUN_SCRIPT=$(abspath $(PARTITION_SCRIPTS)/final_timing.tcl) \
+	  RUN_LOG_NAME_STEM=final_timing_$* FINAL_MODE=$*)
+	grep -q "^  fast .* hold WNS" $@ || (echo "final timing: $* incomplete, see $(PARTITION)/logs/final_timing_$*.log"; exit 1)
+	head -5 $@
+
+# Hold-buffer share after the tree and after routing
+$(PARTITION)/hold_share_cts.verdict: export SHARE_DATABASE = $(abspath $(PARTITION_RESULTS)/4_cts.odb)
+$(PARTITION)/hold_share_cts.verdict: export SHARE_NAME = hold_share_cts
+$(PARTITION)/hold_share_cts.verdict: $(PARTITION_RESULTS)/4_cts.odb $(PARTITION)/stamps/share.sum
+	$(call layout_script,ure_partition,$(PARTITION_SCRIPTS)/hold_share.tcl,hold_share_cts)
+
+$(PARTITION)/hold_share_route.verdict: export SHARE_DATABASE = $(abspath $(PARTITION_RESULTS)/6_final.odb)
+$(PARTITION)/hold_share_route.verdict: export SHARE_NAME = hold_share_route
+$(PARTITION)/hold_share_route.verdict: $(PARTITION_RESULTS)/6_final.gds $(PARTITION)/stamps/share.sum
+	$(call layout_script,ure_partition,$(PARTITION_SCRIPTS)/hold_share.tcl,hold_share_route)
+
+# Hold-buffer share on a bad input: the tree's layout with every hold buffer
+# made the largest buffer. The check must run to its verdict and that verdict
+# must be FAIL.
+PARTITION_SHARE_BAD := $(PARTITION)/hold_share_bad_input
+
+partition-hold-share-bad-input: $(PARTITION_RESULTS)/4_cts.odb
+	rm -rf $(PARTITION_SHARE_BAD)
+	mkdir -p $(PARTITION_SHARE_BAD)
+	$(call layout,ure_partition,run RUN_SCRIPT=$(abspath $(PARTITION_SCRIPTS)/hold_share_bad_input.tcl) \
+	  RUN_LOG_NAME_STEM=hold_share_bad_input SHARE_SOURCE=$(abspath $(PARTITION_RESULTS)/4_cts.odb) \
+	  SHARE_DATABASE=$(abspath $(PARTITION_SHARE_BAD))/hold_heavy.odb)
+	-$(call layout,ure_partition,run RUN_SCRIPT=$(abspath $(PARTITION_SCRIPTS)/hold_share.tcl) \
+	  RUN_LOG_NAME_STEM=hold_share_bad CHECK_VERDICT=$(abspath $(PARTITION_SHARE_BAD))/verdict \
+	  SHARE_DATABASE=$(abspath $(PARTITION_SHARE_BAD))/hold_heavy.odb SHARE_NAME=hold_share_bad)
+	test "$$(cat $(PARTITION_SHARE_BAD)/verdict 2>/dev/null)" = FAIL \
+	  || (echo "hold share: no FAIL verdict on a hold-heavy layout"; exit 1)
+	grep -h "^hold share:\|^FAIL" $(PARTITION)/logs/hold_share_bad.log
+	echo "hold share: fails on a hold-heavy layout, as it must"
+
+# Views of each corner, each in a session of its own
+$(PARTITION_VIEWS)/ure_partition_%.lib: $(PARTITION_RESULTS)/6_final.gds $(PARTITION)/stamps/views.sum
+	mkdir -p $(PARTITION_VIEWS)
+	$(call layout,ure_partition,run RUN_SCRIPT=$(abspath $(PARTITION_SCRIPTS)/views.tcl) \
+	  RUN_LOG_NAME_STEM=views_$* VIEW_CORNER=$* VIEW_DIR=$(abspath $(PARTITION_VIEWS)))
+	test -s $@ && cat $(PARTITION_VIEWS)/clock_latency_$*.txt
+
+$(PARTITION_VIEWS)/ure_partition_slow.lib: $(PARTITION_VIEWS)/ure_partition_typical.lib
+$(PARTITION_VIEWS)/ure_partition_typical.lib: $(PARTITION_VIEWS)/ure_partition_fast.lib

@@ -39,6 +39,7 @@ export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/sram_tracks.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
@@ -57,3 +58,30 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_settings.tcl
 export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100
+
+# Clock tree
+# The SRAM clock pins come off the root before the tree is built and join its
+# leaves after. Repair waits for the hook, which first sets the port budgets
+# again from the built tree.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_setup.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export BUDGET_SDC_FILE = $(SDC_FILE)
+export CLOCK_MAX_SLEW = 60
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
+export SRAM_CLOCK_LEAD = 15
+export SRAM_HOLD_UNCERTAINTY = 20
+
+# Hold
+# Hold inside the block read 4 to 6 ps worse in flat timing of the top than
+# in the block alone, so repair keeps 8 ps in hand.
+export HOLD_SLACK_MARGIN = 8
+
+# Routing
+# Repair on the global routes is the hook's, so that hold keeps to its own
+# cells there too.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
+
+# Final reports and views
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

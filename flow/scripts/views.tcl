@@ -1,0 +1,40 @@
+# Timing and layout views of one corner
+
+# Only the one corner's libraries are read. With several corners loaded, the
+# fast view takes the slow clock-to-output and hides hold misses at the top.
+set corner $::env(VIEW_CORNER)
+set views $::env(VIEW_DIR)
+set results $::env(RESULTS_DIR)
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $library
+}
+read_db $results/6_final.odb
+read_spef $results/6_final.spef
+
+# Drop the input drivers from the constraints
+# A driving cell would be counted into every arc of the view.
+set source [open $::env(PROJECT_ROOT)/constraints/ure_partition_func.sdc]
+set constraints [open $views/ure_partition_$corner.sdc w]
+while {[gets $source line] >= 0} {
+  if {![string match *set_driving_cell* $line]} {
+    puts $constraints $line
+  }
+}
+close $source
+close $constraints
+set ::clock_tree_built 1
+read_sdc $views/ure_partition_$corner.sdc
+set_propagated_clock [all_clocks]
+
+# Record the insertion delay
+# The top balances its clock domains to this latency at the registers.
+set latency [open $views/clock_latency_$corner.txt w]
+puts $latency [format "%s %.1f ps" $corner [mean_clock_arrival clk]]
+close $latency
+
+# Write the views
+write_timing_model -library_name ure_partition_$corner $views/ure_partition_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/ure_partition.lef
+}
+puts "views: $corner written to $views, clock latency [format %.1f [mean_clock_arrival clk]] ps"
