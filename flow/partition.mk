@@ -155,3 +155,10 @@ $(PARTITION_VIEWS)/ure_partition_%.lib: $(PARTITION_RESULTS)/6_final.gds $(PARTI
 
 $(PARTITION_VIEWS)/ure_partition_slow.lib: $(PARTITION_VIEWS)/ure_partition_typical.lib
 $(PARTITION_VIEWS)/ure_partition_typical.lib: $(PARTITION_VIEWS)/ure_partition_fast.lib
+
+# Picture of the routed partition
+.PHONY: partition-picture
+partition-picture: $(PARTITION)/ure_partition_final.png
+
+$(PARTITION)/ure_partition_final.png: $(PARTITION_RESULTS)/6_final.gds
+	$(call picture,$(PARTITION_RESULTS)/6_final.def,$(PARTITION_LEFS),$@)

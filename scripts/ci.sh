@@ -36,8 +36,8 @@ expect_failure() {
   ! "$@"
 }
 
-step partition-function signoff_step signoff/ure_partition.toml --only lock,design,bench
-step top-function signoff_step signoff/ure_top.toml --only lock,design,bench
+step partition-function signoff_step signoff/ure_partition.toml --only lock,design,bench,mutants
+step top-function signoff_step signoff/ure_top.toml --only lock,design,bench,mutants
 step four-state make xprop
 step gate-fold make unit
 step partition-placement make partition-place
