@@ -1,12 +1,18 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Figures are the
-flow's own: placement estimates at the slow corner with ideal clocks, the
-functional SDC, 5% OCV and the setup uncertainty, before clock tree
-synthesis, so hold is the placed estimate and there is no overflow or DRC
-figure yet. Cells exclude taps and end caps. The records beside this file
-give the cause and the fix.
+Each row is one run of the flow that decided something. Placed rows give
+the flow's own estimates at the slow corner with ideal clocks, the
+functional SDC, 5% OCV and the setup uncertainty, so their hold is the
+placed estimate and they have no overflow or DRC figure. The signed row
+gives the whole sign-off run's figures: worst setup at the slow corner and
+worst hold at the fast one over every mode, detailed-route violations in
+the overflow column and DRC markers outside the stock rules. Cells exclude
+taps and end caps, except in the signed row, where they are sign-off's
+placed cells with fill and hold buffers. The records beside this file give
+the cause and the fix. ``signoff.csv`` holds the figures that the sign-off
+command's record check compares, written by ``signoff run
+signoff/ure_partition.toml --record`` on run p5.
 
 ===== ============= ============================== ========= ================== ========= ======= ===== ====== =================== ==========================
 run   level         change                         stage     WNS                TNS       hold    ovfl  DRC    cells               outline (um)
@@ -15,6 +21,7 @@ p1    partition     WINDOW 8, first flow           placed    +117.2 ps          
 p2    partition     WINDOW 10                      placed    +101.2 ps          0         +24.4   \-    \-     21,391              80.03 x 180.90
 p3    partition     WINDOW 12                      placed    +95.4 ps           0         +24.0   \-    \-     24,135              80.03 x 193.86
 p4    partition     12.5 um SRAM channels          placed    +113.1 ps          0         +23.2   \-    \-     24,073              91.91 x 179.82
+p5    partition     tree, routing, sign-off        signed    +74.1 ps           0         +7.6    0     0      30,362              91.91 x 179.82
 t1    top           first flow, partition p1       placed    -23.8 ps           -56.5 ps  \-      \-    \-     15,088              453.60 x 189.00
 t2    top           partition p4, chains return    placed    -807.2 ps (fabric) -1.0 ns   \-      \-    \-     15,211              491.83 x 204.93
 t3    top           AHB fence, idle scan budget    placed    -7.8 ps            -7.8 ps   \-      \-    \-     15,385              491.83 x 204.93
@@ -25,7 +32,9 @@ Records:
 - ``window.rst``: the window size (p1 to p3).
 - ``partition_outline.rst``: the partition's width and the die (p3, p4).
 - ``top_placement.rst``: the top's first placements (t1 to t3).
+- ``partition_back_end.rst``: the partition's tree, routing and sign-off (p5).
 
-Pictures of the last placed runs: ``ure_partition_placed.png`` (p4) and
-``ure_top_placed.png`` (t3), drawn from the placed DEF by ``make
-partition-check`` and ``make top``.
+Pictures: ``ure_partition_placed.png`` (p4), ``ure_partition_routed.png``
+(p5, signal wiring without fill and supplies) and ``ure_top_placed.png``
+(t3), drawn from the DEF by ``make partition-check``, ``make
+partition-picture`` and ``make top``.
