@@ -1307,6 +1307,8 @@ module ure_tb;
     read_all(LEVEL_SESSION, 0, 30);
     case_forwarded_lowest();
     case_late_response();
+    case_gate_bounds();
+    case_filter_positions();
     finish_checks();
   endtask
 
@@ -1345,6 +1347,141 @@ module ure_tb;
                        spacing, second.describe()));
       expect_counts(LEVEL_SESSION, 0, session, 1000, 3, "forwarded_lowest");
     end
+  endtask
+
+  // Lengths with every bit position in use
+  function automatic int mixed_length();
+    int pick;
+    pick = random_range(0, 9);
+    if (pick < 4)
+      return random_range(1, 15);
+    if (pick < 8)
+      return random_range(16, 2047);
+    return random_range(2048, 65535);
+  endfunction
+
+  // Session thresholds one byte either side of a running count, decided by the gate's bounds
+  task automatic case_gate_bounds();
+    phase("session threshold at a running count and one byte above, older lengths in flight or answered");
+    for (int trial = 0; trial < 48; trial++) begin
+      bit held;
+      bit bank_drop;
+      int session;
+      int count;
+      int lengths [STREAMS][$];
+      int dropped [STREAMS];
+      longint threshold [STREAMS];
+      Descriptor items [STREAMS][$];
+
+      // verdicts held in odd trials, so the older lengths come back before the commits
+      held = trial % 2;
+      bank_drop = (trial / 2) % 2;
+      session = 160 + trial;
+      count = held ? 12 : 13;
+
+      // draw the lengths and put the threshold at the count before one descriptor, or one byte above
+      for (int k = 0; k < STREAMS; k++) begin
+        int crossing;
+        longint sum;
+        crossing = random_range(1, count - 2);
+        dropped[k] = bank_drop ? random_range(0, crossing - 1) : -1;
+        sum = 0;
+        for (int i = 0; i < count; i++) begin
+          lengths[k].push_back(mixed_length());
+          if (i < crossing && i != dropped[k])
+            sum += lengths[k][i];
+        end
+        threshold[k] = sum + (trial / 4) % 2;
+        write_threshold(LEVEL_SESSION, k, session, 48'(threshold[k]));
+        if (bank_drop)
+          write_threshold(LEVEL_SLICE, 0, 4 * (160 + trial) + k, 48'd0);
+      end
+
+      // send the runs back to back, with one descriptor to a slice that the bank finds over in bank-drop trials
+      if (held)
+        for (int k = 0; k < STREAMS; k++)
+          ready_hold[k] = 1;
+      for (int i = 0; i < count; i++)
+        for (int k = 0; k < STREAMS; k++)
+          items[k].push_back(send(k, session, session, session,
+                                  i == dropped[k] ? 4 * (160 + trial) + k : (110 << 2) | k, lengths[k][i]));
+      if (held) begin
+        wait_core(80);
+        for (int k = 0; k < STREAMS; k++)
+          ready_hold[k] = 0;
+      end
+      drain(4000);
+
+      // compare every verdict with the running count
+      for (int k = 0; k < STREAMS; k++) begin
+        longint sum;
+        sum = 0;
+        foreach (items[k][i]) begin
+          bit over;
+          bit forward;
+          over = sum >= threshold[k];
+          forward = !over && i != dropped[k];
+          if (items[k][i].session_over != over || items[k][i].forwarded != forward)
+            fail($sformatf("gate bounds, trial %0d: session bit %0d and forwarded %0d, expected %0d and %0d at count %0d of threshold %0d (%s)",
+                           trial, items[k][i].session_over, items[k][i].forwarded, over, forward, sum, threshold[k],
+                           items[k][i].describe()));
+          if (forward)
+            sum += items[k][i].length;
+        end
+      end
+    end
+    $display("INFO gate bounds, 48 trials on each stream checked");
+  endtask
+
+  // Over slices of one filter round: A, B with slice bit 3 flipped, and a spacer
+  function automatic int filter_slice(int round, int part, int k);
+    int row;
+    row = 128 + 4 * round + (part == 1 ? 2 : (part == 2 ? 1 : 0));
+    return (row << 2) | k;
+  endfunction
+
+  // Over slices in every filter position, each at full rate with its session one byte below threshold
+  task automatic case_filter_positions();
+    int session;
+    longint slowest;
+    phase("over slices filtered at full rate with the session one byte below threshold, three new slices a round");
+    session = 220;
+    for (int k = 0; k < STREAMS; k++) begin
+      write_threshold(LEVEL_SESSION, k, session, 48'd1000);
+      send_void(k, session, session, session, (110 << 2) | k, 999);
+    end
+    for (int round = 0; round < 8; round++)
+      for (int part = 0; part < 3; part++)
+        for (int k = 0; k < STREAMS; k++)
+          write_threshold(LEVEL_SLICE, 0, filter_slice(round, part, k), 48'd0);
+    drain(4000);
+    slowest = 0;
+
+    // three new over slices a round move the filter's insertion place through all of it
+    for (int round = 0; round < 8; round++) begin
+      Descriptor runs [STREAMS][2][$];
+      for (int k = 0; k < STREAMS; k++) begin
+        for (int part = 0; part < 2; part++)
+          for (int i = 0; i < 100; i++)
+            runs[k][part].push_back(send(k, session, session, session, filter_slice(round, part, k), 64));
+        for (int i = 0; i < 4; i++)
+          send_void(k, session, session, session, filter_slice(round, 2, k), 64);
+      end
+      drain(6000);
+
+      // sixty acceptances well inside each run, one every two cycles
+      for (int k = 0; k < STREAMS; k++)
+        for (int part = 0; part < 2; part++) begin
+          longint cycles;
+          cycles = runs[k][part][89].accept_cycle - runs[k][part][30].accept_cycle;
+          if (cycles > slowest)
+            slowest = cycles;
+          if (cycles > 126)
+            fail($sformatf("filter round %0d: stream %0d took %0d cycles for 59 descriptors to over slice %0d, expected one every two cycles",
+                           round, k, cycles, filter_slice(round, part, k)));
+        end
+    end
+    $display("INFO filter rounds, 16 runs on each stream checked, the slowest took %0d cycles for 59 descriptors", slowest);
   endtask
 
   // Find where one slice clear falls in a stream's run to that slice, which starts from a count of zero
@@ -1802,6 +1939,17 @@ module ure_tb;
     ready_percent[3] = 35;
     random_traffic(500, 8);
     drain(40000);
+
+    // give each stream each of the four ready rates in turn
+    phase("verdict ready rates rotated across the streams");
+    for (int round = 1; round < 4; round++) begin
+      int rates [4];
+      rates = '{50, 20, 90, 35};
+      for (int k = 0; k < STREAMS; k++)
+        ready_percent[k] = rates[(k + round) % 4];
+      random_traffic(150, 8);
+      drain(40000);
+    end
 
     phase("partition write while the verdict link is held");
     ready_percent[0] = 100;
