@@ -318,7 +318,7 @@ port                dir   width  description
 ``slrsp_forward``   in    4      the slice was below threshold and has counted the descriptor
 ``slrsp_over``      in    4      the slice is at or above threshold after this response
 ``mnt_valid``       in    1      maintenance request, held until ``mnt_done``
-``mnt_op``          in    2      0 read, 1 clear, 2 threshold write
+``mnt_op``          in    2      0 read, 1 clear, 2 threshold write (session level only)
 ``mnt_level``       in    2      0 flow, 1 rating group, 2 session
 ``mnt_index``       in    9      entry index
 ``mnt_threshold``   in    48     new threshold
