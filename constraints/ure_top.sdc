@@ -51,6 +51,12 @@ set_input_delay {*}$core_reference -max 100 $scan_inputs
 set_input_delay {*}$core_reference -min 0 $scan_inputs
 set_output_delay {*}$core_reference -max 100 $scan_outputs
 set_output_delay {*}$core_reference -min 0 $scan_outputs
+# Each partition scan input reaches only the SI pin of a scan flop whose SE
+# follows scan_en, so with scan_en held low no partition register takes it.
+# The partitions' timing views keep those setup arcs, which the case
+# analysis can't reach inside them, while the top's own scan flops lose
+# theirs to it. Setup alone is taken off, and each port keeps its hold check.
+set_false_path -setup -from $scan_inputs -to [get_pins u_part*/scan_in*]
 
 # AHB-Lite
 set fabric_reference [at_mean_arrival fabric_clk]

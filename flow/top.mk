@@ -1,4 +1,4 @@
-# Top build: partition abstract, synthesis, floorplan and placement
+# Top build: partition views, synthesis, layout, final database and GDS
 
 include tools/tools.mk
 
@@ -12,53 +12,89 @@ ure_top_BUILD ?= build/ure_top
 TOP := $(ure_top_BUILD)
 TOP_RESULTS := $(TOP)/results
 TOP_SCRIPTS := flow/scripts
+TOP_MODES := func shift capture
+TOP_MODE_SDC = constraints/ure_top.sdc constraints/ure_top_test.sdc constraints/ure_top_shift.sdc \
+  constraints/ure_top_capture.sdc
 TOP_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
   fakeram_256x128.lef) $(abspath $(PARTITION_LEF))
 
-# Partition abstract
-# The placed partition of flow/partition.mk is the source until a routed one
-# exists. Each corner is written in a session of its own.
-PARTITION_PLACED ?= build/ure_partition/results/3_6_place_repair_timing.odb
+# Partition views
+# The top is built on the routed partition: its LEF, a timing view of each
+# corner and its clock insertion delay at each corner. They are copied beside
+# the top, so that a partition rebuilt meanwhile leaves a running top alone.
+# PARTITION_SOURCE can name a saved copy of the partition's build folder.
+PARTITION_SOURCE ?= build/ure_partition
+PARTITION_VIEW_FILES = ure_partition.lef \
+  $(foreach corner,slow typical fast,ure_partition_$(corner).lib clock_latency_$(corner).txt)
 PARTITION_LEF = $(TOP)/abstract/ure_partition.lef
 PARTITION_LIB_SLOW = $(TOP)/abstract/ure_partition_slow.lib
 PARTITION_LIB_FAST = $(TOP)/abstract/ure_partition_fast.lib
 PARTITION_LIB_TYPICAL = $(TOP)/abstract/ure_partition_typical.lib
+PARTITION_GDS = $(PARTITION_SOURCE)/results/6_final.gds
 TOP_PARTITION = PARTITION_LEF=$(abspath $(PARTITION_LEF)) \
-  PARTITION_LIB_SLOW=$(abspath $(PARTITION_LIB_SLOW)) PARTITION_LIB_FAST=$(abspath $(PARTITION_LIB_FAST))
+  PARTITION_LIB_SLOW=$(abspath $(PARTITION_LIB_SLOW)) PARTITION_LIB_FAST=$(abspath $(PARTITION_LIB_FAST)) \
+  PARTITION_LIB_TYPICAL=$(abspath $(PARTITION_LIB_TYPICAL)) PARTITION_VIEWS=$(abspath $(TOP)/abstract) \
+  PARTITION_GDS=$(abspath $(PARTITION_GDS))
 
-.PHONY: top-abstract top-synth top-floorplan top-place top-report top-check top
+# Content of each stage's inputs
+# A stamp is rewritten only when the sums change, so an edit that leaves the
+# content alone redoes nothing.
+TOP_FLOORPLAN_SCRIPTS = $(addprefix $(TOP_SCRIPTS)/,top_keep.tcl top_pins.tcl top_scan_swap.tcl top_macros.tcl \
+  top_tapcell.tcl top_pdn.tcl top_bumps.tcl)
+top_abstract_inputs = $(addprefix $(PARTITION_SOURCE)/views/,$(PARTITION_VIEW_FILES)) $(TOP_SCRIPTS)/top_abstract.tcl
+top_synth_inputs = $(ure_top_RTL) $(ure_top_SDC) $(SYNTHESIS_INPUTS) $(PARTITION_LIB_SLOW)
+top_floorplan_inputs = $(TOP)/synth/$(ure_top_TOP).v $(ure_top_SDC) $(ure_top_FLOW_CONFIG) tools/tools.mk \
+  $(TOP_FLOORPLAN_SCRIPTS) $(PARTITION_LEF) $(PARTITION_LIB_FAST)
+top_place_inputs = $(addprefix $(TOP_SCRIPTS)/,top_scan_stitch.tcl place_settings.tcl) $(ure_top_FLOW_CONFIG)
+top_cts_inputs = $(addprefix $(TOP_SCRIPTS)/,top_clock_tree_setup.tcl top_clock_tree_repair.tcl \
+  top_clock_balance.tcl top_mode_hold.tcl hold_repair.tcl) $(TOP_MODE_SDC) $(ure_top_FLOW_CONFIG) tools/tools.mk
+top_route_inputs = $(addprefix $(TOP_SCRIPTS)/,top_global_route_repair.tcl top_mode_hold.tcl hold_repair.tcl) \
+  $(ure_top_FLOW_CONFIG)
+top_final_inputs = $(ure_top_FLOW_CONFIG) $(TOP_SCRIPTS)/top_layer_rc.tcl $(PARTITION_GDS)
+top_timing_inputs = $(TOP_SCRIPTS)/top_final_timing.tcl $(TOP_MODE_SDC)
+top_clocks_inputs = $(TOP_SCRIPTS)/top_clock_report.tcl $(TOP_MODE_SDC)
+top_share_inputs = $(TOP_SCRIPTS)/hold_share.tcl
 
-top-abstract: $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST) $(PARTITION_LIB_TYPICAL)
+$(TOP)/stamps/%.sum: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(top_$*_inputs) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP)/stamps/synth.sum: $(PARTITION_LIB_SLOW)
+$(TOP)/stamps/floorplan.sum: $(TOP)/synth/$(ure_top_TOP).v $(PARTITION_LEF) $(PARTITION_LIB_FAST)
+
+.PHONY: FORCE top-abstract top-synth top-floorplan top-place top-report top-check top \
+  top-cts top-route top-final
+
+top-abstract: $(TOP)/abstract/copied
 top-synth: $(TOP)/synth/$(ure_top_TOP).v
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 top-report: $(TOP)/reports/top_place.rpt
 top-check: $(TOP)/check_floorplan_top.verdict
 top: top-report top-check
+top-cts: $(TOP_RESULTS)/4_cts.odb $(TOP)/reports/top_clocks_cts.rpt $(TOP)/hold_share_cts.verdict
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: top-cts $(TOP_RESULTS)/6_final.gds $(TOP)/reports/top_clocks_final.rpt $(TOP)/hold_share_route.verdict \
+  $(foreach mode,$(TOP_MODES),$(TOP)/reports/top_final_timing_$(mode).rpt)
 
-$(PARTITION_LIB_SLOW) $(PARTITION_LEF): $(PARTITION_PLACED) $(TOP_SCRIPTS)/top_abstract.tcl
-	mkdir -p $(TOP)/abstract
-	$(call layout,ure_top,run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_abstract.tcl) RUN_LOG_NAME_STEM=abstract_slow \
-	  ABSTRACT_CORNER=slow ABSTRACT_SOURCE=$(abspath $(PARTITION_PLACED)) ABSTRACT_DIR=$(abspath $(TOP)/abstract))
-	test -s $(PARTITION_LIB_SLOW) && test -s $(PARTITION_LEF)
+# Copy the partition's views, with the obstructions clipped to its outline
+$(TOP)/abstract/copied: $(TOP)/stamps/abstract.sum
+	rm -f $@
+	tclsh $(TOP_SCRIPTS)/top_abstract.tcl $(PARTITION_SOURCE)/views $(TOP)/abstract
+	cat $(TOP)/abstract/clock_latency_*.txt
+	touch $@
 
-$(PARTITION_LIB_FAST) $(PARTITION_LIB_TYPICAL): $(TOP)/abstract/ure_partition_%.lib: $(PARTITION_PLACED) $(TOP_SCRIPTS)/top_abstract.tcl
-	mkdir -p $(TOP)/abstract
-	$(call layout,ure_top,run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_abstract.tcl) RUN_LOG_NAME_STEM=abstract_$* \
-	  ABSTRACT_CORNER=$* ABSTRACT_SOURCE=$(abspath $(PARTITION_PLACED)) ABSTRACT_DIR=$(abspath $(TOP)/abstract))
-	test -s $@
+$(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST) $(PARTITION_LIB_TYPICAL): $(TOP)/abstract/copied
 
-# Synthesis, with the partitions as cells of their abstract
+# Synthesis, with the partitions as cells of their view
 $(TOP)/synth/$(ure_top_TOP).v: SYNTH_LIBS += $(abspath $(PARTITION_LIB_SLOW))
-$(TOP)/synth/$(ure_top_TOP).v: $(ure_top_RTL) $(ure_top_SDC) $(PARTITION_LIB_SLOW)
+$(TOP)/synth/$(ure_top_TOP).v: $(TOP)/stamps/synth.sum
 	$(call synthesize,ure_top)
 
 # Floorplan, pins, scan swap, macros, taps and grid
-TOP_FLOORPLAN_SCRIPTS = $(addprefix $(TOP_SCRIPTS)/,top_keep.tcl top_pins.tcl top_scan_swap.tcl top_macros.tcl \
-  top_tapcell.tcl top_pdn.tcl top_bumps.tcl)
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP)/synth/$(ure_top_TOP).v $(ure_top_SDC) $(ure_top_FLOW_CONFIG) \
-  $(TOP_FLOORPLAN_SCRIPTS) $(PARTITION_LEF) $(PARTITION_LIB_FAST)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP)/stamps/floorplan.sum
 	rm -f $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP)/synth/$(ure_top_TOP).v $(TOP_RESULTS)/1_2_yosys.v
@@ -68,7 +104,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP)/synth/$(ure_top_TOP).v $(ure_top_SDC) $(u
 	  2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb))
 
 # Placement with the top chains stitched after global placement
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_SCRIPTS)/top_scan_stitch.tcl $(ure_top_FLOW_CONFIG)
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP)/stamps/place.sum
 	rm -f $(TOP_RESULTS)/3_*
 	$(call layout,ure_top,$(TOP_PARTITION) do-place)
 	$(call layout_defs,$(TOP_SCRIPTS)/write_def.tcl,$(addprefix $(TOP_RESULTS)/,3_1_place_gp_skip_io.odb \
@@ -87,3 +123,99 @@ $(TOP)/reports/top_place.rpt: $(TOP_RESULTS)/3_place.odb $(TOP_SCRIPTS)/top_repo
 # Floorplan and scan targets of the placed top
 $(TOP)/check_floorplan_top.verdict: $(TOP_RESULTS)/3_place.odb scripts/check_floorplan_top.tcl
 	$(call layout_script,ure_top,scripts/check_floorplan_top.tcl,check_floorplan_top)
+
+# Clock trees balanced across the hierarchy, with repair in the functional mode
+# The SRAM clock pins come off the root before the tree is built and join its
+# leaves after. Repair waits for the hook, which first balances the domains
+# and sets the port budgets again from the built tree.
+$(TOP_RESULTS)/4_1_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP)/stamps/cts.sum
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(call layout,ure_top,$(TOP_PARTITION) $(call layout_clock_tree,20) do-4_1_cts)
+	test -s $@
+
+# Hold of the shift and capture modes, each corner read in a session of its own
+define top_mode_hold_session
+	$(call layout,ure_top,$(TOP_PARTITION) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_mode_hold.tcl) \
+	  RUN_LOG_NAME_STEM=$(notdir $(2))_$(3)_$(4) HOLD_MODE=$(3) HOLD_CORNER=$(4) HOLD_ESTIMATE=$(5) \
+	  HOLD_SOURCE=$(abspath $(1)) HOLD_RESULT=$(abspath $(2))_$(3)_$(4).odb)
+	grep -q "^mode hold: $(3) after, $(4) corner" $(TOP)/logs/$(notdir $(2))_$(3)_$(4).log
+
+endef
+
+# $(call top_mode_hold,SOURCE,STEM,ESTIMATE): four sessions from SOURCE to STEM.odb
+define top_mode_hold
+	$(call top_mode_hold_session,$(1),$(2),shift,fast,$(3))
+	$(call top_mode_hold_session,$(2)_shift_fast.odb,$(2),shift,slow,$(3))
+	$(call top_mode_hold_session,$(2)_shift_slow.odb,$(2),capture,fast,$(3))
+	$(call top_mode_hold_session,$(2)_capture_fast.odb,$(2),capture,slow,$(3))
+	mv $(2)_capture_slow.odb $(2).odb
+endef
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/4_1_cts.odb
+	rm -f $@
+	$(call top_mode_hold,$<,$(TOP_RESULTS)/4_2_hold,placement)
+	mv $(TOP_RESULTS)/4_2_hold.odb $@
+
+# Global routing with repair in each mode, then detailed routing and fill
+# The flow's detailed routing starts from 5_1_grt.odb, so the test modes'
+# repair takes that name last.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP)/stamps/route.sum
+	rm -f $(TOP_RESULTS)/5_*
+	$(call layout,ure_top,$(TOP_PARTITION) do-5_1_grt)
+	mv $@ $(TOP_RESULTS)/5_1_grt_func.odb
+	$(call top_mode_hold,$(TOP_RESULTS)/5_1_grt_func.odb,$(TOP_RESULTS)/5_1_hold,global_routing)
+	mv $(TOP_RESULTS)/5_1_hold.odb $@
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(call layout,ure_top,$(TOP_PARTITION) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	test -s $@
+
+# Final database, DEF, netlist, parasitics and the GDS with the partitions
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP)/stamps/final.sum
+	rm -f $(TOP_RESULTS)/6_*
+	$(call layout,ure_top,$(TOP_PARTITION) do-finish do-gds)
+	test -s $(TOP_RESULTS)/6_final.def && test -s $(TOP_RESULTS)/6_final.v \
+	  && test -s $(TOP_RESULTS)/6_final.spef && test -s $@
+
+# Clock latency of each domain, skew across the hierarchy and shift phases
+# Each mode and corner is read in a session of its own.
+define top_clock_session
+	$(call layout,ure_top,$(TOP_PARTITION) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_clock_report.tcl) \
+	  RUN_LOG_NAME_STEM=top_clocks_$(1)_$(2)_$(3) CLOCK_STAGE=$(1) CLOCK_MODE=$(2) CLOCK_CORNER=$(3))
+	grep -q "^top clocks: $(1) $(2) $(3) done" $(TOP)/reports/top_clocks_$(1)_$(2)_$(3).rpt
+
+endef
+
+$(TOP)/reports/top_clocks_%.rpt: $(TOP_RESULTS)/4_cts.odb $(TOP)/stamps/clocks.sum
+	rm -f $@
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call top_clock_session,$*,$(mode),$(corner))))
+	cat $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP)/reports/top_clocks_$*_$(mode)_$(corner).rpt)) > $@
+	grep "core_clk across\|test_phase.: \|over:" $@
+
+$(TOP)/reports/top_clocks_final.rpt: $(TOP_RESULTS)/6_final.gds
+
+# Setup and hold of each mode at both corners, a session each
+define top_timing_session
+	$(call layout,ure_top,$(TOP_PARTITION) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_final_timing.tcl) \
+	  RUN_LOG_NAME_STEM=top_final_timing_$(1)_$(2) FINAL_MODE=$(1) FINAL_CORNER=$(2))
+	grep -q "^  $(2) .* hold WNS" $(TOP)/reports/top_final_timing_$(1)_$(2).rpt \
+	  || (echo "final timing: $(1) $(2) incomplete, see $(TOP)/logs/top_final_timing_$(1)_$(2).log"; exit 1)
+
+endef
+
+$(TOP)/reports/top_final_timing_%.rpt: $(TOP_RESULTS)/6_final.gds $(TOP)/stamps/timing.sum
+	rm -f $@
+	$(foreach corner,slow fast,$(call top_timing_session,$*,$(corner)))
+	grep -h "WNS\|mean clock" $(foreach corner,slow fast,$(TOP)/reports/top_final_timing_$*_$(corner).rpt) > $@
+	cat $@
+
+# Hold-buffer share after the tree and after routing
+$(TOP)/hold_share_cts.verdict: export SHARE_DATABASE = $(abspath $(TOP_RESULTS)/4_cts.odb)
+$(TOP)/hold_share_cts.verdict: export SHARE_NAME = hold_share_cts
+$(TOP)/hold_share_cts.verdict: $(TOP_RESULTS)/4_cts.odb $(TOP)/stamps/share.sum
+	$(call layout_script,ure_top,$(TOP_SCRIPTS)/hold_share.tcl,hold_share_cts)
+
+$(TOP)/hold_share_route.verdict: export SHARE_DATABASE = $(abspath $(TOP_RESULTS)/6_final.odb)
+$(TOP)/hold_share_route.verdict: export SHARE_NAME = hold_share_route
+$(TOP)/hold_share_route.verdict: $(TOP_RESULTS)/6_final.gds $(TOP)/stamps/share.sum
+	$(call layout_script,ure_top,$(TOP_SCRIPTS)/hold_share.tcl,hold_share_route)

@@ -44,6 +44,7 @@ step partition-placement make partition-place
 step partition-placed-checks make partition-check
 step partition-equivalence make partition-equivalence
 step floorplan-check-bad-input make partition-check-bad-input
+step partition-views make partition-final partition-views
 step top-synthesis make top-abstract top-synth
 step partition-early signoff_step signoff/ure_partition.toml --early build/ure_partition/results/3_6_place_repair_timing.def
 step top-early signoff_step signoff/ure_top.toml --early build/ure_top/synth/ure_top.v

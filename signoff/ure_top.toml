@@ -1,6 +1,9 @@
 include = "signoff/ure_top.limits.toml"
 design = "designs/ure_top.json"
 
+# The top's layout checks run on 15,000 cells and four partitions' GDS
+patience = 2
+
 [files]
 synth = "build/ure_top/synth/ure_top.v"
 def = "build/ure_top/results/6_final.def"
@@ -21,10 +24,82 @@ sdc = ["constraints/ure_top_capture.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# The routed partition: its views as the top's flow copied them, and its own
+# GDS, which its whole sign-off run judged
 [[macro]]
 name = "ure_partition"
 lef = "build/ure_top/abstract/ure_partition.lef"
 lib = { slow = "build/ure_top/abstract/ure_partition_slow.lib", typical = "build/ure_top/abstract/ure_partition_typical.lib", fast = "build/ure_top/abstract/ure_partition_fast.lib" }
+gds = "build/ure_partition/results/6_final.gds"
+
+# Bump footprints on the M9 straps, three feed points along each strap under
+# a 16 um bump on the 50 um grid, VDD and VSS alternating (written by the
+# floorplan's bump step into build/ure_top/results/power_sources.toml)
+[power]
+sources.VDD = [
+  ["M9", 27.000, 20.000], ["M9", 27.000, 25.000], ["M9", 27.000, 30.000], ["M9", 17.000, 20.000],
+  ["M9", 17.000, 25.000], ["M9", 17.000, 30.000], ["M9", 27.000, 120.000], ["M9", 27.000, 125.000],
+  ["M9", 27.000, 130.000], ["M9", 17.000, 120.000], ["M9", 17.000, 125.000], ["M9", 17.000, 130.000],
+  ["M9", 77.000, 70.000], ["M9", 77.000, 75.000], ["M9", 77.000, 80.000], ["M9", 67.000, 70.000],
+  ["M9", 67.000, 75.000], ["M9", 67.000, 80.000], ["M9", 77.000, 170.000], ["M9", 77.000, 175.000],
+  ["M9", 77.000, 180.000], ["M9", 67.000, 170.000], ["M9", 67.000, 175.000], ["M9", 67.000, 180.000],
+  ["M9", 127.000, 20.000], ["M9", 127.000, 25.000], ["M9", 127.000, 30.000], ["M9", 117.000, 20.000],
+  ["M9", 117.000, 25.000], ["M9", 117.000, 30.000], ["M9", 127.000, 120.000], ["M9", 127.000, 125.000],
+  ["M9", 127.000, 130.000], ["M9", 117.000, 120.000], ["M9", 117.000, 125.000], ["M9", 117.000, 130.000],
+  ["M9", 177.000, 70.000], ["M9", 177.000, 75.000], ["M9", 177.000, 80.000], ["M9", 167.000, 70.000],
+  ["M9", 167.000, 75.000], ["M9", 167.000, 80.000], ["M9", 177.000, 170.000], ["M9", 177.000, 175.000],
+  ["M9", 177.000, 180.000], ["M9", 167.000, 170.000], ["M9", 167.000, 175.000], ["M9", 167.000, 180.000],
+  ["M9", 227.000, 20.000], ["M9", 227.000, 25.000], ["M9", 227.000, 30.000], ["M9", 217.000, 20.000],
+  ["M9", 217.000, 25.000], ["M9", 217.000, 30.000], ["M9", 227.000, 120.000], ["M9", 227.000, 125.000],
+  ["M9", 227.000, 130.000], ["M9", 217.000, 120.000], ["M9", 217.000, 125.000], ["M9", 217.000, 130.000],
+  ["M9", 277.000, 70.000], ["M9", 277.000, 75.000], ["M9", 277.000, 80.000], ["M9", 267.000, 70.000],
+  ["M9", 267.000, 75.000], ["M9", 267.000, 80.000], ["M9", 277.000, 170.000], ["M9", 277.000, 175.000],
+  ["M9", 277.000, 180.000], ["M9", 267.000, 170.000], ["M9", 267.000, 175.000], ["M9", 267.000, 180.000],
+  ["M9", 327.000, 20.000], ["M9", 327.000, 25.000], ["M9", 327.000, 30.000], ["M9", 317.000, 20.000],
+  ["M9", 317.000, 25.000], ["M9", 317.000, 30.000], ["M9", 327.000, 120.000], ["M9", 327.000, 125.000],
+  ["M9", 327.000, 130.000], ["M9", 317.000, 120.000], ["M9", 317.000, 125.000], ["M9", 317.000, 130.000],
+  ["M9", 377.000, 70.000], ["M9", 377.000, 75.000], ["M9", 377.000, 80.000], ["M9", 367.000, 70.000],
+  ["M9", 367.000, 75.000], ["M9", 367.000, 80.000], ["M9", 377.000, 170.000], ["M9", 377.000, 175.000],
+  ["M9", 377.000, 180.000], ["M9", 367.000, 170.000], ["M9", 367.000, 175.000], ["M9", 367.000, 180.000],
+  ["M9", 427.000, 20.000], ["M9", 427.000, 25.000], ["M9", 427.000, 30.000], ["M9", 417.000, 20.000],
+  ["M9", 417.000, 25.000], ["M9", 417.000, 30.000], ["M9", 427.000, 120.000], ["M9", 427.000, 125.000],
+  ["M9", 427.000, 130.000], ["M9", 417.000, 120.000], ["M9", 417.000, 125.000], ["M9", 417.000, 130.000],
+  ["M9", 477.000, 70.000], ["M9", 477.000, 75.000], ["M9", 477.000, 80.000], ["M9", 467.000, 70.000],
+  ["M9", 467.000, 75.000], ["M9", 467.000, 80.000], ["M9", 477.000, 170.000], ["M9", 477.000, 175.000],
+  ["M9", 477.000, 180.000], ["M9", 467.000, 170.000], ["M9", 467.000, 175.000], ["M9", 467.000, 180.000],
+]
+sources.VSS = [
+  ["M9", 32.000, 70.000], ["M9", 32.000, 75.000], ["M9", 32.000, 80.000], ["M9", 22.000, 70.000],
+  ["M9", 22.000, 75.000], ["M9", 22.000, 80.000], ["M9", 32.000, 170.000], ["M9", 32.000, 175.000],
+  ["M9", 32.000, 180.000], ["M9", 22.000, 170.000], ["M9", 22.000, 175.000], ["M9", 22.000, 180.000],
+  ["M9", 82.000, 20.000], ["M9", 82.000, 25.000], ["M9", 82.000, 30.000], ["M9", 72.000, 20.000],
+  ["M9", 72.000, 25.000], ["M9", 72.000, 30.000], ["M9", 82.000, 120.000], ["M9", 82.000, 125.000],
+  ["M9", 82.000, 130.000], ["M9", 72.000, 120.000], ["M9", 72.000, 125.000], ["M9", 72.000, 130.000],
+  ["M9", 132.000, 70.000], ["M9", 132.000, 75.000], ["M9", 132.000, 80.000], ["M9", 122.000, 70.000],
+  ["M9", 122.000, 75.000], ["M9", 122.000, 80.000], ["M9", 132.000, 170.000], ["M9", 132.000, 175.000],
+  ["M9", 132.000, 180.000], ["M9", 122.000, 170.000], ["M9", 122.000, 175.000], ["M9", 122.000, 180.000],
+  ["M9", 182.000, 20.000], ["M9", 182.000, 25.000], ["M9", 182.000, 30.000], ["M9", 172.000, 20.000],
+  ["M9", 172.000, 25.000], ["M9", 172.000, 30.000], ["M9", 182.000, 120.000], ["M9", 182.000, 125.000],
+  ["M9", 182.000, 130.000], ["M9", 172.000, 120.000], ["M9", 172.000, 125.000], ["M9", 172.000, 130.000],
+  ["M9", 232.000, 70.000], ["M9", 232.000, 75.000], ["M9", 232.000, 80.000], ["M9", 222.000, 70.000],
+  ["M9", 222.000, 75.000], ["M9", 222.000, 80.000], ["M9", 232.000, 170.000], ["M9", 232.000, 175.000],
+  ["M9", 232.000, 180.000], ["M9", 222.000, 170.000], ["M9", 222.000, 175.000], ["M9", 222.000, 180.000],
+  ["M9", 282.000, 20.000], ["M9", 282.000, 25.000], ["M9", 282.000, 30.000], ["M9", 272.000, 20.000],
+  ["M9", 272.000, 25.000], ["M9", 272.000, 30.000], ["M9", 282.000, 120.000], ["M9", 282.000, 125.000],
+  ["M9", 282.000, 130.000], ["M9", 272.000, 120.000], ["M9", 272.000, 125.000], ["M9", 272.000, 130.000],
+  ["M9", 332.000, 70.000], ["M9", 332.000, 75.000], ["M9", 332.000, 80.000], ["M9", 322.000, 70.000],
+  ["M9", 322.000, 75.000], ["M9", 322.000, 80.000], ["M9", 332.000, 170.000], ["M9", 332.000, 175.000],
+  ["M9", 332.000, 180.000], ["M9", 322.000, 170.000], ["M9", 322.000, 175.000], ["M9", 322.000, 180.000],
+  ["M9", 382.000, 20.000], ["M9", 382.000, 25.000], ["M9", 382.000, 30.000], ["M9", 372.000, 20.000],
+  ["M9", 372.000, 25.000], ["M9", 372.000, 30.000], ["M9", 382.000, 120.000], ["M9", 382.000, 125.000],
+  ["M9", 382.000, 130.000], ["M9", 372.000, 120.000], ["M9", 372.000, 125.000], ["M9", 372.000, 130.000],
+  ["M9", 432.000, 70.000], ["M9", 432.000, 75.000], ["M9", 432.000, 80.000], ["M9", 422.000, 70.000],
+  ["M9", 422.000, 75.000], ["M9", 422.000, 80.000], ["M9", 432.000, 170.000], ["M9", 432.000, 175.000],
+  ["M9", 432.000, 180.000], ["M9", 422.000, 170.000], ["M9", 422.000, 175.000], ["M9", 422.000, 180.000],
+  ["M9", 482.000, 20.000], ["M9", 482.000, 25.000], ["M9", 482.000, 30.000], ["M9", 472.000, 20.000],
+  ["M9", 472.000, 25.000], ["M9", 472.000, 30.000], ["M9", 482.000, 120.000], ["M9", 482.000, 125.000],
+  ["M9", 482.000, 130.000], ["M9", 472.000, 120.000], ["M9", 472.000, 125.000], ["M9", 472.000, 130.000],
+]
 
 # Scan ports are idle in functional mode and only bounded there; the tester
 # uses them in shift and capture, with the locked 5 ns
@@ -67,3 +142,64 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Both reset pins are asserted without a clock and released through a
+# two-stage synchronizer in each domain that they reach
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_ahb_slave.u_core_reset_sync.stage1"]
+reason = "core reset pin, released through the core domain's synchronizer and seen by the AHB-Lite slave through its own"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_ahb_slave.u_reset_sync.stage1"]
+reason = "fabric reset pin, released through the slave's synchronizer"
+
+# The maintenance handshake: request from the fabric, busy and initialization
+# done from the core, each through a two-stage synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.core_request", "u_maintenance.busy", "init_done"]
+reason = "request and busy handshake of the AHB-Lite slave and the maintenance controller, and the core's initialization flag"
+
+# Scan ends that meet a functional clock
+[[crossing]]
+scheme = "other"
+from = ["u_ahb_slave.core_threshold"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "a chain ends on a slave register, and scan_out is idle in functional mode and bounded against core_clk only"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "scan data reaches only the scan input of a partition flop, which scan_en held low keeps on D in functional mode"
+
+# Held data beside the handshake
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.core_kind", "u_ahb_slave.core_level", "u_ahb_slave.core_stream", "u_ahb_slave.core_index", "u_ahb_slave.core_threshold"]
+reason = "operation fields held by the slave while it requests; the controller takes them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_maintenance.result"]
+reason = "result held by the controller while busy; the slave reads it only after its synchronized busy falls"
+
+# The slave decodes a transfer from htrans[1] alone: NONSEQ and SEQ are both
+# answered as transfers, IDLE and BUSY with OKAY and no wait state
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the interface document answers IDLE and BUSY alike, and NONSEQ and SEQ alike, so only htrans[1] is read"
+
+# AHB-Lite's NONSEQ and SEQ transfers are served alike, so HTRANS bit 0 is
+# not needed: bit 1 alone tells an active transfer from IDLE and BUSY
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ are served alike; bit 1 of HTRANS marks an active transfer"

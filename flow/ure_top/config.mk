@@ -4,11 +4,11 @@ export DESIGN_NAME = ure_top
 export DESIGN_NICKNAME = ure_top
 export PLATFORM = asap7
 
-TOP_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
-TOP_SCRIPTS = $(TOP_ROOT)/flow/scripts
+export TOP_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export TOP_SCRIPTS = $(TOP_ROOT)/flow/scripts
 
 # Libraries and corners
-# The partition views are the abstract that flow/top.mk writes.
+# The partition views are the routed partition's, which flow/top.mk copies.
 export CORNER = WC
 export CORNERS = slow fast
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -19,6 +19,7 @@ export ADDITIONAL_LEFS = $(SRAM_LEF) $(PARTITION_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(PARTITION_LIB_SLOW)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION_LIB_FAST)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION_LIB_TYPICAL)
 
 # Inputs
 export SDC_FILE = $(TOP_ROOT)/constraints/ure_top.sdc
@@ -71,9 +72,41 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_scan_stitch.tcl
 export TNS_END_PERCENT = 100
 
+# Clock tree
+# The bank SRAMs' clock pins come off the root before the tree is built and
+# join its leaves after. Repair waits for the hook, which first pads the
+# domains to one latency and sets the port budgets again from the built tree.
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_clock_tree_setup.tcl
+export POST_CTS_TCL = $(TOP_SCRIPTS)/top_clock_tree_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export BUDGET_SDC_FILE = $(SDC_FILE)
+export CLOCK_MAX_SLEW = 60
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
+export SRAM_CLOCK_LEAD = 10
+export CLOCK_PAD_BUFFER = BUFx4_ASAP7_75t_R
+
+# Repair margins
+# After the tree, hold repair keeps 2 ps in hand for the change from
+# estimated to routed wires. On the global routes it pads only the ends that
+# miss by more than 1 ps: any margin of 0 or more there also pads ends that
+# meet hold narrowly, which took 2,700 buffers on some 2,000 paths that met,
+# several of them setup paths into the slice banks. Setup keeps 10 ps for the
+# change from global routes to extraction.
+export HOLD_SLACK_MARGIN = 2
+export ROUTE_HOLD_SLACK_MARGIN = -1
+export SETUP_SLACK_MARGIN = 10
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Final report
+# Routing
+# Repair on the global routes is the hook's, so that hold keeps to its own
+# cells there too.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_global_route_repair.tcl
+
+# Final report and GDS
+# Each partition instance takes the routed partition's own GDS.
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_layer_rc.tcl
+export ADDITIONAL_GDS = $(PARTITION_GDS)

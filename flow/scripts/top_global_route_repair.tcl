@@ -1,0 +1,19 @@
+# Top repair on global routes
+
+# Repair slew and timing on the routes in the functional mode
+# The flow's own repair is skipped, since its hold repair would take any
+# flavour of buffer. The test modes' hold follows in sessions of their own.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design_helper
+repair_timing_helper -setup
+set ::env(HOLD_SLACK_MARGIN) $::env(ROUTE_HOLD_SLACK_MARGIN)
+source $::env(TOP_SCRIPTS)/hold_repair.tcl
+repair_hold_with_rvt
+
+# Legalize and route the changed nets
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
