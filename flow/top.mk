@@ -219,3 +219,11 @@ $(TOP)/hold_share_route.verdict: export SHARE_DATABASE = $(abspath $(TOP_RESULTS
 $(TOP)/hold_share_route.verdict: export SHARE_NAME = hold_share_route
 $(TOP)/hold_share_route.verdict: $(TOP_RESULTS)/6_final.gds $(TOP)/stamps/share.sum
 	$(call layout_script,ure_top,$(TOP_SCRIPTS)/hold_share.tcl,hold_share_route)
+
+# Picture of the routed top, wide enough for its standard cells to show
+.PHONY: top-picture
+top-picture: $(TOP)/ure_top_final.png
+
+$(TOP)/ure_top_final.png: export PICTURE_WIDTH = 1200
+$(TOP)/ure_top_final.png: $(TOP_RESULTS)/6_final.gds
+	$(call picture,$(TOP_RESULTS)/6_final.def,$(TOP_LEFS),$@)
