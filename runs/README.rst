@@ -25,6 +25,7 @@ p5    partition     tree, routing, sign-off        signed    +74.1 ps           
 t1    top           first flow, partition p1       placed    -23.8 ps           -56.5 ps  \-      \-    \-     15,088              453.60 x 189.00
 t2    top           partition p4, chains return    placed    -807.2 ps (fabric) -1.0 ns   \-      \-    \-     15,211              491.83 x 204.93
 t3    top           AHB fence, idle scan budget    placed    -7.8 ps            -7.8 ps   \-      \-    \-     15,385              491.83 x 204.93
+t4    top           trees, routing, sign-off       signed    -79.6 ps           -335 ps   met     0     \-     15,385 (placed)     491.83 x 204.93
 ===== ============= ============================== ========= ================== ========= ======= ===== ====== =================== ==========================
 
 Records:
@@ -33,8 +34,10 @@ Records:
 - ``partition_outline.rst``: the partition's width and the die (p3, p4).
 - ``top_placement.rst``: the top's first placements (t1 to t3).
 - ``partition_back_end.rst``: the partition's tree, routing and sign-off (p5).
+- ``top_back_end.rst``: the top's trees, routing and sign-off (t4).
 
 Pictures: ``ure_partition_placed.png`` (p4), ``ure_partition_routed.png``
-(p5, signal wiring without fill and supplies) and ``ure_top_placed.png``
-(t3), drawn from the DEF by ``make partition-check``, ``make
-partition-picture`` and ``make top``.
+(p5, signal wiring without fill and supplies), ``ure_top_placed.png`` (t3)
+and ``ure_top_routed.png`` (t4), drawn from the DEF by ``make
+partition-check``, ``make partition-picture``, ``make top`` and ``make
+top-picture``.
