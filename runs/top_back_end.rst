@@ -52,4 +52,20 @@ same cycle and meets its 380 ps budget only with a short wire: the fix is to
 take the count's next state from registered terms only. The slew miss is on
 the slave's request registers behind its field clock gate, whose branch the
 tree builder left without buffers. Both are open, in ``signoff/pending``.
-At the time of writing the run had not yet reported drc.
+The run passed drc (on 210 of the die's 1,050 windows, as the command
+samples a large die), lvs, grid and ir, with a static drop of 0.55% against
+the top's 1.8%. It took 53 minutes. ``levels`` failed in that run only
+because the partition's passing run finished during it, and passed on a
+rerun of ``--only levels,structure``, which also passed ``structure`` with
+the allow entry.
+
+The flow's own final timing gives -79.4 ps at the slow corner with 17
+endpoints, close to sign-off's -79.6 ps. The clock latency at the registers
+is 770 to 810 ps at the slow corner, so the 5% derates weigh on every core
+path, and the verdict-ready registers sit about 57 ps early against their
+reference register.
+
+The partition's LEF from its views stretches every obstruction 23 nm below
+its outline, which shut in all 1,108 partition pins until
+``top_abstract.tcl`` clipped the obstructions to the outline while copying
+the views. The views script itself still writes the stretched LEF.

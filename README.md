@@ -51,7 +51,7 @@ the top's flow reports and its whole sign-off run as far as it has gone
 | partition utilization | 54% | 50.8% at placement | p4 |
 | channels between partitions | at most 12 um | 7.97 to 8.03 um | t3 |
 | routing layers | partition M6, top M7, power M8 and M9 | as specified; routing check passes both levels | p5, t4 |
-| static IR drop, functional | 1.8% top, 0.6% partition | partition 0.32%; top passes its 1.8% | p5, t4 |
+| static IR drop, functional | 1.8% top, 0.6% partition | partition 0.32%, top 0.55% | p5, t4 |
 | static IR drop, shift at 1.25 times the load | 0.6% partition, 1.8% top | partition 0.19%; top not yet run | p5 |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 28 and 18, top 28 and 19 | bench |
 | size | about 113,000 cells, WINDOW 6 to 12 | 4 x 24,073 + 15,385 placed, WINDOW 12 | p4, t3 |
