@@ -99,9 +99,9 @@ the protocol models were written, and was put through the same review.
        registers sit beside its pins on the same leaf. Hold-buffer area is
        reported for each level after the tree and after routing.
      - hold-buffer share script (``flow/scripts/hold_share.tcl``) after
-       clock tree synthesis and after routing: routed partition 7.56% in the
-       flow's functional repair; the top and the per-mode figures have not
-       run yet
+       clock tree synthesis and after routing, with the hold cells of every
+       mode counted together: partition 5.76% and 7.33%, top 4.54% and
+       6.28% (runs p5 and t4)
    * - R8
      - Domains 1 to 3 each drive one partition clock pin, 390 um from the
        root for ``u_part3``. With 180 ps of wire and 250 to 300 ps inside the
@@ -112,10 +112,11 @@ the protocol models were written, and was put through the same review.
      - Every domain is built to one target latency that counts the
        partitions' insertion delay from their timing views, and the shorter
        domains are padded. Skew is measured right after the tree.
-     - flat skew and phase-offset scripts (``scripts/clock_skew.tcl``) at
-       both corners: routed partition alone 28.3 ps at the slow corner and
-       25.4 ps at the fast one; the hierarchy has not run yet, since the top
-       has no tree
+     - the top flow's clock report after the tree and after routing: core
+       skew across the hierarchy 46.1 ps slow and 36.6 ps fast, phases
+       within 127.9 ps of their offsets (run t4). The project's
+       ``scripts/clock_skew.tcl`` has run on the routed partition alone
+       (28.3 ps slow, 25.4 ps fast), not yet on the whole hierarchy
    * - R9
      - A fabric reset during a read drops the request. The next transfer
        raises it again before the core has finished the first, the core's
