@@ -23,17 +23,17 @@ Status
 **Not signed off.** The partition `ure_partition` gives SIGNOFF PASS in a
 whole run of the sign-off command on its routed layout (run p5). The top is
 routed to M7 and its GDS is merged with the partitions', but its whole run
-is still open: setup misses by 79.6 ps on one input path in functional mode
-at the slow corner, and 17 gated registers of the AHB-Lite slave see 132 ps
-of clock slew against 60 ps. Open items stand in `signoff/pending`. RTL is
-not frozen.
+is still open: setup misses by up to 79.6 ps at 13 endpoints behind the
+verdict-ready pins in functional mode at the slow corner, and 17 gated
+registers of the AHB-Lite slave see 132 ps of clock slew against 60 ps.
+Open items stand in `signoff/pending`. RTL is not frozen. The figures below
+were measured on the tree as committed with each run's record in `runs/`.
 
 Targets and measured results
 ----------------------------
 
 Partition figures come from its whole sign-off run (p5), top figures from
-the top's flow reports and its whole sign-off run as far as it has gone
-(t4).
+the top's flow reports and its whole sign-off run (t4).
 
 | target | specification | measured | run |
 |---|---|---|---|
