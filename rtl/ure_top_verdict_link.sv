@@ -26,18 +26,26 @@ module ure_top_verdict_link (
   logic        pin_load;
   logic        pop;
   logic        push;
+  logic        held_any;
+  logic [1:0]  count_if_free;
+  logic [1:0]  count_if_held;
+  logic        write_if_free;
   logic [2:0]  committed;
   logic        pin_clk;
   logic        entry0_clk;
   logic        entry1_clk;
 
   // Free the pin register when it is empty or transfers at this edge
+  // The ready pin arrives late in the cycle, so every term that it steers is
+  // formed from registers and the partition's valid first, and pin_free only
+  // selects between them.
   assign pin_free = ~pin_valid | pin_ready;
-  assign pin_load = pin_free & ((held_count != 2'd0) | partition_valid);
+  assign held_any = held_count != 2'd0;
+  assign pin_load = pin_free & (held_any | partition_valid);
 
   // Steer the incoming verdict past the buffer when both are empty
-  assign pop = pin_free & (held_count != 2'd0);
-  assign push = partition_valid & ~(pin_free & (held_count == 2'd0));
+  assign pop = pin_free & held_any;
+  assign push = partition_valid & ~(pin_free & ~held_any);
 
   // Pin valid, cleared early on reset like the descriptor ready
   always_ff @(posedge clk) begin
@@ -60,14 +68,23 @@ module ure_top_verdict_link (
   end
 
   // Two-entry buffer with read and write pointers
+  // A free pin register takes the oldest held verdict, so the count falls by
+  // one unless a new verdict is held in its place; an empty buffer passes the
+  // new verdict straight to the pin register. A busy pin register leaves the
+  // buffer to hold the new verdict. The partition's ready credit keeps the
+  // count at two or less.
+  assign count_if_free = held_any ? held_count - 2'd1 + {1'b0, partition_valid} : 2'd0;
+  assign count_if_held = held_count + {1'b0, partition_valid};
+  assign write_if_free = write_pointer ^ (partition_valid & held_any);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_count <= 2'd0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
     end else begin
-      held_count <= held_count + {1'b0, push} - {1'b0, pop};
-      write_pointer <= write_pointer ^ push;
+      held_count <= pin_free ? count_if_free : count_if_held;
+      write_pointer <= pin_free ? write_if_free : (write_pointer ^ partition_valid);
       read_pointer <= read_pointer ^ pop;
     end
   end
