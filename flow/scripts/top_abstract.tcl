@@ -8,32 +8,32 @@ foreach corner {slow typical fast} {
   file copy -force $source/ure_partition_$corner.lib $source/clock_latency_$corner.txt $target
 }
 
-# Clip the obstructions to the outline
-# The view's obstructions reach 23 nm below the outline, across the foot of
-# every pin on the south edge, so the router finds no way into any pin. The
-# layout has no metal of the partition outside its outline.
+# Check that every obstruction lies inside the outline
+# The partition's views clip them there. One that reaches below the outline
+# would cover the foot of the pins on the south edge, so the router would
+# find no way into them.
 set input [open $source/ure_partition.lef]
 set lef [read $input]
 close $input
 if {![regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} $lef -> width height]} {
   error "top_abstract: no SIZE in $source/ure_partition.lef"
 }
-set output [open $target/ure_partition.lef w]
 set in_obstructions 0
-set clipped 0
-foreach line [split [string trimright $lef \n] \n] {
+set rectangles 0
+foreach line [split $lef \n] {
   if {[regexp {^\s*OBS\s*$} $line]} {
     set in_obstructions 1
   } elseif {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
     set in_obstructions 0
-  } elseif {$in_obstructions && [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)(\s*;.*)$} $line -> head x1 y1 x2 y2 tail]} {
-    set box [list [expr {max($x1, 0)}] [expr {max($y1, 0)}] [expr {min($x2, $width)}] [expr {min($y2, $height)}]]
-    if {$box ne [list $x1 $y1 $x2 $y2]} {
-      incr clipped
-      set line "$head[join $box { }]$tail"
+  } elseif {$in_obstructions && [regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+)\s*;} $line -> x1 y1 x2 y2]} {
+    incr rectangles
+    if {$x1 < 0 || $y1 < 0 || $x2 > $width || $y2 > $height} {
+      error "top_abstract: obstruction $x1 $y1 $x2 $y2 leaves the $width x $height um outline"
     }
   }
-  puts $output $line
 }
-close $output
-puts "top_abstract: views of $source copied to $target, $clipped obstructions clipped to $width x $height um"
+if {!$rectangles} {
+  error "top_abstract: no obstructions in $source/ure_partition.lef"
+}
+file copy -force $source/ure_partition.lef $target
+puts "top_abstract: views of $source copied to $target, $rectangles obstructions inside $width x $height um"

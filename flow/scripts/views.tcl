@@ -36,5 +36,35 @@ close $latency
 write_timing_model -library_name ure_partition_$corner $views/ure_partition_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/ure_partition.lef
+
+  # Clip the obstructions to the outline
+  # The bloated obstructions reach 23 nm below the outline, across the foot
+  # of every pin on the south edge, so a router above finds no way into any
+  # pin. The layout has no metal of the partition outside its outline.
+  set input [open $views/ure_partition.lef]
+  set lef [read $input]
+  close $input
+  if {![regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} $lef -> width height]} {
+    error "views: no SIZE in $views/ure_partition.lef"
+  }
+  set output [open $views/ure_partition.lef w]
+  set in_obstructions 0
+  set clipped 0
+  foreach line [split [string trimright $lef \n] \n] {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstructions 1
+    } elseif {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
+      set in_obstructions 0
+    } elseif {$in_obstructions && [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)(\s*;.*)$} $line -> head x1 y1 x2 y2 tail]} {
+      set box [list [expr {max($x1, 0)}] [expr {max($y1, 0)}] [expr {min($x2, $width)}] [expr {min($y2, $height)}]]
+      if {$box ne [list $x1 $y1 $x2 $y2]} {
+        incr clipped
+        set line "$head[join $box { }]$tail"
+      }
+    }
+    puts $output $line
+  }
+  close $output
+  puts "views: $clipped obstructions clipped to the $width x $height um outline"
 }
 puts "views: $corner written to $views, clock latency [format %.1f [mean_clock_arrival clk]] ps"
