@@ -45,7 +45,7 @@ TOP_FLOORPLAN_SCRIPTS = $(addprefix $(TOP_SCRIPTS)/,top_keep.tcl top_pins.tcl to
 top_abstract_inputs = $(addprefix $(PARTITION_SOURCE)/views/,$(PARTITION_VIEW_FILES)) $(TOP_SCRIPTS)/top_abstract.tcl
 top_synth_inputs = $(ure_top_RTL) $(ure_top_SDC) $(SYNTHESIS_INPUTS) $(PARTITION_LIB_SLOW)
 top_floorplan_inputs = $(TOP)/synth/$(ure_top_TOP).v $(ure_top_SDC) $(ure_top_FLOW_CONFIG) tools/tools.mk \
-  $(TOP_FLOORPLAN_SCRIPTS) $(PARTITION_LEF) $(PARTITION_LIB_FAST)
+  $(TOP_FLOORPLAN_SCRIPTS) constraints/ure_top_pin_order.txt $(PARTITION_LEF) $(PARTITION_LIB_FAST)
 top_place_inputs = $(addprefix $(TOP_SCRIPTS)/,top_scan_stitch.tcl place_settings.tcl) $(ure_top_FLOW_CONFIG)
 top_cts_inputs = $(addprefix $(TOP_SCRIPTS)/,top_clock_tree_setup.tcl top_clock_tree_repair.tcl \
   top_clock_balance.tcl top_mode_hold.tcl hold_repair.tcl) $(TOP_MODE_SDC) $(ure_top_FLOW_CONFIG) tools/tools.mk

@@ -24,19 +24,6 @@ proc take {pattern} {
   return $names
 }
 
-# Interleave one field of the four streams bit by bit
-proc interleave {format width} {
-  upvar unplaced unplaced
-  set names {}
-  for {set bit 0} {$bit < $width} {incr bit} {
-    foreach stream {0 1 2 3} {
-      set name [format $format $stream $bit]
-      lappend names {*}[take [string map {\[ \\[ \] \\]} $name]]
-    }
-  }
-  return $names
-}
-
 proc spread {names edge layer first last} {
   set count [llength $names]
   set step [expr {($last - $first) / double(max($count - 1, 1))}]
@@ -54,16 +41,33 @@ proc spread {names edge layer first last} {
 }
 
 # South edge, descriptor and verdict streams
-# Each field runs west to east with the four streams side by side per bit.
+# The written pin order lists the ports west to east, field by field, each
+# field bit-sliced across the four streams as the classifier's ports are.
+set order_file $::env(TOP_PIN_ORDER)
+set order [open $order_file]
 set south {}
-foreach stream {0 1 2 3} {
-  lappend south {*}[take desc${stream}_valid] {*}[take desc${stream}_ready]
+while {[gets $order line] >= 0} {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  if {![regexp {^(\d+) (\S+) (descriptor|verdict) \S+ [0-3] \S+$} $line -> position name]} {
+    error "top_pins: unparsed line in $order_file: $line"
+  }
+  if {$position != [llength $south]} {
+    error "top_pins: $name at position $position in $order_file, expected [llength $south]"
+  }
+  if {![dict exists $unplaced $name]} {
+    error "top_pins: $name in $order_file is no unplaced port"
+  }
+  dict unset unplaced $name
+  lappend south $name
 }
-lappend south {*}[interleave {desc%d_data[%d]} 64]
-foreach stream {0 1 2 3} {
-  lappend south {*}[take verdict${stream}_valid] {*}[take verdict${stream}_ready]
+close $order
+foreach name [dict keys $unplaced] {
+  if {[regexp {^(desc|verdict)[0-3]_} $name]} {
+    error "top_pins: $name is missing from $order_file"
+  }
 }
-lappend south {*}[interleave {verdict%d_data[%d]} 32]
 spread $south south M5 2.0 [expr {$die_width - 2.0}]
 
 # West edge, scan at the south end beside the strip

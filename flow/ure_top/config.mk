@@ -57,6 +57,7 @@ export CORE_AREA = 0 0 $(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT)
 export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_keep.tcl
 export FOOTPRINT_TCL = $(TOP_SCRIPTS)/top_pins.tcl
+export TOP_PIN_ORDER = $(TOP_ROOT)/constraints/ure_top_pin_order.txt
 export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_macros.tcl
 export MACRO_PLACE_HALO = 2 2
