@@ -117,17 +117,53 @@ foreach pin $::sram_clock_pins {
   lappend sram_drivers [list $pin $driver]
 }
 
-# Pull the leaf buffers of the fenced slave to their registers
-# The slave's registers are fenced into the west column, and the tree's leaf
-# buffers, which belong to no group, were legalized outside it, up to 180 um
-# from their registers. Each leaf that drives only fenced registers joins the
-# fence and moves to the middle of its registers.
+# Pull the clock buffers of the fenced slave to their registers
+# The slave's registers are fenced into the west column, and the tree's
+# buffers, which belong to no group, were legalized outside it. With the
+# column fenced over its whole height, the nearest free rows are in the south
+# strip, up to 180 um from the registers: the field clock gate's branch broke
+# the 60 ps clock slew limit there. Each buffer that drives only fenced cells
+# joins the fence and moves to the middle of its sinks. The search passes
+# through the clock gates, and runs again until no buffer moves, so that a
+# buffer whose loads were all pulled follows them.
+proc clock_nets_through_gates {root} {
+  set nets [dict create $root 1]
+  set front [list $root]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set gate [string match ICG* [[$inst getMaster] getName]]
+      if {!([is_repeater $inst] || ($gate && [[$iterm getMTerm] getName] eq "CLK"))} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![dict exists $nets [$output getNet]]} {
+          dict set nets [$output getNet] 1
+          lappend front [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
 set fence [$block findGroup ahb_slave]
 set pulled 0
+set nets {}
 foreach mux {u_clock_mux0 u_clock_mux_fabric} {
-  foreach net [dict keys [tree_below [mux_output $mux]]] {
+  lappend nets {*}[clock_nets_through_gates [mux_output $mux]]
+}
+set moved 1
+while {$moved} {
+  set moved 0
+  foreach net $nets {
     set driver [driver_of $net]
-    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]] || [[$driver getInst] getGroup] eq $fence} {
       continue
     }
     set sinks {}
@@ -147,14 +183,15 @@ foreach mux {u_clock_mux0 u_clock_mux_fabric} {
       incr x $sink_x
       incr y $sink_y
     }
-    set leaf [$driver getInst]
-    $fence addInst $leaf
-    $leaf setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    set buffer [$driver getInst]
+    $fence addInst $buffer
+    $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
     incr pulled
+    set moved 1
   }
 }
 detailed_placement
-puts "clock tree: $pulled leaf buffers pulled into the slave's fence"
+puts "clock tree: $pulled clock buffers pulled into the slave's fence"
 
 # Set the port budgets from the balanced tree
 read_sdc $::env(BUDGET_SDC_FILE)
