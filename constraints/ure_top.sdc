@@ -56,7 +56,12 @@ set_output_delay {*}$core_reference -min 0 $scan_outputs
 # The partitions' timing views keep those setup arcs, which the case
 # analysis can't reach inside them, while the top's own scan flops lose
 # theirs to it. Setup alone is taken off, and each port keeps its hold check.
+# Sign-off reads each partition as a block, whose scan inputs are endpoints.
+# Flat timing reads the partitions' netlists, where the same pins are
+# hierarchical and the paths run on to the SI pins inside: there the
+# exception names them as a point that the paths pass through.
 set_false_path -setup -from $scan_inputs -to [get_pins u_part*/scan_in*]
+set_false_path -setup -from $scan_inputs -through [get_pins u_part*/scan_in*]
 
 # AHB-Lite
 set fabric_reference [at_mean_arrival fabric_clk]
