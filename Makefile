@@ -22,7 +22,7 @@ $(UNIT)/fold_pass: tests/unit/ure_fold_adder_tb.sv rtl/ure_part_fold_adder.sv rt
 	grep "^fold:" $(UNIT)/fold.log
 	touch $@
 
-.PHONY: all bench unit xprop ci signoff signoff-partition signoff-top partition-check-bad-input
+.PHONY: all bench unit xprop ci signoff signoff-partition signoff-top partition-check-bad-input pin-order
 
 # Every level through placement, with its checks
 all: partition top-abstract top
@@ -51,13 +51,24 @@ ci:
 	scripts/ci.sh
 
 # Whole sign-off, partition first
+# Each level is built to GDS first, and the project's own checks run on the
+# routed hierarchy after the command has judged both levels.
 signoff: signoff-partition signoff-top
+	$(MAKE) checks
 
-signoff-partition:
+signoff-partition: partition-final partition-views
 	signoff run signoff/ure_partition.toml
 
 signoff-top: signoff-partition
+	$(MAKE) top-abstract top-final
 	signoff run signoff/ure_top.toml
+
+# The written south-edge pin order equals what its generator writes
+pin-order:
+	mkdir -p build/pin_order
+	scripts/pin_order.py build/pin_order/ure_top_pin_order.txt
+	cmp build/pin_order/ure_top_pin_order.txt constraints/ure_top_pin_order.txt
+	echo "pin order: constraints/ure_top_pin_order.txt is its generator's output"
 
 # Floorplan check on a bad input: a descriptor pin moved to the west edge.
 # The check must run to its verdict and that verdict must be FAIL.

@@ -36,8 +36,9 @@ expect_failure() {
   ! "$@"
 }
 
-step partition-function signoff_step signoff/ure_partition.toml --only lock,design,bench,mutants
-step top-function signoff_step signoff/ure_top.toml --only lock,design,bench,mutants
+step partition-function signoff_step signoff/ure_partition.toml --only lock,design,bench,coverage,mutants
+step top-function signoff_step signoff/ure_top.toml --only lock,design,bench,coverage,mutants
+step pin-order make pin-order
 step four-state make xprop
 step gate-fold make unit
 step partition-placement make partition-place
