@@ -51,6 +51,8 @@ top_cts_inputs = $(addprefix $(TOP_SCRIPTS)/,top_clock_tree_setup.tcl top_clock_
   top_clock_balance.tcl top_mode_hold.tcl hold_repair.tcl) $(TOP_MODE_SDC) $(ure_top_FLOW_CONFIG) tools/tools.mk
 top_route_inputs = $(addprefix $(TOP_SCRIPTS)/,top_global_route_repair.tcl top_mode_hold.tcl hold_repair.tcl) \
   $(ure_top_FLOW_CONFIG)
+top_eco_inputs = $(addprefix $(TOP_SCRIPTS)/,top_eco_find.tcl top_eco_apply.tcl) $(TOP_MODE_SDC) \
+  $(ure_top_FLOW_CONFIG)
 top_final_inputs = $(ure_top_FLOW_CONFIG) $(TOP_SCRIPTS)/top_layer_rc.tcl $(PARTITION_GDS)
 top_timing_inputs = $(TOP_SCRIPTS)/top_final_timing.tcl $(TOP_MODE_SDC)
 top_clocks_inputs = $(TOP_SCRIPTS)/top_clock_report.tcl $(TOP_MODE_SDC)
@@ -166,9 +168,54 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP)/stamps/route.sum
 	$(call top_mode_hold,$(TOP_RESULTS)/5_1_grt_func.odb,$(TOP_RESULTS)/5_1_hold,global_routing)
 	mv $(TOP_RESULTS)/5_1_hold.odb $@
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(call layout,ure_top,$(TOP_PARTITION) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_4_* $(TOP_RESULTS)/5_route.*
+	$(call layout,ure_top,$(TOP_PARTITION) do-5_2_route do-5_3_fillcell do-5_route.sdc)
 	test -s $@
+
+# Hold ECO on the routed top
+# Hold repair on the global routes leaves a few test-mode input paths up to
+# 12 ps short of the extracted wires. Two rounds each extract the detailed
+# routes, list the hold misses of every mode at both corners, a session each,
+# and pad them with delay cells that are routed in place. The functional
+# sessions run last, so that every padded pin's functional setup is known.
+ECO_HOLD_TARGET := 5
+ECO_SESSIONS := shift_fast shift_slow capture_fast capture_slow func_fast func_slow
+eco_list = $(abspath $(TOP)/eco)/round$(1)_$(2).txt
+eco_before_shift_slow := shift_fast
+eco_before_capture_fast := shift_fast shift_slow
+eco_before_capture_slow := $(eco_before_capture_fast) capture_fast
+eco_before_func_fast := $(eco_before_capture_slow) capture_slow
+eco_before_func_slow := $(eco_before_func_fast) func_fast
+
+# $(call eco_find_session,SOURCE,ROUND,MODE,CORNER,EARLIER LISTS)
+define eco_find_session
+	$(call layout,ure_top,$(TOP_PARTITION) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_eco_find.tcl) \
+	  RUN_LOG_NAME_STEM=eco_find_$(2)_$(3)_$(4) ECO_MODE=$(3) ECO_CORNER=$(4) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
+	  ECO_SOURCE=$(abspath $(1)) ECO_LIST=$(call eco_list,$(2),$(3)_$(4)) ECO_PRIOR_LISTS="$(5)")
+	grep -h "^eco find: $(3) $(4): [0-9]* pins" $(TOP)/logs/eco_find_$(2)_$(3)_$(4).log
+
+endef
+eco_mode = $(word 1,$(subst _, ,$(1)))
+eco_corner = $(word 2,$(subst _, ,$(1)))
+eco_earlier = $(foreach earlier,$(eco_before_$(2)),$(call eco_list,$(1),$(earlier)))
+
+# $(call eco_round,SOURCE,ROUND,RESULT)
+define eco_round
+	mkdir -p $(TOP)/eco
+	$(foreach session,$(ECO_SESSIONS),$(call eco_find_session,$(1),$(2),$(call eco_mode,$(session)),$(call eco_corner,$(session)),$(call eco_earlier,$(2),$(session))))
+	$(call layout,ure_top,$(TOP_PARTITION) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_eco_apply.tcl) \
+	  RUN_LOG_NAME_STEM=eco_apply_$(2) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_SOURCE=$(abspath $(1)) \
+	  ECO_RESULT=$(abspath $(3)) ECO_LISTS="$(foreach session,$(ECO_SESSIONS),$(call eco_list,$(2),$(session)))")
+	grep -h "^eco apply: .*\(nothing to do\|placed and routed\)" $(TOP)/logs/eco_apply_$(2).log
+	test -s $(3)
+endef
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP)/stamps/eco.sum
+	rm -rf $(TOP)/eco $(TOP_RESULTS)/5_4_*
+	$(call eco_round,$<,1,$(TOP_RESULTS)/5_4_eco_1.odb)
+	$(call eco_round,$(TOP_RESULTS)/5_4_eco_1.odb,2,$(TOP_RESULTS)/5_4_eco_2.odb)
+	cp $(TOP_RESULTS)/5_4_eco_2.odb $@
 
 # Final database, DEF, netlist, parasitics and the GDS with the partitions
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP)/stamps/final.sum

@@ -1,0 +1,86 @@
+# ECO on the routed top: hold misses of one mode at one corner
+
+# The global routes that hold repair works from put some input paths of the
+# test modes 10 ps short of the extracted wires. This session extracts the
+# detailed routes, as the final report does, and lists every endpoint whose
+# hold slack is under the target, with its setup slack in the same mode and
+# corner. The apply session pads them. One mode and corner a session, since
+# with both corners loaded the shift phases' latency mixes them.
+set mode $::env(ECO_MODE)
+set corner $::env(ECO_CORNER)
+set target $::env(ECO_HOLD_TARGET)
+set sdc [dict get {func ure_top.sdc shift ure_top_shift.sdc capture ure_top_capture.sdc} $mode]
+
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(ECO_SOURCE)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Timing sees the extracted wires once they are written and read back.
+set spef [file rootname $::env(ECO_LIST)].spef
+write_spef $spef
+read_spef $spef
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints choose as they are read: read them with the wires,
+# as the final report and sign-off do.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_ROOT)/constraints/$sdc
+set_propagated_clock [all_clocks]
+
+# Slack of a pin in ps, INF where no path is constrained through it
+proc slack_of {pin property} {
+  set slack [get_property $pin $property]
+  if {$slack eq "" || abs($slack) > 1e6} {
+    return INF
+  }
+  return [format %.2f $slack]
+}
+
+# List the endpoints under the target
+set list [open $::env(ECO_LIST) w]
+set written {}
+set found 0
+set ports 0
+foreach path [find_timing_paths -path_delay min -slack_max $target -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  set slack [get_property $path slack]
+  set name [get_full_name $pin]
+  set setup [slack_of $pin slack_max]
+  if {[$pin is_top_level_port]} {
+    puts "eco find: output port $name misses the hold target at [format %.1f $slack] ps"
+    incr ports
+    continue
+  }
+  puts $list [format "%s %.2f %s" $name $slack $setup]
+  dict set written $name 1
+  incr found
+}
+
+# Give the setup and hold slack of the pins that earlier sessions listed
+# A delay cell for a test mode's hold miss must not break the functional
+# setup of the same pin, so the functional sessions run last and read them.
+set prior 0
+set earlier_lists [expr {[info exists ::env(ECO_PRIOR_LISTS)] ? $::env(ECO_PRIOR_LISTS) : {}}]
+foreach earlier $earlier_lists {
+  set input [open $earlier]
+  while {[gets $input line] >= 0} {
+    set name [lindex $line 0]
+    if {[dict exists $written $name]} {
+      continue
+    }
+    set pin [get_pins $name]
+    puts $list [format "%s %s %s" $name [slack_of $pin slack_min] [slack_of $pin slack_max]]
+    dict set written $name 1
+    incr prior
+  }
+  close $input
+}
+close $list
+puts "eco find: $mode $corner: slack of $prior pins listed by earlier sessions"
+puts [format "eco find: %s %s: %d pins under %.1f ps of hold, %d output ports, worst hold %.1f ps" \
+  $mode $corner $found $target $ports [worst_slack -min]]
+if {$ports} {
+  error "eco find: output ports miss hold, which padding at a register can't mend"
+}
