@@ -165,9 +165,12 @@ from = ["u_ahb_slave.core_request", "u_maintenance.busy", "init_done"]
 reason = "request and busy handshake of the AHB-Lite slave and the maintenance controller, and the core's initialization flag"
 
 # Scan ends that meet a functional clock
+# The top's eight chains are stitched by location towards their scan_out pins
+# on the west edge, so each ends on a register of the slave's held fields:
+# three on the index and five on the threshold in this layout.
 [[crossing]]
 scheme = "other"
-from = ["u_ahb_slave.core_threshold"]
+from = ["u_ahb_slave.core_threshold", "u_ahb_slave.core_index"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "a chain ends on a slave register, and scan_out is idle in functional mode and bounded against core_clk only"
