@@ -173,13 +173,19 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(call layout,ure_top,$(TOP_PARTITION) do-5_2_route do-5_3_fillcell do-5_route.sdc)
 	test -s $@
 
-# Hold ECO on the routed top
+# Timing ECO on the routed top
 # Hold repair on the global routes leaves a few test-mode input paths up to
-# 12 ps short of the extracted wires. Two rounds each extract the detailed
-# routes, list the hold misses of every mode at both corners, a session each,
-# and pad them with delay cells that are routed in place. The functional
-# sessions run last, so that every padded pin's functional setup is known.
+# 12 ps short of the extracted wires, and hold repair before routing pads
+# some ready-pin paths for a skew that the routed tree no longer has, which
+# then miss setup at the slow corner. Three rounds each extract the detailed
+# routes. A first session lists the hold cells on the paths that miss setup;
+# then each mode at both corners, a session each, lists its hold misses and
+# the hold slack through those cells. The apply session takes out the cells
+# that hold can spare and pads the misses with delay cells, routed in place.
+# The functional sessions run last, so that every padded pin's functional
+# setup is known.
 ECO_HOLD_TARGET := 5
+ECO_SETUP_TARGET := 5
 ECO_SESSIONS := shift_fast shift_slow capture_fast capture_slow func_fast func_slow
 eco_list = $(abspath $(TOP)/eco)/round$(1)_$(2).txt
 eco_before_shift_slow := shift_fast
@@ -192,7 +198,8 @@ eco_before_func_slow := $(eco_before_func_fast) func_fast
 define eco_find_session
 	$(call layout,ure_top,$(TOP_PARTITION) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_eco_find.tcl) \
 	  RUN_LOG_NAME_STEM=eco_find_$(2)_$(3)_$(4) ECO_MODE=$(3) ECO_CORNER=$(4) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
-	  ECO_SOURCE=$(abspath $(1)) ECO_LIST=$(call eco_list,$(2),$(3)_$(4)) ECO_PRIOR_LISTS="$(5)")
+	  ECO_SOURCE=$(abspath $(1)) ECO_LIST=$(call eco_list,$(2),$(3)_$(4)) ECO_PRIOR_LISTS="$(5)" \
+	  ECO_STRIP_CANDIDATES=$(call eco_list,$(2),strip))
 	grep -h "^eco find: $(3) $(4): [0-9]* pins" $(TOP)/logs/eco_find_$(2)_$(3)_$(4).log
 
 endef
@@ -203,9 +210,15 @@ eco_earlier = $(foreach earlier,$(eco_before_$(2)),$(call eco_list,$(1),$(earlie
 # $(call eco_round,SOURCE,ROUND,RESULT)
 define eco_round
 	mkdir -p $(TOP)/eco
+	$(call layout,ure_top,$(TOP_PARTITION) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_eco_find.tcl) \
+	  RUN_LOG_NAME_STEM=eco_find_$(2)_strip ECO_MODE=func ECO_CORNER=slow ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
+	  ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_SOURCE=$(abspath $(1)) ECO_LIST=$(call eco_list,$(2),strip_session) \
+	  ECO_STRIP_FIND=$(call eco_list,$(2),strip))
+	grep -h "^eco find: func slow: [0-9]* paths" $(TOP)/logs/eco_find_$(2)_strip.log
 	$(foreach session,$(ECO_SESSIONS),$(call eco_find_session,$(1),$(2),$(call eco_mode,$(session)),$(call eco_corner,$(session)),$(call eco_earlier,$(2),$(session))))
 	$(call layout,ure_top,$(TOP_PARTITION) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_eco_apply.tcl) \
 	  RUN_LOG_NAME_STEM=eco_apply_$(2) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_SOURCE=$(abspath $(1)) \
+	  ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_STRIP_LIST=$(call eco_list,$(2),strip) \
 	  ECO_RESULT=$(abspath $(3)) ECO_LISTS="$(foreach session,$(ECO_SESSIONS),$(call eco_list,$(2),$(session)))")
 	grep -h "^eco apply: .*\(nothing to do\|placed and routed\)" $(TOP)/logs/eco_apply_$(2).log
 	test -s $(3)
@@ -215,7 +228,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP)/stamps/eco.su
 	rm -rf $(TOP)/eco $(TOP_RESULTS)/5_4_*
 	$(call eco_round,$<,1,$(TOP_RESULTS)/5_4_eco_1.odb)
 	$(call eco_round,$(TOP_RESULTS)/5_4_eco_1.odb,2,$(TOP_RESULTS)/5_4_eco_2.odb)
-	cp $(TOP_RESULTS)/5_4_eco_2.odb $@
+	$(call eco_round,$(TOP_RESULTS)/5_4_eco_2.odb,3,$(TOP_RESULTS)/5_4_eco_3.odb)
+	cp $(TOP_RESULTS)/5_4_eco_3.odb $@
 
 # Final database, DEF, netlist, parasitics and the GDS with the partitions
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP)/stamps/final.sum

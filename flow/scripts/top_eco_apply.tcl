@@ -43,7 +43,114 @@ foreach list $::env(ECO_LISTS) {
   }
   close $input
 }
-if {![dict size $need]} {
+
+# Hold cells on paths that miss setup, with their hold slack in each session
+# Each session's search wrote, for every listed cell, the hold slack of the
+# worst path through its output and its own delay on that path.
+set strip_paths {}
+set deficits {}
+if {[file exists $::env(ECO_STRIP_LIST)]} {
+  set input [open $::env(ECO_STRIP_LIST)]
+  while {[gets $input line] >= 0} {
+    if {![regexp {^(\S+) (\S+) (-?[0-9.]+) (-?[0-9.]+)$} $line -> endpoint cell_name deficit delay]} {
+      error "eco apply: unparsed line in $::env(ECO_STRIP_LIST): $line"
+    }
+    dict set deficits $endpoint $deficit
+    if {![dict exists $strip_paths $endpoint] || [list $cell_name $delay] ni [dict get $strip_paths $endpoint]} {
+      dict lappend strip_paths $endpoint [list $cell_name $delay]
+    }
+  }
+  close $input
+}
+set spare {}
+set session_corners {}
+foreach list $::env(ECO_LISTS) {
+  set through [file rootname $list].through
+  if {![dict size $strip_paths]} {
+    break
+  }
+  if {![file exists $through]} {
+    error "eco apply: $through is missing, so the hold cells' slack in that session is unknown"
+  }
+  if {![regexp {_(fast|slow)\.txt$} $list -> session_corner]} {
+    error "eco apply: no corner in the name of $list"
+  }
+  lappend session_corners $session_corner
+  set input [open $through]
+  while {[gets $input line] >= 0} {
+    if {![regexp {^(\S+) (-?[0-9.]+|INF) (-?[0-9.]+)$} $line -> cell_name slack delay]} {
+      error "eco apply: unparsed line in $through: $line"
+    }
+    dict lappend spare $cell_name [list $slack $delay]
+  }
+  close $input
+}
+
+# Choose the hold cells to take out or to swap for a faster delay cell
+# On each path, the slowest cells go first. A cell goes out if the hold
+# slack through it, less its delay and that of the path's cells already
+# chosen, stays at the target in every session; otherwise it may give way to
+# a faster delay cell of the table above, on the same terms with that cell's
+# delay added back. This goes on until the path has its setup deficit back
+# with 10 ps to spare.
+set strip {}
+set lost {}
+dict for {endpoint path_cells} $strip_paths {
+  set deficit [dict get $deficits $endpoint]
+  set gained 0.0
+  set taken {}
+  foreach candidate [lsort -real -decreasing -index 1 $path_cells] {
+    lassign $candidate cell_name slow_delay
+    if {$gained >= $deficit + 10.0} {
+      break
+    }
+    if {[dict exists $strip $cell_name]} {
+      set replacement [dict get $strip $cell_name]
+      set gained [expr {$gained + $slow_delay - ($replacement eq "" ? 0 : [dict get $cells $replacement slow])}]
+      lappend taken $cell_name
+      continue
+    }
+    set sessions [dict get $spare $cell_name]
+    foreach replacement {"" HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R} {
+      set back [expr {$replacement eq "" ? 0 : [dict get $cells $replacement slow]}]
+      if {$slow_delay - $back <= 0} {
+        continue
+      }
+      set fits 1
+      set losses {}
+      for {set session 0} {$session < [llength $sessions]} {incr session} {
+        lassign [lindex $sessions $session] slack delay
+        set added [expr {$replacement eq "" ? 0 : [dict get $cells $replacement [lindex $session_corners $session]]}]
+        lappend losses [expr {$delay - $added}]
+        if {$slack eq "INF"} {
+          continue
+        }
+        set removed [expr {$delay - $added}]
+        foreach other $taken {
+          set removed [expr {$removed + [lindex [dict get $lost $other] $session]}]
+          set other_slack [lindex [lindex [dict get $spare $other] $session] 0]
+          if {$other_slack ne "INF"} {
+            set slack [expr {min($slack, $other_slack)}]
+          }
+        }
+        if {$slack - $removed < $target} {
+          set fits 0
+        }
+      }
+      if {$fits} {
+        dict set strip $cell_name $replacement
+        dict set lost $cell_name $losses
+        lappend taken $cell_name
+        set gained [expr {$gained + $slow_delay - $back}]
+        break
+      }
+    }
+  }
+  puts [format "eco apply: %s misses setup by %.1f ps; %d hold cells out or faster give back %.1f ps" \
+    $endpoint [expr {$deficit - $::env(ECO_SETUP_TARGET)}] [llength $taken] $gained]
+}
+
+if {![dict size $need] && ![dict size $strip]} {
   puts "eco apply: no pin under the target, nothing to do"
   file copy -force $source $::env(ECO_RESULT)
   exit
@@ -84,6 +191,54 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 remove_fillers
 global_route -start_incremental
 
+# Take out the chosen hold cells
+# remove_buffers with no instance takes out every buffer, so it is called
+# only with a list that was checked.
+set touched {}
+set swaps {}
+if {[dict size $strip]} {
+  set nets {}
+  foreach cell_name [dict keys $strip] {
+    set inst [$block findInst $cell_name]
+    if {$inst eq "NULL"} {
+      error "eco apply: no hold cell $cell_name in the database"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+  }
+  set swaps {}
+  dict for {cell_name replacement} $strip {
+    if {$replacement eq ""} {
+      continue
+    }
+    set inst [$block findInst $cell_name]
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    lassign [$inst getLocation] x y
+    lappend swaps [list $cell_name $replacement $loads $x $y]
+  }
+  remove_buffers {*}[dict keys $strip]
+  foreach cell_name [dict keys $strip] {
+    if {[$block findInst $cell_name] ne "NULL"} {
+      error "eco apply: $cell_name is still in the database"
+    }
+    puts "eco apply: hold cell $cell_name taken out"
+  }
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
+}
+
 # Lock every placed cell, so that legalizing moves only the new ones
 set unlocked {}
 foreach inst [$block getInsts] {
@@ -93,9 +248,28 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Put the faster delay cells where the swapped ones stood
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+foreach swap $swaps {
+  lassign $swap cell_name replacement loads x y
+  insert_buffer -buffer_cell $replacement -load_pins [get_pins $loads] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_swap_$index -net_name eco_swap_net_$index
+  puts "eco apply: $replacement in place of $cell_name"
+  incr index
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  } else {
+    dict unset touched $name
+  }
+}
+
 # Insert the delay cells beside their pins
 set index 0
-set touched {}
 dict for {pin cell} $plan {
   set sta_pin [get_pins $pin]
   set net [get_nets -of_objects $sta_pin]
@@ -139,5 +313,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 set antennas [check_antennas]
-puts "eco apply: $index delay cells placed and routed, [llength [dict keys $touched]] nets routed again, $antennas antenna violations"
+puts "eco apply: [dict size $strip] hold cells out, $index delay cells placed and routed, [llength [dict keys $touched]] nets routed again, $antennas antenna violations"
 write_db $::env(ECO_RESULT)

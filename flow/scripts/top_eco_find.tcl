@@ -38,6 +38,77 @@ proc slack_of {pin property} {
   return [format %.2f $slack]
 }
 
+# Arrival of each pin along a path, in ps
+proc path_arrivals {path} {
+  set arrivals {}
+  foreach point [get_property $path points] {
+    dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+  }
+  return $arrivals
+}
+
+# Setup misses that hold padding causes
+# Hold repair before routing padded some input paths for a clock skew that
+# the routed tree no longer has, and at the slow corner the padding then
+# costs setup. The first session of a round, functional at the slow corner,
+# lists the hold cells on each path that misses the setup target, with their
+# delay on that path. Every later session gives the hold slack through each
+# of them and its delay there, so the apply session can take out those that
+# the hold of every mode and corner can spare.
+if {[info exists ::env(ECO_STRIP_FIND)]} {
+  set strip [open $::env(ECO_STRIP_FIND) w]
+  set paths 0
+  foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_TARGET) -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set deficit [expr {$::env(ECO_SETUP_TARGET) - [get_property $path slack]}]
+    set arrivals [path_arrivals $path]
+    incr paths
+    set seen {}
+    foreach inst [get_cells -quiet -of_objects [get_pins -quiet [dict keys $arrivals]]] {
+      set name [get_full_name $inst]
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      set cell [get_name [get_lib_cells -of_objects $inst]]
+      if {![string match hold* $name] || !([string match HB* $cell] || [string match BUF* $cell])} {
+        continue
+      }
+      set input [dict get $arrivals $name/A]
+      set output [dict get $arrivals $name/Y]
+      puts $strip [format "%s %s %.2f %.2f" $endpoint $name $deficit [expr {$output - $input}]]
+    }
+  }
+  close $strip
+  puts [format "eco find: %s %s: %d paths under %.1f ps of setup, worst setup %.1f ps" \
+    $mode $corner $paths $::env(ECO_SETUP_TARGET) [worst_slack -max]]
+  exit
+}
+
+# Hold slack through each hold cell that the strip search listed
+if {[info exists ::env(ECO_STRIP_CANDIDATES)] && [file exists $::env(ECO_STRIP_CANDIDATES)]} {
+  set input [open $::env(ECO_STRIP_CANDIDATES)]
+  set candidates {}
+  while {[gets $input line] >= 0} {
+    dict set candidates [lindex $line 1] 1
+  }
+  close $input
+  set through [open [file rootname $::env(ECO_LIST)].through w]
+  foreach name [dict keys $candidates] {
+    set paths [find_timing_paths -path_delay min -through [get_pins $name/Y] -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      puts $through "$name INF 0"
+      continue
+    }
+    set path [lindex $paths 0]
+    set arrivals [path_arrivals $path]
+    puts $through [format "%s %.2f %.2f" $name [get_property $path slack] \
+      [expr {[dict get $arrivals $name/Y] - [dict get $arrivals $name/A]}]]
+  }
+  close $through
+}
+
 # List the endpoints under the target
 set list [open $::env(ECO_LIST) w]
 set written {}

@@ -37,10 +37,14 @@ write_timing_model -library_name ure_partition_$corner $views/ure_partition_$cor
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/ure_partition.lef
 
-  # Clip the obstructions to the outline
+  # Clip the pin layer's obstruction to the outline
   # The bloated obstructions reach 23 nm below the outline, across the foot
-  # of every pin on the south edge, so a router above finds no way into any
-  # pin. The layout has no metal of the partition outside its outline.
+  # of every M5 pin on the south edge, so a router above finds no way into
+  # any pin. On M5 they are clipped to the outline. On the other layers the
+  # bloat stays: it keeps the top's wires a spacing away from the
+  # partition's metal at its edge, which the deck's corner-to-corner rules
+  # need (clipped on every layer, the top's sign-off found an M3.S.6 marker
+  # where a top wire ended 25 nm below u_part0's corner).
   set input [open $views/ure_partition.lef]
   set lef [read $input]
   close $input
@@ -49,13 +53,16 @@ if {$corner eq "slow"} {
   }
   set output [open $views/ure_partition.lef w]
   set in_obstructions 0
+  set layer ""
   set clipped 0
   foreach line [split [string trimright $lef \n] \n] {
     if {[regexp {^\s*OBS\s*$} $line]} {
       set in_obstructions 1
     } elseif {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
       set in_obstructions 0
-    } elseif {$in_obstructions && [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)(\s*;.*)$} $line -> head x1 y1 x2 y2 tail]} {
+    } elseif {$in_obstructions && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    } elseif {$in_obstructions && $layer eq "M5"
+              && [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)(\s*;.*)$} $line -> head x1 y1 x2 y2 tail]} {
       set box [list [expr {max($x1, 0)}] [expr {max($y1, 0)}] [expr {min($x2, $width)}] [expr {min($y2, $height)}]]
       if {$box ne [list $x1 $y1 $x2 $y2]} {
         incr clipped
@@ -65,6 +72,6 @@ if {$corner eq "slow"} {
     puts $output $line
   }
   close $output
-  puts "views: $clipped obstructions clipped to the $width x $height um outline"
+  puts "views: $clipped M5 obstructions clipped to the $width x $height um outline"
 }
 puts "views: $corner written to $views, clock latency [format %.1f [mean_clock_arrival clk]] ps"
