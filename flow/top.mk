@@ -186,6 +186,8 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 # setup is known.
 ECO_HOLD_TARGET := 5
 ECO_SETUP_TARGET := 5
+# 97% of the slow corner's 320 ps input transition limit
+ECO_SLEW_TARGET := 310
 ECO_SESSIONS := shift_fast shift_slow capture_fast capture_slow func_fast func_slow
 eco_list = $(abspath $(TOP)/eco)/round$(1)_$(2).txt
 eco_before_shift_slow := shift_fast
@@ -212,7 +214,8 @@ define eco_round
 	mkdir -p $(TOP)/eco
 	$(call layout,ure_top,$(TOP_PARTITION) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_eco_find.tcl) \
 	  RUN_LOG_NAME_STEM=eco_find_$(2)_strip ECO_MODE=func ECO_CORNER=slow ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
-	  ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_SOURCE=$(abspath $(1)) ECO_LIST=$(call eco_list,$(2),strip_session) \
+	  ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) \
+	  ECO_SOURCE=$(abspath $(1)) ECO_LIST=$(call eco_list,$(2),strip_session) \
 	  ECO_STRIP_FIND=$(call eco_list,$(2),strip))
 	grep -h "^eco find: func slow: [0-9]* paths" $(TOP)/logs/eco_find_$(2)_strip.log
 	$(foreach session,$(ECO_SESSIONS),$(call eco_find_session,$(1),$(2),$(call eco_mode,$(session)),$(call eco_corner,$(session)),$(call eco_earlier,$(2),$(session))))

@@ -166,11 +166,12 @@ reason = "request and busy handshake of the AHB-Lite slave and the maintenance c
 
 # Scan ends that meet a functional clock
 # The top's eight chains are stitched by location towards their scan_out pins
-# on the west edge, so each ends on a register of the slave's held fields:
-# three on the index and five on the threshold in this layout.
+# on the west edge, so each ends on a register of the AHB-Lite slave: in this
+# layout six on the threshold field, one on the index field and one on the
+# snapshot that the slave returns on a read.
 [[crossing]]
 scheme = "other"
-from = ["u_ahb_slave.core_threshold", "u_ahb_slave.core_index"]
+from = ["u_ahb_slave.core_threshold", "u_ahb_slave.core_index", "u_ahb_slave.snapshot"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "a chain ends on a slave register, and scan_out is idle in functional mode and bounded against core_clk only"

@@ -150,7 +150,63 @@ dict for {endpoint path_cells} $strip_paths {
     $endpoint [expr {$deficit - $::env(ECO_SETUP_TARGET)}] [llength $taken] $gained]
 }
 
-if {![dict size $need] && ![dict size $strip]} {
+# Upsize small repair buffers on the paths that hold cells can't mend
+# Each is taken to BUFx4f of its flavour, the slowest first, counting on a
+# third of its delay until the path has its deficit back with 10 ps to spare.
+# The next round's search reads what they gave.
+set upsize {}
+if {[file exists $::env(ECO_STRIP_LIST).size]} {
+  set size_paths {}
+  set input [open $::env(ECO_STRIP_LIST).size]
+  while {[gets $input line] >= 0} {
+    if {![regexp {^(\S+) (\S+) (-?[0-9.]+) (-?[0-9.]+) (\S+)$} $line -> endpoint cell_name deficit delay bigger]} {
+      error "eco apply: unparsed line in $::env(ECO_STRIP_LIST).size: $line"
+    }
+    dict set deficits $endpoint $deficit
+    dict lappend size_paths $endpoint [list $cell_name $delay $bigger]
+  }
+  close $input
+  dict for {endpoint path_cells} $size_paths {
+    if {[dict exists $strip_paths $endpoint]} {
+      continue
+    }
+    set deficit [dict get $deficits $endpoint]
+    set gained 0.0
+    set count 0
+    foreach candidate [lsort -real -decreasing -index 1 $path_cells] {
+      if {$gained >= $deficit + 10.0} {
+        break
+      }
+      lassign $candidate cell_name delay bigger
+      if {![dict exists $strip $cell_name]} {
+        dict set upsize $cell_name $bigger
+        set gained [expr {$gained + $delay / 3.0}]
+        incr count
+      }
+    }
+    puts [format "eco apply: %s misses setup by %.1f ps with no hold cell; %d buffers upsized" \
+      $endpoint [expr {$deficit - $::env(ECO_SETUP_TARGET)}] $count]
+  }
+}
+
+# Buffers whose input slew nears the limit
+# Repair buffers of the fenced AHB-Lite slave's inputs belong to no group,
+# and were legalized outside the fence, in the south strip, up to 150 um
+# from the port that drives them. Each such buffer moves a third of the way
+# from its driver towards its loads, into the fence where that point lies.
+set moves {}
+if {[file exists $::env(ECO_STRIP_LIST).slew]} {
+  set input [open $::env(ECO_STRIP_LIST).slew]
+  while {[gets $input line] >= 0} {
+    if {![regexp {^(\S+)/([^/\s]+) ([0-9.]+)$} $line -> cell_name pin_name slew]} {
+      error "eco apply: unparsed line in $::env(ECO_STRIP_LIST).slew: $line"
+    }
+    dict set moves $cell_name $slew
+  }
+  close $input
+}
+
+if {![dict size $need] && ![dict size $strip] && ![dict size $upsize] && ![dict size $moves]} {
   puts "eco apply: no pin under the target, nothing to do"
   file copy -force $source $::env(ECO_RESULT)
   exit
@@ -248,6 +304,79 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Upsize the chosen repair buffers, which legalizing may then move
+dict for {cell_name bigger} $upsize {
+  set inst [$block findInst $cell_name]
+  set master [[ord::get_db] findMaster $bigger]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "eco apply: can't upsize $cell_name to $bigger"
+  }
+  $inst swapMaster $master
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      dict set touched [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+  puts "eco apply: $cell_name upsized to $bigger"
+}
+
+# Move the buffers whose input slew nears the limit
+set fence [$block findGroup ahb_slave]
+set moved 0
+dict for {cell_name slew} $moves {
+  set inst [$block findInst $cell_name]
+  if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+    puts "eco apply: $cell_name has $slew ps of input slew and is no buffer, left as it is"
+    continue
+  }
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  set driver ""
+  foreach bterm [$in_net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      set driver [list $x $y]
+    }
+  }
+  foreach iterm [$in_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getLocation]
+    }
+  }
+  set sx 0
+  set sy 0
+  set count 0
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sx $x
+      incr sy $y
+      incr count
+    }
+  }
+  if {$driver eq "" || !$count} {
+    error "eco apply: no driver or load of $cell_name"
+  }
+  lassign $driver dx dy
+  set tx [expr {int($dx + ($sx / double($count) - $dx) / 3.0)}]
+  set ty [expr {int($dy + ($sy / double($count) - $dy) / 3.0)}]
+  if {$fence ne "NULL" && [$inst getGroup] eq "NULL"} {
+    foreach box [[$fence getRegion] getBoundaries] {
+      if {$tx >= [$box xMin] && $tx <= [$box xMax] && $ty >= [$box yMin] && $ty <= [$box yMax]} {
+        $fence addInst $inst
+      }
+    }
+  }
+  $inst setPlacementStatus PLACED
+  $inst setLocation $tx $ty
+  dict set touched [$in_net getName] $in_net
+  dict set touched [$out_net getName] $out_net
+  puts [format "eco apply: %s (%.1f ps of input slew) moved to %.1f %.1f um" $cell_name $slew \
+    [expr {$tx / double([$block getDbUnitsPerMicron])}] [expr {$ty / double([$block getDbUnitsPerMicron])}]]
+  incr moved
+}
+
 # Put the faster delay cells where the swapped ones stood
 set dbu [$block getDbUnitsPerMicron]
 set index 0
@@ -313,5 +442,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 set antennas [check_antennas]
-puts "eco apply: [dict size $strip] hold cells out, $index delay cells placed and routed, [llength [dict keys $touched]] nets routed again, $antennas antenna violations"
+puts "eco apply: [dict size $strip] hold cells out, [dict size $upsize] buffers upsized, $moved buffers moved, $index delay cells placed and routed, [llength [dict keys $touched]] nets routed again, $antennas antenna violations"
 write_db $::env(ECO_RESULT)

@@ -57,6 +57,7 @@ proc path_arrivals {path} {
 # the hold of every mode and corner can spare.
 if {[info exists ::env(ECO_STRIP_FIND)]} {
   set strip [open $::env(ECO_STRIP_FIND) w]
+  set sizes [open $::env(ECO_STRIP_FIND).size w]
   set paths 0
   foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_TARGET) -group_path_count 100000 \
       -endpoint_path_count 1] {
@@ -72,15 +73,37 @@ if {[info exists ::env(ECO_STRIP_FIND)]} {
       }
       dict set seen $name 1
       set cell [get_name [get_lib_cells -of_objects $inst]]
-      if {![string match hold* $name] || !([string match HB* $cell] || [string match BUF* $cell])} {
+      if {!([string match HB* $cell] || [string match BUF* $cell])
+          || ![dict exists $arrivals $name/A] || ![dict exists $arrivals $name/Y]} {
         continue
       }
-      set input [dict get $arrivals $name/A]
-      set output [dict get $arrivals $name/Y]
-      puts $strip [format "%s %s %.2f %.2f" $endpoint $name $deficit [expr {$output - $input}]]
+      set delay [expr {[dict get $arrivals $name/Y] - [dict get $arrivals $name/A]}]
+      if {[string match hold* $name]} {
+        puts $strip [format "%s %s %.2f %.2f" $endpoint $name $deficit $delay]
+      } elseif {[regexp {^BUFx[23]_ASAP7_75t_(L|R|SL)$} $cell -> flavour]} {
+        # A small repair buffer that a larger one of its flavour could speed up
+        puts $sizes [format "%s %s %.2f %.2f BUFx4f_ASAP7_75t_%s" $endpoint $name $deficit $delay $flavour]
+      }
     }
   }
   close $strip
+  close $sizes
+
+  # Input pins whose slew nears the Liberty limit at this corner
+  set slews [open $::env(ECO_STRIP_FIND).slew w]
+  set over 0
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $::env(ECO_SLEW_TARGET)} {
+      puts $slews [format "%s %.1f" [get_full_name $pin] $slew]
+      incr over
+    }
+  }
+  close $slews
+  puts [format "eco find: func slow: %d input pins over %.0f ps of slew" $over $::env(ECO_SLEW_TARGET)]
   puts [format "eco find: %s %s: %d paths under %.1f ps of setup, worst setup %.1f ps" \
     $mode $corner $paths $::env(ECO_SETUP_TARGET) [worst_slack -max]]
   exit
