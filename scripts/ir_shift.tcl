@@ -132,13 +132,16 @@ set report [open $report_file w]
 puts $report "static IR drop of $level in shift mode at $scale times the load"
 puts $report [format "load %.3f mW: cells %.3f mW, SRAMs and partitions %.3f mW" $load_mw [expr {$total * 1e3}] $fixed_mw]
 foreach net $::env(CHECK_NETS) {
-  set_pdnsim_net_voltage -net $net -voltage [expr {[string match *SS* $net] ? 0.0 : $volts}]
+  set net_volts [expr {[string match *SS* $net] ? 0.0 : $volts}]
+  set_pdnsim_net_voltage -net $net -voltage $net_volts
   set options {}
   if {[dict exists $sources $net]} {
+    # One feed point a line: x and y in um, its size in um and its voltage,
+    # separated by commas, as the grid analysis reads them
     set vsrc $::env(CHECK_WORK)/${level}_$net.vsrc
     set file [open $vsrc w]
     foreach point [dict get $sources $net] {
-      puts $file "[lindex $point 0] [lindex $point 1] $::env(CHECK_SOURCE_SIZE)"
+      puts $file "[lindex $point 0],[lindex $point 1],$::env(CHECK_SOURCE_SIZE),$net_volts"
     }
     close $file
     lappend options -vsrc $vsrc
