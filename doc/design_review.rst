@@ -100,8 +100,9 @@ the protocol models were written, and was put through the same review.
        reported for each level after the tree and after routing.
      - hold-buffer share script (``flow/scripts/hold_share.tcl``) after
        clock tree synthesis and after routing, with the hold cells of every
-       mode counted together: partition 5.76% and 7.33%, top 4.54% and
-       6.28% (runs p5 and t4)
+       mode counted together: partition 5.76% and 7.33% (run p5), top
+       4.53% and 6.89% (run t5, after the routed database's ECO); the
+       sign-off command's own count passes both levels
    * - R8
      - Domains 1 to 3 each drive one partition clock pin, 390 um from the
        root for ``u_part3``. With 180 ps of wire and 250 to 300 ps inside the
@@ -113,10 +114,13 @@ the protocol models were written, and was put through the same review.
        partitions' insertion delay from their timing views, and the shorter
        domains are padded. Skew is measured right after the tree.
      - the top flow's clock report after the tree and after routing: core
-       skew across the hierarchy 46.1 ps slow and 36.6 ps fast, phases
-       within 127.9 ps of their offsets (run t4). The project's
-       ``scripts/clock_skew.tcl`` has run on the routed partition alone
-       (28.3 ps slow, 25.4 ps fast), not yet on the whole hierarchy
+       skew across the hierarchy 30.4 ps slow and 26.5 ps fast after the
+       tree, 37.0 ps and 22.5 ps after routing, phases within 72.7 ps of
+       their offsets (run t5). The project's ``scripts/clock_skew.tcl`` on
+       the routed hierarchy, read flat with each partition's parasitics:
+       core skew 58.2 ps slow and 38.3 ps fast over 28,755 flops, 26,080 of
+       them inside the partitions; each phase within 88.6 ps (slow) and
+       35.6 ps (fast) of its offset (run t5)
    * - R9
      - A fabric reset during a read drops the request. The next transfer
        raises it again before the core has finished the first, the core's
@@ -140,7 +144,12 @@ the protocol models were written, and was put through the same review.
      - major
      - The counter is held cleared while ``test_mode`` is low, so phase 0
        always pulses first.
-     - four-state simulation of test-mode entry, scan shift simulation
+     - four-state simulation of test-mode entry (``make xprop``), and the
+       scan shift simulation of the routed netlists (``make scan-shift``),
+       which raises test_mode and scan_en together, checks the order of the
+       four phases, and flushes every chain: 8 of 8
+       partition chains and 40 of 40 block chains pass, with the phases in
+       order (run t5)
    * - R11
      - Slice over threshold, session just below its own. A passes the gate
        and is dropped by its slice, B waits for A's verdict and C for B's, so

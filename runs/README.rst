@@ -12,7 +12,10 @@ taps and end caps, except in the signed row, where they are sign-off's
 placed cells with fill and hold buffers. The records beside this file give
 the cause and the fix. ``signoff.csv`` holds the figures that the sign-off
 command's record check compares, written by ``signoff run
-signoff/ure_partition.toml --record`` on run p5.
+signoff/ure_partition.toml --record`` on run p5 and ``signoff run
+signoff/ure_top.toml --record`` on run t5. Run p6 is a whole run of the
+partition on p5's layout after the top's RTL changed, since the partition's
+bench is the top's; it passed with the same figures.
 
 ===== ============= ============================== ========= ================== ========= ======= ===== ====== =================== ==========================
 run   level         change                         stage     WNS                TNS       hold    ovfl  DRC    cells               outline (um)
@@ -26,6 +29,8 @@ t1    top           first flow, partition p1       placed    -23.8 ps           
 t2    top           partition p4, chains return    placed    -807.2 ps (fabric) -1.0 ns   \-      \-    \-     15,211              491.83 x 204.93
 t3    top           AHB fence, idle scan budget    placed    -7.8 ps            -7.8 ps   \-      \-    \-     15,385              491.83 x 204.93
 t4    top           trees, routing, sign-off       signed    -79.6 ps           -335 ps   met     0     \-     15,385 (placed)     491.83 x 204.93
+p6    partition     sign-off on the frozen RTL     signed    +74.1 ps           0         +7.6    0     0      30,360              91.91 x 179.82
+t5    top           frozen RTL, ECO, sign-off      signed    +1.2 ps            0         +5.4    0     0      23,232              491.83 x 204.93
 ===== ============= ============================== ========= ================== ========= ======= ===== ====== =================== ==========================
 
 Records:
@@ -35,9 +40,11 @@ Records:
 - ``top_placement.rst``: the top's first placements (t1 to t3).
 - ``partition_back_end.rst``: the partition's tree, routing and sign-off (p5).
 - ``top_back_end.rst``: the top's trees, routing and sign-off (t4).
+- ``top_closure.rst``: the frozen RTL, the top's ECO, sign-off and the
+  project's checks of the whole hierarchy (t5).
 
 Pictures: ``ure_partition_placed.png`` (p4), ``ure_partition_routed.png``
 (p5, signal wiring without fill and supplies), ``ure_top_placed.png`` (t3)
-and ``ure_top_routed.png`` (t4), drawn from the DEF by ``make
+and ``ure_top_routed.png`` (t5), drawn from the DEF by ``make
 partition-check``, ``make partition-picture``, ``make top`` and ``make
 top-picture``.

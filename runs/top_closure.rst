@@ -82,3 +82,58 @@ After the tree the skew was 30.4 ps slow and 26.5 ps fast. Hold buffers
 take 4.53% of the top's cell area after the tree and 6.89% after routing
 (2,694 cells, 199.2 of 2,891.5 um2), the hold cells of every mode counted
 together (``flow/scripts/hold_share.tcl``).
+
+Sign-off
+--------
+
+``signoff run signoff/ure_top.toml --record`` on this layout:
+
+.. code-block:: text
+
+   SIGNOFF PASS ure_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   slack    setup +1.24 ps (func, SS), shift setup +1536.4 ps, hold +5.41 ps (FF, every mode), +7.06 ps (SS)
+   clocks   18 of 18 items; clock slew at most 30.2 ps at the typical corner
+   ir       VDD 0.73% (at most 1.8), VSS 0.63%, with the 120 bump points as sources
+   drc      0 markers outside the rules that stock blocks break too (144,384 such markers)
+   lvs      7 of 7 items
+   mutants  28 of 30 caught, control 20 of 20
+
+Earlier whole runs on the way there: the first, on the layout whose
+partition obstructions were clipped on every layer, was stopped after its
+slack and clocks checks showed the setup and slew rows of
+``signoff/pending`` no longer failing. Its rerun failed on one M3.S.6
+corner-to-corner marker 25 nm below u_part0's corner, and on ``levels``,
+because the partition's passing run predated the top's RTL change; the
+partition's whole run was repeated (p6, SIGNOFF PASS). A run on the next
+layout was stopped once its first checks had reported two AHB-Lite data
+inputs over the 320 ps slew limit (332.5 and 326.3 ps) and a chain ending
+on the slave's snapshot register, unlisted as a crossing to its idle scan
+output; the ECO's buffer moves and the crossing entry answered them.
+
+Project checks of the routed hierarchy
+--------------------------------------
+
+``make checks`` on this layout, both netlists read flat with each partition
+instance's parasitics (``read_spef -path``), every mode and corner in a
+session of its own:
+
+.. code-block:: text
+
+   scan shift   partition 8 of 8 chains, block 40 of 40 chains, phases in order
+   flat timing  func slow  setup -9.3 ps at 4 endpoints (FAIL), hold +6.7 ps
+                func fast  setup +267.5 ps, hold +5.7 ps
+                shift      setup +1557.2 / +1947.6 ps, hold +21.6 / +8.4 ps (slow / fast)
+                capture    passes at both corners
+   clock skew   core 58.2 ps slow, 38.3 ps fast over 28,755 flops (limit 100)
+                phases within 88.6 ps slow, 35.6 ps fast of their offsets (limit 150)
+   shift IR     top VDD 0.377%, VSS 0.512% at 1.25 times the load (limit 1.8%)
+                partition VDD 0.160%, VSS 0.190% (limit 0.6%)
+
+The flat setup miss is on descriptor-link inputs of stream 0, whose 380 ps
+budget counts from the register nearest the mean clock arrival. Read flat,
+that mean covers the partitions' 26,080 flops too, and the chosen register
+is clocked at 812.2 ps; sign-off and the flow's final timing see only the
+top's registers and count from one clocked at 795.6 ps, where the same paths
+pass. It stays in ``signoff/pending``. The top's shift IR run first stopped
+on the grid analysis's feed-point format (four comma-separated values a
+line, the last the voltage); ``scripts/ir_shift.tcl`` now writes that.
