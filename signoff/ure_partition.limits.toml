@@ -26,3 +26,9 @@ name = "clk"
 modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at RTL freeze: the SRAM band and channels, and rows that hold the
+# routed cells, tree and hold buffers included, at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16800

@@ -112,3 +112,9 @@ min = 1.995
 [[goal]]
 figure = "bench_round_trip_cycles"
 max = 15
+
+# outline at RTL freeze: 2.4:1, south the long edge, about 498 x 208 um at
+# most, from a partition at 54% utilization above the 25 um south strip
+[[goal]]
+figure = "die_area_um2"
+max = 103500

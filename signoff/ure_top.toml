@@ -200,10 +200,3 @@ reason = "result held by the controller while busy; the slave reads it only afte
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the interface document answers IDLE and BUSY alike, and NONSEQ and SEQ alike, so only htrans[1] is read"
-
-# AHB-Lite's NONSEQ and SEQ transfers are served alike, so HTRANS bit 0 is
-# not needed: bit 1 alone tells an active transfer from IDLE and BUSY
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]"]
-reason = "NONSEQ and SEQ are served alike; bit 1 of HTRANS marks an active transfer"
