@@ -53,6 +53,9 @@ set_output_delay {*}$core_reference -max 100 $scan_outputs
 set_output_delay {*}$core_reference -min 0 $scan_outputs
 # Each partition scan input reaches only the SI pin of a scan flop whose SE
 # follows scan_en, so with scan_en held low no partition register takes it.
+# scripts/check_scan_inputs.py proves this on the netlists: CI runs it on the
+# placed partition and the synthesized top (make scan-inputs), and make checks
+# on the routed ones.
 # The partitions' timing views keep those setup arcs, which the case
 # analysis can't reach inside them, while the top's own scan flops lose
 # theirs to it. Setup alone is taken off, and each port keeps its hold check.

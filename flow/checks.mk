@@ -17,6 +17,7 @@ CHECK_TOP_SPEF ?= build/ure_top/results/6_final.spef
 CHECK_TOP_DEF ?= build/ure_top/results/6_final.def
 CHECK_TOP_SOURCES ?= build/ure_top/results/power_sources.toml
 CHECK_PARTITION_LEF ?= build/ure_top/abstract/ure_partition.lef
+CHECK_PARTITION_LIB ?= build/ure_top/abstract/ure_partition_slow.lib
 CHECK_INSTANCES := u_part0 u_part1 u_part2 u_part3
 
 # Libraries of each corner, every threshold flavour and the SRAM
@@ -49,7 +50,7 @@ CHECK_CORNERS := slow fast
   flat-timing flat-timing-partition flat-timing-bad-input clock-skew clock-skew-partition clock-skew-bad-input \
   ir-shift ir-shift-partition ir-shift-top ir-shift-bad-input
 
-checks: scan-shift flat-timing clock-skew ir-shift
+checks: scan-shift scan-inputs-routed flat-timing clock-skew ir-shift
 
 # Scan shift simulation
 scan-shift: scan-shift-partition scan-shift-block
@@ -67,6 +68,38 @@ scan-shift-bad-input:
 	  scripts/scan_shift_sim.sh partition --bad-input > $(CHECKS)/scan_bad_input.log 2>&1
 	grep "^scan: partition:\|^scan: bad input" $(CHECKS)/scan_bad_input.log
 	grep -q "^scan: bad input: exactly one chain fails" $(CHECKS)/scan_bad_input.log
+
+# Scan inputs into scan flop SI pins alone
+# The functional SDC's setup exception on the partitions' scan inputs rests
+# on this trace. The top's own chains are stitched in placement, so its
+# synthesized netlist shows only the partitions' scan inputs, and its own
+# eight drive nothing there yet. make checks reads the routed netlists.
+.PHONY: scan-inputs scan-inputs-partition scan-inputs-top scan-inputs-routed scan-inputs-bad-input
+
+scan_inputs = scripts/check_scan_inputs.py $(addprefix --lib ,$(CHECK_LIBS_slow))
+
+scan-inputs: scan-inputs-partition scan-inputs-top
+
+scan-inputs-partition: $(PARTITION_RESULTS)/3_6_place_repair_timing.odb
+	$(scan_inputs) $(PARTITION_RESULTS)/3_6_place_repair_timing.v
+
+scan-inputs-top: $(TOP)/synth/$(ure_top_TOP).v
+	$(scan_inputs) --lib $(PARTITION_LIB_SLOW) --block ure_partition --unstitched $(TOP)/synth/$(ure_top_TOP).v
+
+scan-inputs-routed:
+	$(scan_inputs) $(CHECK_PARTITION_NETLIST)
+	$(scan_inputs) --lib $(CHECK_PARTITION_LIB) --block ure_partition $(CHECK_TOP_NETLIST)
+
+# A scan input into a functional D pin, and a scan flop whose SE takes
+# scan_en inverted. Each must fail on its own fault.
+scan-inputs-bad-input:
+	mkdir -p $(CHECKS)/scan_inputs
+	$(scan_inputs) tests/cases/scan_inputs_d_pin.v > $(CHECKS)/scan_inputs/d_pin.log; test $$? -eq 1
+	grep -q "scan_in\[1\] reaches chain1/D " $(CHECKS)/scan_inputs/d_pin.log
+	$(scan_inputs) tests/cases/scan_inputs_enable.v > $(CHECKS)/scan_inputs/enable.log; test $$? -eq 1
+	grep -q "chain1/SE takes scan_en through 1 inversions" $(CHECKS)/scan_inputs/enable.log
+	grep -h "reaches\|^scan inputs: FAIL" $(CHECKS)/scan_inputs/d_pin.log $(CHECKS)/scan_inputs/enable.log
+	echo "scan inputs: fails on a scan input into a D pin and on an inverted scan enable, as it must"
 
 # Session settings shared by flat timing and skew
 check_top = CHECK_TOP=ure_top CHECK_NETLISTS="$(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST)" \

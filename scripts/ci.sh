@@ -44,9 +44,12 @@ step gate-fold make unit
 step partition-placement make partition-place
 step partition-placed-checks make partition-check
 step partition-equivalence make partition-equivalence
+step scan-inputs-partition make scan-inputs-partition
 step floorplan-check-bad-input make partition-check-bad-input
+step scan-inputs-bad-input make scan-inputs-bad-input
 step partition-views make partition-final partition-views
 step top-synthesis make top-abstract top-synth
+step scan-inputs-top make scan-inputs-top
 step partition-early signoff_step signoff/ure_partition.toml --early build/ure_partition/results/3_6_place_repair_timing.def
 step top-early signoff_step signoff/ure_top.toml --early build/ure_top/synth/ure_top.v
 
