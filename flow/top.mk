@@ -23,8 +23,11 @@ TOP_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.le
 # The top is built on the routed partition: its LEF, a timing view of each
 # corner and its clock insertion delay at each corner. They are copied beside
 # the top, so that a partition rebuilt meanwhile leaves a running top alone.
-# PARTITION_SOURCE can name a saved copy of the partition's build folder.
+# PARTITION_SOURCE can name a saved copy of the partition's build folder, and
+# PARTITION_VIEW_SOURCE another folder of its views, such as the committed
+# views/ that CI synthesizes the top on.
 PARTITION_SOURCE ?= build/ure_partition
+PARTITION_VIEW_SOURCE ?= $(PARTITION_SOURCE)/views
 PARTITION_VIEW_FILES = ure_partition.lef \
   $(foreach corner,slow typical fast,ure_partition_$(corner).lib clock_latency_$(corner).txt)
 PARTITION_LEF = $(TOP)/abstract/ure_partition.lef
@@ -42,7 +45,7 @@ TOP_PARTITION = PARTITION_LEF=$(abspath $(PARTITION_LEF)) \
 # content alone redoes nothing.
 TOP_FLOORPLAN_SCRIPTS = $(addprefix $(TOP_SCRIPTS)/,top_keep.tcl top_pins.tcl top_scan_swap.tcl top_macros.tcl \
   top_tapcell.tcl top_pdn.tcl top_bumps.tcl)
-top_abstract_inputs = $(addprefix $(PARTITION_SOURCE)/views/,$(PARTITION_VIEW_FILES)) $(TOP_SCRIPTS)/top_abstract.tcl
+top_abstract_inputs = $(addprefix $(PARTITION_VIEW_SOURCE)/,$(PARTITION_VIEW_FILES)) $(TOP_SCRIPTS)/top_abstract.tcl
 top_synth_inputs = $(ure_top_RTL) $(ure_top_SDC) $(SYNTHESIS_INPUTS) $(PARTITION_LIB_SLOW)
 top_floorplan_inputs = $(TOP)/synth/$(ure_top_TOP).v $(ure_top_SDC) $(ure_top_FLOW_CONFIG) tools/tools.mk \
   $(TOP_FLOORPLAN_SCRIPTS) constraints/ure_top_pin_order.txt $(PARTITION_LEF) $(PARTITION_LIB_FAST)
@@ -84,7 +87,7 @@ top-final: top-cts $(TOP_RESULTS)/6_final.gds $(TOP)/reports/top_clocks_final.rp
 # Copy the partition's views, with the obstructions clipped to its outline
 $(TOP)/abstract/copied: $(TOP)/stamps/abstract.sum
 	rm -f $@
-	tclsh $(TOP_SCRIPTS)/top_abstract.tcl $(PARTITION_SOURCE)/views $(TOP)/abstract
+	tclsh $(TOP_SCRIPTS)/top_abstract.tcl $(PARTITION_VIEW_SOURCE) $(TOP)/abstract
 	cat $(TOP)/abstract/clock_latency_*.txt
 	touch $@
 

@@ -32,6 +32,21 @@ lef = "build/ure_top/abstract/ure_partition.lef"
 lib = { slow = "build/ure_top/abstract/ure_partition_slow.lib", typical = "build/ure_top/abstract/ure_partition_typical.lib", fast = "build/ure_top/abstract/ure_partition_fast.lib" }
 gds = "build/ure_partition/results/6_final.gds"
 
+# The committed partition views, on which CI synthesizes the top and runs its
+# early check. Each is the built view with the writer's header line replaced
+# (make partition-views-plain), and make views refreshes them from a build.
+[[rebuilt]]
+committed = "views/ure_partition.lef"
+built = "build/ure_partition/views_plain/ure_partition.lef"
+
+[[rebuilt]]
+committed = "views/ure_partition_*.lib"
+built = "build/ure_partition/views_plain/ure_partition_*.lib"
+
+[[rebuilt]]
+committed = "views/clock_latency_*.txt"
+built = "build/ure_partition/views_plain/clock_latency_*.txt"
+
 # Bump footprints on the M9 straps, three feed points along each strap under
 # a 16 um bump on the 50 um grid, VDD and VSS alternating (written by the
 # floorplan's bump step into build/ure_top/results/power_sources.toml)
