@@ -101,6 +101,30 @@ scan-inputs-bad-input:
 	grep -h "reaches\|^scan inputs: FAIL" $(CHECKS)/scan_inputs/d_pin.log $(CHECKS)/scan_inputs/enable.log
 	echo "scan inputs: fails on a scan input into a D pin and on an inverted scan enable, as it must"
 
+# Scan chains against the shift phases, the whole hierarchy read flat
+.PHONY: scan-phases scan-phases-bad-input
+
+scan-phases:
+	mkdir -p $(CHECKS)/scan_phases
+	@CHECK_TOP=ure_top CHECK_NETLISTS="$(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST)" \
+	  CHECK_LIBS="$(CHECK_LIBS_slow)" CHECK_SDC=$(top_sdc_capture) CHECK_SCAN_PORTS="$$(seq -s ' ' 0 39)" \
+	  CHECK_REPORT=$(CHECKS)/scan_phases/ure_top.rpt \
+	  sta -no_splash -threads $(CHECK_THREADS) -exit scripts/scan_phase_check.tcl > $(CHECKS)/scan_phases/ure_top.log 2>&1; \
+	  status=$$?; grep -h "^scan phases\|^FIGURE" $(CHECKS)/scan_phases/ure_top.log; \
+	  [ $$status -eq 0 ] || { echo "scan_phase_check.tcl: failed, see $(CHECKS)/scan_phases/ure_top.log"; exit 1; }
+
+# Chain 1 of the bad input runs from phase 0 into phase 1, and must fail
+scan-phases-bad-input:
+	mkdir -p $(CHECKS)/scan_phases
+	-CHECK_TOP=scan_phase_cross CHECK_NETLISTS=tests/cases/scan_phase_cross.v CHECK_LIBS="$(CHECK_LIBS_slow)" \
+	  CHECK_SDC=tests/cases/scan_phase_cross.sdc CHECK_SCAN_PORTS="0 1" CHECK_REPORT=$(CHECKS)/scan_phases/bad_input.rpt \
+	  sta -no_splash -threads $(CHECK_THREADS) -exit scripts/scan_phase_check.tcl > $(CHECKS)/scan_phases/bad_input.log 2>&1
+	grep "^scan phases" $(CHECKS)/scan_phases/bad_input.log
+	grep -q "^scan phases: FAIL: chain 1 crosses from test_phase0 to test_phase1 .*without a lockup latch" \
+	  $(CHECKS)/scan_phases/bad_input.log
+	grep -q "^scan phases: scan_phase_cross FAIL" $(CHECKS)/scan_phases/bad_input.log
+	echo "scan phases: fails on a chain that crosses a phase, as it must"
+
 # Session settings shared by flat timing and skew
 check_top = CHECK_TOP=ure_top CHECK_NETLISTS="$(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST)" \
   CHECK_SPEF=$(CHECK_TOP_SPEF) CHECK_BLOCKS="$(CHECK_INSTANCES)" CHECK_BLOCK_SPEF=$(CHECK_PARTITION_SPEF)
@@ -125,6 +149,32 @@ flat-timing-%:
 	  CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
 	  CHECK_LIBS="$(CHECK_LIBS_$(word 2,$(subst -, ,$*)))" CHECK_SDC=$(top_sdc_$(word 1,$(subst -, ,$*))) \
 	  CHECK_REPORT=$(CHECKS)/flat/ure_top_$*.rpt $(check_top))
+
+# Setup and hold of each shift phase and of every crossing between phases
+.PHONY: phase-timing
+
+phase-timing: $(foreach mode,shift capture,$(foreach corner,$(CHECK_CORNERS),phase-timing-$(mode)-$(corner)))
+
+phase-timing-%:
+	mkdir -p $(CHECKS)/phase_timing
+	@CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
+	  CHECK_LIBS="$(CHECK_LIBS_$(word 2,$(subst -, ,$*)))" CHECK_SDC=$(top_sdc_$(word 1,$(subst -, ,$*))) \
+	  CHECK_PHASE_CLOCKS="test_phase0 test_phase1 test_phase2 test_phase3" \
+	  CHECK_REPORT=$(CHECKS)/phase_timing/ure_top_$*.rpt $(check_top) \
+	  sta -no_splash -threads $(CHECK_THREADS) -exit scripts/phase_timing.tcl > $(CHECKS)/phase_timing/ure_top_$*.log 2>&1; \
+	  status=$$?; grep -h "^phase timing" $(CHECKS)/phase_timing/ure_top_$*.log; \
+	  [ $$status -eq 0 ] || { echo "phase_timing.tcl: failed, see $(CHECKS)/phase_timing/ure_top_$*.log"; exit 1; }
+
+# Pin tables of the integration guide, from the top's placed DEF
+# The tables name the run, so it must be given, for example PIN_TABLE_RUN=t5.
+PIN_TABLE_DEF ?= build/ure_top/results/3_5_place_dp.def
+PIN_TABLE_RUN ?=
+.PHONY: pin-table
+
+pin-table:
+	@[ -n "$(PIN_TABLE_RUN)" ] || { echo "pin-table: name the run of $(PIN_TABLE_DEF) with PIN_TABLE_RUN"; exit 1; }
+	scripts/pin_table.py $(PIN_TABLE_DEF) constraints/ure_top_pin_order.txt doc/ure_top_pins_south.inc \
+	  doc/ure_top_pins_west.inc $(PIN_TABLE_RUN)
 
 # The partition alone, through the same script
 flat-timing-partition: $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),flat-partition-$(mode)-$(corner)))
