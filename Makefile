@@ -5,6 +5,7 @@
 include flow/partition.mk
 include flow/top.mk
 include flow/checks.mk
+include flow/handoff.mk
 -include model/model.mk
 
 # Gate fold near saturation, which no descriptor run can reach
