@@ -55,7 +55,7 @@ partition-equivalence: $(PARTITION)/equivalence/pass
 partition: partition-check partition-equivalence
 partition-cts: $(PARTITION_RESULTS)/4_cts.odb $(PARTITION)/hold_share_cts.verdict
 partition-route: $(PARTITION_RESULTS)/5_route.odb
-partition-final: $(PARTITION_RESULTS)/6_final.gds $(PARTITION)/hold_share_route.verdict \
+partition-final: $(PARTITION_RESULTS)/6_final.gds $(PARTITION)/hold_share_route.verdict $(PARTITION)/utilization.verdict \
   $(foreach mode,$(PARTITION_MODES),$(PARTITION)/reports/final_timing_$(mode).rpt)
 partition-views: $(foreach corner,slow typical fast,$(PARTITION_VIEWS)/ure_partition_$(corner).lib)
 
@@ -126,6 +126,26 @@ $(PARTITION)/hold_share_route.verdict: export SHARE_DATABASE = $(abspath $(PARTI
 $(PARTITION)/hold_share_route.verdict: export SHARE_NAME = hold_share_route
 $(PARTITION)/hold_share_route.verdict: $(PARTITION_RESULTS)/6_final.gds $(PARTITION)/stamps/share.sum
 	$(call layout_script,ure_partition,$(PARTITION_SCRIPTS)/hold_share.tcl,hold_share_route)
+
+# Utilization of the routed partition
+$(PARTITION)/utilization.verdict: export UTILIZATION_DATABASE = $(abspath $(PARTITION_RESULTS)/6_final.odb)
+$(PARTITION)/utilization.verdict: $(PARTITION_RESULTS)/6_final.gds scripts/check_utilization.tcl
+	$(call layout_script,ure_partition,scripts/check_utilization.tcl,utilization)
+	grep -h "^utilization:" $(PARTITION)/logs/utilization.log
+
+# Utilization on a bad input: the placed partition, before the clock tree
+# and hold buffers. The check must run to its verdict and that verdict must
+# be FAIL.
+.PHONY: partition-utilization-bad-input
+partition-utilization-bad-input: $(PARTITION_RESULTS)/3_6_place_repair_timing.odb
+	mkdir -p $(PARTITION)/utilization_bad_input
+	-$(call layout,ure_partition,run RUN_SCRIPT=$(abspath scripts/check_utilization.tcl) RUN_LOG_NAME_STEM=utilization_bad \
+	  UTILIZATION_DATABASE=$(abspath $(PARTITION_RESULTS)/3_6_place_repair_timing.odb) \
+	  CHECK_VERDICT=$(abspath $(PARTITION))/utilization_bad_input/verdict)
+	test "$$(cat $(PARTITION)/utilization_bad_input/verdict 2>/dev/null)" = FAIL \
+	  || (echo "utilization: no FAIL verdict on the placed partition"; exit 1)
+	grep -h "^utilization" $(PARTITION)/logs/utilization_bad.log
+	echo "utilization: fails on the placed partition, as it must"
 
 # Hold-buffer share on a bad input: the tree's layout with every hold buffer
 # made the largest buffer. The check must run to its verdict and that verdict

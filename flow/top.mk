@@ -181,14 +181,15 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 # 12 ps short of the extracted wires, and hold repair before routing pads
 # some ready-pin paths for a skew that the routed tree no longer has, which
 # then miss setup at the slow corner. Three rounds each extract the detailed
-# routes. A first session lists the hold cells on the paths that miss setup;
+# routes. A first session lists the hold cells on the paths under 20 ps of
+# setup, so that the top keeps that margin where padding took it;
 # then each mode at both corners, a session each, lists its hold misses and
 # the hold slack through those cells. The apply session takes out the cells
 # that hold can spare and pads the misses with delay cells, routed in place.
 # The functional sessions run last, so that every padded pin's functional
 # setup is known.
 ECO_HOLD_TARGET := 5
-ECO_SETUP_TARGET := 5
+ECO_SETUP_TARGET := 20
 # 97% of the slow corner's 320 ps input transition limit
 ECO_SLEW_TARGET := 310
 ECO_SESSIONS := shift_fast shift_slow capture_fast capture_slow func_fast func_slow

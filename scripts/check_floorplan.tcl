@@ -46,10 +46,10 @@ foreach inst [$block getInsts] {
 
 # Utilization over the rows left after macro placement
 # The rows are sized for 54% once the clock tree, hold buffers and routing
-# repair are in, which add about a tenth after placement. A placed partition
-# therefore reads near 49%, and 46% to 55% is accepted: below it the outline
-# is larger than the cells need, above it the later buffers push past the
-# target.
+# repair are in, which added 10% to the placed partition's cell area in the
+# routed one. A placed partition therefore reads near 54 / 1.10 = 49.1%, and
+# is held within one point of it. The routed partition is held within one
+# point of 54% by scripts/check_utilization.tcl.
 set row_area 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -60,13 +60,13 @@ if {$row_area == 0} {
 } else {
   set utilization [expr {100.0 * $cell_area / $row_area}]
   puts [format "check: utilization %.1f%% of %.0f um2 of rows" $utilization [expr {$row_area / double([$tech getDbUnitsPerMicron]) ** 2}]]
-  if {$utilization < 46 || $utilization > 55} {
-    fail [format "utilization %.1f%% outside 46%% to 55%%" $utilization]
+  if {abs($utilization - 54.0 / 1.10) > 1.0} {
+    fail [format "utilization %.1f%% at placement is more than one point from %.1f%%" $utilization [expr {54.0 / 1.10}]]
   }
 }
 
 # SRAM row along the north edge, in facing pairs
-set planned {u_sram_flow0 MY u_sram_flow1 R0 u_sram_group MY u_sram_session R0}
+set planned {u_sram_flow0 R180 u_sram_flow1 MX u_sram_group R180 u_sram_session MX}
 if {[llength $macros] != 4} {
   fail "[llength $macros] macros instead of 4"
 }

@@ -21,6 +21,16 @@ sdc = ["constraints/ure_partition_capture.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# Activity of the sustained minimum-size run at full rate, over the window
+# in which the bench measures its rate. Each SRAM is counted at 5 mW, the
+# figure for one accessed every cycle: its Liberty gives 3.0 mW of access
+# energy on the clock pin, and 2.0 mW more is added here.
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+macro_mw.fakeram_256x128 = 2.0
+
 # Port budgets of the partition, from the top's register-to-register paths
 # (derivation in the mode SDC files). In shift and capture the top and the
 # partition can be 7.5 ns apart in phase, so the setup budgets move out by

@@ -47,10 +47,18 @@ built = "build/ure_partition/views_plain/ure_partition_*.lib"
 committed = "views/clock_latency_*.txt"
 built = "build/ure_partition/views_plain/clock_latency_*.txt"
 
+# Activity of the sustained minimum-size run at full rate, over the window
+# in which the bench measures its rate. Each SRAM of the slice banks is
+# counted at 5 mW, its Liberty's 3.0 mW of access energy and 2.0 mW added
+# here; each partition counts at its own run's power, its SRAMs alike.
 # Bump footprints on the M9 straps, three feed points along each strap under
 # a 16 um bump on the 50 um grid, VDD and VSS alternating (written by the
 # floorplan's bump step into build/ure_top/results/power_sources.toml)
 [power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+macro_mw.fakeram_256x128 = 2.0
 sources.VDD = [
   ["M9", 27.000, 20.000], ["M9", 27.000, 25.000], ["M9", 27.000, 30.000], ["M9", 17.000, 20.000],
   ["M9", 17.000, 25.000], ["M9", 17.000, 30.000], ["M9", 27.000, 120.000], ["M9", 27.000, 125.000],

@@ -1025,6 +1025,16 @@ module ure_tb;
                   (random_range(0, 255) << 2) | k, 64);
     latency_on = 1;
     open_window(300, 4000);
+
+    // Mark the sustained window for the power analysis
+    fork
+      begin
+        wait (core_cycle >= window_start);
+        $display("FIGURE workload_start_ns %0d", longint'($realtime));
+        wait (core_cycle >= window_end);
+        $display("FIGURE workload_end_ns %0d", longint'($realtime));
+      end
+    join_none
     drain(20000);
     latency_on = 0;
     rate = real'(window_verdicts) / 4000.0;

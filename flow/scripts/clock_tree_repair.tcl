@@ -63,13 +63,12 @@ while {[llength $front]} {
   }
 }
 
-# Find the top row and a rule for the SRAM clock wires
+# Find the top row
 set core [$block getCoreArea]
 set top_row 0
 foreach row [$block getRows] {
   set top_row [expr {max($top_row, [[$row getBBox] yMin])}]
 }
-create_ndr -name sram_clock -width {M2:M6 *2} -spacing {M2:M6 *2}
 set sram_drivers {}
 
 # Hang each SRAM on the leaf of its input registers
@@ -148,18 +147,13 @@ foreach pin $::sram_clock_pins {
   $pin connect $chosen
   puts "clock tree: [$sram getName]/clk on [$chosen getName], with $most of its [dict size $registers] input registers"
 
-  # Drive the pin from a buffer of its own below it
-  # The clock pin lies at the SRAM's north end, some 85 um from the nearest
-  # row, so a leaf buffer with its own registers would reach it with a slow
-  # edge. The buffer stands in the top row under the pin, and its wire is
-  # given double width and spacing.
+  # Drive the pin from a buffer of its own in the top row under it
   set box [$pin getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
   set driver [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins [$sram getName]/clk] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $top_row]] \
     -buffer_name sram_clock_driver -net_name sram_clock]
   set driver [$block findInst [get_full_name $driver]]
-  assign_ndr -ndr sram_clock -net [[$pin getNet] getName]
   lappend sram_drivers [list $pin $driver [dict keys $registers]]
 }
 
@@ -215,19 +209,12 @@ foreach entry $sram_drivers {
     $name [[$input getNet] getName] [arrival [get_pins $name] fast] $earliest]
 }
 
-# Widen the hold margin at the SRAM clock pins
-# The estimates read the SRAM clock wire up to 20 ps faster than the routes
-# (the router keeps it at the default width), so hold at the SRAM inputs is
-# repaired against more uncertainty than the clock's. The constraints that
-# this stage writes carry it on to the repair on global routes.
-set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) \
-  [get_pins [lmap pin $::sram_clock_pins { expr {"[[$pin getInst] getName]/clk"} }]]
-
 # Repair setup
 repair_timing_helper -setup
 
 # Repair hold
 source $::env(FLOW_SCRIPTS)/hold_repair.tcl
+restore_hold_rvt
 repair_hold_with_rvt
 
 # Legalize the repair

@@ -8,6 +8,7 @@ estimate_parasitics -global_routing
 repair_design_helper
 repair_timing_helper -setup
 source $::env(FLOW_SCRIPTS)/hold_repair.tcl
+restore_hold_rvt
 repair_hold_with_rvt
 
 # Legalize and route the changed nets

@@ -17,3 +17,24 @@ proc repair_hold_with_rvt {{margin ""}} {
   unset_dont_use $fast_buffers
   set_dont_use $delay_cells
 }
+
+# Return hold buffers to RVT
+# Setup repair may resize a hold buffer to a faster flavour. The same size in
+# RVT has the same footprint, so the swap needs no legalization, and the hold
+# repair that follows sees the slower cell.
+proc restore_hold_rvt {} {
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match hold* [$inst getName]] || ![regexp {^(BUF|HB).*_ASAP7_75t_(L|SL)$} $master]} {
+      continue
+    }
+    regsub {_(L|SL)$} $master {_R} slow_name
+    set slow [[ord::get_db] findMaster $slow_name]
+    if {$slow ne "NULL"} {
+      $inst swapMaster $slow
+      incr swapped
+    }
+  }
+  puts "hold repair: $swapped hold buffers returned to RVT"
+}

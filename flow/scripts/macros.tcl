@@ -1,9 +1,11 @@
 # SRAM placement
 
 # The four SRAMs sit in one row along the north edge, in two pairs. Their pins
-# are all on the left edge (M4), so the west macro of each pair is mirrored
-# (MY) and both pin edges face the pair's channel. The backs of the two pairs
-# abut in the middle.
+# are all on the left edge (M4), so the west macro of each pair is turned
+# (R180) and both pin edges face the pair's channel. The backs of the two pairs
+# abut in the middle. Both macros are flipped top to bottom (R180 and MX), so
+# the clock, enable and address pins lie at the south end, 2 um above the
+# rows, and the clock buffer can stand at the clock pin.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set top [$die yMax]
@@ -25,7 +27,7 @@ if {[llength $srams] != 4} {
 set order {u_sram_flow0 u_sram_flow1 u_sram_group u_sram_session}
 set channel [ord::microns_to_dbu $::env(SRAM_CHANNEL)]
 set x [$die xMin]
-foreach wrapper $order orient {MY R0 MY R0} {
+foreach wrapper $order orient {R180 MX R180 MX} {
   set inst ""
   foreach sram $srams {
     if {[string match "${wrapper}*" [$sram getName]]} {
@@ -42,7 +44,7 @@ foreach wrapper $order orient {MY R0 MY R0} {
   $inst setPlacementStatus FIRM
   puts "macros: [$inst getName] at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $orient"
   set x [expr {$x + [$master getWidth]}]
-  if {$orient eq "MY"} {
+  if {$orient eq "R180"} {
     set x [expr {$x + $channel}]
   }
 }

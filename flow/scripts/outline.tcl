@@ -7,13 +7,9 @@
 # Utilization counts standard cells with taps, tree and buffers, without fill,
 # over the rows left after the macros are placed.
 #
-# For the netlist of the CI-style run in build/part_ci (17,176 cells, 2,781
-# um2 with 4,800 flops) scan adds 350 um2 and tree and repair a tenth, so
-# 3,444 um2 and about 57 um2 of taps need 6,482 um2 of rows at 54%. At the
-# SRAM row's width of 80.03 um that is 300 rows (81.0 um) below a band of
-# 86.13 um, which holds the 84 um macros and their 2 um halo: 80.03 x 167.13
-# um. The plan's estimate of about 80 x 156 um has room for neither the halo
-# nor the 77.5 um of rows that its own 3,350 um2 need.
+# The top's die is the 25 um south strip plus the partition, in whole rows,
+# at 2.4:1, and its area goal bounds the partition's height: the rows stop
+# where one more would take the top past its goal.
 set block [ord::get_db_block]
 set db [ord::get_db]
 foreach lib [$db getLibs] {
@@ -55,8 +51,9 @@ set pairs [expr {[llength $macros] / 2}]
 set raw_width [expr {[llength $macros] * $macro_width + $pairs * $channel}]
 set width [expr {ceil($raw_width / $site_width - 1e-6) * $site_width}]
 
-# Tree and repair were seen to add about a tenth to the placed scan netlist.
-set growth 0.10
+# Tree, repair and hold buffers added 14% to the scan netlist in the routed
+# partition (4,762 um2 against 4,169 um2, without taps).
+set growth 0.14
 set utilization $::env(TARGET_UTILIZATION)
 set placed_area [expr {($cell_area + $scan_area) * (1.0 + $growth)}]
 
@@ -72,13 +69,24 @@ set rows [expr {int(ceil($row_area / $width / $row_height))}]
 # Height from the SRAM band and the rows
 set band [expr {$macro_height + $::env(MACRO_HALO)}]
 set band_rows [expr {int(ceil($band / $row_height))}]
+
+# Hold the top within its area goal
+set strip_rows [expr {int(ceil($::env(TOP_STRIP) / $row_height - 1e-6))}]
+set top_rows [expr {$strip_rows + $band_rows + $rows}]
+while {$top_rows * $row_height * $::env(TOP_ASPECT) * $top_rows * $row_height > $::env(TOP_AREA_GOAL)} {
+  incr rows -1
+  incr top_rows -1
+}
 set height [expr {($rows + $band_rows) * $row_height}]
 
 puts [format "outline: %d cells of %.1f um2, %d flops adding %.1f um2 for scan" \
   [expr {[llength [$block getInsts]] - [llength $macros]}] $cell_area $flop_count $scan_area]
 puts [format "outline: %.1f um2 expected after tree and repair, %.1f um2 of rows at %.0f%%" \
   $placed_area [expr {$rows * $row_height * $width}] [expr {$utilization * 100}]]
-puts [format "outline: %.3f x %.3f um (SRAM band %.2f um, %d rows below it)" $width $height $band $rows]
+puts [format "outline: %.3f x %.3f um (SRAM band %.2f um, %d rows below it), %.0f um2" \
+  $width $height $band $rows [expr {$width * $height}]]
+puts [format "outline: the top's die about %.2f x %.2f um" \
+  [expr {$top_rows * $row_height * $::env(TOP_ASPECT)}] [expr {$top_rows * $row_height}]]
 
 set ::env(DIE_AREA) "0 0 $width $height"
 set ::env(CORE_AREA) "0 0 $width $height"

@@ -236,6 +236,7 @@ repair_timing_helper -setup
 
 # Repair hold
 source $::env(TOP_SCRIPTS)/hold_repair.tcl
+restore_hold_rvt
 repair_hold_with_rvt
 
 # Legalize the repair

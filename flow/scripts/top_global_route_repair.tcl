@@ -9,6 +9,7 @@ repair_design_helper
 repair_timing_helper -setup
 set ::env(HOLD_SLACK_MARGIN) $::env(ROUTE_HOLD_SLACK_MARGIN)
 source $::env(TOP_SCRIPTS)/hold_repair.tcl
+restore_hold_rvt
 repair_hold_with_rvt
 
 # Legalize and route the changed nets

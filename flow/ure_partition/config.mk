@@ -22,14 +22,17 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The pin channels set the partition's width. The die is 2.4 times as wide as
 # it is tall, and its height is a partition plus the 25 um strip, so a
 # narrow, tall partition forces a wide die with an empty bank column. With
-# the 8,600 um2 of rows that WINDOW 12 needs, the die is smallest with a
-# partition about 92 um wide (4 w + 98 = 2.4 (86 + 8600 / w + 25), where 98 um
+# the 8,860 um2 of rows that WINDOW 12 needs, the die is smallest with a
+# partition about 92 um wide (4 w + 98 = 2.4 (86 + 8860 / w + 25), where 98 um
 # is the west column, four channels and a bank column of two SRAMs and a
 # spine). The four SRAMs take 67 um, so each pair's pin channel is 12.5 um.
 # The SRAM pins escape on M4 into it, and their wires leave over the macros
 # on M5 and M6, which the macros leave free.
 export PLACE_SITE = asap7sc7p5t
 export TARGET_UTILIZATION = 0.54
+export TOP_STRIP = 25.0
+export TOP_ASPECT = 2.4
+export TOP_AREA_GOAL = 103500
 export SRAM_CHANNEL = 12.5
 export MACRO_HALO = 2.0
 export TAP_DISTANCE = 25
@@ -68,9 +71,8 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BUDGET_SDC_FILE = $(SDC_FILE)
 export CLOCK_MAX_SLEW = 60
-export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
+export SRAM_CLOCK_BUFFER = BUFx4f_ASAP7_75t_R
 export SRAM_CLOCK_LEAD = 15
-export SRAM_HOLD_UNCERTAINTY = 20
 
 # Hold
 # Hold inside the block read 4 to 6 ps worse in flat timing of the top than
