@@ -47,6 +47,20 @@ built = "build/ure_partition/views_plain/ure_partition_*.lib"
 committed = "views/clock_latency_*.txt"
 built = "build/ure_partition/views_plain/clock_latency_*.txt"
 
+# The committed top views for chip integration, written with the top's final
+# database (make top-views) and refreshed by make views-top
+[[rebuilt]]
+committed = "views/ure_top/ure_top.lef"
+built = "build/ure_top/views/ure_top.lef"
+
+[[rebuilt]]
+committed = "views/ure_top/ure_top_*.lib"
+built = "build/ure_top/views/ure_top_*.lib"
+
+[[rebuilt]]
+committed = "views/ure_top/clock_latency_*.txt"
+built = "build/ure_top/views/clock_latency_*.txt"
+
 # Activity of the sustained minimum-size run at full rate, over the window
 # in which the bench measures its rate. Each SRAM of the slice banks is
 # counted at 5 mW, its Liberty's 3.0 mW of access energy and 2.0 mW added
