@@ -23,7 +23,7 @@ port                    dir   width  clock        description
 ``fabric_rst_n``        in    1      async        fabric reset, active low
 ``test_mode``           in    1      static       selects the shift phases as clocks
 ``scan_en``             in    1      test_phase0  shift enable
-``scan_in``             in    40     test_phaseN  chain inputs; bits 8k+7:8k feed partition k, 39:32 the top
+``scan_in``             in    40     test_phaseN  chain inputs, bits 8k+7:8k to partition k and 39:32 to the top
 ``scan_out``            out   40     test_phaseN  chain outputs, same grouping
 ``test_phase0_out``     out   1      \-           shift phase 0, forwarded for the tester
 ``desc<k>_valid``       in    1      core_clk     descriptor valid, stream k = 0 to 3
@@ -47,16 +47,16 @@ port                    dir   width  clock        description
 Descriptor and verdict
 ----------------------
 
-========================== ======== ===
-descriptor field           bits     
-========================== ======== ===
+========================== ========
+descriptor field           bits
+========================== ========
 length in bytes            15:0
 slice                      25:16
 session                    33:26
 rating group               41:34
 flow                       50:42
 tag                        63:51
-========================== ======== ===
+========================== ========
 
 =================================== ======
 verdict field                       bits
@@ -157,23 +157,23 @@ case                                           outcome
 descriptors of one stream to one flow,         each sees every older descriptor of the stream, at any
 rating group or session                        spacing, including back-to-back
 descriptors of one stream, one slice           each sees every older descriptor of the stream
-descriptors of several streams to one slice    the order between streams is chosen by the crossbar and is
-                                               free; each descriptor sees the slice wholly before or after
-                                               each other one, and the final count is the sum
-several streams to one bank                    round robin, one request every two cycles for each bank;
-                                               a waiting stream stalls at its gate, nothing is lost
-AHB read against descriptors in flight         the entry is read between two commits, so it holds a whole
-                                               number of descriptors; the four words of one snapshot agree
-AHB clear or threshold write, partition level  the owning stream stops accepting, every accepted descriptor
-                                               commits, the entry is written, the stream resumes; each
-                                               descriptor sees the entry wholly before or wholly after it
-AHB clear or threshold write, slice level      ordered in the bank's stream with slice requests; each
-                                               descriptor sees it wholly before or after
-filter of over slices against a slice write    every partition empties and disables its filter before the
+descriptors of several streams to one slice    The crossbar chooses the order between streams freely. Each
+                                               descriptor sees the slice wholly before or after each other
+                                               one, and the final count is the sum.
+several streams to one bank                    The bank grants round robin, one request every two cycles.
+                                               A waiting stream stalls at its gate, and nothing is lost.
+AHB read against descriptors in flight         The entry is read between two commits, so it holds a whole
+                                               number of descriptors. The four words of one snapshot agree.
+AHB clear or threshold write, partition level  The owning stream stops accepting, every accepted descriptor
+                                               commits, the entry is written and the stream resumes. Each
+                                               descriptor sees the entry wholly before or wholly after it.
+AHB clear or threshold write, slice level      The write is ordered in the bank's stream with the slice
+                                               requests. Each descriptor sees it wholly before or after.
+filter of over slices against a slice write    Every partition empties and disables its filter before the
                                                write enters the bank, and keeps it disabled until the write
-                                               has been committed and every earlier response has arrived;
-                                               the write enters the bank only after every request that was
-                                               waiting for that bank when the filters were emptied
+                                               has been committed and every earlier response has arrived.
+                                               The write enters the bank only after every request that was
+                                               waiting for that bank when the filters were emptied.
 ============================================== ============================================================
 
 AHB-Lite slave
@@ -202,9 +202,9 @@ word             access action
 entry word 0     read   reads the whole entry into the snapshot and returns bits 31:0
 entry word 1-3   read   returns the snapshot's word if the snapshot holds this entry, otherwise
                         takes a new snapshot first
-entry word 0     write  clears bytes and packets; the write data is ignored
-session or slice write  stages write data bits 31:16 as threshold bits 15:0; bits 15:0 are
-word 2                  ignored
+entry word 0     write  clears bytes and packets and ignores the write data
+session or slice write  stages write data bits 31:16 as threshold bits 15:0 and ignores bits
+word 2                  15:0
 session or slice write  writes threshold = {write data, staged bits}
 word 3
 other words      write  ERROR
@@ -218,7 +218,7 @@ status word 3    read   reads 0
 The staged threshold bits are cleared by a fabric reset. A clear or a
 threshold write empties the snapshot, and so does a core reset, from the
 time the slave sees it until initialization ends. A threshold write takes
-effect at once: the session or slice is over from the next descriptor
+effect at once. The session or slice is over from the next descriptor
 on if its count is at or above the new threshold. A clear keeps the
 threshold or timestamp.
 
@@ -239,19 +239,19 @@ have none.
 =========================================== =================================================================
 event                                       outcome
 =========================================== =================================================================
-core reset alone                            every descriptor in flight is dropped without a verdict;
+core reset alone                            Every descriptor in flight is dropped without a verdict.
                                             ``desc<k>_ready`` and ``verdict<k>_valid`` fall within three
                                             cycles of the pin falling and stay low until initialization
-                                            ends; every entry is reinitialized
+                                            ends. Every entry is reinitialized.
 AHB transfer while the core is in reset     ERROR, also for a transfer already waiting on the core,
                                             unless its operation had finished before the reset, in which
                                             case it ends OKAY with its data
 AHB transfer before initialization ends     ERROR, except the status words served without the core
-fabric reset alone                          the slave returns to idle; an operation already handed to the
-                                            core completes there and its result is discarded; descriptors
-                                            are not affected
-AHB transfer after a fabric reset           waits until the core has finished any operation handed over
-                                            before the reset, then proceeds
+fabric reset alone                          The slave returns to idle. An operation already handed to the
+                                            core completes there and its result is discarded. Descriptors
+                                            are not affected.
+AHB transfer after a fabric reset           It waits until the core has finished any operation handed
+                                            over before the reset, and then proceeds.
 =========================================== =================================================================
 
 ``ahb_hreadyout`` is low from the third ``fabric_clk`` edge of a fabric
