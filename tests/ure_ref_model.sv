@@ -19,6 +19,11 @@ package ure_ref_model;
   // The search gives up after this many states, and an undecided entry fails.
   localparam int SEARCH_LIMIT = 400000;
 
+  // Counts that the bench asks every SRAM model to take at one address
+  int preload_generation = 0;
+  int preload_address = 0;
+  logic [79:0] preload_counts = '0;
+
   function automatic string level_name(int level);
     case (level)
       LEVEL_FLOW: return "flow";
@@ -161,13 +166,24 @@ package ure_ref_model;
     int index;
     Descriptor items[4][$];
     AhbEvent events[$];
+    logic [47:0] start_bytes;
+    logic [31:0] start_packets;
     string failure;
 
     function new(int level, int stream, int index);
       this.level = level;
       this.stream = stream;
       this.index = index;
+      start_bytes = '0;
+      start_packets = '0;
       failure = "";
+    endfunction
+
+    // SRAM address of the entry, which a preload names
+    function int address();
+      if (level == LEVEL_SLICE)
+        return index >> 2;
+      return index % 256;
     endfunction
 
     function string name();
@@ -392,8 +408,8 @@ package ure_ref_model;
       root = new;
       for (int lane = 0; lane < 5; lane++)
         root.position[lane] = 0;
-      root.bytes = '0;
-      root.packets = '0;
+      root.bytes = start_bytes;
+      root.packets = start_packets;
       root.top = initial_top;
       root.stamped = 0;
       root.stamp_low = 0;
@@ -486,6 +502,7 @@ package ure_ref_model;
   // All entries of one core-reset epoch
   class Model;
     Entry entries[int];
+    logic [79:0] preloaded[int];
     longint base_low;
     longint base_high;
     int checked;
@@ -501,6 +518,7 @@ package ure_ref_model;
     // Start a new epoch at a core reset release
     function void restart(longint release_cycle);
       entries.delete();
+      preloaded.delete();
       base_low = release_cycle - 4;
       base_high = release_cycle + 12;
     endfunction
@@ -519,9 +537,24 @@ package ure_ref_model;
       owner = level == LEVEL_SLICE ? 0 : stream;
       if (!entries.exists(id)) begin
         created = new(level, owner, index);
+        if (preloaded.exists(created.address())) begin
+          created.start_bytes = preloaded[created.address()][47:0];
+          created.start_packets = preloaded[created.address()][79:48];
+        end
         entries[id] = created;
       end
       return entries[id];
+    endfunction
+
+    // Take the counts preloaded at one address of every SRAM
+    // Every entry at that address, in every partition and bank, starts from
+    // them. An entry that the epoch has already used would start from its
+    // own history instead, so that is a bench error.
+    function void preload(int address, logic [79:0] counts);
+      foreach (entries[id])
+        if (entries[id].address() == address)
+          failures.push_back($sformatf("bench: preload at SRAM address %0d after %s was used", address, entries[id].name()));
+      preloaded[address] = counts;
     endfunction
 
     function void add_descriptor(Descriptor item);

@@ -1274,8 +1274,7 @@ module ure_tb;
       read_all(LEVEL_SESSION, 0, 40 + offset);
     end
 
-    phase("saturation with pending lengths");
-    $display("NOTE a count near 2^48 needs about 2^32 descriptors and is not reachable at the ports; this case is not run");
+    case_saturation();
 
     phase("stream rate with its session near threshold and its slice over");
     write_threshold(LEVEL_SLICE, 0, 4, 48'd1000);
@@ -1320,6 +1319,53 @@ module ure_tb;
     case_gate_bounds();
     case_filter_positions();
     finish_checks();
+  endtask
+
+  // Ask every SRAM model to take counts at one address, before the epoch uses it
+  task automatic preload(int address, logic [47:0] bytes, logic [31:0] packets);
+    model.preload(address, {packets, bytes});
+    report_model_failures();
+    ure_ref_model::preload_address = address;
+    ure_ref_model::preload_counts = {packets, bytes};
+    ure_ref_model::preload_generation++;
+    wait_core(4);
+  endtask
+
+  // Counts that saturate, from a preload near the top
+  // A count near 2^48 takes about 2^32 descriptors at the ports, so the
+  // entries at address 250 of every SRAM are preloaded after initialization.
+  // The session threshold stays at all ones, so the descriptor that
+  // saturates the session is forwarded and every later one is over.
+  task automatic case_saturation();
+    localparam logic [47:0] NEAR_TOP = 48'hFFFF_FFFF_FFFF - 48'd1000;
+    Descriptor items [STREAMS][$];
+    phase("saturation with pending lengths, from counts preloaded near the top");
+    preload(250, NEAR_TOP, 32'hFFFF_FFFE);
+
+    // six back to back, so the gate folds pending lengths across the top
+    for (int k = 0; k < STREAMS; k++)
+      for (int i = 0; i < 6; i++)
+        items[k].push_back(send(k, 250, 250, 250, (250 << 2) | k, 600));
+
+    // flow 506 sits at the same address of the second flow SRAM
+    for (int k = 0; k < STREAMS; k++)
+      for (int i = 0; i < 3; i++)
+        send_void(k, 506, 251, 251, (251 << 2) | k, 500);
+    drain(4000);
+
+    // check the verdicts, then every count at the top with its packets wrapped
+    for (int k = 0; k < STREAMS; k++)
+      foreach (items[k][i])
+        if (items[k][i].forwarded != (i < 2) || items[k][i].session_over != (i >= 2))
+          fail($sformatf("saturation: forwarded %0d and session over %0d, expected %0d and %0d (%s)",
+                         items[k][i].forwarded, items[k][i].session_over, i < 2, i >= 2, items[k][i].describe()));
+    for (int k = 0; k < STREAMS; k++) begin
+      expect_counts(LEVEL_FLOW, k, 250, BYTES_MAX, 0, "saturation");
+      expect_counts(LEVEL_RATING_GROUP, k, 250, BYTES_MAX, 0, "saturation");
+      expect_counts(LEVEL_SESSION, k, 250, BYTES_MAX, 0, "saturation");
+      expect_counts(LEVEL_SLICE, 0, (250 << 2) | k, BYTES_MAX, 0, "saturation");
+      expect_counts(LEVEL_FLOW, k, 506, BYTES_MAX, 1, "saturation");
+    end
   endtask
 
   // forwarded_lowest counterexample of the pipeline model, the first commit held by verdict ready
@@ -2691,3 +2737,25 @@ module ure_tb;
   end
 
 endmodule
+
+// SRAM preload hook
+// It is bound into the SRAM model by module name, so it reaches the same
+// array in the RTL and in a netlist with the macro, and the bench itself
+// names nothing inside the design.
+module ure_sram_preload (
+  input logic clk
+);
+
+  int applied = 0;
+
+  // Write at a falling edge, away from the model's own accesses
+  always @(negedge clk) begin
+    if (ure_ref_model::preload_generation != applied) begin
+      applied = ure_ref_model::preload_generation;
+      fakeram_256x128.mem[ure_ref_model::preload_address][79:0] <= ure_ref_model::preload_counts;
+    end
+  end
+
+endmodule
+
+bind fakeram_256x128 ure_sram_preload u_preload (.clk(clk));
