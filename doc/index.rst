@@ -1,6 +1,17 @@
 Purslane-URE documents
 ======================
 
+.. toctree::
+   :maxdepth: 2
+   :hidden:
+
+   specification
+   interface
+   integration
+   shift_mode
+   design_review
+   model
+
 .. list-table::
    :header-rows: 1
    :widths: 30 25 45
@@ -14,9 +25,16 @@ Purslane-URE documents
    * - interface document
      - ``interface.rst``
      - ports, link protocols, registers and outcomes
-   * - integration notes
+   * - integration guide
      - ``integration.rst``
-     - what the chip provides and receives, and the software sequence
+     - what the chip provides and receives, the pins, power and the software
+       sequence
+   * - shift and capture guide
+     - ``shift_mode.rst``
+     - test mode, scan chains, shift timing and shift power
    * - design review
      - ``design_review.rst``
      - faults found in the architecture, their fixes and coverage
+   * - protocol models
+     - ``model.rst``
+     - the Murphi models, their results and counterexamples

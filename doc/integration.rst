@@ -1,14 +1,22 @@
-Purslane-URE integration notes
+Purslane-URE integration guide
 ==============================
 
 Purslane-URE is delivered as one hard block, ``ure_top``, which contains four
 placed instances of its hardened partition. The packet classifier abuts its
-south edge, and the AHB-Lite fabric connects on its west edge. The ports,
-link protocols and registers are given in the interface document, and the
-port timing budgets in the target table of the specification.
+south edge, and the AHB-Lite fabric connects on its west edge. The block
+builds its own clock trees and power grid, and it is fed from the chip's
+bump array over its whole area. The ports, link protocols and registers are
+given in the interface document, and shift and capture in the shift and
+capture guide.
+
+Figures measured on the layout name the run that made them. Run t5 is the
+top's signed-off layout and run p6 the partition's. Figures marked for
+refresh come from analyses that are being repeated.
 
 Clocks
 ------
+
+All three clocks enter on the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +38,138 @@ Clocks
        rises, and it may be stopped in functional mode
 
 The block assumes no phase or frequency relation between the three clocks.
-Every crossing between them is synchronized inside the block. All three
-enter on the west edge, and the block builds its own clock trees. Their
-insertion delay is in the Liberty view.
+Every crossing between them is synchronized inside the block.
+
+The insertion delay below is the mean clock arrival at the block's
+registers, counted from the edge at the clock pin. Balance the chip's tree
+to each clock pin so that the chip's registers that talk to the block are
+clocked this much after the pin. The Liberty view of the top carries the
+same delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 14 34
+
+   * - clock, registers
+     - slow
+     - typical
+     - fast
+     - source (run t5)
+   * - ``core_clk``, the top's registers
+     - 753.0 ps
+     - 526.8 ps
+     - 398.8 ps
+     - sign-off timing
+   * - ``core_clk``, every flop of the hierarchy
+     - 755.9 ps
+     - \-
+     - 403.1 ps
+     - flat skew check, 28,755 flops
+   * - ``fabric_clk``, the AHB-Lite slave
+     - 682.8 ps
+     - 462.7 ps
+     - 340.0 ps
+     - sign-off timing
+   * - ``test_clk``, phase 0 registers
+     - 993.0 ps
+     - 689.9 ps
+     - 518.3 ps
+     - sign-off timing, shift mode
+   * - ``test_clk``, ``test_phase0_out`` pin
+     - 651.0 ps
+     - 444.1 ps
+     - 331.9 ps
+     - sign-off timing, shift mode
+
+Across the hierarchy the core clock reaches its flops within 58.2 ps at the
+slow corner and 38.3 ps at the fast one (run t5, flat skew check), against
+the specification's 100 ps. The flow's clock report of run t5 puts the
+core-clock registers between 727.3 and 764.3 ps at the slow corner and the
+AHB-Lite slave's between 657.0 and 726.3 ps.
+
+Port budgets
+------------
+
+Every input is registered at the pin and every output comes from a
+register, so each budget is a wire to or from one register. Each budget
+counts from the clock arrival of one reference register, the register whose
+clock arrives nearest the mean arrival of its clock over the block's
+registers. The constraints choose it with the sign-off command's helper
+``at_mean_arrival``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 14 14 24
+
+   * - ports
+     - clock
+     - outside, max
+     - outside, min
+     - mode
+   * - descriptor and verdict links (``desc*``, ``verdict*``)
+     - ``core_clk``
+     - 380 ps
+     - 0 ps
+     - func
+   * - AHB-Lite (``ahb_*``)
+     - ``fabric_clk``
+     - 1.0 ns
+     - 0 ps
+     - func
+   * - ``scan_in``, ``scan_out``, idle
+     - ``core_clk``
+     - 100 ps
+     - 0 ps
+     - func
+   * - ``scan_in``, ``scan_out``
+     - the chain's own phase
+     - 5 ns
+     - 0 ps
+     - shift, capture
+   * - every other data port
+     - ``test_phase0``
+     - 5 ns
+     - 0 ps
+     - shift, capture
+
+The constraints drive every input from a ``BUFx2_ASAP7_75t_R`` and load every
+output with 10 fF, the link outputs with 5 fF. The reset pins are asserted
+without a clock and released through synchronizers, so they have no budget.
+Their delay to the first synchronizer stage is bounded to 943 ps in
+functional mode and 10 ns in test mode, and their hold is not checked. The
+idle scan ports get 100 ps because the chains of ``u_part3`` end about
+450 um from their pins, and the tester uses them only in shift and capture.
+
+The reference register's clock arrival is the figure that the chip must
+match for the link and AHB-Lite budgets. It is being settled against the
+flat timing of the whole hierarchy and will be given here for each corner.
+Until then, use the insertion delays of the clock table, which are the mean
+arrivals from which the reference is chosen.
+
+Flat timing
+~~~~~~~~~~~
+
+Sign-off reads the partitions as blocks. The project's flat timing reads both
+levels' routed netlists with every partition's parasitics, and there the
+reference register is chosen over every register of the hierarchy. The
+figures of run t5 are to be refreshed once the reference is settled.
+
+======== ====== ============= ==============================
+mode     corner setup WNS     hold WNS
+======== ====== ============= ==============================
+func     slow   -9.3 ps       6.7 ps
+func     fast   267.5 ps      5.7 ps
+shift    slow   1557.2 ps     21.6 ps
+shift    fast   1947.6 ps     8.4 ps
+capture  slow   1557.2 ps     6.7 ps
+capture  fast   1947.6 ps     5.7 ps
+======== ====== ============= ==============================
+
+The functional setup misses at four descriptor-link inputs of stream 0,
+by 16.9 ps in all. Read flat, the chosen reference register is clocked at
+812.2 ps at the slow corner, where sign-off, which sees only the top's
+registers, counts from one clocked at 795.6 ps and passes. Every other mode
+and corner passes flat.
 
 Resets
 ------
@@ -49,25 +186,133 @@ order, and neither needs the other.
 After ``core_rst_n`` is released, the block initializes every entry, which
 takes about 260 core cycles. Descriptor ready stays low until then, and every
 AHB transfer gets an ERROR response. You do not need to time this from
-outside, because the classifier only has to wait for ready and software polls
-the status register.
+outside, because the classifier only has to wait for ready and software
+polls the status register.
 
-A core reset alone drops every descriptor in flight without a verdict, and
-every counter and threshold returns to its reset value. The classifier must
-therefore discard its record of outstanding descriptors on all four streams
-whenever it applies or sees a core reset. A fabric reset alone returns the
-AHB-Lite slave to idle and does not affect descriptors. The full table of
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset alone
+     - effect
+   * - ``core_rst_n``
+     - Every descriptor in flight is dropped without a verdict.
+       ``desc<k>_ready`` and ``verdict<k>_valid`` fall within three cycles
+       of the pin falling and stay low until initialization ends. Every
+       counter and timestamp returns to zero and every threshold to all
+       ones, and the timestamp counter is cleared. An AHB transfer gets
+       ERROR, also one already waiting on the core, unless its operation had
+       finished before the reset, in which case it ends OKAY with its data.
+       The slave's snapshot is emptied, and status bit 1 (core reset seen)
+       is set.
+   * - ``fabric_rst_n``
+     - The AHB-Lite slave returns to idle and its staged threshold bits are
+       cleared. An operation already handed to the core completes there and
+       its result is discarded. ``ahb_hreadyout`` is low from the third
+       ``fabric_clk`` edge of the reset until the slave can take a transfer,
+       and the first transfer after the reset waits until the core has
+       finished any operation handed over before it. Status bit 1 is
+       cleared. Descriptors are not affected.
+
+The classifier must discard its record of outstanding descriptors on all
+four streams whenever it applies or sees a core reset. The full table of
 outcomes is in the interface document.
 
-Test mode
----------
+Power
+-----
+
+The block takes its supply from a bump array on a 50 um grid over its whole
+area, with VDD and VSS bumps alternating in both directions. It has no power
+ring and no supply pins at its edges. M8 and M9 carry its power grid, and
+its signals are routed up to M7, so the chip can route nothing across the
+block.
+
+Bump map
+~~~~~~~~
+
+The bumps sit at x = 25 + 50i um (i from 0 to 9) and y = 25 + 50j um (j
+from 0 to 3), 40 sites on the 491.832 x 204.930 um outline. A site carries
+VDD when i + j is even and VSS when it is odd, so each supply has 20 bumps.
+
+============ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+y (um)       25     75     125    175    225    275    325    375    425    475
+============ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+175          VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD
+125          VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS
+75           VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD
+25           VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS
+============ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+
+The header row gives x in um. Under each 16 um bump the block has a pin on
+each of its two M9 straps of that supply, 16 um tall. The block must be
+placed with the chip's bump grid on these sites. Sign-off feeds the grid at
+three points 5 um apart on each strap under each bump, 120 points for each
+supply, as listed in the top's sign-off configuration.
+
+Rail current
+~~~~~~~~~~~~
+
+The current is taken at the typical corner's 0.7 V supply. Each figure is
+the current into VDD, and the same current leaves by VSS.
+
+============================================ ========== =========== ===========
+load                                         power      at the load 1.25 times
+============================================ ========== =========== ===========
+functional, workload run (t5 sign-off)       88.1 mW    126 mA      157 mA
+shift (t5 checks)                            23.8 mW    34.0 mA     42.6 mA
+============================================ ========== =========== ===========
+
+The functional figure is marked for refresh. Run t5 counted the SRAMs at
+their Liberty power, about 3 mW each, and the analysis is being repeated
+with the specification's 5 mW per SRAM. The specification's 100 mW for the
+20 SRAMs alone draws 143 mA at 0.7 V, so the refreshed functional current
+will be higher. Spread over the 20 bumps of a supply, the t5 figure is about
+6.3 mA a bump.
+
+IR drop
+~~~~~~~
+
+The specification limits static IR drop to 3% per rail at 1.25 times the
+higher of the functional and shift loads. Static drop is linear in the load,
+so this is 2.4% at the load. The drops of the two levels add, and the
+specification shares the 2.4% as 1.8% in the top and 0.6% in a partition.
+That split gives the whole budget to the block, from its bumps to its
+cells, and leaves none of it to the chip. Any drop above the bumps belongs
+to the chip and must be covered by the chip's own budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - static drop at the load
+     - top VDD
+     - top VSS
+     - partition VDD
+     - partition VSS
+   * - functional (t5, p6 sign-off)
+     - 0.731%
+     - 0.626%
+     - 0.276%
+     - 0.316%
+   * - share
+     - 1.8%
+     - 1.8%
+     - 0.6%
+     - 0.6%
+
+The functional figures are to be refreshed with the 5 mW SRAMs. Shift gives
+a lower drop at both levels, as the shift and capture guide shows.
+
+Test interface
+--------------
 
 ``test_mode`` is static within each mode. It is low in functional mode and
-high in shift and capture. The clock muxes that it drives are not glitch-free. You
-should change it only while ``core_clk`` and ``fabric_clk`` are stopped, and
-apply both resets after you return to functional mode. Keep ``test_clk``
-running for at least two cycles with ``test_mode`` low before you raise it,
-so that the divider starts from its cleared state and phase 0 rises first.
+high in shift and capture. The clock muxes that it drives are not
+glitch-free. You should change it only while ``core_clk`` and ``fabric_clk``
+are stopped, and apply both resets after you return to functional mode.
+Keep ``test_clk`` running for at least two cycles with ``test_mode`` low
+before you raise it, so that the divider starts from its cleared state and
+phase 0 rises first.
 
 In test mode the block divides ``test_clk`` into four shift phases and
 forwards phase 0 on ``test_phase0_out``. Time the scan ports from that pin.
@@ -104,18 +349,46 @@ captured 5 ns from its own phase.
      - 0
      - 0 ns
 
-Supply
-------
+The chains, their lengths and polarity, the phase arrivals and the shift
+power are given in the shift and capture guide.
 
-The block takes its supply from a bump array on a 50 um grid over its whole
-area, with VDD and VSS bumps alternating. Its M9 straps run under the bump
-sites, so the block must be placed with the chip's bump grid on them. The
-block has no power ring and no supply pins at its edges.
+Neighbours
+----------
 
-M8 and M9 carry the block's power grid, and its signals are routed up to M7,
-so the chip can route nothing across the block. The block's own static drop,
-from the bumps to its cells, is held within the specification's limit. Any
-drop above the bumps belongs to the chip.
+The block assumes the following of what surrounds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - neighbour
+     - assumption
+   * - packet classifier
+     - It abuts the south edge with the same pin order, so the pins meet
+       without routing between the blocks. It launches every descriptor
+       input and verdict ready from a register and captures every
+       descriptor ready and verdict output in a register, within 380 ps
+       outside the block each way. It runs on ``core_clk`` from a tree
+       balanced to the block's insertion delay. It keeps the valid and
+       ready handshake of the interface document on every link, and it
+       drops its record of outstanding descriptors on every core reset.
+   * - AHB-Lite fabric
+     - It connects on the west edge, runs on ``fabric_clk`` and meets each
+       AHB-Lite port within 1.0 ns outside the block. Only one master
+       reaches the block at a time, or the masters take turns around
+       multi-word reads and threshold writes.
+   * - chip power
+     - The bump grid lies on the block's 40 sites, and the chip's own drop
+       above the bumps fits its own budget.
+   * - chip routing
+     - Nothing is routed over the block, whose signals use up to M7 and its
+       grid M8 and M9.
+   * - chip clocks and resets
+     - The three clocks and two resets reach the west edge, and ``core_clk``
+       and ``fabric_clk`` can be stopped for a change of ``test_mode``.
+   * - tester
+     - It drives and strobes the scan ports 5 ns from each chain's phase and
+       changes ``scan_en`` only in the window given above.
 
 Pins
 ----
@@ -138,10 +411,62 @@ Pins
      - none
      -
 
+South edge
+~~~~~~~~~~
+
 The south pin order is written from the classifier's port list at RTL freeze
 and is handed over with the block. Both blocks use the same order, so the
-abutting pins meet without routing between them. The block meets the classifier at 380 ps each
-way, as the specification's target table gives.
+abutting pins meet without routing between them. The block meets the
+classifier at 380 ps each way, as the specification's target table gives.
+
+The classifier orders its ports field by field. Within a field, every bit
+is bit-sliced across the four streams, stream 0 to stream 3 side by side,
+so no partition sits over its own stream's pins. The descriptor fields come
+first, then the verdict fields, west to east. The committed order is
+``constraints/ure_top_pin_order.txt``, written by ``scripts/pin_order.py``
+from the field tables of the interface document, and ``make pin-order``
+compares the committed file with its generator.
+
+============== ===================== ================ ==============
+link           field                 bits             positions
+============== ===================== ================ ==============
+descriptor     valid                 \-               0 to 3
+descriptor     ready                 \-               4 to 7
+descriptor     length                15:0             8 to 71
+descriptor     slice                 25:16            72 to 111
+descriptor     session               33:26            112 to 143
+descriptor     rating group          41:34            144 to 175
+descriptor     flow                  50:42            176 to 211
+descriptor     tag                   63:51            212 to 263
+verdict        valid                 \-               264 to 267
+verdict        ready                 \-               268 to 271
+verdict        forwarded             0                272 to 275
+verdict        session over          1                276 to 279
+verdict        slice over            2                280 to 283
+verdict        tag                   15:3             284 to 335
+verdict        length                31:16            336 to 399
+============== ===================== ================ ==============
+
+Bit b of a field of stream k is at the field's first position plus
+4 (b - lowest bit) + k. The layout spreads the 400 pins evenly on M5 from
+x = 2.0 um to 489.832 um, about 1.22 um apart, each snapped to the track
+grid. The table below gives every pin's layer and the x of its center, at
+y = 0.042 um.
+
+.. include:: ure_top_pins_south.inc
+
+West edge
+~~~~~~~~~
+
+The block sets its west order. From south to north, the scan pins come
+first as ``scan_in`` and ``scan_out`` pairs by chain, beside the strip. The
+clocks, resets and test controls follow in the middle, and AHB-Lite takes
+the north end, with the write and read data paired by bit. The layout
+spreads the 179 pins evenly on M4 from y = 2.0 um to 202.93 um, about
+1.13 um apart. The table gives every pin's layer and the y of its center,
+at x = 0.042 um.
+
+.. include:: ure_top_pins_west.inc
 
 Hand-off views
 --------------

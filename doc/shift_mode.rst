@@ -1,0 +1,458 @@
+Purslane-URE shift and capture
+==============================
+
+In test mode the block runs every register from ``test_clk`` through four
+shift phases. A two-flop Johnson counter divides ``test_clk`` (2.5 ns) into
+``test_phase0`` to ``test_phase3``, each with a 10 ns period and each rising
+2.5 ns after the one before. Phase 0 clocks the top's own registers, the
+AHB-Lite slave and ``u_part0``. Phase k clocks ``u_part<k>``. The stagger
+spreads the shift current over the phase period, and it is the reason why
+every chain stays on one phase. This guide is for the test and power
+engineers who integrate the block. Every figure names the run that made it.
+Partition figures come from run p6 (the partition's sign-off on the layout
+of p5), and top and hierarchy figures from run t5.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 14 14 24
+
+   * - clock
+     - source
+     - period
+     - rises at
+     - registers
+   * - ``test_clk``
+     - port ``test_clk``
+     - 2.5 ns
+     - every edge
+     - the two divider flops only
+   * - ``test_phase0``
+     - ``u_test_clocks.u_phase0_buffer/Y``
+     - 10 ns
+     - 0 ns
+     - the top's core and fabric registers, ``u_part0``
+   * - ``test_phase1``
+     - ``u_test_clocks.u_phase1_buffer/Y``
+     - 10 ns
+     - 2.5 ns
+     - ``u_part1``
+   * - ``test_phase2``
+     - ``u_test_clocks.u_phase2_inverter/Y``
+     - 10 ns
+     - 5.0 ns
+     - ``u_part2``
+   * - ``test_phase3``
+     - ``u_test_clocks.u_phase3_inverter/Y``
+     - 10 ns
+     - 7.5 ns
+     - ``u_part3``
+   * - ``test_phase0_out``
+     - port ``test_phase0_out``, phase 0 divided by 1
+     - 10 ns
+     - 0 ns
+     - none, it is forwarded to the tester
+
+The phases are generated clocks in the test constraints, with edges 1, 5
+and 9 of ``test_clk`` for phase 0 and each later phase two edges on. Phase k
+therefore rises at ``test_clk`` edge 4m + k + 1 after test-mode entry. The
+two divider flops are the only registers without scan.
+
+Scan protocol
+-------------
+
+The three modes are set by two pins.
+
+======== ============== ==========
+mode     ``test_mode``  ``scan_en``
+======== ============== ==========
+func     0              0
+shift    1              1
+capture  1              0
+======== ============== ==========
+
+Entering test mode
+~~~~~~~~~~~~~~~~~~
+
+``test_mode`` drives clock muxes that are not glitch-free, so you must
+change it only while ``core_clk`` and ``fabric_clk`` are stopped. Keep
+``test_clk`` running with ``test_mode`` low for at least two cycles before
+you raise it. The divider is held cleared while ``test_mode`` is low, so it
+starts from its cleared state and phase 0 rises first. While it is cleared
+the divider holds phases 2 and 3 high. When ``test_mode`` rises while
+``core_clk`` is low, the clocks of ``u_part2`` and ``u_part3`` therefore
+rise once at that moment. That edge comes before any shift and does no
+harm, but your pattern generator must expect one extra clock in those two
+partitions at entry. The scan shift simulation of run t5 saw exactly that
+edge, one in domain 2 and one in domain 3, and no other rise off its phase.
+
+To return to functional mode, stop ``core_clk`` and ``fabric_clk``, lower
+``test_mode``, start the clocks and apply both resets.
+
+Shift and capture
+~~~~~~~~~~~~~~~~~
+
+In shift, ``scan_en`` is high and each chain moves one bit in every period
+of its own phase, at 100 MHz. Capture is a slow capture on the phases. With
+``scan_en`` low, one capture pulses the phases in the order 0, 1, 2, 3.
+
+``scan_en`` may change only between a rising edge of phase 3 and the next
+rising edge of phase 0, a window of 2.5 ns. Outside that window a phase
+edge would find some flops shifting and others capturing. Each SRAM wrapper
+holds its chip enable low while ``scan_en`` is high, and every clock gate
+takes ``scan_en`` as its test enable, so the SRAMs stay quiet and every
+gated flop is clocked in shift.
+
+The scan ports are launched and captured 5 ns from the chain's own phase.
+The other data ports are driven and strobed at the same points against
+phase 0.
+
+========== ============== ======= ========================
+scan bits  chains of      phase   offset from phase 0
+========== ============== ======= ========================
+7:0        ``u_part0``    0       0 ns
+15:8       ``u_part1``    1       2.5 ns
+23:16      ``u_part2``    2       5.0 ns
+31:24      ``u_part3``    3       7.5 ns
+39:32      the top        0       0 ns
+========== ============== ======= ========================
+
+``test_phase0_out``
+~~~~~~~~~~~~~~~~~~~
+
+``test_phase0_out`` carries phase 0 to the tester, and you time the scan
+ports from it. Note that the 5 ns budgets of the test constraints count from
+the phase's register nearest its mean clock arrival, not from the pin. In
+run t5 the forwarded phase leaves the block earlier than phase 0 reaches
+its registers, so your strobe must allow for the difference.
+
+========== ============================== ================================= ==========
+corner     ``test_phase0_out`` at the pin phase 0 at its reference register difference
+========== ============================== ================================= ==========
+slow       651.0 ps                       993.0 ps                          342.0 ps
+typical    444.1 ps                       689.9 ps                          245.8 ps
+fast       331.9 ps                       518.3 ps                          186.4 ps
+========== ============================== ================================= ==========
+
+Both columns count from the edge of ``test_clk`` at its pin (run t5,
+sign-off timing of the shift mode). The sign-off run reads the partitions as
+blocks and finds no register on phases 1 to 3. Their scan ports (bits 31:8)
+were therefore timed from the ideal edge of their phase rather than from a
+register's arrival.
+
+Scan chains
+-----------
+
+Each level has eight chains of its own, stitched by location after the
+first global placement and brought to its own scan pins. No chain leaves its
+level. The block has 40 chains at its pins, since each partition's eight
+chains run straight from the top's pins to its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 30 16 20
+
+   * - level
+     - chains
+     - flops per chain
+     - balance
+     - run
+   * - ``ure_partition``
+     - 8
+     - 815 each, 6,520 in all
+     - 0%
+     - p6 layout, checks of t5
+   * - ``ure_top``, own flops
+     - 8
+     - 370 (chain 32), 369 (chains 33 to 39), 2,953 in all
+     - 0.27%
+     - t5
+   * - block pins
+     - 40
+     - 815 (chains 0 to 31), 369 or 370 (chains 32 to 39), 29,033 in all
+     - \-
+     - t5
+
+The specification asks for balance within 5% at each level. The longest
+chain sets the shift time, so one load or unload takes 815 phase periods,
+8.15 us at 100 MHz.
+
+Every scan flop of the kit drives its chain from its inverted output. A
+partition chain of odd length ends in an inverter, so all 32 partition
+chains at the block's pins are non-inverting. The top's own chains have no
+such inverter. Chain 32 (370 flops) is non-inverting, and chains 33 to 39
+(369 flops each) invert, so your patterns must expect the complement at
+``scan_out[39:33]``.
+
+The scan shift simulation of run t5 shifted every chain with ``scan_en``
+high and compared 112 bits on each. All 8 chains of the partition and all
+40 chains of the block passed, with every domain clocked on its own phase.
+That simulation shifts only. Capture and the ``scan_en`` window were not
+simulated.
+
+Lockup latches
+~~~~~~~~~~~~~~
+
+The block has no lockup latch. A lockup latch is needed only where a chain
+passes from one clock to a later one, and here no chain does. Each
+partition runs on one phase, and every register of the top, its fabric
+domain included, runs on phase 0.
+
+The stitching check ``make scan-phases`` shows this on the routed netlists.
+It reads both levels flat, takes each flop's clock from the capture
+constraints, traces every chain from ``scan_in`` to ``scan_out`` through
+buffers, inverters and the partitions, and fails when two neighbouring
+stages of a chain sit on different clocks, whether or not a lockup latch
+lies between them. It also fails on a fork, a stage with no clock, or a
+chain that does not end at its own output. On run t5 it traced 40 chains
+and 29,033 flops with no phase crossing and no lockup latch. ``make
+scan-phases-bad-input`` runs it on a small netlist whose second chain passes
+from phase 0 into phase 1, and passes only when the check fails there.
+
+Shift and capture timing
+------------------------
+
+Sign-off times the top with the partitions read as blocks from their timing
+views, and the partition alone on its one clock. The table gives the worst
+slack of each capture clock, with the clock that launched the worst path.
+Shift and capture give the same figures in both runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 16 14 16 12 12
+
+   * - level
+     - capture
+     - worst setup from
+     - setup, slow
+     - setup, fast
+     - hold, slow
+     - hold, fast
+   * - top (t5)
+     - phase 0
+     - phase 3
+     - 1536.4 ps
+     - 1931.9 ps
+     - 7.1 ps
+     - 5.4 ps
+   * - top (t5)
+     - phase 1
+     - phase 0
+     - 1634.7 ps
+     - 2028.8 ps
+     - 210.9 ps
+     - 60.1 ps
+   * - top (t5)
+     - phase 2
+     - phase 2
+     - 3688.4 ps
+     - 4260.0 ps
+     - 291.4 ps
+     - 100.1 ps
+   * - top (t5)
+     - phase 3
+     - phase 3
+     - 3671.5 ps
+     - 4215.0 ps
+     - 297.1 ps
+     - 100.4 ps
+   * - top (t5)
+     - ``test_clk``
+     - ``test_clk``
+     - 2326.7 ps
+     - 2399.3 ps
+     - 56.0 ps
+     - 24.0 ps
+   * - partition (p6)
+     - ``clk``
+     - ``clk``
+     - 1652.5 ps
+     - 1759.7 ps
+     - 13.1 ps
+     - 7.6 ps
+
+Every worst hold path of the top starts and ends on the same clock.
+
+In shift and capture the partition's port budgets are pushed out by 7.5 ns
+for setup, because a partition and the top can be that far apart in phase.
+The hold budgets stay those of partition 0. A path from the top (phase 0)
+into ``u_part<k>``, for k from 1 to 3, has 2.5k ns of the phase period,
+and a path from ``u_part<k>`` back to the top has 10 - 2.5k ns. The
+tightest crossings are therefore those between phase 0 and phase 1 (top
+into ``u_part1``) and between phase 3 and phase 0 (``u_part3`` into the
+top), which are the worst setup paths of those capture clocks above.
+
+Sign-off does not break the slack down by launching clock, so
+``scripts/phase_timing.tcl`` (``make phase-timing``) reports the worst
+setup and hold slack of every pair of phases. It reads both levels' routed
+netlists flat, with each partition's parasitics under its instance, one mode
+at one corner per session.
+
+The tables give run t5. Pairs that are missing have no path between them,
+since every path between two partitions passes a register of the top.
+
+In shift:
+
+=========== =========== ============ ============ ============ ============
+launch      capture     setup, slow  hold, slow   setup, fast  hold, fast
+=========== =========== ============ ============ ============ ============
+phase 0     phase 0     8683.3 ps    21.6 ps      9285.4 ps    8.4 ps
+phase 0     phase 1     1619.4 ps    7611.8 ps    2032.6 ps    7547.1 ps
+phase 0     phase 2     4143.9 ps    5125.4 ps    4546.5 ps    5047.8 ps
+phase 0     phase 3     6632.0 ps    2564.0 ps    7046.7 ps    2510.3 ps
+phase 1     phase 0     6617.8 ps    2509.7 ps    6992.1 ps    2521.6 ps
+phase 1     phase 1     9156.9 ps    24.2 ps      9516.4 ps    8.4 ps
+phase 2     phase 0     4148.8 ps    5021.0 ps    4498.3 ps    5031.6 ps
+phase 2     phase 2     9156.9 ps    24.2 ps      9516.4 ps    8.4 ps
+phase 3     phase 0     1557.2 ps    7606.0 ps    1947.6 ps    7573.2 ps
+phase 3     phase 3     9156.9 ps    24.2 ps      9516.4 ps    8.4 ps
+=========== =========== ============ ============ ============ ============
+
+In capture:
+
+=========== =========== ============ ============ ============ ============
+launch      capture     setup, slow  hold, slow   setup, fast  hold, fast
+=========== =========== ============ ============ ============ ============
+phase 0     phase 0     4059.6 ps    6.7 ps       4436.8 ps    5.7 ps
+phase 0     phase 1     1619.4 ps    7611.8 ps    2031.9 ps    7538.6 ps
+phase 0     phase 2     4141.9 ps    5125.4 ps    4546.5 ps    5042.0 ps
+phase 0     phase 3     6577.4 ps    2564.0 ps    7025.3 ps    2510.3 ps
+phase 1     phase 0     6617.8 ps    2504.1 ps    6992.1 ps    2512.0 ps
+phase 1     phase 1     3851.5 ps    11.7 ps      4410.8 ps    7.9 ps
+phase 2     phase 0     4148.8 ps    5008.5 ps    4498.3 ps    5013.7 ps
+phase 2     phase 2     3764.7 ps    11.7 ps      4352.5 ps    7.9 ps
+phase 3     phase 0     1557.2 ps    7521.6 ps    1947.6 ps    7528.0 ps
+phase 3     phase 3     3478.8 ps    11.8 ps      4198.5 ps    7.9 ps
+=========== =========== ============ ============ ============ ============
+
+Every crossing between phases has at least 2.5 ns of the phase period for
+setup, and its hold slack is at least 2504.1 ps, as the stagger intends. Within one phase, capture is tighter than shift because
+the functional paths replace the short scan paths. The flat figures differ
+from sign-off's above because flat timing reads the partitions' own
+registers, where sign-off reads their timing views, and it finds a
+reference register on every phase.
+
+Phase arrivals
+--------------
+
+Each phase must clock its registers within 150 ps of its nominal offset
+from phase 0. Two measurements are given. The flow's clock report after
+routing takes the partitions' insertion delay from their timing views and
+gives each domain's registers one figure. ``scripts/clock_skew.tcl`` reads
+the whole hierarchy flat and measures every flop against the mean of
+phase 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 18 18 19 19
+
+   * - phase
+     - offset
+     - registers, slow (flow report)
+     - off by, slow (flow report)
+     - spread, slow (flat)
+     - spread, fast (flat)
+   * - 0
+     - 0 ns
+     - 990.2 to 1084.9 ps
+     - 72.7 ps
+     - -37.0 to +57.5 ps
+     - -17.7 to +14.8 ps
+   * - 1
+     - 2.5 ns
+     - 3445.5 ps
+     - 66.8 ps
+     - -88.6 to -60.4 ps
+     - -32.7 to -7.3 ps
+   * - 2
+     - 5.0 ns
+     - 5969.9 ps
+     - 42.4 ps
+     - -64.3 to -36.0 ps
+     - -13.2 to +12.2 ps
+   * - 3
+     - 7.5 ns
+     - 8501.8 ps
+     - 10.4 ps
+     - -32.4 to -4.1 ps
+     - +10.2 to +35.6 ps
+
+All figures are from run t5. The flow report's figures count from the edge
+of ``test_clk`` at its pin. At the fast corner the flow report puts the
+phases within 18.3, 19.8, 0.3 and 23.1 ps of their offsets. The flat
+measurement covers 29,033 flops, every flop but the two divider flops, and
+its worst figure is 88.6 ps (phase 1, slow corner). Phases 1 to 3 arrive
+early at the slow corner, partly because their sources in the divider
+switch 43 to 62 ps before phase 0's.
+
+Shift power and IR drop
+-----------------------
+
+The shift load is every flop output toggling in half the cycles of its
+phase, at 100 MHz, with each SRAM at 0.2 mW as the specification gives.
+Power is taken at the typical corner and its 0.7 V supply. The top's
+analysis holds each partition at the partition's own shift load.
+
+============================================ ============ ===========
+load (run t5 checks)                         partition    block
+============================================ ============ ===========
+standard cells                               3.177 mW     7.122 mW
+SRAMs, 0.2 mW each                           0.800 mW     0.800 mW
+four partitions                              \-           15.908 mW
+load                                         3.977 mW     23.830 mW
+1.25 times the load                          4.971 mW     29.788 mW
+============================================ ============ ===========
+
+The drop is linear in the load, so the drop at 1.25 times the load is the
+analysed drop times 1.25. The project's script compares that figure with
+the share of each level at the load (1.8% top, 0.6% partition), which is
+stricter than the specification's 3% at 1.25 times the load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - static drop
+     - partition VDD
+     - partition VSS
+     - top VDD
+     - top VSS
+   * - shift, 1.25 times the load (t5 checks)
+     - 0.160%
+     - 0.190%
+     - 0.377%
+     - 0.512%
+   * - functional, at the load (p6, t5 sign-off)
+     - 0.276%
+     - 0.316%
+     - 0.731%
+     - 0.626%
+   * - share at the load
+     - 0.6%
+     - 0.6%
+     - 1.8%
+     - 1.8%
+
+The functional figures must be refreshed. The sign-off runs p6 and t5
+counted the SRAMs at their Liberty power, about 3 mW each in the workload,
+and the functional analysis is being repeated with 5 mW per SRAM as the
+specification gives. Even so, the functional drop stays the higher of the
+two loads at both levels, so shift does not set the grid.
+
+What was not run
+----------------
+
+These items were not checked in any run and remain open.
+
+* The delay of ``scan_en`` from its pin to the scan enables and clock gates
+  is not timed in any mode, because every test constraint holds
+  ``scan_en`` constant. The 2.5 ns window therefore rests on the protocol
+  alone.
+* The block's scan shift simulation traces the top's chains in the placed
+  layout of run t5, before the hold repair and the ECO. The partitions'
+  chains are traced in their routed netlist. The stitching check and the
+  flat timing read the routed netlists of both levels.
+* No capture was simulated, and no pattern was generated or run.
+* The pairwise phase timing was run at the slow and fast corners only.
