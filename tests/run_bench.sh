@@ -33,13 +33,29 @@ runs=(
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=random +seed=3"
+  "+test=saturation +sram_preload_ns=400 +sram_preload_address=250 +sram_preload_counts=fffffffefffffffffc17"
 )
+
+# Keep only the runs whose names start with one of the arguments, if any are given
+if [ $# -gt 0 ]; then
+  chosen=()
+  for run in "${runs[@]}"; do
+    for prefix in "$@"; do
+      case "$run" in "+$prefix"*) chosen+=("$run"); break ;; esac
+    done
+  done
+  if [ ${#chosen[@]} -eq 0 ]; then
+    echo "no run matches $*"
+    exit 1
+  fi
+  runs=("${chosen[@]}")
+fi
 
 # Run each entry as sign-off does, with the core period last
 failed=0
 total_start=$(date +%s.%N)
 for run in "${runs[@]}"; do
-  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  name=$(echo "$run" | sed 's/^+//; s/ +sram_preload.*//; s/ +/,/g')
   log="$out/$(echo "$name" | tr '=,' '__').log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086

@@ -19,11 +19,6 @@ package ure_ref_model;
   // The search gives up after this many states, and an undecided entry fails.
   localparam int SEARCH_LIMIT = 400000;
 
-  // Counts that the bench asks every SRAM model to take at one address
-  int preload_generation = 0;
-  int preload_address = 0;
-  logic [79:0] preload_counts = '0;
-
   function automatic string level_name(int level);
     case (level)
       LEVEL_FLOW: return "flow";

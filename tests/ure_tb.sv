@@ -1274,8 +1274,6 @@ module ure_tb;
       read_all(LEVEL_SESSION, 0, 40 + offset);
     end
 
-    case_saturation();
-
     phase("stream rate with its session near threshold and its slice over");
     write_threshold(LEVEL_SLICE, 0, 4, 48'd1000);
     for (int i = 0; i < 16; i++)
@@ -1321,28 +1319,41 @@ module ure_tb;
     finish_checks();
   endtask
 
-  // Ask every SRAM model to take counts at one address, before the epoch uses it
-  task automatic preload(int address, logic [47:0] bytes, logic [31:0] packets);
-    model.preload(address, {packets, bytes});
-    report_model_failures();
-    ure_ref_model::preload_address = address;
-    ure_ref_model::preload_counts = {packets, bytes};
-    ure_ref_model::preload_generation++;
-    wait_core(4);
-  endtask
-
   // Counts that saturate, from a preload near the top
-  // A count near 2^48 takes about 2^32 descriptors at the ports, so the
-  // entries at address 250 of every SRAM are preloaded after initialization.
-  // The session threshold stays at all ones, so the descriptor that
-  // saturates the session is forwarded and every later one is over.
-  task automatic case_saturation();
-    localparam logic [47:0] NEAR_TOP = 48'hFFFF_FFFF_FFFF - 48'd1000;
+  // A count near 2^48 takes about 2^32 descriptors at the ports, so the SRAM
+  // model preloads address 250 of every SRAM at the time that the run's
+  // plusargs give, which must fall after initialization. The session
+  // threshold stays at all ones, so the descriptor that saturates the session
+  // is forwarded and every later one is over.
+  task automatic test_saturation();
+    int preload_ns;
+    int preload_address;
+    logic [79:0] preload_counts;
     Descriptor items [STREAMS][$];
-    phase("saturation with pending lengths, from counts preloaded near the top");
-    preload(250, NEAR_TOP, 32'hFFFF_FFFE);
+    bit okay;
+    logic [127:0] value;
 
-    // six back to back, so the gate folds pending lengths across the top
+    phase("counts preloaded near the top by the SRAM model");
+    if (!$value$plusargs("sram_preload_ns=%d", preload_ns) || !$value$plusargs("sram_preload_address=%d", preload_address)
+        || !$value$plusargs("sram_preload_counts=%h", preload_counts) || preload_address != 250) begin
+      fail("saturation: the run names no preload of SRAM address 250");
+      return;
+    end
+    if (now_ps() >= 1000 * longint'(preload_ns))
+      fail("saturation: the preload time falls before initialization has ended");
+    wait_until_ps(1000 * longint'(preload_ns) + 5000);
+    model.preload(preload_address, preload_counts);
+    report_model_failures();
+
+    // every level of stream 0 and one slice show the preload
+    for (int level = 0; level < 4; level++) begin
+      read_entry(level, 0, level == LEVEL_SLICE ? 250 << 2 : 250, 15, 1, okay, value);
+      if (okay && value[79:0] != preload_counts)
+        fail($sformatf("saturation: %s 250 holds 0x%h, so the SRAM model did not take the preload 0x%h",
+                       level_name(level), value[79:0], preload_counts));
+    end
+
+    phase("saturation with pending lengths");
     for (int k = 0; k < STREAMS; k++)
       for (int i = 0; i < 6; i++)
         items[k].push_back(send(k, 250, 250, 250, (250 << 2) | k, 600));
@@ -1366,6 +1377,7 @@ module ure_tb;
       expect_counts(LEVEL_SLICE, 0, (250 << 2) | k, BYTES_MAX, 0, "saturation");
       expect_counts(LEVEL_FLOW, k, 506, BYTES_MAX, 1, "saturation");
     end
+    finish_checks();
   endtask
 
   // forwarded_lowest counterexample of the pipeline model, the first commit held by verdict ready
@@ -2731,31 +2743,10 @@ module ure_tb;
       "fabric_reset": test_fabric_reset();
       "test_mode": test_test_mode();
       "random": test_random();
+      "saturation": test_saturation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
   end
 
 endmodule
-
-// SRAM preload hook
-// It is bound into the SRAM model by module name, so it reaches the same
-// array in the RTL and in a netlist with the macro, and the bench itself
-// names nothing inside the design.
-module ure_sram_preload (
-  input logic clk
-);
-
-  int applied = 0;
-
-  // Write at a falling edge, away from the model's own accesses
-  always @(negedge clk) begin
-    if (ure_ref_model::preload_generation != applied) begin
-      applied = ure_ref_model::preload_generation;
-      fakeram_256x128.mem[ure_ref_model::preload_address][79:0] <= ure_ref_model::preload_counts;
-    end
-  end
-
-endmodule
-
-bind fakeram_256x128 ure_sram_preload u_preload (.clk(clk));
