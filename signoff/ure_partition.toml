@@ -116,3 +116,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Counter faults that only the bench's own runs reach. The saturation run
+# needs the project's SRAM model, which preloads counts near the top, so it
+# is not among the twelve runs that this configuration names.
+[[fault]]
+patch = "tests/cases/counter_saturation.patch"
+command = "tests/run_bench.sh test=saturation"
+says = "saturation: forwarded"
+
+[[fault]]
+patch = "tests/cases/counter_write_register.patch"
+command = "tests/run_bench.sh test=same_index"
+says = "write_register, 10 cycles apart"

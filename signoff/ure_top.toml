@@ -237,3 +237,9 @@ reason = "result held by the controller while busy; the slave reads it only afte
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the interface document answers IDLE and BUSY alike, and NONSEQ and SEQ alike, so only htrans[1] is read"
+
+# A slave that requests at once after a fabric reset. The fabric reset run
+# catches it in its entry checks, not in the fabric_settle case.
+[[fault]]
+patch = "tests/cases/slave_settle.patch"
+fails = "bench:test=fabric_reset"
