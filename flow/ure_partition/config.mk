@@ -71,7 +71,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BUDGET_SDC_FILE = $(SDC_FILE)
 export CLOCK_MAX_SLEW = 60
-export SRAM_CLOCK_BUFFER = BUFx4f_ASAP7_75t_R
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 export SRAM_CLOCK_LEAD = 15
 
 # Hold
