@@ -56,7 +56,7 @@ ci:
 # Each level is built to GDS first, and the project's own checks run on the
 # routed hierarchy after the command has judged both levels.
 signoff: signoff-partition signoff-top
-	$(MAKE) checks
+	$(MAKE) -j 3 checks
 
 signoff-partition: partition-final partition-views
 	signoff run signoff/ure_partition.toml

@@ -50,7 +50,7 @@ CHECK_CORNERS := slow fast
   flat-timing flat-timing-partition flat-timing-bad-input clock-skew clock-skew-partition clock-skew-bad-input \
   ir-shift ir-shift-partition ir-shift-top ir-shift-bad-input
 
-checks: scan-shift scan-inputs-routed flat-timing clock-skew ir-shift
+checks: scan-shift scan-inputs-routed scan-phases flat-timing clock-skew ir-shift vt-share
 
 # Scan shift simulation
 scan-shift: scan-shift-partition scan-shift-block
@@ -58,7 +58,8 @@ scan-shift: scan-shift-partition scan-shift-block
 scan-shift-partition:
 	SCAN_THREADS=$(CHECK_THREADS) SCAN_PARTITION_NETLIST=$(CHECK_PARTITION_NETLIST) scripts/scan_shift_sim.sh partition
 
-scan-shift-block:
+# The block run follows the partition's, which writes the shared cell models
+scan-shift-block: scan-shift-partition
 	SCAN_THREADS=$(CHECK_THREADS) SCAN_PARTITION_NETLIST=$(CHECK_PARTITION_NETLIST) scripts/scan_shift_sim.sh block
 
 # One scan flop of the partition has its enable tied low, and exactly one

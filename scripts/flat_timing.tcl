@@ -88,6 +88,18 @@ foreach sdc $::env(CHECK_SDC) {
 }
 set_propagated_clock [all_clocks]
 
+# Report the reference of the port budgets
+# Read flat, the budgets count from the mean clock arrival over every
+# register of the hierarchy, the insertion delay that the chip's tree is
+# balanced to.
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {![catch {mean_clock_arrival $name} mean] && $mean > 0} {
+    puts [format "flat timing: %s budgets count from %.1f ps, the mean arrival over the hierarchy's registers" $name $mean]
+    puts "FIGURE flat_reference_${name}_${mode}_${corner}_ps [format %.1f $mean]"
+  }
+}
+
 # Report setup and hold
 set report [open $report_file w]
 puts $report "flat timing of $top, mode $mode, $corner corner"
