@@ -7,6 +7,7 @@ include flow/top.mk
 include flow/checks.mk
 include flow/handoff.mk
 -include model/model.mk
+include tests/formal/window.mk
 
 # Gate fold near saturation, which no descriptor run can reach
 UNIT := build/unit
