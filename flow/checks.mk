@@ -273,7 +273,8 @@ ir-shift-partition:
 	  CHECK_SPEF=$(CHECK_PARTITION_SPEF) CHECK_SDC=constraints/ure_partition_shift.sdc CHECK_SHIFT_CLOCK=clk \
 	  CHECK_RC_SCRIPTS=$(CHECK_PLATFORM)/setRC.tcl)
 
-ir-shift-top:
+# The top counts each partition at the partition's own shift load
+ir-shift-top: ir-shift-partition
 	$(call ir_session,ure_top,$(call check_ir,ure_top) CHECK_LEVEL=ure_top \
 	  CHECK_BLOCK_MW=$$(awk '$$1 == "FIGURE" && $$2 == "ir_shift_ure_partition_load_mw" {print $$3}' \
 	    $(CHECKS)/ir/ure_partition.log 2>/dev/null) \
