@@ -190,8 +190,9 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 # setup is known.
 ECO_HOLD_TARGET := 5
 ECO_SETUP_TARGET := 20
-# 97% of the slow corner's 320 ps input transition limit
-ECO_SLEW_TARGET := 310
+# 87.5% of the slow corner's 320 ps input transition limit, since sign-off's
+# extraction read 327 ps where this session's read under 310 ps
+ECO_SLEW_TARGET := 280
 ECO_SESSIONS := shift_fast shift_slow capture_fast capture_slow func_fast func_slow
 eco_list = $(abspath $(TOP)/eco)/round$(1)_$(2).txt
 eco_before_shift_slow := shift_fast

@@ -195,6 +195,7 @@ if {[file exists $::env(ECO_STRIP_LIST).size]} {
 # from the port that drives them. Each such buffer moves a third of the way
 # from its driver towards its loads, into the fence where that point lies.
 set moves {}
+set slow_pins {}
 if {[file exists $::env(ECO_STRIP_LIST).slew]} {
   set input [open $::env(ECO_STRIP_LIST).slew]
   while {[gets $input line] >= 0} {
@@ -202,6 +203,7 @@ if {[file exists $::env(ECO_STRIP_LIST).slew]} {
       error "eco apply: unparsed line in $::env(ECO_STRIP_LIST).slew: $line"
     }
     dict set moves $cell_name $slew
+    dict set slow_pins $cell_name $pin_name
   }
   close $input
 }
@@ -302,6 +304,36 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend unlocked $inst
   }
+}
+
+# Upsize the buffers that drive slow pins
+# A buffer that drives many scan-enable pins, or a long branch of that tree,
+# gives its loads a slow edge: it takes a larger buffer of its own flavour.
+# Pins driven from a port keep the move below.
+set sizes {2 BUFx6f 3 BUFx6f 4 BUFx6f 4f BUFx6f 5 BUFx6f 6f BUFx16f 8 BUFx16f 10 BUFx16f 12 BUFx16f 12f BUFx16f}
+dict for {cell_name slew} $moves {
+  set inst [$block findInst $cell_name]
+  if {$inst eq "NULL"} {
+    error "eco apply: no cell $cell_name"
+  }
+  set net [[$inst findITerm [dict get $slow_pins $cell_name]] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^BUFx([0-9]+f?)_ASAP7_75t_(L|R|SL)$} [[$driver getMaster] getName] -> size flavour]
+      || ![dict exists $sizes $size]} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      puts "eco apply: $cell_name has $slew ps of input slew, and its driver is no buffer that can grow, left as it is"
+      set moves [dict remove $moves $cell_name]
+    }
+    continue
+  }
+  set moves [dict remove $moves $cell_name]
+  dict set upsize [$driver getName] [dict get $sizes $size]_ASAP7_75t_$flavour
+  puts [format "eco apply: %s drives %s with %.1f ps of slew" [$driver getName] $cell_name $slew]
 }
 
 # Upsize the chosen repair buffers, which legalizing may then move

@@ -90,6 +90,10 @@ if {[info exists ::env(ECO_STRIP_FIND)]} {
   close $sizes
 
   # Input pins whose slew nears the Liberty limit at this corner
+  # Sign-off judges slew on the scan-enable and test-mode trees too, which
+  # the functional case analysis holds constant and timing then leaves
+  # without a slew, so the case analysis comes off them first.
+  unset_case_analysis [get_ports {scan_en test_mode}]
   set slews [open $::env(ECO_STRIP_FIND).slew w]
   set over 0
   foreach pin [get_pins -hierarchical *] {
