@@ -204,11 +204,12 @@ reason = "request and busy handshake of the AHB-Lite slave and the maintenance c
 # Scan ends that meet a functional clock
 # The top's eight chains are stitched by location towards their scan_out pins
 # on the west edge, so each ends on a register of the AHB-Lite slave: in this
-# layout six on the threshold field, one on the index field and one on the
-# snapshot that the slave returns on a read.
+# layout two on the threshold field, one on the index field, four on the
+# snapshot that the slave returns on a read and one on the snapshot's tag
+# (build/ure_top/results/top_scan_chains.txt).
 [[crossing]]
 scheme = "other"
-from = ["u_ahb_slave.core_threshold", "u_ahb_slave.core_index", "u_ahb_slave.snapshot"]
+from = ["u_ahb_slave.core_threshold", "u_ahb_slave.core_index", "u_ahb_slave.snapshot", "u_ahb_slave.snapshot_tag"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "a chain ends on a slave register, and scan_out is idle in functional mode and bounded against core_clk only"
