@@ -131,6 +131,11 @@ module ure_window_miter #(
   // partition's ready, so the window is written at odd edges only.
   always_comb assume (!desc_valid || !original_slot_odd);
 
+  // Hold functional mode
+  // With scan_en high every gated register loads at every edge, which is
+  // shift and capture, where the outputs carry scan data instead.
+  always_comb assume (!scan_en);
+
   ure_window_set #(
     .WINDOW (WINDOW),
     .MUTANT (1'b0)
