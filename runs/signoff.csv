@@ -17,16 +17,18 @@ ure_partition,timed_endpoints,41270
 ure_partition,wire_length_um,273026
 ure_top,bench_descriptors_per_cycle,2
 ure_top,bench_round_trip_cycles,13
-ure_top,cell_area_um2,2891.46
-ure_top,core_area_um2,100791
-ure_top,die_area_um2,100791
+ure_top,bench_workload_end_ns,4337
+ure_top,bench_workload_start_ns,561
+ure_top,cell_area_um2,2834.7
+ure_top,core_area_um2,103465
+ure_top,die_area_um2,103465
 ure_top,excepted_endpoints,596
 ure_top,exceptions,17
-ure_top,hold_slack_ns,0.00541
+ure_top,hold_slack_ns,0.005606
 ure_top,max_delays_ns,12.943
 ure_top,period_ns,0.943
-ure_top,power_mw,88.1463
-ure_top,setup_slack_ns,0.00124
-ure_top,synth_cells,12302
+ure_top,power_mw,136.08
+ure_top,setup_slack_ns,0.03524
+ure_top,synth_cells,12136
 ure_top,timed_endpoints,22084
-ure_top,wire_length_um,442073
+ure_top,wire_length_um,451043

@@ -243,4 +243,4 @@ reason = "the interface document answers IDLE and BUSY alike, and NONSEQ and SEQ
 # catches it in its entry checks, not in the fabric_settle case.
 [[fault]]
 patch = "tests/cases/slave_settle.patch"
-fails = "bench:test=fabric_reset"
+fails = "bench:run/test=fabric_reset"
