@@ -9,9 +9,11 @@ bump array over its whole area. The ports, link protocols and registers are
 given in the interface document, and shift and capture in the shift and
 capture guide.
 
-Figures measured on the layout name the run that made them. Run t5 is the
-top's signed-off layout and run p6 the partition's. Figures marked for
-refresh come from analyses that are being repeated.
+Figures measured on the layout name the run that made them. Run p9 is the
+partition's signed-off layout. Run t7 is the top's layout on it, whose whole
+sign-off run gave the clock, power and IR figures below, and run t8 is t7
+with its scan-enable trees repaired by the ECO, which is the layout handed
+over. The ECO changed no clock net and no supply.
 
 Clocks
 ------
@@ -54,38 +56,38 @@ same delay.
      - slow
      - typical
      - fast
-     - source (run t5)
+     - source (run t7)
    * - ``core_clk``, the top's registers
-     - 753.0 ps
-     - 526.8 ps
-     - 398.8 ps
+     - 817.9 ps
+     - 572.6 ps
+     - 433.5 ps
      - sign-off timing
    * - ``core_clk``, every flop of the hierarchy
-     - 755.9 ps
+     - 813.7 ps
      - \-
-     - 403.1 ps
+     - 431.9 ps
      - flat skew check, 28,755 flops
    * - ``fabric_clk``, the AHB-Lite slave
-     - 682.8 ps
-     - 462.7 ps
-     - 340.0 ps
+     - 709.6 ps
+     - 482.3 ps
+     - 354.7 ps
      - sign-off timing
    * - ``test_clk``, phase 0 registers
-     - 993.0 ps
-     - 689.9 ps
-     - 518.3 ps
+     - 898.9 ps
+     - 623.3 ps
+     - 468.0 ps
      - sign-off timing, shift mode
    * - ``test_clk``, ``test_phase0_out`` pin
-     - 651.0 ps
-     - 444.1 ps
-     - 331.9 ps
+     - 549.4 ps
+     - 373.5 ps
+     - 278.1 ps
      - sign-off timing, shift mode
 
-Across the hierarchy the core clock reaches its flops within 58.2 ps at the
-slow corner and 38.3 ps at the fast one (run t5, flat skew check), against
-the specification's 100 ps. The flow's clock report of run t5 puts the
-core-clock registers between 727.3 and 764.3 ps at the slow corner and the
-AHB-Lite slave's between 657.0 and 726.3 ps.
+Across the hierarchy the core clock reaches its flops within 63.1 ps at the
+slow corner and 47.4 ps at the fast one (run t7, flat skew check), against
+the specification's 100 ps. The flow's clock report of run t7 puts the
+core-clock registers between 778.0 and 829.6 ps at the slow corner and the
+AHB-Lite slave's between 679.1 and 775.3 ps.
 
 Port budgets
 ------------
@@ -140,36 +142,48 @@ functional mode and 10 ns in test mode, and their hold is not checked. The
 idle scan ports get 100 ps because the chains of ``u_part3`` end about
 450 um from their pins, and the tester uses them only in shift and capture.
 
-The reference register's clock arrival is the figure that the chip must
-match for the link and AHB-Lite budgets. It is being settled against the
-flat timing of the whole hierarchy and will be given here for each corner.
-Until then, use the insertion delays of the clock table, which are the mean
-arrivals from which the reference is chosen.
+The budgets count from the block's insertion delay, the mean clock arrival
+over every register of the hierarchy, the partitions' registers included.
+Balance the chip's tree so that its registers that talk to the block are
+clocked this much after the block's clock pin:
+
+========== ================ ================
+clock      slow             fast
+========== ================ ================
+core_clk   813.6 ps         431.8 ps
+fabric_clk 705.8 ps         352.3 ps
+========== ================ ================
+
+These figures come from the flat timing of run t7, which counts the budgets
+from them. Sign-off reads the partitions as blocks, so it counts the same
+budgets from the top's own registers, 817.9 ps and 433.5 ps for
+``core_clk``. The two references lie within 4.3 ps of each other, and the
+design meets its budgets from both.
 
 Flat timing
 ~~~~~~~~~~~
 
 Sign-off reads the partitions as blocks. The project's flat timing reads both
-levels' routed netlists with every partition's parasitics, and there the
-reference register is chosen over every register of the hierarchy. The
-figures of run t5 are to be refreshed once the reference is settled.
+levels' routed netlists with every partition's parasitics, and counts the
+budgets from the mean arrival over every register of the hierarchy. Every
+mode passes at both corners (run t7):
 
 ======== ====== ============= ==============================
 mode     corner setup WNS     hold WNS
 ======== ====== ============= ==============================
-func     slow   -9.3 ps       6.7 ps
-func     fast   267.5 ps      5.7 ps
-shift    slow   1557.2 ps     21.6 ps
-shift    fast   1947.6 ps     8.4 ps
-capture  slow   1557.2 ps     6.7 ps
-capture  fast   1947.6 ps     5.7 ps
+func     slow   30.3 ps       17.7 ps
+func     fast   275.7 ps      5.5 ps
+shift    slow   1536.8 ps     24.5 ps
+shift    fast   1926.5 ps     7.5 ps
+capture  slow   1536.8 ps     10.0 ps
+capture  fast   1926.5 ps     5.5 ps
 ======== ====== ============= ==============================
 
-The functional setup misses at four descriptor-link inputs of stream 0,
-by 16.9 ps in all. Read flat, the chosen reference register is clocked at
-812.2 ps at the slow corner, where sign-off, which sees only the top's
-registers, counts from one clocked at 795.6 ps and passes. Every other mode
-and corner passes flat.
+The worst functional path runs from a partition's slice request register
+into a slice bank's SRAM address register, and the worst link input is
+``verdict1_ready`` at 31.7 ps. In run t5 the flat timing missed setup by
+9.3 ps at four descriptor inputs, whose hold padding the ECO after routing
+now trims wherever setup is under 20 ps.
 
 Resets
 ------
@@ -231,7 +245,7 @@ Bump map
 ~~~~~~~~
 
 The bumps sit at x = 25 + 50i um (i from 0 to 9) and y = 25 + 50j um (j
-from 0 to 3), 40 sites on the 491.832 x 204.930 um outline. A site carries
+from 0 to 3), 40 sites on the 498.312 x 207.630 um outline. A site carries
 VDD when i + j is even and VSS when it is odd, so each supply has 20 bumps.
 
 ============ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
@@ -258,16 +272,15 @@ the current into VDD, and the same current leaves by VSS.
 ============================================ ========== =========== ===========
 load                                         power      at the load 1.25 times
 ============================================ ========== =========== ===========
-functional, workload run (t5 sign-off)       88.1 mW    126 mA      157 mA
-shift (t5 checks)                            23.8 mW    34.0 mA     42.6 mA
+functional, workload run (t7 sign-off)       136.1 mW   194 mA      243 mA
+shift (t7 checks)                            23.7 mW    33.9 mA     42.4 mA
 ============================================ ========== =========== ===========
 
-The functional figure is marked for refresh. Run t5 counted the SRAMs at
-their Liberty power, about 3 mW each, and the analysis is being repeated
-with the specification's 5 mW per SRAM. The specification's 100 mW for the
-20 SRAMs alone draws 143 mA at 0.7 V, so the refreshed functional current
-will be higher. Spread over the 20 bumps of a supply, the t5 figure is about
-6.3 mA a bump.
+The functional figure counts each of the 20 SRAMs at 5 mW, 100 mW in all,
+over the 4,000 cycles in which the workload runs at full rate. Of the
+136.1 mW, each partition draws 27.5 mW (20.2 mW of it in its four SRAMs) and
+the top's own four SRAMs 20.0 mW. Spread over the 20 bumps of a supply, the
+functional current is about 9.7 mA a bump.
 
 IR drop
 ~~~~~~~
@@ -289,19 +302,19 @@ to the chip and must be covered by the chip's own budget.
      - top VSS
      - partition VDD
      - partition VSS
-   * - functional (t5, p6 sign-off)
-     - 0.731%
-     - 0.626%
-     - 0.276%
-     - 0.316%
+   * - functional (t7, p9 sign-off)
+     - 0.945%
+     - 1.005%
+     - 0.296%
+     - 0.293%
    * - share
      - 1.8%
      - 1.8%
      - 0.6%
      - 0.6%
 
-The functional figures are to be refreshed with the 5 mW SRAMs. Shift gives
-a lower drop at both levels, as the shift and capture guide shows.
+Shift gives a lower drop at both levels, as the shift and capture guide
+shows.
 
 Test interface
 --------------

@@ -9,8 +9,12 @@ AHB-Lite slave and ``u_part0``. Phase k clocks ``u_part<k>``. The stagger
 spreads the shift current over the phase period, and it is the reason why
 every chain stays on one phase. This guide is for the test and power
 engineers who integrate the block. Every figure names the run that made it.
-Partition figures come from run p6 (the partition's sign-off on the layout
-of p5), and top and hierarchy figures from run t5.
+The timing, chain and phase-arrival figures come from run p6 (the
+partition's sign-off on the layout of p5) and run t5, the layouts before the
+partition's outline and SRAMs changed. They were not measured again on the
+handed-over layouts (p9 and t8). On run t7 the stitching check, the scan
+shift simulation, the flat timing and the phase-offset check were run again
+and pass, and the power and IR section gives run t7's figures.
 
 Clocks
 ------
@@ -396,13 +400,13 @@ Power is taken at the typical corner and its 0.7 V supply. The top's
 analysis holds each partition at the partition's own shift load.
 
 ============================================ ============ ===========
-load (run t5 checks)                         partition    block
+load (run p9 and t7 checks)                  partition    block
 ============================================ ============ ===========
-standard cells                               3.177 mW     7.122 mW
+standard cells                               3.173 mW     7.043 mW
 SRAMs, 0.2 mW each                           0.800 mW     0.800 mW
-four partitions                              \-           15.908 mW
-load                                         3.977 mW     23.830 mW
-1.25 times the load                          4.971 mW     29.788 mW
+four partitions                              \-           15.892 mW
+load                                         3.973 mW     23.735 mW
+1.25 times the load                          4.966 mW     29.669 mW
 ============================================ ============ ===========
 
 The drop is linear in the load, so the drop at 1.25 times the load is the
@@ -419,27 +423,25 @@ stricter than the specification's 3% at 1.25 times the load.
      - partition VSS
      - top VDD
      - top VSS
-   * - shift, 1.25 times the load (t5 checks)
-     - 0.160%
-     - 0.190%
-     - 0.377%
-     - 0.512%
-   * - functional, at the load (p6, t5 sign-off)
-     - 0.276%
-     - 0.316%
-     - 0.731%
-     - 0.626%
+   * - shift, 1.25 times the load (p9, t7 checks)
+     - 0.154%
+     - 0.154%
+     - 0.392%
+     - 0.493%
+   * - functional, at the load (p9, t7 sign-off)
+     - 0.296%
+     - 0.293%
+     - 0.945%
+     - 1.005%
    * - share at the load
      - 0.6%
      - 0.6%
      - 1.8%
      - 1.8%
 
-The functional figures must be refreshed. The sign-off runs p6 and t5
-counted the SRAMs at their Liberty power, about 3 mW each in the workload,
-and the functional analysis is being repeated with 5 mW per SRAM as the
-specification gives. Even so, the functional drop stays the higher of the
-two loads at both levels, so shift does not set the grid.
+The functional figures count each SRAM at 5 mW, as the specification gives,
+over the workload's full-rate window. The functional drop is the higher of
+the two loads at both levels, so shift does not set the grid.
 
 What was not run
 ----------------
@@ -451,7 +453,7 @@ These items were not checked in any run and remain open.
   ``scan_en`` constant. The 2.5 ns window therefore rests on the protocol
   alone.
 * The block's scan shift simulation traces the top's chains in the placed
-  layout of run t5, before the hold repair and the ECO. The partitions'
+  layout, before the hold repair and the ECO. The partitions'
   chains are traced in their routed netlist. The stitching check and the
   flat timing read the routed netlists of both levels.
 * No capture was simulated, and no pattern was generated or run.

@@ -494,24 +494,27 @@ reported for each level after clock tree synthesis and again after routing.
 Floorplan
 ---------
 
+The outline was frozen with the RTL. The figures below are measured on the
+routed partition of run p8 and the top of run t6, which ``runs/`` records.
+
 .. list-table::
    :header-rows: 1
    :widths: 35 65
 
    * - item
-     - estimate
+     - frozen value
    * - partition standard cells
-     - 24,000 cells, about 3,350 um2 after scan, tree and repair
+     - 31,748 cells, 4,843 um2 with taps, tree and hold buffers (p8)
    * - partition SRAMs
      - 4 x 16.72 x 84.0 um = 5,618 um2
    * - partition outline
-     - about 80 x 156 um
-   * - top's own cells
-     - 17,000 cells, about 2,000 um2
+     - 91.908 x 182.52 um, 16,775 um2
+   * - partition utilization
+     - 54.66% of 8,859 um2 of rows (p8)
    * - slice banks
      - 4 x 16.72 x 84.0 um
    * - die
-     - about 433 x 181 um, 2.4:1, south edge long
+     - 498.312 x 207.63 um, 103,465 um2, 2.4:1, south edge long
    * - south pins
      - 4 x 66 descriptor and 4 x 34 verdict signals, 400 in all
    * - west pins
@@ -522,28 +525,49 @@ The four partitions sit in one row above the south strip, from west to east
 ``u_part2`` and ``u_part3`` are mirrored (MY), so that the edge of every
 partition that faces the bank column is the same edge of the hardened block.
 Every channel between neighbouring partitions, or between a partition and the
-bank column, is at most 12 um wide. The west column, 10 to 15 um wide, holds
-the AHB-Lite slave, the maintenance controller, the reset synchronizers and
-the clock root.
+bank column, is at most 12 um wide. The west column, 12 um wide, holds the
+AHB-Lite slave, the maintenance controller, the reset synchronizers and the
+clock root.
 
 Partition
 ~~~~~~~~~
 
 Each partition has its four SRAMs side by side along its north edge, in two
-pairs whose pin edges face a shared channel. The SRAMs take 4 x 16.72 = 67 um
-of the 80 um width and 84 um of height. The counter levels, gate and commit
-sit in the rows below, and each SRAM's input registers sit in its channel.
-The standard cells need 3,350 / 0.54 = 6,200 um2 of rows at 54% utilization.
-The 80 x 72 um below the SRAMs and the channels beside them give about that
-after the macro halos, which sets the outline at about 80 x 156 um
-(estimate). Utilization is the standard-cell area, taps, tree and buffers
-included and fill excluded, over the area of the rows that remain after macro
-placement. The project's own script measures it.
+pairs whose pin edges face a shared pin channel of 12.5 um. The SRAMs are
+turned (R180 and MX), so that their clock, enable and address pins lie at
+their south ends, 2 um above the rows, and each SRAM's clock buffer stands in
+the top row under its clock pin. The band of SRAMs and their 2 um halo is
+86.13 um (319 rows) high and holds no rows, since rows in the channels would
+be under 14 um wide and get no tap.
+
+The width is the SRAM row: 4 x 16.72 + 2 x 12.5 = 91.88 um, 91.908 um in
+whole sites. The width that gives the smallest die solves
+4 w + 98 = 2.4 (86 + R / w + 25), where R is the row area, 98 um the west
+column, four channels and a bank column, and 25 um the strip, which for
+R of about 8,860 um2 is about 92 um.
+
+The rows are sized from the synthesized netlist. Run p8's netlist holds
+22,171 cells of 3,694 um2, and scan adds 475 um2 for 6,520 flops. Tree,
+repair and hold buffers added 14% to that scan netlist in the routed
+partition (4,762 um2 against 4,169 um2 without taps, run p7), so the rows
+must hold 4,753 um2 and the taps at 54%, which gives 358 rows. One row fewer
+keeps the top within its area goal (below), so the partition has 357 rows
+of 91.908 um, 8,859 um2, under the SRAM band: 91.908 x 182.52 um. The routed
+partition of run p8 then holds 4,843 um2 of standard cells with taps, tree
+and buffers, 54.66% of its rows.
+
+Utilization is the standard-cell area, taps, tree and buffers included and
+fill and decap excluded, over the area of the rows that remain after macro
+placement. ``scripts/check_utilization.tcl`` measures it on the routed
+partition and holds it within one point of 54%. The floorplan check holds the
+placed partition within one point of 54 / 1.10 = 49.1%, since the tree and
+hold buffers added 10% to the placed partition's cell area in the routed
+one.
 
 The SRAM pins are on M4 and their obstructions end at M4, so the partition
 routes over them on M5 and M6. Every partition pin is on its south edge on
 M5, so the top reaches every partition from the strip. The partition has 277
-pins, which sit about 0.29 um apart on its 80 um edge.
+pins, which sit about 0.33 um apart on its 92 um edge.
 
 Bank column and die
 ~~~~~~~~~~~~~~~~~~~
@@ -551,13 +575,15 @@ Bank column and die
 The bank column holds the four slice banks in two stacks of two, pin edges
 facing a central spine with the crossbar and the bank pipelines. A stack is
 168 um tall, so the column reaches down through the strip, and the strip's
-horizontal buses pass over the banks on M6. The column is about 50 um wide
-(two banks of 16.72 um and the spine).
+horizontal buses pass over the banks on M6.
 
-The die height is the strip plus a partition, 25 + 156 = 181 um. Its width is
-the west column (12 um), four partitions (320 um), the bank column (50 um) and
-four channels of up to 12 um, about 430 um. That gives 433 x 181 um, 2.4:1,
-with south the long edge (estimate).
+The die height is the strip plus a partition in whole rows,
+25 + 182.52 = 207.52 um, rounded up to 207.63 um. Its width follows from the
+2.4:1 aspect, 498.312 um in whole sites, and the bank column's spine takes
+what the west column (12 um), four partitions (367.6 um), four channels of
+8 um, two SRAMs and a 1.5 um east margin leave. The die is 103,465 um2,
+within the goal of 103,500 um2. A partition of 358 rows (182.79 um) would
+make the die 498.96 x 207.90 um, 103,736 um2, past that goal.
 
 South strip
 ~~~~~~~~~~~
@@ -628,9 +654,18 @@ larger share.
      - every flop toggling half the time at 100 MHz
      - 0.2 mW per SRAM, 4 mW for 20 SRAMs
 
-Sign-off analyses the functional load. The project's own script repeats the
-analysis for shift at 1.25 times the load and reports the higher. The SRAM
-figures rest on an abstract model and are estimates.
+Sign-off analyses the functional load, with the activity of the workload
+run over the 4,000 cycles in which the testbench measures its rate (the
+run's ``workload_start_ns`` and ``workload_end_ns`` figures), so that the
+start, the drain and the read-back that follow do not dilute it. Each SRAM is
+counted at 5 mW. The SRAM's Liberty gives 3.0 mW at full rate, almost all of
+it the access energy on its clock pin (1.345 pJ on each edge), so that
+figure is part of the 5 mW, and sign-off adds the other 2.0 mW to each SRAM
+(``macro_mw``). Adding 5 mW to the Liberty's figure would count each access
+twice. The top counts each partition at its own run's power, SRAMs included.
+The project's own script repeats the analysis for shift at 1.25 times the
+load and reports the higher. The SRAM figures rest on an abstract model and
+are estimates.
 
 Timing plan
 -----------
@@ -643,6 +678,20 @@ period less 28 ps of setup uncertainty, 100 ps of skew and about 80 ps of
 clock-to-output and setup (estimate), which leaves about 735 ps for the wire
 and its buffers. The budgets at the partition's ports are derived from this
 in the partition's own configuration.
+
+The top's port budgets count from the block's insertion delay: the mean
+clock arrival of each clock over every register of the hierarchy, the
+partitions' registers included. That is the arrival that the chip's clock
+tree must be balanced to, and the integration guide gives it for each
+corner. The flat timing of the whole hierarchy (``scripts/flat_timing.tcl``)
+counts from it. Sign-off reads the partitions as blocks, so it counts the
+same budgets from the mean over the top's own registers. The top's tree
+pads each partition's clock pin so that the partition's registers meet the
+top's at the slow corner, and the difference that remains after routing
+must fit within the link registers' setup margin. Hold repair before
+routing pads the link inputs for the clock arrivals that it estimates, and
+the ECO after routing takes hold cells out of every path under 20 ps of
+setup wherever the hold of every mode and corner can spare them.
 
 The paths that set the clock are these:
 

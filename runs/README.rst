@@ -9,11 +9,15 @@ gives the whole sign-off run's figures: worst setup at the slow corner and
 worst hold at the fast one over every mode, detailed-route violations in
 the overflow column and DRC markers outside the stock rules. Cells exclude
 taps and end caps, except in the signed row, where they are sign-off's
-placed cells with fill and hold buffers. The records beside this file give
+placed cells with fill and hold buffers; from p9 on, the signed rows give the
+routed standard cells without taps, fill and decap (``make vt-share``). Rows
+p7 and t6 give the flow's final timing. Row p8 gives its whole sign-off run,
+which passed every check but the record, which had no row for its new
+figures yet. The records beside this file give
 the cause and the fix. ``signoff.csv`` holds the figures that the sign-off
 command's record check compares, written by ``signoff run
-signoff/ure_partition.toml --record`` on run p5 and ``signoff run
-signoff/ure_top.toml --record`` on run t5. Run p6 is a whole run of the
+signoff/ure_partition.toml --record`` on run p9 and ``signoff run
+signoff/ure_top.toml --record`` on run t7 (earlier on p5 and t5). Run p6 is a whole run of the
 partition on p5's layout after the top's RTL changed, since the partition's
 bench is the top's; it passed with the same figures.
 
@@ -31,6 +35,11 @@ t3    top           AHB fence, idle scan budget    placed    -7.8 ps            
 t4    top           trees, routing, sign-off       signed    -79.6 ps           -335 ps   met     0     \-     15,385 (placed)     491.83 x 204.93
 p6    partition     sign-off on the frozen RTL     signed    +74.1 ps           0         +7.6    0     0      30,360              91.91 x 179.82
 t5    top           frozen RTL, ECO, sign-off      signed    +1.2 ps            0         +5.4    0     0      23,232              491.83 x 204.93
+p7    partition     SRAMs turned, RVT hold cells   routed    +83.3 ps           0         +8.3    0     \-     \-                  91.91 x 179.82
+p8    partition     outline for 54% routed         routed    +78.1 ps           0         +8.2    0     0      \-                  91.91 x 182.52
+t6    top           partition p8, ECO at 20 ps     routed    +12.5 ps           0         +5.6    0     \-     \-                  498.31 x 207.63
+p9    partition     BUFx12f at each SRAM clock     signed    +76.1 ps           0         +7.5    0     0      30,493              91.91 x 182.52
+t7    top           partition p9, sign-off         signed    T7SETUP            0         T7HOLD  0     0      22,581              498.31 x 207.63
 ===== ============= ============================== ========= ================== ========= ======= ===== ====== =================== ==========================
 
 Records:
@@ -42,6 +51,11 @@ Records:
 - ``top_back_end.rst``: the top's trees, routing and sign-off (t4).
 - ``top_closure.rst``: the frozen RTL, the top's ECO, sign-off and the
   project's checks of the whole hierarchy (t5).
+- ``partition_closure.rst``: the SRAM clock pins, the outline for 54%
+  routed utilization, the hold buffers' flavour and the SRAMs' functional
+  load (p7 to p9).
+- ``top_margin.rst``: the top's setup margin and the flat timing of the
+  whole hierarchy (t6, t7).
 
 Pictures: ``ure_partition_placed.png`` (p4), ``ure_partition_routed.png``
 (p5, signal wiring without fill and supplies), ``ure_top_placed.png`` (t3)
