@@ -100,9 +100,9 @@ the protocol models were written, and was put through the same review.
        reported for each level after the tree and after routing.
      - hold-buffer share script (``flow/scripts/hold_share.tcl``) after
        clock tree synthesis and after routing, with the hold cells of every
-       mode counted together: partition 5.76% and 7.33% (run p5), top
-       4.53% and 6.89% (run t5, after the routed database's ECO); the
-       sign-off command's own count passes both levels
+       mode counted together: after routing, partition 7.41% (run p9) and
+       top 5.65% (run t8, after the routed database's ECO), every hold
+       buffer RVT; the sign-off command's own count passes both levels
    * - R8
      - Domains 1 to 3 each drive one partition clock pin, 390 um from the
        root for ``u_part3``. With 180 ps of wire and 250 to 300 ps inside the
@@ -114,13 +114,13 @@ the protocol models were written, and was put through the same review.
        partitions' insertion delay from their timing views, and the shorter
        domains are padded. Skew is measured right after the tree.
      - the top flow's clock report after the tree and after routing: core
-       skew across the hierarchy 30.4 ps slow and 26.5 ps fast after the
-       tree, 37.0 ps and 22.5 ps after routing, phases within 72.7 ps of
-       their offsets (run t5). The project's ``scripts/clock_skew.tcl`` on
+       skew across the hierarchy 55.1 ps slow and 42.6 ps fast after the
+       tree, 51.5 ps and 34.8 ps after routing, phases within 98.2 ps of
+       their offsets (run t7). The project's ``scripts/clock_skew.tcl`` on
        the routed hierarchy, read flat with each partition's parasitics:
-       core skew 58.2 ps slow and 38.3 ps fast over 28,755 flops, 26,080 of
-       them inside the partitions; each phase within 88.6 ps (slow) and
-       35.6 ps (fast) of its offset (run t5)
+       core skew 63.1 ps slow and 47.4 ps fast over 28,755 flops, 26,080 of
+       them inside the partitions; each phase within 129.7 ps (slow) and
+       69.1 ps (fast) of its offset (run t7)
    * - R9
      - A fabric reset during a read drops the request. The next transfer
        raises it again before the core has finished the first, the core's
