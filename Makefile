@@ -53,18 +53,18 @@ $(XPROP)/pass: $(XPROP_SOURCES)
 ci:
 	scripts/ci.sh
 
-# Whole sign-off, partition first
+# Whole sign-off at the release bars, partition first
 # Each level is built to GDS first, and the project's own checks run on the
 # routed hierarchy after the command has judged both levels.
 signoff: signoff-partition signoff-top
 	$(MAKE) -j 3 checks
 
 signoff-partition: partition-final partition-views
-	signoff run signoff/ure_partition.toml
+	signoff run signoff/ure_partition.toml --release
 
 signoff-top: signoff-partition partition-views-plain
 	$(MAKE) top-abstract top-final
-	signoff run signoff/ure_top.toml
+	signoff run signoff/ure_top.toml --release
 
 # The written south-edge pin order equals what its generator writes
 pin-order:
