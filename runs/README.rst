@@ -13,7 +13,8 @@ placed cells with fill and hold buffers; from p9 on, the signed rows give the
 routed standard cells without taps, fill and decap (``make vt-share``). Rows
 p7 and t6 give the flow's final timing. Row p8 gives its whole sign-off run,
 which passed every check but the record, which had no row for its new
-figures yet. The records beside this file give
+figures yet. Row t7 gives its whole sign-off run, which failed the slew of
+20 scan-enable pins and two configuration items (``top_margin.rst``). The records beside this file give
 the cause and the fix. ``signoff.csv`` holds the figures that the sign-off
 command's record check compares, written by ``signoff run
 signoff/ure_partition.toml --record`` on run p9 and ``signoff run
@@ -39,7 +40,7 @@ p7    partition     SRAMs turned, RVT hold cells   routed    +83.3 ps           
 p8    partition     outline for 54% routed         routed    +78.1 ps           0         +8.2    0     0      \-                  91.91 x 182.52
 t6    top           partition p8, ECO at 20 ps     routed    +12.5 ps           0         +5.6    0     \-     \-                  498.31 x 207.63
 p9    partition     BUFx12f at each SRAM clock     signed    +76.1 ps           0         +7.5    0     0      30,493              91.91 x 182.52
-t7    top           partition p9, sign-off         signed    T7SETUP            0         T7HOLD  0     0      22,581              498.31 x 207.63
+t7    top           partition p9, sign-off         routed    +35.2 ps           0         +5.6    0     0      22,581              498.31 x 207.63
 ===== ============= ============================== ========= ================== ========= ======= ===== ====== =================== ==========================
 
 Records:
