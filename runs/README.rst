@@ -59,7 +59,7 @@ Records:
   whole hierarchy (t6, t7).
 
 Pictures: ``ure_partition_placed.png`` (p4), ``ure_partition_routed.png``
-(p5, signal wiring without fill and supplies), ``ure_top_placed.png`` (t3)
-and ``ure_top_routed.png`` (t5), drawn from the DEF by ``make
+(p9, signal wiring without fill and supplies), ``ure_top_placed.png`` (t3)
+and ``ure_top_routed.png`` (t7), drawn from the DEF by ``make
 partition-check``, ``make partition-picture``, ``make top`` and ``make
 top-picture``.
