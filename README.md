@@ -9,103 +9,158 @@ session nor its slice is over threshold, and returns one verdict per
 descriptor in arrival order. It is built in ASAP7 at 1.06 GHz as four
 identical partitions (`ure_partition`, one per stream) and a top (`ure_top`)
 with four slice banks, a crossbar, an AHB-Lite slave and staggered scan
-clocks: about 112,000 placed cells and 20 SRAMs.
+clocks: about 145,000 cells with fill excluded and 20 SRAMs.
 
 ![Routed top](runs/ure_top_routed.png)
 
-The routed top (signal wiring only): the four partitions as abstracts, the
-bank column with its spine, the south strip with the link registers and the
-west column with the AHB-Lite slave.
+The routed top of run t7 (signal wiring only): the four partitions as
+abstracts, the bank column with its spine, the south strip with the link
+registers and the west column with the AHB-Lite slave.
 
 Status
 ------
 
 **Both levels give SIGNOFF PASS** in whole runs of the sign-off command on
-their routed layouts: the partition `ure_partition` (run p6, 28 passed) and
-the top `ure_top` with its four partition instances (run t5, 29 passed).
-Every mode (func, shift, capture) closes at the slow and the fast corner,
-the top's GDS is merged with the partitions' GDS, and DRC and LVS pass at
-both levels. The top meets setup by 1.24 ps at the slow corner.
+their routed layouts: the partition (run p9, 29 passed) and the top with its
+four partition instances (run t8, 32 passed), both at the release bars. Every mode (func, shift,
+capture) closes at the slow and the fast corner, the top's GDS is merged with
+the partitions' GDS, and DRC and LVS pass at both levels. The project's own
+checks of the routed hierarchy pass as well: flat timing in every mode and
+corner, scan shift through all 48 chains, the stitching check against the
+shift phases, core skew and phase offsets, shift-mode IR drop, hold-buffer
+share, threshold flavours and utilization. `signoff/pending` is empty.
 
-The RTL is frozen at commit 4573c0b ("Steer the verdict skid buffer's count
-with the ready pin as a select only"); both whole runs judged that RTL.
-
-One item stays open in `signoff/pending`, from the project's own checks:
-flat timing of the whole hierarchy misses setup by 9.3 ps at four
-descriptor-link inputs in functional mode at the slow corner. Read flat, the
-input budget counts from the register nearest the mean clock arrival over
-every register of the hierarchy, clocked at 812.2 ps, where sign-off, which
-sees only the top's own registers, counts from one clocked at 795.6 ps;
-every other mode and corner passes flat. The other project checks pass on the
-routed hierarchy: scan shift through all 48 chains, core skew and phase
-offsets, shift-mode IR drop, hold-buffer share, utilization, channels and
-chain balance. Figures below name the run that made them; each run's record
-is in `runs/`.
+The RTL is frozen at commit 4573c0b. The figures below come from commit
+52a4bb0, and each names its run; `runs/` holds the record of each run. Run
+p9 is the routed partition and run t8 the routed top on it, both made and
+signed off in a clean clone (see the end of this file). Release 1.0 is not
+named yet: `make signoff` passed both sign-off runs at the release bars, but
+its last step, the project's checks, was still running when this commit was
+made (the same checks passed on the same layouts in a run of their own).
 
 Targets and measured results
 ----------------------------
 
-Partition figures come from its whole sign-off run (p6, on the routed
-layout of p5), top figures from the top's flow reports, its whole sign-off
-run and the project's checks (t5).
-
-| target | specification | measured | run |
+| target | specification | partition (p9) | top (t8) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 0.943 ns, uncertainty 28 ps setup, 8 ps hold | partition setup +74.1 ps, hold +7.6 ps; top setup +1.2 ps, hold +5.4 ps | p6, t5 |
-| fabric clock | 2.0 ns, asynchronous | met in both levels' slack checks | p6, t5 |
-| test clock and shift phases | 2.5 ns, four 10 ns phases 2.5 ns apart | partition shift setup +1652.5 ps, hold +7.6 ps; top shift setup +1536.4 ps, hold +5.4 ps | p6, t5 |
-| port budgets | 380 ps links, 1.0 ns AHB-Lite, 5 ns scan | in the SDC of every mode; sign-off sdc check passes both levels | p6, t5 |
-| sustained throughput | at least 1.995 descriptors per cycle | 2.000 | bench, workload |
-| verdict round trip, uncontended | at most 15 cycles | 13 | bench, workload |
-| core skew across the hierarchy | at most 100 ps | 37.0 ps slow, 22.5 ps fast (flow report); 58.2 ps slow, 38.3 ps fast over every flop of the hierarchy (`scripts/clock_skew.tcl`) | t5 |
-| shift phase against its offset | within 150 ps | at most 72.7 ps off (flow report), 88.6 ps (`scripts/clock_skew.tcl`, phase 1, slow corner) | t5 |
-| hold buffers | under 10% of cell area | partition 7.33%, top 6.89%, after routing | p5, t5 |
-| SLVT share | at most 35% of cells | partition 6.3%, top 5.2% at synthesis | p4, t5 |
-| outline | 2.4:1, south long | 491.8 x 204.9 um, 2.400:1 | t5 |
-| partition utilization | 54% | 50.8% at placement | p4 |
-| channels between partitions | at most 12 um | 7.97 to 8.03 um | t5 |
-| routing layers | partition M6, top M7, power M8 and M9 | as specified; routing check passes both levels | p6, t5 |
-| static IR drop, functional | 1.8% top, 0.6% partition | partition 0.32%, top 0.73% | p6, t5 |
-| static IR drop, shift at 1.25 times the load | 0.6% partition, 1.8% top | partition 0.19%, top 0.51% (`scripts/ir_shift.tcl`, VSS, the worse net) | p5, t5 |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 28 and 18, top 28 and 20 | p6, t5 |
-| size | about 113,000 cells, WINDOW 6 to 12 | 4 x 24,073 + 15,385 placed, WINDOW 12 | p4, t3 |
+| core clock, func | 0.943 ns, 28 ps setup and 8 ps hold uncertainty | setup +76.1 ps (SS), +322.1 ps (FF); hold +9.6 ps (SS), +7.5 ps (FF); TNS 0 | setup +35.2 ps (SS), +283.2 ps (FF); hold +17.2 ps (SS), +5.6 ps (FF); TNS 0 |
+| shift and capture | four 10 ns phases 2.5 ns apart | setup +1662.2 ps (SS), +1879.1 ps (FF); hold +9.6 ps (SS), +7.5 ps (FF); TNS 0 | setup +1528.1 ps (SS), +1918.8 ps (FF); hold +17.2 ps (SS), +5.6 ps (FF); TNS 0 |
+| flat timing of the hierarchy | every mode and corner | \- | func setup +30.3 ps (slow), +275.7 ps (fast), hold +17.7 and +5.5 ps; shift and capture setup +1536.7 ps, hold at least +5.5 ps |
+| port budgets | 380 ps links, 1.0 ns AHB-Lite, 5 ns scan | sdc check passes | sdc check passes, budgets from the hierarchy's mean arrival |
+| core skew | at most 100 ps | 31.0 ps (sign-off) | 63.1 ps slow, 47.4 ps fast over 28,755 flops (`scripts/clock_skew.tcl`) |
+| shift phases | each within 150 ps of its offset | \- | within 129.7 ps (phase 0, slow) over every flop, read flat |
+| static IR drop at the load, functional | 0.6% partition, 1.8% top | 0.296% VDD, 0.293% VSS | 0.945% VDD, 1.005% VSS |
+| static IR drop at 1.25 times the shift load | 0.6% partition, 1.8% top | 0.154% VDD and VSS | 0.392% VDD, 0.493% VSS |
+| power, workload window | \- | 27.5 mW, of it 20.2 mW in the four SRAMs | 136.1 mW, of it 100 mW in the 20 SRAMs (each partition 27.5 mW) |
+| hold buffers | under 10% of cell area | 7.41%, every one RVT | 5.65%, every one RVT |
+| SLVT share | at most 35% of cells | 4.87% | 4.41% |
+| partition utilization | 54% | 54.65% routed | \- |
+| outline | 2.4:1, south long; goals 16,800 and 103,500 um2 | 91.908 x 182.52 um, 16,775 um2 | 498.312 x 207.63 um, 103,465 um2 |
+| channels between partitions | at most 12 um | \- | about 8 um |
+| SRAM clock-pin slew | 60 ps, as register clock pins | 17.6 to 33.9 ps (fast to slow) | \- |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 and 18 | 28 and 20 |
+| throughput, round trip | at least 1.995 per cycle, at most 15 cycles | 2.000, 13 cycles (workload run) | same bench |
 
-Runs are listed in `runs/README.rst`. The south-edge pin order is
-`constraints/ure_top_pin_order.txt`, written by `scripts/pin_order.py` from
-the descriptor and verdict field tables; the layout flow places the pins
-from it.
+Flat timing, skew, shift IR and the threshold shares come from `make
+checks` on the routed p9 and t8 layouts in the clean clone (46.9 minutes
+with three checks at a time, beside the top's sign-off run). The SRAM figures rest on the abstract fakeram model and are
+estimates.
 
 Known misses and weak points
 ----------------------------
 
-- Two mutants survive at both levels. One inverts a bit of the saturation
-  constant in the counter's fold (`rtl/ure_part_counter.sv`), which no
-  descriptor sequence can reach at the ports; `make unit` covers the fold
-  near saturation instead (review finding R12). The other holds the commit
-  enable at 0 in one window entry's same-group links
-  (`rtl/ure_part_window.sv`, `older_group`). By reasoning, not by a proof
-  that ran: a link that is left set points at a slot whose new occupant is
-  newer than the entry and commits after it, so the entry never snoops it.
-  No test was written for either.
-- The top's setup margin is 1.24 ps at sign-off. The ECO that reached it
-  took out hold padding that repair before routing had put on the
-  verdict-ready paths (`runs/top_closure.rst`).
-- The top's functional SDC holds one exception added in the back end, the
-  setup of the idle scan inputs into the partitions, with its written
-  reason; its support is a trace of the netlist, not a committed check.
-- The bench cases fabric_settle and write_register were never seen to fail
-  on a faulty copy.
+- Two mutants survive the sign-off command at each level (28 of 30 caught at
+  both, 18 and 20 of 20 in control, above the 85% and 70% bars). At the
+  partition (p9): an inverted bit 39 of the flow counter's count where a
+  maintenance write keeps it (`rtl/ure_part_counter.sv`), and one window
+  entry's same-group commit enable held at 0 (`rtl/ure_part_window.sv`,
+  `older_group`). At the top (t7): an inverted bit of the fold's saturation
+  constant and another `older_group` mutant of the window. A count near
+  2^48, or with bit 39 set, needs about 2^32 descriptors, and the sign-off
+  bench runs the kit's SRAM model, so none of its twelve runs reaches one.
+  `tests/run_bench.sh` has a thirteenth run, saturation, whose SRAM model
+  preloads counts near the top. It catches the inverted saturation constant,
+  which the partition's configuration plants as a fault
+  (`tests/cases/counter_saturation.patch`), and `make unit` covers the fold
+  near saturation. The `older_group` mutants rest on reasoning: a link left
+  set points at a slot whose new occupant commits after the entry, and a
+  snoop into a dead entry is overwritten by the counter read one edge after
+  its write. `make window-proof` checks that claim on a miter of the
+  original and the mutated window with the intake, commit and rating-group
+  counter, under reset in the first cycle, descriptors only at even edges
+  and functional mode. It has not finished: no difference within 6 cycles of
+  reset, and the induction step did not return within 15 minutes, so the
+  target fails as undecided. Its bad input (`tests/cases/window_group_link_cleared.patch`)
+  has not been seen to fail either.
+
+- The bench case fabric_settle has never been seen to fail. A slave that requests at once after a fabric reset
+  (`tests/cases/slave_settle.patch`, a fault of the top's configuration)
+  fails the fabric_reset run in its entry checks, while fabric_settle
+  reports every read right. The slave's busy synchronizer has no reset, so
+  the old busy stays visible through a fabric reset and falls before the
+  slave can request again. Removing the settle wait alone
+  (`tests/cases/slave_settle_wait.patch`) passes the whole fabric_reset run,
+  so no case covers that safeguard.
+  The case write_register fails on a counter that skips its write register
+  (`tests/cases/counter_write_register.patch`, a fault of the partition's
+  sign-off configuration).
+- About 5,500 of the partition's 5,862 hold buffers sit on scan shift
+  links, one delay cell between neighbouring scan flops. No area was
+  recovered there (`runs/partition_closure.rst`).
+- `scan_en` is held constant in every test-mode constraint set, so its
+  window between phase 3 and phase 0 rests on the scan protocol, not on a
+  timed path (`doc/shift_mode.rst`).
+- CI took 26.8 minutes on a clean clone of commit e1371e1 (1609 s, 15
+  passed), against an aim of 20, while a whole sign-off run of the top went
+  on beside it; an earlier clean run took 23.1 minutes under a load average
+  of about 20. It was not timed on an idle machine.
+
+Hand-off
+--------
+
+`make handoff` writes each level's hand-off into `build/handoff/ure_partition`
+and `build/handoff/ure_top` from its final database: the GDS (the top's
+holds the partition cell, placed four times), the LEF, Liberty at the slow,
+typical and fast corners (one corner per session, from the functional
+constraints without driving cells), the final netlist, SPEF for each corner,
+each mode's SDC and the clock insertion delays. The top's and the
+partition's LEF and Liberty are also committed in `views/`, and the top's
+sign-off compares them with every new build (`make views views-top` refresh
+them). `make handoff-check` reads the top's LEF and Liberty back in a timing
+harness with its budgets, and each GDS in the layout viewer's reader, and
+`make handoff-check-bad-input` shows both failing on a cut Liberty view and
+a GDS without the partition cell. On the layouts of runs p9 and t8 in the
+clean clone (3 minutes at 2 threads):
+
+| read back | result |
+|---|---|
+| top LEF and Liberty | 498.312 x 207.630 um, 579 signal pins in both; 490 port registers linked in the harness |
+| slow view, worst setup and hold | desc +85.3 and +52.8 ps, verdict +65.3 and +26.9 ps, AHB-Lite +117.6 and +162.7 ps |
+| typical view | desc +238.5 and +32.4 ps, verdict +212.5 and +17.0 ps, AHB-Lite +368.9 and +124.0 ps |
+| fast view | desc +320.8 and +19.8 ps, verdict +294.4 and +9.0 ps, AHB-Lite +512.7 and +101.0 ps |
+| top GDS | top cell `ure_top`, 265 cells, 47 layer and datatype pairs, 4 `ure_partition` and 4 `fakeram_256x128` references, (0, -0.023) to (498.312, 207.653) um against the die's 498.312 x 207.630 um |
+| partition GDS | top cell `ure_partition`, 226 cells, 37 layer and datatype pairs, (0, -0.023) to (91.908, 182.520) um |
+
+The layouts reach 23 nm past the die because the row rails are centred on
+its edge, and the SRAM cells are empty because the kit has no layout for
+them. The harness counts each budget from the clock's mean insertion delay
+with its own register drive and load, so its slack differs from the top's
+own timing by some tens of picoseconds. The three SPEF files are equal,
+since the kit has one set of extraction rules.
 
 Documents
 ---------
 
-- `doc/specification.rst`: the design, its floorplan, clocking and budgets.
-- `doc/interface.rst`: ports, protocols, registers and the outcome wherever
-  requests meet.
-- `doc/integration.rst`: what the block needs from the chip and gives it.
-- `doc/design_review.rst`: the review's failing cases and what covers each.
-- `doc/model.rst`: the Murphi models and what they found.
-- `tools/README.rst`: the tools, their versions and which runs each step.
+| document | contents |
+|---|---|
+| `doc/specification.rst` | the design, its floorplan, clocking, power and budgets |
+| `doc/interface.rst` | ports, protocols, registers and the outcome wherever requests meet |
+| `doc/integration.rst` | what the block needs from the chip and gives it, the pin order and the flat timing |
+| `doc/shift_mode.rst` | scan, shift and capture timing and IR for test and power integration |
+| `doc/design_review.rst` | the review's failing cases and what covers each |
+| `doc/model.rst` | the Murphi models and what they found |
+| `runs/README.rst` | every run that decided something, with its record |
+| `tools/README.rst` | the tools, their versions and which runs each step |
 
 Needed tools
 ------------
@@ -114,7 +169,8 @@ Needed tools
   (`signoff/ure_partition.toml`, `signoff/ure_top.toml`).
 - The synthesis, layout, simulation and equivalence tools named in
   `tools/README.rst`, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7
-  platform, OpenROAD, Verilator and Yosys as installed on this machine.
+  platform, OpenROAD, OpenSTA, Verilator, Yosys, SymbiYosys and KLayout as
+  installed on this machine.
 - `rumur` (Debian package) for `make model` only, which does not run in CI.
 
 Building and testing
@@ -124,23 +180,52 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutants
-checks on both levels, the pin order's comparison with its generator,
-the four-state reset run, the gate-fold test, the partition through
-placement with its own checks and equivalence, the floorplan check on a
-deliberately broken DEF, the partition through routing to its timing and
-layout views, top synthesis, and the early sign-off of both levels. Other targets:
+It runs 15 steps in four lanes side by side, each lane's steps in order with
+a fixed number of threads, 12 in all:
+
+| lane | threads | steps |
+|---|---|---|
+| partition function | 5 | lock, design, bench, coverage and mutants checks of the partition |
+| top function | 5 | the same checks of the top |
+| partition | 1 | placement, placed checks, equivalence, the scan-input check of the placed netlist, the floorplan check on a broken DEF, early sign-off |
+| top | 1 | synthesis on the committed partition views, the scan-input check of the synthesized top, early sign-off, pin order, the four-state reset run, the gate-fold test, the scan-input check on two bad netlists |
+
+CI does not route the partition: the top is synthesized on the partition
+views committed in `views/`, and the top's whole sign-off fails where they
+differ from a fresh build. After you rebuild the partition, run `make views`
+and commit the views.
 
 | target | what it does |
 |---|---|
 | `make` | both levels through placement, with their checks |
+| `make signoff` | both levels to GDS, the whole sign-off run of each, partition first, then `make checks` |
+| `make checks` | the project's checks of the routed hierarchy |
+| `make handoff`, `make handoff-check` | the hand-off views and their read-back |
 | `make bench` | every testbench run, outside the sign-off command |
-| `make xprop` | four-state run of reset and test-mode entry |
-| `make unit` | the gate's fold near saturation |
+| `make xprop`, `make unit` | the four-state reset run, the gate's fold near saturation |
+| `make scan-inputs`, `make scan-phases`, `make vt-share` | the scan-input trace, the stitching check against the phases, the threshold flavours |
+| `make pin-order`, `make pin-table PIN_TABLE_RUN=RUN` | the pin order against its generator, the integration guide's pin tables |
+| `make views`, `make views-top` | refresh the committed views from a build |
 | `make model` | the Murphi models (needs rumur) |
-| `make signoff` | both levels to GDS, the whole sign-off run of each, partition first, then the project's checks |
-| `make checks` | the project's checks of the routed hierarchy: scan shift, flat timing, skew, shift-mode IR |
-| `make pin-order` | the committed pin order against its generator |
+
+`make signoff` was run on a clean clone of commit 52a4bb0 whose build
+folder started empty. Its flow targets (`make partition-final
+partition-views partition-views-plain top-abstract top-final`, 28.9 minutes
+at 8 threads) were made first, while other runs went on, and gave the same
+netlists, DEF and views as the working build, byte for byte. The top's ECO
+stage was made again after the scan-enable fix. `make signoff` then ran
+both whole sign-off runs at the release bars and the project's checks:
+
+| step | result | time |
+|---|---|---|
+| partition, `signoff run signoff/ure_partition.toml --release` | SIGNOFF PASS, 30 passed, record within 2% of `runs/signoff.csv` | 46.7 min |
+| top, `signoff run signoff/ure_top.toml --release` | SIGNOFF PASS, 32 passed, record within 2% | 56.7 min |
+| `make -j 3 checks` (made by `make signoff`) | still running at this commit | \- |
+| `make -j 3 checks`, a run of its own on the same build | every check passes | 46.9 min |
+
+The top's record row comes from run t7, whose whole run recorded it before
+the scan-enable fix of t8, and t8 met it.
 
 `build/` is a link to a folder outside the checkout. Every stage is redone
-when the content of its inputs changes.
+when the content of its inputs changes. The tools' own commands and
+settings are in `tools/`.
