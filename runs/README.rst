@@ -14,7 +14,10 @@ routed standard cells without taps, fill and decap (``make vt-share``). Rows
 p7 and t6 give the flow's final timing. Row p8 gives its whole sign-off run,
 which passed every check but the record, which had no row for its new
 figures yet. Row t7 gives its whole sign-off run, which failed the slew of
-20 scan-enable pins and two configuration items (``top_margin.rst``). The records beside this file give
+20 scan-enable pins and two configuration items (``top_margin.rst``).
+Rows p9 and t8 were made again in a clean clone with an empty build folder,
+which gave the same netlists, DEF and views, and ``make signoff`` there gave
+SIGNOFF PASS at the release bars: 30 checks for p9 and 32 for t8. The records beside this file give
 the cause and the fix. ``signoff.csv`` holds the figures that the sign-off
 command's record check compares, written by ``signoff run
 signoff/ure_partition.toml --record`` on run p9 and ``signoff run
@@ -41,6 +44,7 @@ p8    partition     outline for 54% routed         routed    +78.1 ps           
 t6    top           partition p8, ECO at 20 ps     routed    +12.5 ps           0         +5.6    0     \-     \-                  498.31 x 207.63
 p9    partition     BUFx12f at each SRAM clock     signed    +76.1 ps           0         +7.5    0     0      30,493              91.91 x 182.52
 t7    top           partition p9, sign-off         routed    +35.2 ps           0         +5.6    0     0      22,581              498.31 x 207.63
+t8    top           scan-enable slew, release      signed    +35.2 ps           0         +5.6    0     0      22,581              498.31 x 207.63
 ===== ============= ============================== ========= ================== ========= ======= ===== ====== =================== ==========================
 
 Records:

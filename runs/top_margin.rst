@@ -111,3 +111,30 @@ check gives it.
 
 The flow's figures of t8 equal t7's except hold in shift and capture at the
 slow corner (10.3 ps against 10.0 ps).
+
+Sign-off of t8
+--------------
+
+``make signoff`` in a clean clone, at the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS ure_partition: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS ure_top: 32 passed; not applicable: frozen, antenna
+   setup/func/SS 0.035189 ns, u_part3/slreq_valid to u_bank3.sram_address[2]$_SDFF_PP0_/D
+   hold/func/FF 0.005606 ns, u_bank0.entry[76]$_SDFF_PP0_/QN to u_bank1.entry[116]$_SDFF_PP1_/SI
+   ir drop/VDD 0.94514 % (at most 1.8), ir drop/VSS 1.0047 % (at most 1.8)
+   power total 136.1 mW on the run test=workload, mode func, corner TT
+
+================================= =============== ===============
+figure                            t5              t8
+================================= =============== ===============
+sign-off setup WNS, func slow     +1.24 ps        +35.2 ps
+sign-off hold WNS, fast           +5.41 ps        +5.6 ps
+flat setup WNS, func slow         -9.3 ps         +30.3 ps
+sign-off power                    88.1 mW         136.1 mW
+static IR drop, VDD and VSS       0.73%, 0.63%    0.95%, 1.00%
+================================= =============== ===============
+
+The power and drop rose because each SRAM now counts at 5 mW over the
+workload's full-rate window, and the drop stays within the top's 1.8%.
