@@ -88,6 +88,24 @@ foreach launch $clocks {
     }
   }
 }
+
+# Report the forwarded phase against the registers of phase 0
+# The scan port budgets count from the mean arrival of phase 0 over its
+# registers, and the tester strobes from test_phase0_out.
+if {[llength [get_ports -quiet test_phase0_out]]} {
+  set forwarded [get_property [sta::get_port_pin [get_ports test_phase0_out]] arrival_max_rise]
+  if {[catch {mean_clock_arrival test_phase0} registers] || $forwarded eq "" || $registers <= 0} {
+    puts "phase timing: FAIL: no arrival for test_phase0_out or for the registers of test_phase0"
+    incr failures
+  } else {
+    set line [format "test_phase0_out at its pin %.1f ps, test_phase0 at its registers %.1f ps (mean), difference %.1f ps" \
+      $forwarded $registers [expr {$registers - $forwarded}]]
+    puts "phase timing: $line"
+    puts $report $line
+    puts "FIGURE phase_timing_${mode}_${corner}_forwarded_ps [format %.1f $forwarded]"
+    puts "FIGURE phase_timing_${mode}_${corner}_phase0_registers_ps [format %.1f $registers]"
+  }
+}
 close $report
 
 # Judge
