@@ -8,13 +8,10 @@ shift phases. A two-flop Johnson counter divides ``test_clk`` (2.5 ns) into
 AHB-Lite slave and ``u_part0``. Phase k clocks ``u_part<k>``. The stagger
 spreads the shift current over the phase period, and it is the reason why
 every chain stays on one phase. This guide is for the test and power
-engineers who integrate the block. Every figure names the run that made it.
-The timing, chain and phase-arrival figures come from run p6 (the
-partition's sign-off on the layout of p5) and run t5, the layouts before the
-partition's outline and SRAMs changed. They were not measured again on the
-handed-over layouts (p9 and t8). On run t7 the stitching check, the scan
-shift simulation, the flat timing and the phase-offset check were run again
-and pass, and the power and IR section gives run t7's figures.
+engineers who integrate the block. Every figure comes from the handed-over
+layouts, run p9 of the partition and run t8 of the top. The sign-off
+figures are from their sign-off runs, and the others from the project's
+checks on the same two layouts.
 
 Clocks
 ------
@@ -89,7 +86,7 @@ the divider holds phases 2 and 3 high. When ``test_mode`` rises while
 ``core_clk`` is low, the clocks of ``u_part2`` and ``u_part3`` therefore
 rise once at that moment. That edge comes before any shift and does no
 harm, but your pattern generator must expect one extra clock in those two
-partitions at entry. The scan shift simulation of run t5 saw exactly that
+partitions at entry. The scan shift simulation of run t8 saw exactly that
 edge, one in domain 2 and one in domain 3, and no other rise off its phase.
 
 To return to functional mode, stop ``core_clk`` and ``fabric_clk``, lower
@@ -128,23 +125,22 @@ scan bits  chains of      phase   offset from phase 0
 
 ``test_phase0_out`` carries phase 0 to the tester, and you time the scan
 ports from it. Note that the 5 ns budgets of the test constraints count from
-the phase's register nearest its mean clock arrival, not from the pin. In
-run t5 the forwarded phase leaves the block earlier than phase 0 reaches
-its registers, so your strobe must allow for the difference.
+the mean arrival of phase 0 at its registers, not from the pin. The
+forwarded phase leaves the block earlier than phase 0 reaches its
+registers, so your strobe must allow for the difference.
 
-========== ============================== ================================= ==========
-corner     ``test_phase0_out`` at the pin phase 0 at its reference register difference
-========== ============================== ================================= ==========
-slow       651.0 ps                       993.0 ps                          342.0 ps
-typical    444.1 ps                       689.9 ps                          245.8 ps
-fast       331.9 ps                       518.3 ps                          186.4 ps
-========== ============================== ================================= ==========
+========== ============================== ============================ ==========
+corner     ``test_phase0_out`` at the pin phase 0 at its registers, mean difference
+========== ============================== ============================ ==========
+slow       594.8 ps                       892.2 ps                     297.4 ps
+fast       299.9 ps                       457.2 ps                     157.3 ps
+========== ============================== ============================ ==========
 
-Both columns count from the edge of ``test_clk`` at its pin (run t5,
-sign-off timing of the shift mode). The sign-off run reads the partitions as
-blocks and finds no register on phases 1 to 3. Their scan ports (bits 31:8)
-were therefore timed from the ideal edge of their phase rather than from a
-register's arrival.
+Both columns count from the edge of ``test_clk`` at its pin. They come from
+``make phase-timing`` in shift mode on run t8, which reads both levels flat
+(the mean covers the 9,473 flops of phase 0, those of ``u_part0``
+included). In capture mode the mean is 1.3 ps later at the slow corner and
+0.5 ps later at the fast one.
 
 Scan chains
 -----------
@@ -167,17 +163,17 @@ chains run straight from the top's pins to its own.
      - 8
      - 815 each, 6,520 in all
      - 0%
-     - p6 layout, checks of t5
+     - p9
    * - ``ure_top``, own flops
      - 8
      - 370 (chain 32), 369 (chains 33 to 39), 2,953 in all
      - 0.27%
-     - t5
+     - t8
    * - block pins
      - 40
      - 815 (chains 0 to 31), 369 or 370 (chains 32 to 39), 29,033 in all
      - \-
-     - t5
+     - t8
 
 The specification asks for balance within 5% at each level. The longest
 chain sets the shift time, so one load or unload takes 815 phase periods,
@@ -190,7 +186,7 @@ such inverter. Chain 32 (370 flops) is non-inverting, and chains 33 to 39
 (369 flops each) invert, so your patterns must expect the complement at
 ``scan_out[39:33]``.
 
-The scan shift simulation of run t5 shifted every chain with ``scan_en``
+The scan shift simulation of run t8 shifted every chain with ``scan_en``
 high and compared 112 bits on each. All 8 chains of the partition and all
 40 chains of the block passed, with every domain clocked on its own phase.
 That simulation shifts only. Capture and the ``scan_en`` window were not
@@ -210,7 +206,7 @@ constraints, traces every chain from ``scan_in`` to ``scan_out`` through
 buffers, inverters and the partitions, and fails when two neighbouring
 stages of a chain sit on different clocks, whether or not a lockup latch
 lies between them. It also fails on a fork, a stage with no clock, or a
-chain that does not end at its own output. On run t5 it traced 40 chains
+chain that does not end at its own output. On run t8 it traced 40 chains
 and 29,033 flops with no phase crossing and no lockup latch. ``make
 scan-phases-bad-input`` runs it on a small netlist whose second chain passes
 from phase 0 into phase 1, and passes only when the check fails there.
@@ -219,65 +215,52 @@ Shift and capture timing
 ------------------------
 
 Sign-off times the top with the partitions read as blocks from their timing
-views, and the partition alone on its one clock. The table gives the worst
-slack of each capture clock, with the clock that launched the worst path.
-Shift and capture give the same figures in both runs.
+views, and the partition alone on its one clock. The table gives its worst
+slack in each mode and corner with the path that sets it. Shift and capture
+give the same figures at both levels.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 16 14 16 12 12
+   :widths: 14 10 12 64
 
    * - level
-     - capture
-     - worst setup from
+     - corner
+     - slack
+     - worst path
+   * - top (t8)
      - setup, slow
+     - 1528.1 ps
+     - ``u_part3/slreq_valid`` to ``u_bank3.sram_address[2]`` (phase 3 into phase 0)
+   * - top (t8)
      - setup, fast
+     - 1918.8 ps
+     - ``u_part3/slreq_slice[1]`` to ``u_bank3.sram_address[7]`` (phase 3 into phase 0)
+   * - top (t8)
      - hold, slow
+     - 17.2 ps
+     - ``u_crossbar.gen_queue[1].u_queue.held_length[3]`` to the SI pin of ``u_bank0.request_length[2]``
+   * - top (t8)
      - hold, fast
-   * - top (t5)
-     - phase 0
-     - phase 3
-     - 1536.4 ps
-     - 1931.9 ps
-     - 7.1 ps
-     - 5.4 ps
-   * - top (t5)
-     - phase 1
-     - phase 0
-     - 1634.7 ps
-     - 2028.8 ps
-     - 210.9 ps
-     - 60.1 ps
-   * - top (t5)
-     - phase 2
-     - phase 2
-     - 3688.4 ps
-     - 4260.0 ps
-     - 291.4 ps
-     - 100.1 ps
-   * - top (t5)
-     - phase 3
-     - phase 3
-     - 3671.5 ps
-     - 4215.0 ps
-     - 297.1 ps
-     - 100.4 ps
-   * - top (t5)
-     - ``test_clk``
-     - ``test_clk``
-     - 2326.7 ps
-     - 2399.3 ps
-     - 56.0 ps
-     - 24.0 ps
-   * - partition (p6)
-     - ``clk``
-     - ``clk``
-     - 1652.5 ps
-     - 1759.7 ps
-     - 13.1 ps
-     - 7.6 ps
+     - 5.6 ps
+     - ``u_bank0.entry[76]`` to the SI pin of ``u_bank1.entry[116]``
+   * - partition (p9)
+     - setup, slow
+     - 1662.2 ps
+     - ``mnt_index[3]`` to ``u_maintenance.buffer[81]``
+   * - partition (p9)
+     - setup, fast
+     - 1879.1 ps
+     - ``mnt_index[2]`` to ``u_maintenance.buffer[88]``
+   * - partition (p9)
+     - hold, slow
+     - 9.6 ps
+     - ``desc_data[0]`` to ``u_intake.intake_descriptor[0]``
+   * - partition (p9)
+     - hold, fast
+     - 7.5 ps
+     - ``u_flow_counter.advanced_count[31]`` to the SI pin of ``u_commit.prep_flow[31]``
 
-Every worst hold path of the top starts and ends on the same clock.
+Every worst hold path starts and ends on the same clock.
 
 In shift and capture the partition's port budgets are pushed out by 7.5 ns
 for setup, because a partition and the top can be that far apart in phase.
@@ -286,7 +269,7 @@ into ``u_part<k>``, for k from 1 to 3, has 2.5k ns of the phase period,
 and a path from ``u_part<k>`` back to the top has 10 - 2.5k ns. The
 tightest crossings are therefore those between phase 0 and phase 1 (top
 into ``u_part1``) and between phase 3 and phase 0 (``u_part3`` into the
-top), which are the worst setup paths of those capture clocks above.
+top). Sign-off's worst setup path in these modes is of the second kind.
 
 Sign-off does not break the slack down by launching clock, so
 ``scripts/phase_timing.tcl`` (``make phase-timing``) reports the worst
@@ -294,24 +277,25 @@ setup and hold slack of every pair of phases. It reads both levels' routed
 netlists flat, with each partition's parasitics under its instance, one mode
 at one corner per session.
 
-The tables give run t5. Pairs that are missing have no path between them,
-since every path between two partitions passes a register of the top.
+The tables give run t8, read with the partitions of run p9. Pairs that are
+missing have no path between them, since every path between two partitions
+passes a register of the top.
 
 In shift:
 
 =========== =========== ============ ============ ============ ============
 launch      capture     setup, slow  hold, slow   setup, fast  hold, fast
 =========== =========== ============ ============ ============ ============
-phase 0     phase 0     8683.3 ps    21.6 ps      9285.4 ps    8.4 ps
-phase 0     phase 1     1619.4 ps    7611.8 ps    2032.6 ps    7547.1 ps
-phase 0     phase 2     4143.9 ps    5125.4 ps    4546.5 ps    5047.8 ps
-phase 0     phase 3     6632.0 ps    2564.0 ps    7046.7 ps    2510.3 ps
-phase 1     phase 0     6617.8 ps    2509.7 ps    6992.1 ps    2521.6 ps
-phase 1     phase 1     9156.9 ps    24.2 ps      9516.4 ps    8.4 ps
-phase 2     phase 0     4148.8 ps    5021.0 ps    4498.3 ps    5031.6 ps
-phase 2     phase 2     9156.9 ps    24.2 ps      9516.4 ps    8.4 ps
-phase 3     phase 0     1557.2 ps    7606.0 ps    1947.6 ps    7573.2 ps
-phase 3     phase 3     9156.9 ps    24.2 ps      9516.4 ps    8.4 ps
+phase 0     phase 0     8459.4 ps    24.5 ps      9163.4 ps    7.5 ps
+phase 0     phase 1     1685.5 ps    7595.9 ps    2067.4 ps    7531.4 ps
+phase 0     phase 2     4250.9 ps    5062.9 ps    4606.1 ps    5012.4 ps
+phase 0     phase 3     6673.8 ps    2497.0 ps    7077.5 ps    2477.2 ps
+phase 1     phase 0     6607.0 ps    2548.9 ps    6980.6 ps    2546.2 ps
+phase 1     phase 1     9163.7 ps    24.5 ps      9521.4 ps    8.5 ps
+phase 2     phase 0     4106.5 ps    5116.3 ps    4480.4 ps    5075.2 ps
+phase 2     phase 2     9163.7 ps    24.5 ps      9521.4 ps    8.5 ps
+phase 3     phase 0     1536.7 ps    7639.5 ps    1926.5 ps    7588.8 ps
+phase 3     phase 3     9163.7 ps    24.5 ps      9521.4 ps    8.5 ps
 =========== =========== ============ ============ ============ ============
 
 In capture:
@@ -319,21 +303,22 @@ In capture:
 =========== =========== ============ ============ ============ ============
 launch      capture     setup, slow  hold, slow   setup, fast  hold, fast
 =========== =========== ============ ============ ============ ============
-phase 0     phase 0     4059.6 ps    6.7 ps       4436.8 ps    5.7 ps
-phase 0     phase 1     1619.4 ps    7611.8 ps    2031.9 ps    7538.6 ps
-phase 0     phase 2     4141.9 ps    5125.4 ps    4546.5 ps    5042.0 ps
-phase 0     phase 3     6577.4 ps    2564.0 ps    7025.3 ps    2510.3 ps
-phase 1     phase 0     6617.8 ps    2504.1 ps    6992.1 ps    2512.0 ps
-phase 1     phase 1     3851.5 ps    11.7 ps      4410.8 ps    7.9 ps
-phase 2     phase 0     4148.8 ps    5008.5 ps    4498.3 ps    5013.7 ps
-phase 2     phase 2     3764.7 ps    11.7 ps      4352.5 ps    7.9 ps
-phase 3     phase 0     1557.2 ps    7521.6 ps    1947.6 ps    7528.0 ps
-phase 3     phase 3     3478.8 ps    11.8 ps      4198.5 ps    7.9 ps
+phase 0     phase 0     4117.6 ps    10.2 ps      4509.2 ps    5.5 ps
+phase 0     phase 1     1671.0 ps    7566.1 ps    2040.8 ps    7508.8 ps
+phase 0     phase 2     4168.9 ps    5062.9 ps    4518.8 ps    5012.4 ps
+phase 0     phase 3     6649.9 ps    2497.0 ps    7009.9 ps    2477.2 ps
+phase 1     phase 0     6607.0 ps    2548.9 ps    6980.6 ps    2546.2 ps
+phase 1     phase 1     3802.9 ps    20.4 ps      4396.1 ps    7.5 ps
+phase 2     phase 0     4102.0 ps    5064.7 ps    4476.7 ps    5051.9 ps
+phase 2     phase 2     3697.4 ps    20.4 ps      4330.4 ps    7.5 ps
+phase 3     phase 0     1536.7 ps    7584.2 ps    1926.5 ps    7563.5 ps
+phase 3     phase 3     3551.7 ps    20.4 ps      4242.6 ps    7.5 ps
 =========== =========== ============ ============ ============ ============
 
 Every crossing between phases has at least 2.5 ns of the phase period for
-setup, and its hold slack is at least 2504.1 ps, as the stagger intends. Within one phase, capture is tighter than shift because
-the functional paths replace the short scan paths. The flat figures differ
+setup, and its hold slack is at least 2477.2 ps, as the stagger intends.
+Within one phase, capture is tighter than shift because the functional
+paths replace the short scan paths. The flat figures differ
 from sign-off's above because flat timing reads the partitions' own
 registers, where sign-off reads their timing views, and it finds a
 reference register on every phase.
@@ -360,36 +345,37 @@ phase 0.
      - spread, fast (flat)
    * - 0
      - 0 ns
-     - 990.2 to 1084.9 ps
-     - 72.7 ps
-     - -37.0 to +57.5 ps
-     - -17.7 to +14.8 ps
+     - 858.5 to 1023.5 ps
+     - 131.2 ps
+     - -35.1 to +129.7 ps
+     - -14.5 to +51.5 ps
    * - 1
      - 2.5 ns
-     - 3445.5 ps
-     - 66.8 ps
-     - -88.6 to -60.4 ps
-     - -32.7 to -7.3 ps
+     - 3353.1 ps
+     - 39.2 ps
+     - -40.6 to -10.8 ps
+     - -1.9 to +18.9 ps
    * - 2
      - 5.0 ns
-     - 5969.9 ps
-     - 42.4 ps
-     - -64.3 to -36.0 ps
-     - -13.2 to +12.2 ps
+     - 5897.0 ps
+     - 4.7 ps
+     - +3.3 to +33.1 ps
+     - +24.7 to +45.6 ps
    * - 3
      - 7.5 ns
-     - 8501.8 ps
-     - 10.4 ps
-     - -32.4 to -4.1 ps
-     - +10.2 to +35.6 ps
+     - 8432.3 ps
+     - 40.0 ps
+     - +38.5 to +68.3 ps
+     - +48.2 to +69.1 ps
 
-All figures are from run t5. The flow report's figures count from the edge
+All figures are from run t8. The flow report's figures count from the edge
 of ``test_clk`` at its pin. At the fast corner the flow report puts the
-phases within 18.3, 19.8, 0.3 and 23.1 ps of their offsets. The flat
+phases within 47.3, 2.4, 24.3 and 47.8 ps of their offsets. The flat
 measurement covers 29,033 flops, every flop but the two divider flops, and
-its worst figure is 88.6 ps (phase 1, slow corner). Phases 1 to 3 arrive
-early at the slow corner, partly because their sources in the divider
-switch 43 to 62 ps before phase 0's.
+its worst figure is 129.7 ps (phase 0, slow corner). Phase 0 has the widest
+spread because it also clocks the top's 278 fabric registers, which the
+flow report places at 927.3 to 1023.5 ps against 886.0 ps for the mean of
+the top's core registers.
 
 Shift power and IR drop
 -----------------------
@@ -400,7 +386,7 @@ Power is taken at the typical corner and its 0.7 V supply. The top's
 analysis holds each partition at the partition's own shift load.
 
 ============================================ ============ ===========
-load (run p9 and t7 checks)                  partition    block
+load (run p9 and t8 checks)                  partition    block
 ============================================ ============ ===========
 standard cells                               3.173 mW     7.043 mW
 SRAMs, 0.2 mW each                           0.800 mW     0.800 mW
@@ -423,12 +409,12 @@ stricter than the specification's 3% at 1.25 times the load.
      - partition VSS
      - top VDD
      - top VSS
-   * - shift, 1.25 times the load (p9, t7 checks)
+   * - shift, 1.25 times the load (p9, t8 checks)
      - 0.154%
      - 0.154%
      - 0.392%
      - 0.493%
-   * - functional, at the load (p9, t7 sign-off)
+   * - functional, at the load (p9, t8 sign-off)
      - 0.296%
      - 0.293%
      - 0.945%
