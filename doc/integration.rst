@@ -10,10 +10,8 @@ given in the interface document, and shift and capture in the shift and
 capture guide.
 
 Figures measured on the layout name the run that made them. Run p9 is the
-partition's signed-off layout. Run t7 is the top's layout on it, whose whole
-sign-off run gave the clock, power and IR figures below, and run t8 is t7
-with its scan-enable trees repaired by the ECO, which is the layout handed
-over. The ECO changed no clock net and no supply.
+partition's signed-off layout, and run t8 is the top's signed-off layout on
+it. These are the layouts handed over.
 
 Clocks
 ------
@@ -56,10 +54,10 @@ same delay.
      - slow
      - typical
      - fast
-     - source (run t7)
+     - source (run t8)
    * - ``core_clk``, the top's registers
      - 817.9 ps
-     - 572.6 ps
+     - 572.5 ps
      - 433.5 ps
      - sign-off timing
    * - ``core_clk``, every flop of the hierarchy
@@ -69,25 +67,25 @@ same delay.
      - flat skew check, 28,755 flops
    * - ``fabric_clk``, the AHB-Lite slave
      - 709.6 ps
-     - 482.3 ps
+     - 482.2 ps
      - 354.7 ps
      - sign-off timing
    * - ``test_clk``, phase 0 registers
-     - 898.9 ps
-     - 623.3 ps
-     - 468.0 ps
+     - 898.5 ps
+     - 623.0 ps
+     - 467.8 ps
      - sign-off timing, shift mode
    * - ``test_clk``, ``test_phase0_out`` pin
-     - 549.4 ps
-     - 373.5 ps
-     - 278.1 ps
-     - sign-off timing, shift mode
+     - 594.8 ps
+     - \-
+     - 299.9 ps
+     - phase timing, shift mode
 
 Across the hierarchy the core clock reaches its flops within 63.1 ps at the
-slow corner and 47.4 ps at the fast one (run t7, flat skew check), against
-the specification's 100 ps. The flow's clock report of run t7 puts the
+slow corner and 47.4 ps at the fast one (run t8, flat skew check), against
+the specification's 100 ps. The flow's clock report of run t8 puts the
 core-clock registers between 778.0 and 829.6 ps at the slow corner and the
-AHB-Lite slave's between 679.1 and 775.3 ps.
+AHB-Lite slave's between 679.1 and 775.2 ps.
 
 Port budgets
 ------------
@@ -151,10 +149,10 @@ clocked this much after the block's clock pin:
 clock      slow             fast
 ========== ================ ================
 core_clk   813.6 ps         431.8 ps
-fabric_clk 705.8 ps         352.3 ps
+fabric_clk 705.7 ps         352.3 ps
 ========== ================ ================
 
-These figures come from the flat timing of run t7, which counts the budgets
+These figures come from the flat timing of run t8, which counts the budgets
 from them. Sign-off reads the partitions as blocks, so it counts the same
 budgets from the top's own registers, 817.9 ps and 433.5 ps for
 ``core_clk``. The two references lie within 4.3 ps of each other, and the
@@ -166,22 +164,22 @@ Flat timing
 Sign-off reads the partitions as blocks. The project's flat timing reads both
 levels' routed netlists with every partition's parasitics, and counts the
 budgets from the mean arrival over every register of the hierarchy. Every
-mode passes at both corners (run t7):
+mode passes at both corners (run t8):
 
 ======== ====== ============= ==============================
 mode     corner setup WNS     hold WNS
 ======== ====== ============= ==============================
 func     slow   30.3 ps       17.7 ps
 func     fast   275.7 ps      5.5 ps
-shift    slow   1536.8 ps     24.5 ps
+shift    slow   1536.7 ps     24.5 ps
 shift    fast   1926.5 ps     7.5 ps
-capture  slow   1536.8 ps     10.0 ps
+capture  slow   1536.7 ps     10.2 ps
 capture  fast   1926.5 ps     5.5 ps
 ======== ====== ============= ==============================
 
 The worst functional path runs from a partition's slice request register
 into a slice bank's SRAM address register, and the worst link input is
-``verdict1_ready`` at 31.7 ps. In run t5 the flat timing missed setup by
+``verdict1_ready`` at 31.2 ps. In run t5 the flat timing missed setup by
 9.3 ps at four descriptor inputs, whose hold padding the ECO after routing
 now trims wherever setup is under 20 ps.
 
@@ -272,8 +270,8 @@ the current into VDD, and the same current leaves by VSS.
 ============================================ ========== =========== ===========
 load                                         power      at the load 1.25 times
 ============================================ ========== =========== ===========
-functional, workload run (t7 sign-off)       136.1 mW   194 mA      243 mA
-shift (t7 checks)                            23.7 mW    33.9 mA     42.4 mA
+functional, workload run (t8 sign-off)       136.1 mW   194 mA      243 mA
+shift (t8 checks)                            23.7 mW    33.9 mA     42.4 mA
 ============================================ ========== =========== ===========
 
 The functional figure counts each of the 20 SRAMs at 5 mW, 100 mW in all,
@@ -302,7 +300,7 @@ to the chip and must be covered by the chip's own budget.
      - top VSS
      - partition VDD
      - partition VSS
-   * - functional (t7, p9 sign-off)
+   * - functional (t8, p9 sign-off)
      - 0.945%
      - 1.005%
      - 0.296%
