@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Miter preparation for the window proof"""
 
+import os
 import re
 import sys
 
@@ -100,6 +101,8 @@ def main():
     output = lines[:module_start[0] + 1]
     added = []
     registers = {}
+    next_state = {}
+    blocks = {}
     rewritten = 0
     serial = 0
     for number, (start, close) in enumerate(cells):
@@ -107,55 +110,56 @@ def main():
         output.extend(lines[previous_close + 1:start])
         if start in gate_cells:
             # drop the attribute lines that belonged to the gate
-            while output and output[-1].startswith("  attribute "):
+            while output and isinstance(output[-1], str) and output[-1].startswith("  attribute "):
                 output.pop()
             continue
         block = lines[start:close + 1]
         kind = block[0].split()[1]
-        if kind == "$dff":
-            pins = connections(start, close)
-            width = next(int(line.split()[2]) for line in block if line.startswith("    parameter \\WIDTH "))
-            registers[pins["Q"]] = width
-            if pins["CLK"] in gates:
-                gate = gates[pins["CLK"]]
-                serial += 1
-                enable = f"$gated_enable${serial}"
-                data = f"$gated_data${serial}"
-                added += [
-                    f"  wire {enable}",
-                    f"  wire width {width} {data}",
-                    f"  cell $or $gated_or${serial}",
-                    "    parameter \\A_SIGNED 0",
-                    "    parameter \\B_SIGNED 0",
-                    "    parameter \\A_WIDTH 1",
-                    "    parameter \\B_WIDTH 1",
-                    "    parameter \\Y_WIDTH 1",
-                    f"    connect \\A {gate['ENA']}",
-                    f"    connect \\B {gate['SE']}",
-                    f"    connect \\Y {enable}",
-                    "  end",
-                    f"  cell $mux $gated_hold${serial}",
-                    f"    parameter \\WIDTH {width}",
-                    f"    connect \\A {pins['Q']}",
-                    f"    connect \\B {pins['D']}",
-                    f"    connect \\S {enable}",
-                    f"    connect \\Y {data}",
-                    "  end",
-                ]
-                block = [line.replace(f"connect \\CLK {pins['CLK']}", f"connect \\CLK {gate['CLK']}")
-                         .replace(f"connect \\D {pins['D']}", f"connect \\D {data}")
-                         for line in block]
-                rewritten += 1
-        output.extend(block)
+        if kind != "$dff":
+            output.extend(block)
+            continue
+        pins = connections(start, close)
+        width = next(int(line.split()[2]) for line in block if line.startswith("    parameter \\WIDTH "))
+        registers[pins["Q"]] = width
+        next_state[pins["Q"]] = pins["D"]
+        if pins["CLK"] in gates:
+            gate = gates[pins["CLK"]]
+            serial += 1
+            enable = f"$gated_enable${serial}"
+            data = f"$gated_data${serial}"
+            added += [
+                f"  wire {enable}",
+                f"  wire width {width} {data}",
+                f"  cell $or $gated_or${serial}",
+                "    parameter \\A_SIGNED 0",
+                "    parameter \\B_SIGNED 0",
+                "    parameter \\A_WIDTH 1",
+                "    parameter \\B_WIDTH 1",
+                "    parameter \\Y_WIDTH 1",
+                f"    connect \\A {gate['ENA']}",
+                f"    connect \\B {gate['SE']}",
+                f"    connect \\Y {enable}",
+                "  end",
+                f"  cell $mux $gated_hold${serial}",
+                f"    parameter \\WIDTH {width}",
+                f"    connect \\A {pins['Q']}",
+                f"    connect \\B {pins['D']}",
+                f"    connect \\S {enable}",
+                f"    connect \\Y {data}",
+                "  end",
+            ]
+            block = [line.replace(f"connect \\CLK {pins['CLK']}", f"connect \\CLK {gate['CLK']}")
+                     .replace(f"connect \\D {pins['D']}", f"connect \\D {data}")
+                     for line in block]
+            next_state[pins["Q"]] = data
+            rewritten += 1
+        blocks[pins["Q"]] = block
+        output.append(("register", pins["Q"]))
     output.extend(lines[cells[-1][1] + 1:end])
     print(f"prepare: {rewritten} registers moved from gated clocks to enables")
 
-    # Tie the start state of the two copies
-    # Every reader of a mutated register sees the original register in the
-    # first cycle, so the two copies share one start state structurally.
-    pairs = 0
-    added += ["  wire $first_cycle", "  cell $initstate $first_cycle_cell", "    connect \\Y $first_cycle", "  end"]
-    renamed = {}
+    # Pair every mutated register with its original
+    partners = {}
     for name, width in sorted(registers.items()):
         if not name.startswith(MUTANT[1]):
             continue
@@ -165,61 +169,89 @@ def main():
             fail(f"no original register for {name}")
         if registers[partner] != width:
             fail(f"{name} and {partner} differ in width")
-        pairs += 1
-        renamed[name] = f"$held$" + str(pairs)
-        added += [
-            f"  wire width {width} $held${pairs}",
-            f"  cell $mux $start_select${pairs}",
-            f"    parameter \\WIDTH {width}",
-            f"    connect \\A $held${pairs}",
-            f"    connect \\B {partner}",
-            "    connect \\S $first_cycle",
-            f"    connect \\Y {name}",
-            "  end",
-        ]
-    # Hold every other pair equal at every step
-    # These assertions are part of the proof, so they are proved as well.
-    equal = 0
-    for name, width in sorted(registers.items()):
-        if not name.startswith(MUTANT[1]):
-            continue
-        prefix = MUTANT[0] if name.startswith(MUTANT[0]) else MUTANT[1]
-        local = name[len(prefix):]
+        partners[name] = (partner, name[len(prefix):])
+    originals = sum(1 for name in registers if name.startswith(ORIGINAL[1]))
+    if len(partners) != originals:
+        fail(f"{len(partners)} mutated registers against {originals} original ones")
+    found = {local for _, local in partners.values()}
+    missing = [name for name in may_differ if name not in found]
+    if missing:
+        fail(f"registers that may differ are not in the miter: {missing}")
+
+    # Share every register that must not differ
+    # The mutated copy reads the original register, and its own next state is
+    # asserted equal to the original's. By induction over the edges the two
+    # copies then agree in every such register, and the solver sees one copy
+    # of the state plus the registers that the mutation may change.
+    added += ["  wire $first_cycle", "  cell $initstate $first_cycle_cell", "    connect \\Y $first_cycle", "  end",
+              "  wire $after_first", "  cell $not $after_first_cell", "    parameter \\A_SIGNED 0",
+              "    parameter \\A_WIDTH 1", "    parameter \\Y_WIDTH 1", "    connect \\A $first_cycle",
+              "    connect \\Y $after_first", "  end"]
+    shared = set()
+    checks = []
+    for name, (partner, local) in sorted(partners.items()):
         if local in may_differ:
             continue
-        partner = ORIGINAL[MUTANT.index(prefix)] + local
-        equal += 1
+        shared.add(name)
+        number = len(shared)
+        checks.append(f"next_assert_{number} {local}")
+        width = registers[name]
         added += [
-            f"  wire $pair_equal${equal}",
-            f"  cell $eq $pair_compare${equal}",
+            f"  connect {name} {partner}",
+            f"  wire $next_equal${number}",
+            f"  cell $eq $next_compare${number}",
             "    parameter \\A_SIGNED 0",
             "    parameter \\B_SIGNED 0",
             f"    parameter \\A_WIDTH {width}",
             f"    parameter \\B_WIDTH {width}",
             "    parameter \\Y_WIDTH 1",
-            f"    connect \\A {partner}",
-            f"    connect \\B {name}",
-            f"    connect \\Y $pair_equal${equal}",
+            f"    connect \\A {next_state[partner]}",
+            f"    connect \\B {next_state[name]}",
+            f"    connect \\Y $next_equal${number}",
             "  end",
-            f"  cell $assert $pair_assert${equal}",
-            f"    connect \\A $pair_equal${equal}",
-            "    connect \\EN 1'1",
+            f"  cell $assert $next_assert${number}",
+            f"    connect \\A $next_equal${number}",
+            "    connect \\EN $after_first",
             "  end",
         ]
-    found = {name[len(MUTANT[0]):] for name in registers if name.startswith(MUTANT[0])}
-    found |= {name[len(MUTANT[1]):] for name in registers if name.startswith(MUTANT[1])}
-    missing = [name for name in may_differ if name not in found]
-    if missing:
-        fail(f"registers that may differ are not in the miter: {missing}")
-    print(f"prepare: {equal} register pairs held equal, {len(may_differ)} left to the miter's invariants")
+    with open(os.path.join(os.path.dirname(sys.argv[2]), "next_state.txt"), "w") as handle:
+        handle.write("\n".join(checks) + "\n")
+    print(f"prepare: {len(shared)} registers shared, each with its next state asserted equal")
 
-    originals = sum(1 for name in registers if name.startswith(ORIGINAL[1]))
-    if pairs != originals:
-        fail(f"{pairs} mutated registers against {originals} original ones")
-    output = [re.sub(r"^(    connect \\Q )(\S+)$",
-                     lambda match: match.group(1) + renamed.get(match.group(2), match.group(2)), line)
-              for line in output]
-    print(f"prepare: {pairs} register pairs start equal")
+    # Start the registers that may differ from the original's state
+    renamed = {}
+    for name, (partner, local) in sorted(partners.items()):
+        if name in shared:
+            continue
+        number = len(renamed) + 1
+        width = registers[name]
+        renamed[name] = f"$held${number}"
+        added += [
+            f"  wire width {width} $held${number}",
+            f"  cell $mux $start_select${number}",
+            f"    parameter \\WIDTH {width}",
+            f"    connect \\A $held${number}",
+            f"    connect \\B {partner}",
+            "    connect \\S $first_cycle",
+            f"    connect \\Y {name}",
+            "  end",
+        ]
+    print(f"prepare: {len(renamed)} registers left to the miter's invariants")
+
+    # Drop the shared copies and rename the held ones
+    text_lines = []
+    for item in output:
+        if isinstance(item, str):
+            text_lines.append(item)
+            continue
+        name = item[1]
+        if name in shared:
+            continue
+        for line in blocks[name]:
+            if name in renamed and line == f"    connect \\Q {name}":
+                line = f"    connect \\Q {renamed[name]}"
+            text_lines.append(line)
+    output = text_lines
 
     # Declare the new wires ahead of every use
     wires = [line for line in added if line.startswith("  wire ")]

@@ -1,7 +1,8 @@
-// Miter of the original and mutated window
+// Miter of the original and mutated window and commit
 
 module ure_window_miter #(
-  parameter int WINDOW = 12
+  parameter int WINDOW = 12,
+  parameter int LINKED = 11
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -113,7 +114,11 @@ module ure_window_miter #(
 
   // Start both copies from one state, in reset
   // Registers without a reset power up alike in both copies through the
-  // initial-state assumptions that the proof's preparation adds.
+  // start state that the proof's preparation ties. Every assertion is
+  // judged from the first edge on, which is a reset edge. Before it, a
+  // power-up commit select with several bits set lets a mutated commit fire
+  // where the original does not, and registers without a reset take
+  // different values. A start from zeros has no such select.
   logic started = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -280,88 +285,101 @@ module ure_window_miter #(
   // These hold from the first edge on, after the reset. Each is proved
   // together with the outputs.
   logic [WINDOW-1:0] select;
+  logic [3:0]        head;
   logic              linked_live;
   logic              prep_live;
 
   assign select = u_original.commit_select;
-  assign linked_live = u_original.entry_live[11];
-  assign prep_live = u_original.u_commit.prep_live;
+  assign head = u_original.g_original.u_commit.head_slot;
+  assign linked_live = u_original.entry_live[LINKED];
+  assign prep_live = u_original.g_original.u_commit.prep_live;
 
   always_comb begin
     if (started) begin
-      assert ((select != '0) && ((select & (select - 1'b1)) == '0));
+      assert (head < 4'(WINDOW));
+      assert (select == (WINDOW'(1) << head));
       assert (!u_original.intake_valid || u_original.slot_odd);
       assert (!u_original.read_valid || !u_original.slot_odd);
     end
   end
 
   // Bound the state that the mutation changes
-  // Entry 11 keeps a stale link to slot 10 only while it is free or is the
-  // oldest entry. Its base differs only while it is free or its counter read
-  // is due at the next edge, and a differing head is never committed.
+  // A link that only the mutant holds points at a slot that commits after
+  // the linked entry, or the entry is free. The entry's base differs only
+  // while it is free or its counter read is due at the next edge, and a
+  // differing head is never committed.
   logic [WINDOW-1:0] original_links;
   logic [WINDOW-1:0] mutant_links;
-  logic              link_differs;
+  logic [WINDOW-1:0] stale_links;
   logic              base_differs;
   logic              head_differs;
 
-  assign original_links = u_original.g_original.u_window.g_entry[11].older_group;
-  assign mutant_links = u_mutant.g_mutant.u_window.g_entry[11].older_group;
-  assign link_differs = original_links[10] != mutant_links[10];
-  assign base_differs = u_original.g_original.u_window.g_entry[11].group_base
-                        != u_mutant.g_mutant.u_window.g_entry[11].group_base;
-  assign head_differs = (u_original.u_commit.prep_group != u_mutant.u_commit.prep_group)
+  function automatic logic [3:0] age(input logic [3:0] slot, input logic [3:0] oldest);
+    age = (slot >= oldest) ? slot - oldest : slot + 4'(WINDOW) - oldest;
+  endfunction
+
+  assign original_links = u_original.g_original.u_window.g_entry[LINKED].older_group;
+  assign mutant_links = u_mutant.g_mutant.u_window.g_entry[LINKED].older_group;
+  assign stale_links = original_links ^ mutant_links;
+  assign base_differs = u_original.g_original.u_window.g_entry[LINKED].group_base
+                        != u_mutant.g_mutant.u_window.g_entry[LINKED].group_base;
+  assign head_differs = (u_original.g_original.u_commit.prep_group != u_mutant.g_mutant.u_commit.prep_group)
                         || (u_original.u_group_counter.advanced_count != u_mutant.u_group_counter.advanced_count);
 
   always_comb begin
-    assert ((original_links & ~WINDOW'(1 << 10)) == (mutant_links & ~WINDOW'(1 << 10)));
-    assert (!link_differs || !linked_live || select[11]);
-    assert (!base_differs || !linked_live || (u_original.read_valid && u_original.read_slot == 4'd11));
-    assert (!head_differs || !prep_live);
+    if (started) begin
+      for (int slot = 0; slot < WINDOW; slot++) begin
+        assert (!stale_links[slot] || !linked_live || age(4'(slot), head) > age(4'(LINKED), head));
+      end
+      assert (!base_differs || !linked_live || (u_original.read_valid && u_original.read_slot == 4'(LINKED)));
+      assert (!head_differs || !prep_live);
+    end
   end
 
   // Compare every output that leaves the set
   always_comb begin
-    assert (original_slot_odd == mutant_slot_odd);
-    assert (original_desc_ready == mutant_desc_ready);
-    assert (original_drained == mutant_drained);
-    assert (original_intake_valid == mutant_intake_valid);
-    assert (original_intake_descriptor == mutant_intake_descriptor);
-    assert (original_alloc_slot == mutant_alloc_slot);
-    assert (original_read_valid == mutant_read_valid);
-    assert (original_read_slot == mutant_read_slot);
-    assert (original_entry_live == mutant_entry_live);
-    assert (original_entry_gated == mutant_entry_gated);
-    assert (original_entry_known == mutant_entry_known);
-    assert (original_entry_forward == mutant_entry_forward);
-    assert (original_entry_possible == mutant_entry_possible);
-    assert (original_entry_length == mutant_entry_length);
-    assert (original_entry_slice == mutant_entry_slice);
-    assert (original_entry_session_index == mutant_entry_session_index);
-    assert (original_entry_group_index == mutant_entry_group_index);
-    assert (original_entry_flow_index == mutant_entry_flow_index);
-    assert (original_entry_tag == mutant_entry_tag);
-    assert (original_entry_older_session == mutant_entry_older_session);
-    assert (original_entry_flow == mutant_entry_flow);
-    assert (original_entry_session == mutant_entry_session);
-    assert (original_verdict_valid == mutant_verdict_valid);
-    assert (original_verdict_data == mutant_verdict_data);
-    assert (original_commit_fire == mutant_commit_fire);
-    assert (original_commit_forward == mutant_commit_forward);
-    assert (original_commit_select == mutant_commit_select);
-    assert (original_committed == mutant_committed);
-    assert (original_prep_flow == mutant_prep_flow);
-    assert (original_prep_session == mutant_prep_session);
-    assert (original_head_flow == mutant_head_flow);
-    assert (original_head_session == mutant_head_session);
-    assert (original_head_length == mutant_head_length);
-    assert (original_prep_flow_index == mutant_prep_flow_index);
-    assert (original_prep_group_index == mutant_prep_group_index);
-    assert (original_prep_session_index == mutant_prep_session_index);
-    assert (original_group_maintain_entry == mutant_group_maintain_entry);
-    assert (original_group_write_pending == mutant_group_write_pending);
-    assert (original_group_write_index == mutant_group_write_index);
-    assert (original_group_write_entry == mutant_group_write_entry);
+    if (started) begin
+      assert (original_slot_odd == mutant_slot_odd);
+      assert (original_desc_ready == mutant_desc_ready);
+      assert (original_drained == mutant_drained);
+      assert (original_intake_valid == mutant_intake_valid);
+      assert (original_intake_descriptor == mutant_intake_descriptor);
+      assert (original_alloc_slot == mutant_alloc_slot);
+      assert (original_read_valid == mutant_read_valid);
+      assert (original_read_slot == mutant_read_slot);
+      assert (original_entry_live == mutant_entry_live);
+      assert (original_entry_gated == mutant_entry_gated);
+      assert (original_entry_known == mutant_entry_known);
+      assert (original_entry_forward == mutant_entry_forward);
+      assert (original_entry_possible == mutant_entry_possible);
+      assert (original_entry_length == mutant_entry_length);
+      assert (original_entry_slice == mutant_entry_slice);
+      assert (original_entry_session_index == mutant_entry_session_index);
+      assert (original_entry_group_index == mutant_entry_group_index);
+      assert (original_entry_flow_index == mutant_entry_flow_index);
+      assert (original_entry_tag == mutant_entry_tag);
+      assert (original_entry_older_session == mutant_entry_older_session);
+      assert (original_entry_flow == mutant_entry_flow);
+      assert (original_entry_session == mutant_entry_session);
+      assert (original_verdict_valid == mutant_verdict_valid);
+      assert (original_verdict_data == mutant_verdict_data);
+      assert (original_commit_fire == mutant_commit_fire);
+      assert (original_commit_forward == mutant_commit_forward);
+      assert (original_commit_select == mutant_commit_select);
+      assert (original_committed == mutant_committed);
+      assert (original_prep_flow == mutant_prep_flow);
+      assert (original_prep_session == mutant_prep_session);
+      assert (original_head_flow == mutant_head_flow);
+      assert (original_head_session == mutant_head_session);
+      assert (original_head_length == mutant_head_length);
+      assert (original_prep_flow_index == mutant_prep_flow_index);
+      assert (original_prep_group_index == mutant_prep_group_index);
+      assert (original_prep_session_index == mutant_prep_session_index);
+      assert (original_group_maintain_entry == mutant_group_maintain_entry);
+      assert (original_group_write_pending == mutant_group_write_pending);
+      assert (original_group_write_index == mutant_group_write_index);
+      assert (original_group_write_entry == mutant_group_write_entry);
+    end
   end
 
 endmodule

@@ -118,7 +118,7 @@ module ure_window_set #(
     .drained           (drained)
   );
 
-  // Window, original or mutated
+  // Window and commit, original or mutated
   if (MUTANT) begin : g_mutant
     ure_part_window_mutant #(
       .WINDOW (WINDOW)
@@ -160,6 +160,46 @@ module ure_window_set #(
       .entry_flow          (entry_flow),
       .entry_group         (entry_group),
       .entry_session       (entry_session)
+    );
+
+    ure_part_commit_mutant #(
+      .WINDOW (WINDOW)
+    ) u_commit (
+      .clk                 (clk),
+      .rst_n               (rst_n),
+      .scan_en             (scan_en),
+      .slot_odd            (slot_odd),
+      .entry_live          (entry_live),
+      .entry_known         (entry_known),
+      .entry_forward       (entry_forward),
+      .entry_length        (entry_length),
+      .entry_tag           (entry_tag),
+      .entry_flow_index    (entry_flow_index),
+      .entry_group_index   (entry_group_index),
+      .entry_session_index (entry_session_index),
+      .entry_flow          (entry_flow),
+      .entry_group         (entry_group),
+      .entry_session       (entry_session),
+      .response_valid      (response_valid),
+      .response_slot       (response_slot),
+      .response_forward    (response_forward),
+      .verdict_ready       (verdict_ready),
+      .verdict_valid       (verdict_valid),
+      .verdict_data        (verdict_data),
+      .commit_fire         (commit_fire),
+      .commit_forward      (commit_forward),
+      .commit_select       (commit_select),
+      .committed           (committed),
+      .prep_flow           (prep_flow),
+      .prep_group          (prep_group),
+      .prep_session        (prep_session),
+      .head_flow           (head_flow),
+      .head_group          (head_group),
+      .head_session        (head_session),
+      .head_length         (head_length),
+      .prep_flow_index     (prep_flow_index),
+      .prep_group_index    (prep_group_index),
+      .prep_session_index  (prep_session_index)
     );
   end else begin : g_original
     ure_part_window #(
@@ -203,47 +243,47 @@ module ure_window_set #(
       .entry_group         (entry_group),
       .entry_session       (entry_session)
     );
-  end
 
-  ure_part_commit #(
-    .WINDOW (WINDOW)
-  ) u_commit (
-    .clk                 (clk),
-    .rst_n               (rst_n),
-    .scan_en             (scan_en),
-    .slot_odd            (slot_odd),
-    .entry_live          (entry_live),
-    .entry_known         (entry_known),
-    .entry_forward       (entry_forward),
-    .entry_length        (entry_length),
-    .entry_tag           (entry_tag),
-    .entry_flow_index    (entry_flow_index),
-    .entry_group_index   (entry_group_index),
-    .entry_session_index (entry_session_index),
-    .entry_flow          (entry_flow),
-    .entry_group         (entry_group),
-    .entry_session       (entry_session),
-    .response_valid      (response_valid),
-    .response_slot       (response_slot),
-    .response_forward    (response_forward),
-    .verdict_ready       (verdict_ready),
-    .verdict_valid       (verdict_valid),
-    .verdict_data        (verdict_data),
-    .commit_fire         (commit_fire),
-    .commit_forward      (commit_forward),
-    .commit_select       (commit_select),
-    .committed           (committed),
-    .prep_flow           (prep_flow),
-    .prep_group          (prep_group),
-    .prep_session        (prep_session),
-    .head_flow           (head_flow),
-    .head_group          (head_group),
-    .head_session        (head_session),
-    .head_length         (head_length),
-    .prep_flow_index     (prep_flow_index),
-    .prep_group_index    (prep_group_index),
-    .prep_session_index  (prep_session_index)
-  );
+    ure_part_commit #(
+      .WINDOW (WINDOW)
+    ) u_commit (
+      .clk                 (clk),
+      .rst_n               (rst_n),
+      .scan_en             (scan_en),
+      .slot_odd            (slot_odd),
+      .entry_live          (entry_live),
+      .entry_known         (entry_known),
+      .entry_forward       (entry_forward),
+      .entry_length        (entry_length),
+      .entry_tag           (entry_tag),
+      .entry_flow_index    (entry_flow_index),
+      .entry_group_index   (entry_group_index),
+      .entry_session_index (entry_session_index),
+      .entry_flow          (entry_flow),
+      .entry_group         (entry_group),
+      .entry_session       (entry_session),
+      .response_valid      (response_valid),
+      .response_slot       (response_slot),
+      .response_forward    (response_forward),
+      .verdict_ready       (verdict_ready),
+      .verdict_valid       (verdict_valid),
+      .verdict_data        (verdict_data),
+      .commit_fire         (commit_fire),
+      .commit_forward      (commit_forward),
+      .commit_select       (commit_select),
+      .committed           (committed),
+      .prep_flow           (prep_flow),
+      .prep_group          (prep_group),
+      .prep_session        (prep_session),
+      .head_flow           (head_flow),
+      .head_group          (head_group),
+      .head_session        (head_session),
+      .head_length         (head_length),
+      .prep_flow_index     (prep_flow_index),
+      .prep_group_index    (prep_group_index),
+      .prep_session_index  (prep_session_index)
+    );
+  end
 
   ure_part_counter #(
     .INDEX_BITS  (8),
