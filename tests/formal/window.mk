@@ -7,7 +7,7 @@ WINDOW_PROOF_INPUTS := tests/formal/window_proof.sh tests/formal/window_proof.sb
   rtl/ure_part_commit.sv rtl/ure_part_counter.sv
 
 # Surviving mutants, each proved to change no output
-WINDOW_MUTANTS := window_group_link_held window_group_links_kept commit_head_known_slot9
+WINDOW_MUTANTS := window_group_link_held window_group_links_kept_9 window_group_links_kept_6 commit_head_known_slot9
 
 # Faults that each proof must find from reset
 WINDOW_FAULTS := window_group_link_cleared commit_head_known_dropped
