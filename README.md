@@ -69,29 +69,77 @@ estimates.
 Known misses and weak points
 ----------------------------
 
-- Two mutants survive the sign-off command at each level (28 of 30 caught at
-  both, 18 and 20 of 20 in control, above the 85% and 70% bars). At the
-  partition (p9): an inverted bit 39 of the flow counter's count where a
-  maintenance write keeps it (`rtl/ure_part_counter.sv`), and one window
-  entry's same-group commit enable held at 0 (`rtl/ure_part_window.sv`,
-  `older_group`). At the top (t7): an inverted bit of the fold's saturation
-  constant and another `older_group` mutant of the window. A count near
-  2^48, or with bit 39 set, needs about 2^32 descriptors, and the sign-off
-  bench runs the kit's SRAM model, so none of its twelve runs reaches one.
-  `tests/run_bench.sh` has a thirteenth run, saturation, whose SRAM model
-  preloads counts near the top. It catches the inverted saturation constant,
-  which the partition's configuration plants as a fault
-  (`tests/cases/counter_saturation.patch`), and `make unit` covers the fold
-  near saturation. The `older_group` mutants rest on reasoning: a link left
-  set points at a slot whose new occupant commits after the entry, and a
-  snoop into a dead entry is overwritten by the counter read one edge after
-  its write. `make window-proof` checks that claim on a miter of the
-  original and the mutated window with the intake, commit and rating-group
-  counter, under reset in the first cycle, descriptors only at even edges
-  and functional mode. It has not finished: no difference within 6 cycles of
-  reset, and the induction step did not return within 15 minutes, so the
-  target fails as undecided. Its bad input (`tests/cases/window_group_link_cleared.patch`)
-  has not been seen to fail either.
+- Six mutants survive the sign-off command: four at the partition (p9: 28
+  of 30 caught, 18 of 20 in control) and two at the top (t8: 28 of 30, 20
+  of 20 in control), all above the 85% and 70% bars. Two of them need
+  counts that no descriptor run reaches: at the partition an inverted bit 39
+  of the flow counter's count where a maintenance write keeps it
+  (`rtl/ure_part_counter.sv`), and at the top an inverted bit of the fold's
+  saturation constant. A count near 2^48, or with bit 39 set, needs about
+  2^32 descriptors, and the sign-off bench runs the kit's SRAM model, so none
+  of its twelve runs reaches one. `tests/run_bench.sh` has a thirteenth run,
+  saturation, whose SRAM model preloads counts near the top. It catches the
+  inverted saturation constant, which the partition's configuration plants
+  as a fault (`tests/cases/counter_saturation.patch`), and `make unit`
+  covers the fold near saturation.
+
+- The other four survivors change no output, so no bench run can catch
+  them. `make window-proof` proves each one equivalent to the original
+  design (`tests/formal/`):
+
+  | run and mutant | change | patch in `tests/cases/` | proof |
+  |---|---|---|---|
+  | p9 #24 | entry 11 keeps its rating-group link to slot 10 through every commit (`rtl/ure_part_window.sv`) | `window_group_link_held.patch` | PASS, 11 s |
+  | p9 #109, control | entry 9 keeps every rating-group link through all commits | `window_group_links_kept_9.patch` | PASS, 15 s |
+  | t8 #29 | entry 6 of partition 3 keeps every rating-group link through all commits | `window_group_links_kept_6.patch` | PASS, 20 s |
+  | p9 #95, control | the oldest entry's known flag drops the slots below slot 9 (`rtl/ure_part_commit.sv`) | `commit_head_known_slot9.patch` | PASS, 11 s |
+
+  A link that is not cleared points at a slot whose next occupant commits
+  after the linked entry, so its only effect is a snoop into a free entry,
+  and the counter read one edge after the entry's next write overwrites
+  that base before the entry can be committed. The known flag is cut only
+  where more than one commit select bit is set, and the select is one-hot
+  from reset on. The sign-off command still counts all four as survivors,
+  because its own proof takes any inputs and gives up after about a minute.
+
+  The proof is a miter of the original and the mutated intake, window,
+  commit and rating-group counter, with the session gate, the other counter
+  levels and the slice responses as free inputs. Every register that the
+  patch does not name is shared by the two copies, and its next state is
+  asserted equal in both. The miter's invariants bound the named registers.
+  A stale link is allowed only to a slot younger than the linked entry, the
+  entry's base may differ only while it is free or its counter read is due,
+  and a differing head is never committed. Each proof is a 2-induction with
+  z3 and stops at 20 minutes, and an induction that fails or times out
+  fails the target. The proof assumes the following, so it does not cover
+  other conditions:
+
+  - reset at the first edge, with every assertion judged from that edge
+    on. A start from zeros is covered. From a power-up commit select with
+    several bits set, the mutated known flag (#95) can fire a commit in the
+    reset cycle that the original does not, and registers without a reset
+    then hold different values until their next write.
+  - descriptors only for even edges, as the descriptor path in the
+    interface description gives. Descriptors outside that protocol were
+    not tried.
+  - `scan_en` low, which is also how the sign-off command judges a clock
+    gate's test pin.
+
+  The times above are from one `make window-proof` on this machine beside
+  other runs. `make window-proof-bad-input` searches 40 cycles from reset
+  on two faults, with the same 20-minute limit, and expects a
+  counterexample for each. Both fail as they must. A link from entry 11 to
+  slot 10 that is cleared at every commit
+  (`window_group_link_cleared.patch`) fails at cycle 26 on the stale-link
+  invariant (255 s). A known flag of slot 0 that is ignored
+  (`commit_head_known_dropped.patch`) fails at cycle 5 on the next state of
+  the commit select, the head slot, the verdict, the committed flag and
+  entry 0's live flag (61 s). Two probes were run by hand and are not
+  targets. With the invariants taken out, the search finds the cleared link
+  in the rating-group counter's write entry at cycle 29, which is the count
+  written back. Without its list of registers that may differ, the held
+  link fails the induction on `u_window.g_entry[11].older_group`, so the
+  mutation is present in the miter.
 
 - The bench case fabric_settle has never been seen to fail. A slave that requests at once after a fabric reset
   (`tests/cases/slave_settle.patch`, a fault of the top's configuration)
@@ -203,6 +251,7 @@ and commit the views.
 | `make handoff`, `make handoff-check` | the hand-off views and their read-back |
 | `make bench` | every testbench run, outside the sign-off command |
 | `make xprop`, `make unit` | the four-state reset run, the gate's fold near saturation |
+| `make window-proof`, `make window-proof-bad-input` | the proofs that four surviving mutants change no output, and the search on two faults that must fail (neither runs in CI) |
 | `make scan-inputs`, `make scan-phases`, `make vt-share` | the scan-input trace, the stitching check against the phases, the threshold flavours |
 | `make pin-order`, `make pin-table PIN_TABLE_RUN=RUN` | the pin order against its generator, the integration guide's pin tables |
 | `make views`, `make views-top` | refresh the committed views from a build |
