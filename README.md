@@ -120,8 +120,11 @@ Known misses and weak points
     reset cycle that the original does not, and registers without a reset
     then hold different values until their next write.
   - descriptors only for even edges, as the descriptor path in the
-    interface description gives. Descriptors outside that protocol were
-    not tried.
+    interface description gives. This is needed. With descriptors at any
+    edge, a search on the held link of entry 11 finds the count written
+    back by the rating-group counter changed at cycle 27, after
+    descriptors at odd edges. Under any inputs, as the sign-off command's
+    proof takes them, that mutant is therefore not equivalent.
   - `scan_en` low, which is also how the sign-off command judges a clock
     gate's test pin.
 
@@ -140,6 +143,14 @@ Known misses and weak points
   written back. Without its list of registers that may differ, the held
   link fails the induction on `u_window.g_entry[11].older_group`, so the
   mutation is present in the miter.
+
+  No bench run was added or changed for these survivors. The mutants check
+  on this tree (`signoff run signoff/ure_partition.toml --only mutants
+  --out build/so_part_mut`, 594 s) drew the same 50 mutants as p9 and gave
+  the same figures, 28 of 30 and 18 of 20, with the same four survivors.
+  One mutant that p9 caught by a failing run was caught by a hung run
+  instead. The top's check was not run again, because neither its bench
+  nor its RTL changed.
 
 - The bench case fabric_settle has never been seen to fail. A slave that requests at once after a fabric reset
   (`tests/cases/slave_settle.patch`, a fault of the top's configuration)
