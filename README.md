@@ -107,24 +107,25 @@ Known misses and weak points
   levels and the slice responses as free inputs. Every register that the
   patch does not name is shared by the two copies, and its next state is
   asserted equal in both. The miter's invariants bound the named registers.
-  A stale link is allowed only to a slot younger than the linked entry, the
-  entry's base may differ only while it is free or its counter read is due,
-  and a differing head is never committed. Each proof is a 2-induction with
-  z3 and stops at 20 minutes, and an induction that fails or times out
-  fails the target. The proof assumes the following, so it does not cover
-  other conditions:
+  While the linked entry is live, a stale link may point only at a slot
+  younger than it. The entry's base may differ only while it is free or its
+  counter read is due, and a differing head is never committed. Each proof
+  is a 2-induction with z3 and stops at 20 minutes, and an induction that
+  fails or times out fails the target. The proof assumes the following, so
+  it does not cover other conditions:
 
   - reset at the first edge, with every assertion judged from that edge
     on. A start from zeros is covered. From a power-up commit select with
     several bits set, the mutated known flag (#95) can fire a commit in the
     reset cycle that the original does not, and registers without a reset
     then hold different values until their next write.
-  - descriptors only for even edges, as the descriptor path in the
-    interface description gives. This is needed. With descriptors at any
-    edge, a search on the held link of entry 11 finds the count written
-    back by the rating-group counter changed at cycle 27, after
-    descriptors at odd edges. Under any inputs, as the sign-off command's
-    proof takes them, that mutant is therefore not equivalent.
+  - descriptors only for even edges, as the descriptor path under
+    "Partition ports" in the Purslane-URE interface gives. This is needed.
+    With descriptors at any edge, a search on the held link of entry 11
+    finds the count written back by the rating-group counter changed at
+    cycle 27, after descriptors at odd edges. Under any inputs, as the
+    sign-off command's proof takes them, that mutant is therefore not
+    equivalent.
   - `scan_en` low, which is also how the sign-off command judges a clock
     gate's test pin.
 
@@ -137,8 +138,8 @@ Known misses and weak points
   invariant (255 s). A known flag of slot 0 that is ignored
   (`commit_head_known_dropped.patch`) fails at cycle 5 on the next state of
   the commit select, the head slot, the verdict, the committed flag and
-  entry 0's live flag (61 s). Two probes were run by hand and are not
-  targets. With the invariants taken out, the search finds the cleared link
+  entry 0's live flag (61 s). Two more probes were run by hand and are
+  not targets. With the invariants taken out, the search finds the cleared link
   in the rating-group counter's write entry at cycle 29, which is the count
   written back. Without its list of registers that may differ, the held
   link fails the induction on `u_window.g_entry[11].older_group`, so the
