@@ -182,7 +182,8 @@ def main():
     # The mutated copy reads the original register, and its own next state is
     # asserted equal to the original's. By induction over the edges the two
     # copies then agree in every such register, and the solver sees one copy
-    # of the state plus the registers that the mutation may change.
+    # of the state plus the registers that the mutation may change. The
+    # check starts after the first edge, as the miter's own assertions do.
     added += ["  wire $first_cycle", "  cell $initstate $first_cycle_cell", "    connect \\Y $first_cycle", "  end",
               "  wire $after_first", "  cell $not $after_first_cell", "    parameter \\A_SIGNED 0",
               "    parameter \\A_WIDTH 1", "    parameter \\Y_WIDTH 1", "    connect \\A $first_cycle",
@@ -240,6 +241,7 @@ def main():
 
     # Drop the shared copies and rename the held ones
     text_lines = []
+    held = 0
     for item in output:
         if isinstance(item, str):
             text_lines.append(item)
@@ -250,7 +252,10 @@ def main():
         for line in blocks[name]:
             if name in renamed and line == f"    connect \\Q {name}":
                 line = f"    connect \\Q {renamed[name]}"
+                held += 1
             text_lines.append(line)
+    if held != len(renamed):
+        fail(f"{held} of {len(renamed)} held registers renamed")
     output = text_lines
 
     # Declare the new wires ahead of every use

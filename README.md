@@ -89,10 +89,10 @@ Known misses and weak points
 
   | run and mutant | change | patch in `tests/cases/` | proof |
   |---|---|---|---|
-  | p9 #24 | entry 11 keeps its rating-group link to slot 10 through every commit (`rtl/ure_part_window.sv`) | `window_group_link_held.patch` | PASS, 11 s |
-  | p9 #109, control | entry 9 keeps every rating-group link through all commits | `window_group_links_kept_9.patch` | PASS, 15 s |
-  | t8 #29 | entry 6 of partition 3 keeps every rating-group link through all commits | `window_group_links_kept_6.patch` | PASS, 20 s |
-  | p9 #95, control | the oldest entry's known flag drops the slots below slot 9 (`rtl/ure_part_commit.sv`) | `commit_head_known_slot9.patch` | PASS, 11 s |
+  | p9 #24 | entry 11 keeps its rating-group link to slot 10 through every commit (`rtl/ure_part_window.sv`) | `window_group_link_held.patch` | PASS, 13 s |
+  | p9 #109, control | entry 9 keeps every rating-group link through all commits | `window_group_links_kept_9.patch` | PASS, 17 s |
+  | t8 #29 | entry 6 of partition 3 keeps every rating-group link through all commits | `window_group_links_kept_6.patch` | PASS, 26 s |
+  | p9 #95, control | the oldest entry's known flag drops the slots below slot 9 (`rtl/ure_part_commit.sv`) | `commit_head_known_slot9.patch` | PASS, 10 s |
 
   A link that is not cleared points at a slot whose next occupant commits
   after the linked entry, so its only effect is a snoop into a free entry,
@@ -135,10 +135,10 @@ Known misses and weak points
   counterexample for each. Both fail as they must. A link from entry 11 to
   slot 10 that is cleared at every commit
   (`window_group_link_cleared.patch`) fails at cycle 26 on the stale-link
-  invariant (255 s). A known flag of slot 0 that is ignored
+  invariant (322 s). A known flag of slot 0 that is ignored
   (`commit_head_known_dropped.patch`) fails at cycle 5 on the next state of
   the commit select, the head slot, the verdict, the committed flag and
-  entry 0's live flag (61 s). Two more probes were run by hand and are
+  entry 0's live flag (42 s). Two more probes were run by hand and are
   not targets. With the invariants taken out, the search finds the cleared link
   in the rating-group counter's write entry at cycle 29, which is the count
   written back. Without its list of registers that may differ, the held
