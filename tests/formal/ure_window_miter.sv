@@ -304,8 +304,8 @@ module ure_window_miter #(
   end
 
   // Bound the state that the mutation changes
-  // A link that only the mutant holds points at a slot that commits after
-  // the linked entry, or the entry is free. The entry's base differs only
+  // A link that the two copies hold differently points at a slot that
+  // commits after the linked entry, or the entry is free. Its base differs only
   // while it is free or its counter read is due at the next edge, and a
   // differing head is never committed.
   logic [WINDOW-1:0] original_links;

@@ -91,7 +91,7 @@ Known misses and weak points
   |---|---|---|---|
   | p9 #24 | entry 11 keeps its rating-group link to slot 10 through every commit (`rtl/ure_part_window.sv`) | `window_group_link_held.patch` | PASS, 13 s |
   | p9 #109, control | entry 9 keeps every rating-group link through all commits | `window_group_links_kept_9.patch` | PASS, 17 s |
-  | t8 #29 | entry 6 of partition 3 keeps every rating-group link through all commits | `window_group_links_kept_6.patch` | PASS, 26 s |
+  | t8 #29 | entry 6 of partition 3 keeps every rating-group link through all commits | `window_group_links_kept_6.patch` | PASS, 23 s |
   | p9 #95, control | the oldest entry's known flag drops the slots below slot 9 (`rtl/ure_part_commit.sv`) | `commit_head_known_slot9.patch` | PASS, 10 s |
 
   A link that is not cleared points at a slot whose next occupant commits
