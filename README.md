@@ -229,8 +229,8 @@ Needed tools
   (`signoff/ure_partition.toml`, `signoff/ure_top.toml`).
 - The synthesis, layout, simulation and equivalence tools named in
   `tools/README.rst`, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7
-  platform, OpenROAD, OpenSTA, Verilator, Yosys, SymbiYosys and KLayout as
-  installed on this machine.
+  platform, OpenROAD, OpenSTA, Verilator, Yosys, SymbiYosys with z3 and
+  KLayout as installed on this machine.
 - `rumur` (Debian package) for `make model` only, which does not run in CI.
 
 Building and testing
