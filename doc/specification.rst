@@ -9,10 +9,8 @@ verdict on its own stream, in arrival order. A descriptor is forwarded only
 when neither its session nor its slice is over threshold, and then all four
 counters move together. Otherwise none of them moves.
 
-The ports, the registers and the outcome wherever two requests meet are given
-in the interface document, which you should read alongside this one. This
-document explains how the block reaches those outcomes, how it is laid out,
-and the targets it is built to.
+Read this document alongside the interface document, which gives the ports,
+the registers and the outcome wherever two requests meet.
 
 The block is built in ASAP7 for a core clock of 1.06 GHz at the slow corner
 (SS, 0.63 V, 100 C). Figures marked as estimates are planning figures. The
@@ -118,11 +116,11 @@ edge that accepts the descriptor at the pin, and it is always odd.
 The ingress accepts a descriptor only in a cycle that lines it up with the
 read parity, and only when the partition can take it, so an accepted
 descriptor never waits in a queue. The verdict is registered at the pin at
-edge 13 and is first seen valid at edge 14. That is the round trip of 13
-cycles that the interface document gives for a free slice bank, against the
-specification's limit of 15. Each grant that a request loses at a contended
-bank adds two cycles, and a descriptor held at the session gate adds the time
-it waits there.
+edge 13 and is first seen valid at edge 14. This is the round trip of 13
+cycles that the interface document gives for a free slice bank, within the
+limit of 15. Each grant that a request loses at a contended bank adds two
+cycles, and a descriptor held at the session gate adds the time it waits
+there.
 
 In-flight window
 ----------------
@@ -137,23 +135,22 @@ of one descriptor every two cycles, a stream sustains
 
    \text{rate} = \min\left(\frac{W}{14},\ 0.5\right) \text{ descriptors per cycle.}
 
-W = 7 just reaches 0.5, but then any delay to a commit costs rate at once.
-With W = 8 an entry may stay up to 16 cycles with no loss, which absorbs one
-lost grant at a contended bank. The specification accepts a window of 6 to
-12. Below 7 the rate is lost. W = 6 gives 0.43 per stream and 1.71 per cycle
-for the block, against the workload target of 1.995. The window is therefore
-set between 8 and 12. Every entry adds a compare to the intake match, a
-length to the gate's carry-save fold and three 128-bit bases, so within that
-range the value is the one whose partition comes nearest the planned 24,000
-cells.
+The window may hold 6 to 12 entries, but below 7 the rate is lost. W = 6
+gives 0.43 per stream and 1.71 per cycle for the block, against the workload
+target of 1.995. W = 7 just reaches 0.5, but then any delay to a commit costs
+rate at once. With W = 8 an entry may stay up to 16 cycles with no loss,
+which absorbs one lost grant at a contended bank. The window is therefore set
+between 8 and 12. Every entry adds a compare to the intake match, a length to
+the gate's carry-save fold and three 128-bit bases, so within that range the
+value is the one whose partition comes nearest the estimated 24,000 cells.
 
 ``WINDOW`` is a parameter of ``ure_partition`` and stands at 12. Trial
-synthesis and placement at 8, 10 and 12 gave the counts in the window table
-of ``runs/``. At 12 the placed partition holds about 24,100 cells, the
-nearest to the plan, and still meets the clock after placement. With 12
-entries an entry may stay up to 24 cycles before the stream loses rate.
-The slot number on the slice request is 4 bits wide, which covers every
-value in the range.
+synthesis and placement at 8, 10 and 12 gave the cell counts in the window
+size record of ``runs/``. At 12 the placed partition holds about 24,100
+cells, the nearest to the estimate, and still meets the clock after
+placement. With 12 entries an entry may stay up to 24 cycles before the
+stream loses rate. The slot number on the slice request is 4 bits wide,
+which covers every value in the range.
 
 Predecessor links and forwarding
 --------------------------------
@@ -540,21 +537,21 @@ the top row under its clock pin. The band of SRAMs and their 2 um halo is
 86.13 um (319 rows) high and holds no rows, since rows in the channels would
 be under 14 um wide and get no tap.
 
-The width is the SRAM row: 4 x 16.72 + 2 x 12.5 = 91.88 um, 91.908 um in
-whole sites. The width that gives the smallest die solves
-4 w + 98 = 2.4 (86 + R / w + 25), where R is the row area, 98 um the west
-column, four channels and a bank column, and 25 um the strip, which for
-R of about 8,860 um2 is about 92 um.
+The partition is as wide as its SRAM row, 4 x 16.72 + 2 x 12.5 = 91.88 um,
+or 91.908 um in whole sites. The width w that gives the smallest die solves
+4 w + 98 = 2.4 (86 + R / w + 25). Here R is the row area, 98 um is the width
+of the west column, four channels and a bank column, and 25 um is the strip.
+For R of about 8,860 um2, w is about 92 um.
 
 The rows are sized from the synthesized netlist. Run p8's netlist holds
-22,171 cells of 3,694 um2, and scan adds 475 um2 for 6,520 flops. Tree,
-repair and hold buffers added 14% to that scan netlist in the routed
-partition (4,762 um2 against 4,169 um2 without taps, run p7), so the rows
-must hold 4,753 um2 and the taps at 54%, which gives 358 rows. One row fewer
-keeps the top within its area goal (below), so the partition has 357 rows
-of 91.908 um, 8,859 um2, under the SRAM band: 91.908 x 182.52 um. The routed
-partition of run p8 then holds 4,843 um2 of standard cells with taps, tree
-and buffers, 54.66% of its rows.
+22,171 cells of 3,694 um2, and scan adds 475 um2 for 6,520 flops. In the
+routed partition of run p7, tree, repair and hold buffers added 14% to that
+scan netlist (4,762 um2 against 4,169 um2 without taps). The rows must
+therefore hold 4,753 um2 and the taps at 54%, which takes 358 rows. One row
+fewer keeps the top within its area goal (below), so the partition has 357
+rows of 91.908 um (8,859 um2) under the SRAM band and measures 91.908 x
+182.52 um. The routed partition of run p8 then holds 4,843 um2 of standard
+cells with taps, tree and buffers, 54.66% of its rows.
 
 Utilization is the standard-cell area, taps, tree and buffers included and
 fill and decap excluded, over the area of the rows that remain after macro
@@ -631,10 +628,10 @@ top's own rails. Each partition has M1 and M2 rails and M5 and M6 straps over
 its SRAMs and rows, and its supply pins are its M6 straps. Sign-off feeds the
 top at the bump footprints, never along a whole M9 strap.
 
-The specification limits static IR drop to 3% per rail at 1.25 times the
-higher of two loads. Static drop is linear in the load, so 3% at 1.25 times
-the load is 3 / 1.25 = 2.4% at the load. The drops of the two levels add, and
-the limit is shared as 1.8% in the top and 0.6% in a partition. A partition's
+Static IR drop must stay within 3% per rail at 1.25 times the higher of two
+loads. Static drop is linear in the load, so 3% at 1.25 times the load is
+3 / 1.25 = 2.4% at the load. The drops of the two levels add, and the limit
+is shared as 1.8% in the top and 0.6% in a partition. A partition's
 straps are short and fed from above at every M7 crossing, while the top
 carries every partition's current from the bumps, so the top takes the
 larger share.
@@ -679,8 +676,8 @@ clock-to-output and setup (estimate), which leaves about 735 ps for the wire
 and its buffers. The budgets at the partition's ports are derived from this
 in the partition's own configuration.
 
-The top's port budgets count from the block's insertion delay: the mean
-clock arrival of each clock over every register of the hierarchy, the
+The top's port budgets count from the block's insertion delay, which is the
+mean clock arrival of each clock over every register of the hierarchy, the
 partitions' registers included. That is the arrival that the chip's clock
 tree must be balanced to, and the integration guide gives it for each
 corner. The flat timing of the whole hierarchy (``scripts/flat_timing.tcl``)
