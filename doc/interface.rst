@@ -1,10 +1,9 @@
 Purslane-URE interface
 ======================
 
-This document gives what you see at the ports of ``ure_top`` and of the
-hardened partition ``ure_partition``: the signals, the link protocols, the
-AHB-Lite registers, and the outcome wherever two requests can meet on one
-entry or resource. Times are in cycles of ``core_clk`` unless stated.
+You see Purslane-URE through the ports of ``ure_top``, and the top reaches
+each of its four partitions through the ports of the hardened partition
+``ure_partition``. Times are in cycles of ``core_clk`` unless stated.
 
 Top-level ports
 ---------------
@@ -137,8 +136,8 @@ Throughput and latency
 With ``verdict<k>_ready`` held high, the round trip from the edge that
 accepts a descriptor to the first edge at which its verdict is valid at the
 pin is 13 cycles when its slice bank is free and its session is decided at
-the gate. The specification's limit for this uncontended round trip is 15
-cycles. Bank contention and waits at the gate add to it. Each stream
+the gate. This uncontended round trip must not exceed 15 cycles. Bank
+contention and waits at the gate add to it. Each stream
 sustains one descriptor every two cycles when its session is decided at the
 gate (as it is for every session far from its threshold) and its slice bank
 is not contended, so the block sustains two descriptors per cycle when the
@@ -191,7 +190,7 @@ base         region                address fields
 0x08000      rating-group entries  stream 13:12, index 11:4, word 3:2
 0x0C000      session entries       stream 13:12, index 11:4, word 3:2
 0x10000      slice entries         index 13:4, word 3:2
-0x14000      status                word 3:2; addresses from 0x14010 are unmapped
+0x14000      status                word 3:2, and addresses from 0x14010 are unmapped
 ============ ===================== =====================================================
 
 Word n of an entry holds entry bits 32n+31:32n.
@@ -210,8 +209,9 @@ word 3
 other words      write  ERROR
 status word 0    read   bit 0 initialization done, bit 1 core reset seen
 status word 0    write  writing 1 to bit 1 clears it
-status word 1    read   timestamp bits 31:0; takes the whole timestamp into the snapshot
-status word 2    read   timestamp bits 47:32 from that snapshot
+status word 1    read   returns timestamp bits 31:0 and takes the whole timestamp into the
+                        snapshot
+status word 2    read   returns timestamp bits 47:32 from that snapshot
 status word 3    read   reads 0
 ================ ====== =========================================================================
 
@@ -269,15 +269,17 @@ Test mode
 
 With ``test_mode`` high, ``test_clk`` is divided into four 100 MHz phases,
 ``test_phase0`` to ``test_phase3``, each rising 2.5 ns after the one before.
-Phase 0 clocks the top's own registers and partition 0, phase k clocks
-partition k. ``test_phase0_out`` carries phase 0 to the tester. The divider
-is held cleared while ``test_mode`` is low, so phase 0 is the first to rise.
-The divider holds phases 2 and 3 high while it is cleared, so when
-``test_mode`` rises while ``core_clk`` is low, the clocks of partitions 2 and
-3 rise once at that moment. That edge comes before any shift and does no
-harm. ``scan_en`` may change only between a rising edge of phase 3 and the
-next rising edge of phase 0, so each capture pulses the phases in the order 0, 1,
-2, 3. Scan data is launched and captured 5 ns from the chain's own phase.
+Phase 0 clocks the top's own registers and partition 0, and phase k clocks
+partition k. ``test_phase0_out`` carries phase 0 to the tester. ``scan_en``
+may change only between a rising edge of phase 3 and the next rising edge of
+phase 0, so each capture pulses the phases in the order 0, 1, 2, 3. Scan data
+is launched and captured 5 ns from the chain's own phase.
+
+The divider is held cleared while ``test_mode`` is low, so phase 0 is the
+first to rise. The divider holds phases 2 and 3 high while it is cleared, so
+when ``test_mode`` rises while ``core_clk`` is low, the clocks of partitions 2
+and 3 rise once at that moment. That edge comes before any shift and does no
+harm.
 
 ======== ============== ==========
 mode     ``test_mode``  ``scan_en``
@@ -309,7 +311,7 @@ port                dir   width  description
 ``verdict_data``    out   32     verdict
 ``verdict_ready``   in    1      the top can take a verdict at the next even edge
 ``slreq_valid``     out   1      one-cycle pulse for each slice request, raised only at even edges
-``slreq_slice``     out   10     slice index; bits 1:0 select the bank
+``slreq_slice``     out   10     slice index, whose bits 1:0 select the bank
 ``slreq_length``    out   16     length
 ``slreq_slot``      out   4      window slot of the descriptor
 ``slreq_credit``    in    1      one request credit returned
@@ -324,7 +326,7 @@ port                dir   width  description
 ``mnt_threshold``   in    48     new threshold
 ``mnt_rvalid``      out   1      read data beat
 ``mnt_rdata``       out   32     read data, words 0 to 3 in four consecutive beats
-``mnt_done``        out   1      operation done; held until ``mnt_valid`` falls
+``mnt_done``        out   1      operation done, held until ``mnt_valid`` falls
 ``mnt_filter_hold`` in    1      empties the over-slice filter and keeps it disabled
 ``mnt_init_done``   out   1      the partition's SRAMs are initialized
 ``scan_en``         in    1      shift enable
