@@ -3,13 +3,13 @@ Purslane-URE design review
 
 The architecture was reviewed before any design work by reviewers who had no
 part in it and worked from the requirements and the architecture alone. They
-worked concrete cases through it step by step, covering the floorplan's areas
-and pin counts, timing budgets across the boundaries and corners, the clock
-and power plans and the design's own hazards, and they recomputed its budgets.
-Only faults that could be shown with a failing case were recorded. That
-review gave R1 to R12. A second reading of the revised architecture gave R13
-to R17. Every fault is fixed in the specification and the interface document
-as they stand.
+worked concrete cases through it step by step and recomputed its budgets.
+The cases took in the floorplan's areas and pin counts, the timing budgets
+across the boundaries and corners, the clock and power plans and the
+design's own hazards. Only faults that could be shown with a failing case
+were recorded. That review gave R1 to R12, and a second reading of the
+revised architecture gave R13 to R17. Every fault is fixed in the
+specification and the interface document as they stand.
 
 The last column names the model, testbench run or script that shows each
 fix. Testbench runs are those of ``tests/ure_tb.sv``. Every named run and
@@ -25,7 +25,7 @@ the protocol models were written, and was put through the same review.
      - failing case
      - severity
      - fix
-     - covered by
+     - shown by
    * - R1
      - One session at full rate, with every descriptor reading its counter
        from the SRAM. D0 commits at edge 12 and writes at edge 14, but D5
@@ -98,11 +98,12 @@ the protocol models were written, and was put through the same review.
      - SRAM clock pins hang on the register tree, and each SRAM's input
        registers sit beside its pins on the same leaf. Hold-buffer area is
        reported for each level after the tree and after routing.
-     - hold-buffer share script (``flow/scripts/hold_share.tcl``) after
-       clock tree synthesis and after routing, with the hold cells of every
-       mode counted together: after routing, partition 7.41% (run p9) and
-       top 5.65% (run t8, after the routed database's ECO), every hold
-       buffer RVT; the sign-off command's own count passes both levels
+     - The hold-buffer share script (``flow/scripts/hold_share.tcl``) runs
+       after clock tree synthesis and after routing, with the hold cells of
+       every mode counted together. After routing the share is 7.41% in the
+       partition (run p9) and 5.65% in the top (run t8, after the routed
+       database's ECO), and every hold buffer is RVT. The sign-off command's
+       own count passes both levels.
    * - R8
      - Domains 1 to 3 each drive one partition clock pin, 390 um from the
        root for ``u_part3``. With 180 ps of wire and 250 to 300 ps inside the
@@ -113,14 +114,14 @@ the protocol models were written, and was put through the same review.
      - Every domain is built to one target latency that counts the
        partitions' insertion delay from their timing views, and the shorter
        domains are padded. Skew is measured right after the tree.
-     - the top flow's clock report after the tree and after routing: core
-       skew across the hierarchy 55.1 ps slow and 42.6 ps fast after the
-       tree, 51.5 ps and 34.8 ps after routing, phases within 98.2 ps of
-       their offsets (run t7). The project's ``scripts/clock_skew.tcl`` on
-       the routed hierarchy, read flat with each partition's parasitics:
-       core skew 63.1 ps slow and 47.4 ps fast over 28,755 flops, 26,080 of
-       them inside the partitions; each phase within 129.7 ps (slow) and
-       69.1 ps (fast) of its offset (run t7)
+     - In the top flow's clock report of run t7, the core skew across the
+       hierarchy is 55.1 ps slow and 42.6 ps fast after the tree and
+       51.5 ps and 34.8 ps after routing, with the phases within 98.2 ps of
+       their offsets. The project's ``scripts/clock_skew.tcl`` reads the
+       routed hierarchy of run t7 flat with each partition's parasitics. It
+       gives a core skew of 63.1 ps slow and 47.4 ps fast over 28,755
+       flops, 26,080 of them inside the partitions, and puts each phase
+       within 129.7 ps (slow) and 69.1 ps (fast) of its offset.
    * - R9
      - A fabric reset during a read drops the request. The next transfer
        raises it again before the core has finished the first, the core's
@@ -144,12 +145,12 @@ the protocol models were written, and was put through the same review.
      - major
      - The counter is held cleared while ``test_mode`` is low, so phase 0
        always pulses first.
-     - four-state simulation of test-mode entry (``make xprop``), and the
-       scan shift simulation of the routed netlists (``make scan-shift``),
-       which raises test_mode and scan_en together, checks the order of the
-       four phases, and flushes every chain: 8 of 8
-       partition chains and 40 of 40 block chains pass, with the phases in
-       order (run t5)
+     - The four-state simulation of test-mode entry (``make xprop``) and
+       the scan shift simulation of the routed netlists (``make
+       scan-shift``). The shift simulation raises ``test_mode`` and
+       ``scan_en`` together, checks the order of the four phases and flushes
+       every chain. In run t5, 8 of 8 partition chains and 40 of 40 block
+       chains pass, with the phases in order.
    * - R11
      - Slice over threshold, session just below its own. A passes the gate
        and is dropped by its slice, B waits for A's verdict and C for B's, so
@@ -169,10 +170,10 @@ the protocol models were written, and was put through the same review.
      - major
      - The gate's prefix adder is 49 bits wide, and its carry out counts as
        over.
-     - ``make unit`` (the fold alone: the review's case must carry out of
-       48 bits, and 40,000 random operand sets must equal the plain sum).
-       No descriptor run can bring a session near saturation, since the
-       count can only be cleared, so no testbench run covers it
+     - ``make unit``, which tests the fold alone. The review's case must
+       carry out of 48 bits, and 40,000 random operand sets must equal the
+       plain sum. No descriptor run can bring a session near saturation,
+       since the count can only be cleared, so no testbench run tests it.
    * - R13
      - A slice is over and sits in partition 1's filter. Software clears the
        slice, and every filter is emptied. A response that the bank sent
@@ -212,8 +213,8 @@ the protocol models were written, and was put through the same review.
        the slice, so one descriptor could get verdict bits 0b110 on one
        stream and 0b010 on another, which no reference model could predict.
      - minor
-     - Fixed in the specification. Bit 1 is computed at commit from the
-       session's final base, and bit 2 is 0 whenever bit 1 is 1.
+     - Bit 1 is computed at commit from the session's final base, and bit
+       2 is 0 whenever bit 1 is 1.
      - ``threshold`` (session and slice both over, verdicts compared with
        the reference model)
    * - R17

@@ -34,7 +34,8 @@ Purslane-URE documents
      - test mode, scan chains, shift timing and shift power
    * - design review
      - ``design_review.rst``
-     - faults found in the architecture, their fixes and coverage
+     - faults found in the architecture, their fixes and the checks that
+       show them
    * - protocol models
      - ``model.rst``
      - the Murphi models, their results and counterexamples
