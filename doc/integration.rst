@@ -82,8 +82,8 @@ same delay.
      - phase timing, shift mode
 
 Across the hierarchy the core clock reaches its flops within 63.1 ps at the
-slow corner and 47.4 ps at the fast one (run t8, flat skew check), against
-the specification's 100 ps. The flow's clock report of run t8 puts the
+slow corner and 47.4 ps at the fast one (run t8, flat skew check), inside
+the 100 ps limit. The flow's clock report of run t8 puts the
 core-clock registers between 778.0 and 829.6 ps at the slow corner and the
 AHB-Lite slave's between 679.1 and 775.2 ps.
 
@@ -133,7 +133,7 @@ registers. The constraints choose it with the sign-off command's helper
      - shift, capture
 
 The constraints drive every input from a ``BUFx2_ASAP7_75t_R`` and load every
-output with 10 fF, the link outputs with 5 fF. The reset pins are asserted
+output with 10 fF, and the link outputs with 5 fF. The reset pins are asserted
 without a clock and released through synchronizers, so they have no budget.
 Their delay to the first synchronizer stage is bounded to 943 ps in
 functional mode and 10 ns in test mode, and their hold is not checked. The
@@ -283,11 +283,10 @@ functional current is about 9.7 mA a bump.
 IR drop
 ~~~~~~~
 
-The specification limits static IR drop to 3% per rail at 1.25 times the
-higher of the functional and shift loads. Static drop is linear in the load,
-so this is 2.4% at the load. The drops of the two levels add, and the
-specification shares the 2.4% as 1.8% in the top and 0.6% in a partition.
-That split gives the whole budget to the block, from its bumps to its
+Static IR drop must stay within 3% per rail at 1.25 times the higher of the
+functional and shift loads. Static drop is linear in the load, so this is
+2.4% at the load. The drops of the two levels add, and the 2.4% is shared as
+1.8% in the top and 0.6% in a partition. That split gives the whole budget to the block, from its bumps to its
 cells, and leaves none of it to the chip. Any drop above the bumps belongs
 to the chip and must be covered by the chip's own budget.
 
@@ -428,7 +427,8 @@ South edge
 The south pin order is written from the classifier's port list at RTL freeze
 and is handed over with the block. Both blocks use the same order, so the
 abutting pins meet without routing between them. The block meets the
-classifier at 380 ps each way, as the specification's target table gives.
+classifier at 380 ps each way, as the Targets section of the specification
+gives.
 
 The classifier orders its ports field by field. Within a field, every bit
 is bit-sliced across the four streams, stream 0 to stream 3 side by side,
