@@ -6,9 +6,9 @@ shift phases. A two-flop Johnson counter divides ``test_clk`` (2.5 ns) into
 ``test_phase0`` to ``test_phase3``, each with a 10 ns period and each rising
 2.5 ns after the one before. Phase 0 clocks the top's own registers, the
 AHB-Lite slave and ``u_part0``. Phase k clocks ``u_part<k>``. The stagger
-spreads the shift current over the phase period, and it is the reason why
-every chain stays on one phase. This guide is for the test and power
-engineers who integrate the block. Every figure comes from the handed-over
+spreads the shift current over the phase period, and every chain stays on
+one phase because of it. This guide is for the test and power engineers who
+integrate the block. Every figure comes from the handed-over
 layouts, run p9 of the partition and run t8 of the top. The sign-off
 figures are from their sign-off runs, and the others from the project's
 checks on the same two layouts.
@@ -129,17 +129,17 @@ the mean arrival of phase 0 at its registers, not from the pin. The
 forwarded phase leaves the block earlier than phase 0 reaches its
 registers, so your strobe must allow for the difference.
 
-========== ============================== ============================ ==========
-corner     ``test_phase0_out`` at the pin phase 0 at its registers, mean difference
-========== ============================== ============================ ==========
-slow       594.8 ps                       892.2 ps                     297.4 ps
-fast       299.9 ps                       457.2 ps                     157.3 ps
-========== ============================== ============================ ==========
+========== =============================== =============================== ==========
+corner     ``test_phase0_out`` at the pin  phase 0 at its registers, mean  difference
+========== =============================== =============================== ==========
+slow       594.8 ps                        892.2 ps                        297.4 ps
+fast       299.9 ps                        457.2 ps                        157.3 ps
+========== =============================== =============================== ==========
 
 Both columns count from the edge of ``test_clk`` at its pin. They come from
-``make phase-timing`` in shift mode on run t8, which reads both levels flat
-(the mean covers the 9,473 flops of phase 0, those of ``u_part0``
-included). In capture mode the mean is 1.3 ps later at the slow corner and
+``make phase-timing`` in shift mode on run t8, which reads both levels flat,
+so the mean includes the 9,473 flops of phase 0, those of ``u_part0`` among
+them. In capture mode the mean is 1.3 ps later at the slow corner and
 0.5 ps later at the fast one.
 
 Scan chains
@@ -175,8 +175,8 @@ chains run straight from the top's pins to its own.
      - \-
      - t8
 
-The specification asks for balance within 5% at each level. The longest
-chain sets the shift time, so one load or unload takes 815 phase periods,
+Each level must be balanced within 5%. The longest chain sets the shift
+time, so one load or unload takes 815 phase periods,
 8.15 us at 100 MHz.
 
 Every scan flop of the kit drives its chain from its inverted output. A
@@ -371,7 +371,7 @@ phase 0.
 All figures are from run t8. The flow report's figures count from the edge
 of ``test_clk`` at its pin. At the fast corner the flow report puts the
 phases within 47.3, 2.4, 24.3 and 47.8 ps of their offsets. The flat
-measurement covers 29,033 flops, every flop but the two divider flops, and
+measurement includes 29,033 flops, every flop but the two divider flops, and
 its worst figure is 129.7 ps (phase 0, slow corner). Phase 0 has the widest
 spread because it also clocks the top's 278 fabric registers, which the
 flow report places at 927.3 to 1023.5 ps against 886.0 ps for the mean of
@@ -381,7 +381,8 @@ Shift power and IR drop
 -----------------------
 
 The shift load is every flop output toggling in half the cycles of its
-phase, at 100 MHz, with each SRAM at 0.2 mW as the specification gives.
+phase, at 100 MHz, with each SRAM at 0.2 mW as the Power section of the
+specification gives.
 Power is taken at the typical corner and its 0.7 V supply. The top's
 analysis holds each partition at the partition's own shift load.
 
@@ -398,7 +399,7 @@ load                                         3.973 mW     23.735 mW
 The drop is linear in the load, so the drop at 1.25 times the load is the
 analysed drop times 1.25. The project's script compares that figure with
 the share of each level at the load (1.8% top, 0.6% partition), which is
-stricter than the specification's 3% at 1.25 times the load.
+stricter than the limit of 3% at 1.25 times the load.
 
 .. list-table::
    :header-rows: 1
@@ -425,8 +426,8 @@ stricter than the specification's 3% at 1.25 times the load.
      - 1.8%
      - 1.8%
 
-The functional figures count each SRAM at 5 mW, as the specification gives,
-over the workload's full-rate window. The functional drop is the higher of
+The functional figures count each SRAM at 5 mW, as the Power section of the
+specification gives, over the workload's full-rate window. The functional drop is the higher of
 the two loads at both levels, so shift does not set the grid.
 
 What was not run
