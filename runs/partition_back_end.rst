@@ -57,8 +57,8 @@ power, workload          \-                     17.8 mW
 
 The hold-buffer share was 5.76% after the tree and 7.33% after routing
 (5,745 buffers, 350.8 of 4,785 um2). The flow's setup is 11 to 20 ps more
-pessimistic than sign-off's, and its hold within 1 ps; the cause of the
-setup difference was not found.
+pessimistic than sign-off's, and its hold is within 1 ps of sign-off's. The
+cause of the setup difference was not found.
 
 The sign-off verdict was:
 
@@ -68,18 +68,26 @@ The sign-off verdict was:
    not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 ``record`` was open only because ``runs/signoff.csv`` had no row for the
-partition. The run with ``--record`` that wrote it is described in the
-README of this folder.
+partition. The Runs overview of this folder describes the run with
+``--record`` that wrote it.
 
-The project's own scripts on the routed partition: the scan shift
-simulation passes eight chains of 815 flops; flat timing in every mode at
-both corners agrees with the figures above; core skew is 28.3 ps at the slow
-corner and 25.4 ps at the fast one; the shift-mode drop at 1.25 times the
-load is 0.16% on VDD and 0.19% on VSS.
+The project's own scripts on the routed partition gave these results:
 
-Open: 18 hold buffers are LVT, because the setup repair fixes some hold on
-its way with buffers of any flavour. The 85 um wire to each SRAM clock pin
-has about 46 ps of delay and 105 ps of slew at the fast corner, because the
-router did not keep the double-width rule on it. Sign-off does not judge
+======================== ===================================================
+check                    result
+======================== ===================================================
+scan shift simulation    eight chains of 815 flops pass
+flat timing              every mode at both corners agrees with the figures
+                         above
+core skew                28.3 ps slow, 25.4 ps fast
+shift-mode drop          0.16% on VDD and 0.19% on VSS at 1.25 times the
+                         load
+======================== ===================================================
+
+Two points remain open. In this run 18 hold buffers are LVT, because the
+setup repair fixes some hold on its way with buffers of any flavour. The
+85 um wire to each SRAM clock pin has about 46 ps of delay and 105 ps of
+slew at the fast corner, because the router did not keep the double-width
+rule on it. Sign-off does not judge
 slew at a macro's clock pin, and the flow's hold repair keeps 20 ps of extra
 margin there.

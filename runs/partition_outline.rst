@@ -34,7 +34,7 @@ The die is 13% smaller. The partition's placed WNS went from +95.4 to
 come. The channels hold no rows, since rows under 14 um beside a macro get
 no tap.
 
-The plan's estimate was a 433 x 181 um die with an 80 x 156 um partition. Its
-own figure of 3,350 um2 of cells needs 77.5 um of rows below the 86 um SRAM
-band, so 156 um could not hold it. The measured partition holds 4,380 um2 of
+The planning estimate was a 433 x 181 um die with an 80 x 156 um partition.
+Its own figure of 3,350 um2 of cells needs 77.5 um of rows below the 86 um
+SRAM band, so 156 um could not hold it. The measured partition holds 4,380 um2 of
 cells with taps at placement.

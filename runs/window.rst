@@ -2,7 +2,7 @@ Window size
 ===========
 
 The in-flight window (``WINDOW``) moves the partition's size more than any
-other parameter. The plan puts the partition at about 24,000 cells, and the
+other parameter. The partition is estimated at about 24,000 cells, and the
 window may be set anywhere from 8 to 12 without losing the sustained rate.
 Each size was synthesized and placed with the partition flow of that commit
 (``make partition-check`` in a copy of the tree with the parameter changed),
@@ -27,6 +27,6 @@ carry-save fold and three 128-bit bases, about 1,200 cells. The gate fold
 grows one carry-save level deeper from 8 to 12 lengths, which costs about
 20 ps of slack.
 
-WINDOW 12 comes nearest the planned 24,000 cells and meets the clock after
+WINDOW 12 comes nearest the estimated 24,000 cells and meets the clock after
 placement, so it was chosen. It also lets an entry stay 24 cycles before its
 stream loses rate, against 16 at 8.
