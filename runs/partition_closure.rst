@@ -20,8 +20,8 @@ and the extra 20 ps of hold uncertainty that the long wire needed at the
 SRAM inputs is gone. A BUFx4f (p7, p8) still gave 77.7 ps at the slow
 corner, so p9 drives the pin from a BUFx12f.
 
-From a timing session on each run's routed database, functional mode, each
-corner alone:
+The figures below come from a timing session on each run's routed database
+in functional mode, with each corner in a session of its own.
 
 ======================================= ================= ================= =================
 figure                                  p6                p8 (BUFx4f)       p9 (BUFx12f)
@@ -42,8 +42,9 @@ Utilization
 p6's outline took the tree and repair as 10% of the scan netlist, and the
 routed partition held 4,785 um2 of cells over 8,611 um2 of rows, 55.6%
 (55.71% in p7 with taps counted). ``scripts/check_utilization.tcl`` now
-measures the routed partition by the specification's definition and holds it
-within one point of 54%. It fails on the placed partition of the same run:
+measures the routed partition by the definition in the Floorplan section of
+the specification and holds it within one point of 54%. It fails on the
+placed partition of the same run:
 
 .. code-block:: text
 

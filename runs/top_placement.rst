@@ -17,7 +17,7 @@ The chains were cut from one west-to-east snake, so the eastern chains ended
 430 um from their pins on the west edge, and the SDC gave the idle scan
 ports the 380 ps budget of the south links.
 
-Fix: the stitching deals the snake out to the eight chains in turn, and each
+The stitching now deals the snake out to the eight chains in turn, and each
 chain runs east through every other flop and returns west through the rest,
 so both ends of every top chain sit by the west edge.
 
@@ -35,14 +35,16 @@ fabric clock:
 The placer had put the slave's read-data registers next to the partitions
 and banks whose data they take, far from their pins on the west edge.
 
-Fixes: the slave's registers are fenced into the 12 um west column, as the
-floorplan plan has it. The partitions' chains end at their own south pins,
-up to 450 um from the west edge, and the scan pins are idle in functional
-mode, so their functional budget is now 100 ps outside (the tester uses them
-only in shift and capture, with the locked 5 ns).
+The slave's registers are now fenced into the 12 um west column, where the
+floorplan places them. The partitions' chains end at their own south pins,
+up to 450 um from the west edge. The scan pins are idle in functional mode,
+so their functional budget is now 100 ps outside. The tester uses them only
+in shift and capture, with the locked 5 ns.
 
 Run t3
 ------
+
+Run t3 missed the core clock by 7.8 ps:
 
 .. code-block:: text
 
