@@ -48,7 +48,7 @@ It failed:
 HTRANS bit 0 is not needed, since NONSEQ and SEQ are served alike, so it is
 now listed under ``[[allow]]`` with that reason. The setup miss is the
 verdict ready pin of stream 2, which feeds the skid buffer's count in the
-same cycle and meets its 380 ps budget only with a short wire: the fix is to
+same cycle and meets its 380 ps budget only with a short wire. The fix is to
 take the count's next state from registered terms only. The slew miss is on
 the slave's request registers behind its field clock gate, whose branch the
 tree builder left without buffers. Both are open, in ``signoff/pending``.

@@ -10,23 +10,39 @@ and bench.
 Changes from t4
 ---------------
 
-- RTL: the verdict skid buffer's count, write pointer and pin load are
-  formed from registers and the partition's valid, and the ready pin only
-  selects between them. The module is register for register equivalent to
-  the one it replaces (Yosys ``equiv_make``, ``equiv_simple -seq 2``,
-  ``equiv_induct``: 138 of 138 equivalence cells proven).
-- Clock tree: the search that pulls clock buffers into the AHB-Lite slave's
-  fence now passes through clock gates and repeats until nothing moves; 42
-  buffers were pulled, against 9 in t4, the field gate's branch among them.
-- Pins: the south edge follows ``constraints/ure_top_pin_order.txt``,
-  written by ``scripts/pin_order.py``.
-- Partition views: only the M5 obstruction, the one across the pins' foot,
-  is clipped to the outline. Clipped on every layer, the top's sign-off
-  found an M3.S.6 corner-to-corner marker 25 nm below u_part0's corner.
-- Functional SDC: the partitions' scan inputs are also named with
-  ``-through`` in the idle-scan exception, so that flat timing, which sees
-  them as hierarchical pins, applies it.
-- ECO: three rounds on the filled database (``flow/scripts/top_eco_*.tcl``).
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - area
+     - change
+   * - RTL
+     - The verdict skid buffer's count, write pointer and pin load are
+       formed from registers and the partition's valid, and the ready pin
+       only selects between them. The module is register for register
+       equivalent to the one it replaces. Yosys (``equiv_make``,
+       ``equiv_simple -seq 2`` and ``equiv_induct``) proves 138 of 138
+       equivalence cells.
+   * - clock tree
+     - The search that pulls clock buffers into the AHB-Lite slave's fence
+       now passes through clock gates and repeats until nothing moves. It
+       pulled 42 buffers, against 9 in t4, the field gate's branch among
+       them.
+   * - pins
+     - The south edge follows ``constraints/ure_top_pin_order.txt``, written
+       by ``scripts/pin_order.py``.
+   * - partition views
+     - Only the M5 obstruction, the one across the pins' foot, is clipped to
+       the outline. With the obstructions clipped on every layer, the top's
+       sign-off found an M3.S.6 corner-to-corner marker 25 nm below
+       u_part0's corner.
+   * - functional SDC
+     - The partitions' scan inputs are also named with ``-through`` in the
+       idle-scan exception, so that flat timing, which sees them as
+       hierarchical pins, applies it.
+   * - ECO
+     - Three rounds run on the filled database
+       (``flow/scripts/top_eco_*.tcl``).
 
 ECO
 ---
@@ -56,8 +72,8 @@ are clocked 110 ps before their reference register at the slow corner and
 50 ps after it at the fast one, and with the padding they kept up to 102 ps
 of hold slack at the fast corner.
 
-The flow's final timing after the ECO, each mode and corner in a session of
-its own:
+The flow's final timing after the ECO, with each mode and corner in a
+session of its own, was:
 
 .. code-block:: text
 
@@ -68,8 +84,8 @@ its own:
 Clock trees
 -----------
 
-From the flow's clock report after routing, each mode and corner in a
-session of its own:
+The flow's clock report after routing, with each mode and corner in a
+session of its own, gave:
 
 .. code-block:: text
 
@@ -86,7 +102,7 @@ together (``flow/scripts/hold_share.tcl``).
 Sign-off
 --------
 
-``signoff run signoff/ure_top.toml --record`` on this layout:
+``signoff run signoff/ure_top.toml --record`` on this layout gave:
 
 .. code-block:: text
 
@@ -98,24 +114,26 @@ Sign-off
    lvs      7 of 7 items
    mutants  28 of 30 caught, control 20 of 20
 
-Earlier whole runs on the way there: the first, on the layout whose
-partition obstructions were clipped on every layer, was stopped after its
-slack and clocks checks showed the setup and slew rows of
+Earlier whole runs stopped or failed on the way. The first, on the layout
+whose partition obstructions were clipped on every layer, was stopped after
+its slack and clocks checks showed the setup and slew rows of
 ``signoff/pending`` no longer failing. Its rerun failed on one M3.S.6
 corner-to-corner marker 25 nm below u_part0's corner, and on ``levels``,
-because the partition's passing run predated the top's RTL change; the
-partition's whole run was repeated (p6, SIGNOFF PASS). A run on the next
-layout was stopped once its first checks had reported two AHB-Lite data
-inputs over the 320 ps slew limit (332.5 and 326.3 ps) and a chain ending
-on the slave's snapshot register, unlisted as a crossing to its idle scan
-output; the ECO's buffer moves and the crossing entry answered them.
+because the partition's passing run predated the top's RTL change. The
+partition's whole run was therefore repeated (p6, SIGNOFF PASS).
+
+A run on the next layout was stopped once its first checks had reported two
+AHB-Lite data inputs over the 320 ps slew limit (332.5 and 326.3 ps) and a
+chain ending on the slave's snapshot register, which was not listed as a
+crossing to its idle scan output. The ECO's buffer moves and the crossing
+entry answered them.
 
 Project checks of the routed hierarchy
 --------------------------------------
 
-``make checks`` on this layout, both netlists read flat with each partition
-instance's parasitics (``read_spef -path``), every mode and corner in a
-session of its own:
+``make checks`` reads both netlists of this layout flat with each partition
+instance's parasitics (``read_spef -path``), with every mode and corner in a
+session of its own. It gave:
 
 .. code-block:: text
 
@@ -132,8 +150,10 @@ session of its own:
 The flat setup miss is on descriptor-link inputs of stream 0, whose 380 ps
 budget counts from the register nearest the mean clock arrival. Read flat,
 that mean covers the partitions' 26,080 flops too, and the chosen register
-is clocked at 812.2 ps; sign-off and the flow's final timing see only the
+is clocked at 812.2 ps. Sign-off and the flow's final timing see only the
 top's registers and count from one clocked at 795.6 ps, where the same paths
-pass. It stays in ``signoff/pending``. The top's shift IR run first stopped
-on the grid analysis's feed-point format (four comma-separated values a
-line, the last the voltage); ``scripts/ir_shift.tcl`` now writes that.
+pass. The miss stays in ``signoff/pending``.
+
+The top's shift IR run first stopped on the grid analysis's feed-point
+format, which has four comma-separated values a line, the last of them the
+voltage. ``scripts/ir_shift.tcl`` now writes that format.

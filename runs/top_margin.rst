@@ -51,9 +51,9 @@ Results
 -------
 
 Run t6 is the top on the partition of p8, t7 the top on p9, and t8 is t7
-with the scan-enable fix below. In t7 the ECO
-found no path under 20 ps at the slow corner in any of its three rounds,
-and the link input above carries four RVT delay cells:
+with the scan-enable fix below. In t7 the ECO found no path under 20 ps at
+the slow corner in any of its three rounds, and the link input above
+carries four RVT delay cells:
 
 .. code-block:: text
 
@@ -104,7 +104,7 @@ drives each slow pin. In t8 the first round upsized ``rebuffer671`` to a
 BUFx6f, the second padded the scan-enable hold that the faster edge took
 (-48.0 ps at the slow corner in shift), and the third found nothing left.
 
-The other two were configuration. Chain 32 now ends on the slave's
+The other two failures were in the configuration. Chain 32 now ends on the slave's
 snapshot tag, which the crossing entry for the chain ends did not list, and
 the top's fault named its bench item without the ``run/`` that the bench
 check gives it.
@@ -115,7 +115,7 @@ slow corner (10.3 ps against 10.0 ps).
 Sign-off of t8
 --------------
 
-``make signoff`` in a clean clone, at the release bars:
+``make signoff`` in a clean clone, at the release bars, gave:
 
 .. code-block:: text
 
