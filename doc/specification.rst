@@ -780,7 +780,7 @@ Protocol models
 ---------------
 
 Two small Murphi models check the ordering protocol at the smallest size at
-which requests collide. The messages model covers the slice request, credit
+which requests collide. The messages model includes the slice request, credit
 and response exchange, the filter hold, and the request and busy crossing
 with both resets. The pipeline model follows one partition cycle by cycle
 with its window, predecessor links, gate bounds and commit, with only the

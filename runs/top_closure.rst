@@ -67,7 +67,7 @@ again.
 
 The setup misses came from hold padding. Before routing, hold repair had
 put up to 270 ps (slow corner) of hold cells on the verdict-ready paths,
-for a skew that the routed tree does not have: the verdict-link registers
+for a skew that the routed tree does not have. The verdict-link registers
 are clocked 110 ps before their reference register at the slow corner and
 50 ps after it at the fast one, and with the padding they kept up to 102 ps
 of hold slack at the fast corner.
@@ -149,7 +149,7 @@ session of its own. It gave:
 
 The flat setup miss is on descriptor-link inputs of stream 0, whose 380 ps
 budget counts from the register nearest the mean clock arrival. Read flat,
-that mean covers the partitions' 26,080 flops too, and the chosen register
+that mean includes the partitions' 26,080 flops too, and the chosen register
 is clocked at 812.2 ps. Sign-off and the flow's final timing see only the
 top's registers and count from one clocked at 795.6 ps, where the same paths
 pass. The miss stays in ``signoff/pending``.

@@ -17,8 +17,8 @@ The chains were cut from one west-to-east snake, so the eastern chains ended
 430 um from their pins on the west edge, and the SDC gave the idle scan
 ports the 380 ps budget of the south links.
 
-The stitching now deals the snake out to the eight chains in turn, and each
-chain runs east through every other flop and returns west through the rest,
+The stitching now assigns the snake's flops to the eight chains in turn,
+and each chain runs east through every other flop and returns west through the rest,
 so both ends of every top chain sit by the west edge.
 
 Run t2
