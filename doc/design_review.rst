@@ -146,8 +146,8 @@ the protocol models were written, and was put through the same review.
      - The counter is held cleared while ``test_mode`` is low, so phase 0
        always pulses first.
      - The four-state simulation of test-mode entry (``make xprop``) and
-       the scan shift simulation of the routed netlists (``make
-       scan-shift``). The shift simulation raises ``test_mode`` and
+       the scan shift simulation of the routed netlists
+       (``make scan-shift``). The shift simulation raises ``test_mode`` and
        ``scan_en`` together, checks the order of the four phases and flushes
        every chain. In run t5, 8 of 8 partition chains and 40 of 40 block
        chains pass, with the phases in order.
