@@ -13,8 +13,7 @@ specification and the interface document as they stand.
 
 The last column names the model, testbench run or script that shows each
 fix. Testbench runs are those of ``tests/ure_tb.sv``. Every named run and
-model passes on the current design, except where the entry says that it has
-not run yet. Results are recorded in ``runs/``. R18 was found later, while
+model passes on the current design. Results are recorded in ``runs/``. R18 was found later, while
 the protocol models were written, and was put through the same review.
 
 .. list-table::
@@ -114,11 +113,12 @@ the protocol models were written, and was put through the same review.
      - Every domain is built to one target latency that counts the
        partitions' insertion delay from their timing views, and the shorter
        domains are padded. Skew is measured right after the tree.
-     - In the top flow's clock report of run t7, the core skew across the
+     - In the top flow's clock report of run t8, the core skew across the
        hierarchy is 55.1 ps slow and 42.6 ps fast after the tree and
        51.5 ps and 34.8 ps after routing, with the phases within 98.2 ps of
-       their offsets. The project's ``scripts/clock_skew.tcl`` reads the
-       routed hierarchy of run t7 flat with each partition's parasitics. It
+       their offsets after the tree and 131.2 ps after routing. The
+       project's ``scripts/clock_skew.tcl`` reads the
+       routed hierarchy of run t8 flat with each partition's parasitics. It
        gives a core skew of 63.1 ps slow and 47.4 ps fast over 28,755
        flops, 26,080 of them inside the partitions, and puts each phase
        within 129.7 ps (slow) and 69.1 ps (fast) of its offset.
@@ -146,11 +146,11 @@ the protocol models were written, and was put through the same review.
      - The counter is held cleared while ``test_mode`` is low, so phase 0
        always pulses first.
      - The four-state simulation of test-mode entry (``make xprop``) and
-       the scan shift simulation of the routed netlists
-       (``make scan-shift``). The shift simulation raises ``test_mode`` and
-       ``scan_en`` together, checks the order of the four phases and flushes
-       every chain. In run t5, 8 of 8 partition chains and 40 of 40 block
-       chains pass, with the phases in order.
+       the scan shift simulation (``make scan-shift``), which reads the
+       routed partition and the top's placed netlist. The shift simulation
+       raises ``test_mode`` and ``scan_en`` together, checks the order of
+       the four phases and flushes every chain. In run t8, 8 of 8 partition
+       chains and 40 of 40 block chains pass, with the phases in order.
    * - R11
      - Slice over threshold, session just below its own. A passes the gate
        and is dropped by its slice, B waits for A's verdict and C for B's, so

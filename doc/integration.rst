@@ -482,8 +482,10 @@ at x = 0.042 um.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout with the installed
-tools.
+``make handoff`` writes every view of both levels from their final
+databases into ``build/handoff/ure_top`` and ``build/handoff/ure_partition``,
+and ``make handoff-check`` reads them back. The LEF and Liberty views of
+both levels are also kept in ``views/``.
 
 .. list-table::
    :header-rows: 1
@@ -492,24 +494,27 @@ tools.
    * - view
      - contents
    * - GDS
-     - the top with its four partitions merged
+     - the top with the partition cell placed four times, and the partition
    * - LEF
-     - abstract of the top, with its pins and obstructions
+     - abstract of each level, with its pins and obstructions
    * - Liberty
-     - timing view of the top at the slow and fast corners
+     - timing view of each level at the slow, typical and fast corners,
+       each written in a session of its own
    * - netlist
      - Verilog netlist of the top and of the partition, scan included
    * - SPEF
-     - parasitics of the routed top and partition
+     - parasitics of the routed top and partition, one file for each corner
    * - SDC
      - constraints for each mode (``func``, ``shift``, ``capture``)
+   * - clock latency
+     - the mean insertion delay of each clock at each corner
    * - pin order
-     - the south edge order file
+     - the south edge order file, ``constraints/ure_top_pin_order.txt``
    * - shift results
-     - shift-mode timing and IR drop, recorded in ``runs/``
+     - shift-mode timing and IR drop, in the shift and capture guide
 
-Until the block is signed off, the README says so and names the database
-that the views come from.
+The views of release 1.0 come from runs p9 and t8. The README names the
+release commit and the clean-checkout run that rebuilt and signed it off.
 
 Software
 --------

@@ -216,9 +216,9 @@ address adders in the thesis on microprocessor address generation unit
 design. Its section 3.2 (the linear address correction circuit) reduces four
 address parts with two levels of 3:2 carry-save adders and feeds two adders
 in parallel, as the gate does for its two bounds. Its chapter 4 compares two
-adders and chooses a Kogge-Stone prefix adder. The lengths are 16 bits wide, so
-the carry-save tree spans only the low 19 bits at W = 8, and the base passes
-above it.
+adders and chooses a Kogge-Stone prefix adder. The lengths are 16 bits wide,
+and the 11 lengths at W = 12 sum to less than 2^20, so the carry-save tree
+spans only the low 20 bits and the base passes above it.
 
 A sum of 2^48 or more sets the adder's carry out, and the gate takes it as a
 count at or above every threshold. A byte count saturates at all ones, and a
@@ -785,6 +785,7 @@ and response exchange, the filter hold, and the request and busy crossing
 with both resets. The pipeline model follows one partition cycle by cycle
 with its window, predecessor links, gate bounds and commit, with only the
 stalls and bypasses given above. Both check ownership, data, order and
-deadlock. Neither model has been run yet. Their findings, what each leaves
-out, and the choices made in writing them are recorded here once they have
-run, and each counterexample becomes a testbench case.
+deadlock. Both run with ``make model`` and report no error. Their
+findings, what each leaves out and the choices made in writing them are
+given in the protocol models document, and each counterexample became a
+testbench case.
