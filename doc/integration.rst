@@ -197,7 +197,9 @@ order, and neither needs the other.
 
 After ``core_rst_n`` is released, the block initializes every entry, which
 takes about 260 core cycles. Descriptor ready stays low until then, and every
-AHB transfer gets an ERROR response. You do not need to time this from
+entry or timestamp access on the AHB-Lite port gets an ERROR response. The
+status words are served without the core and answer OKAY throughout. You do
+not need to time this from
 outside, because the classifier only has to wait for ready and software
 polls the status register.
 
@@ -542,9 +544,9 @@ The register map is in the interface document. The byte address of word
 Start-up
 ~~~~~~~~
 
-Poll status word 0 until the read returns OKAY with bit 0 set. Every
-transfer gets ERROR until initialization has ended, so your driver must
-treat an ERROR on this read as not ready and try again. Then write 0x2 to
+Poll status word 0 until bit 0 reads 1. The status words answer OKAY
+during initialization, while every entry or timestamp access gets ERROR
+until it has ended. Then write 0x2 to
 status word 0 to clear the core-reset-seen bit. If you later find that bit
 set, a core reset has returned every counter to zero and every threshold to
 all ones, and the thresholds must be written again.

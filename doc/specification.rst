@@ -392,8 +392,10 @@ After the core reset is released, every partition and bank writes all 256
 addresses of each of its SRAMs, one address per cycle since nothing reads
 during initialization, with counters and timestamps zero and thresholds all
 ones. Each partition then raises ``mnt_init_done``. This takes about 260
-cycles. Descriptor ready stays low and AHB transfers get ERROR until every
-partition and bank has finished, and status bit 0 then reads 1. The 48-bit
+cycles. Descriptor ready stays low and entry and timestamp accesses get
+ERROR until every partition and bank has finished, and status bit 0 then
+reads 1. The status words are served without the core and never get that
+ERROR. The 48-bit
 timestamp counter is cleared by the core reset.
 
 Both resets are asserted asynchronously at the pins and released inside
