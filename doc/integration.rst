@@ -198,10 +198,10 @@ order, and neither needs the other.
 After ``core_rst_n`` is released, the block initializes every entry, which
 takes about 260 core cycles. Descriptor ready stays low until then, and every
 entry or timestamp access on the AHB-Lite port gets an ERROR response. The
-status words are served without the core and answer OKAY throughout. You do
-not need to time this from
-outside, because the classifier only has to wait for ready and software
-polls the status register.
+status words are served without the core and answer OKAY during
+initialization. You do not need to time this from outside, because the
+classifier only has to wait for ready and software polls the status
+register.
 
 .. list-table::
    :header-rows: 1
