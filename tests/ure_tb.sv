@@ -199,6 +199,8 @@ module ure_tb;
   bit held_write_done = 0;
   bit cut_done = 0;
   longint background_read_count = 0;
+  bit early_address = 0;
+  longint core_edge_ps = 0;
 
   // Build objects from plain variables because Verilator passes 0 for a call result given to new
   function automatic AhbTransfer make_transfer(logic [16:0] address, logic write, logic [2:0] size, logic [31:0] wdata);
@@ -480,6 +482,16 @@ module ure_tb;
           ahb_hwrite <= 1'b0;
         end
         ahb_hwdata <= ahb_data_phase != null ? ahb_data_phase.wdata : 32'h0;
+      end else if (early_address && ahb_queue.size() > 0) begin
+        // Drive one address while ready is low, which AHB-Lite allows after
+        // IDLE, so the slave can take it at its first ready edge.
+        early_address = 0;
+        ahb_address_phase = ahb_queue.pop_front();
+        ahb_hsel <= ahb_address_phase.select;
+        ahb_htrans <= ahb_address_phase.trans;
+        ahb_haddr <= ahb_address_phase.address;
+        ahb_hwrite <= ahb_address_phase.write;
+        ahb_hsize <= ahb_address_phase.size;
       end
     end
     last_hresp = ahb_hresp;
@@ -2429,6 +2441,7 @@ module ure_tb;
       read_all(LEVEL_SESSION, 0, 5);
     end
     case_fabric_settle();
+    case_fabric_settle_slow_core();
     case_request_data();
     read_back(20);
     finish_checks();
@@ -2500,6 +2513,117 @@ module ure_tb;
                        500 * quarter + 200, seen, second_value));
       snapshot_id = all_okay ? entry_id(LEVEL_SESSION, 1, 21) : SNAPSHOT_UNKNOWN;
     end
+  endtask
+
+  always @(posedge core_clk) core_edge_ps = now_ps();
+
+  // fabric_settle with the core clock slower than the fabric clock
+  // A one-edge fabric reset cuts a read in the cycle that hands it over. The
+  // core takes it up to three of its cycles later, so busy reaches the slave
+  // only after it has left reset. The next read's address is driven during
+  // the wait, so the slave reaches its request at the fourth edge after the
+  // reset. The read must still return its own entry.
+  task automatic case_fabric_settle_slow_core();
+    real saved_period;
+    real slow_period;
+    logic [127:0] first_value;
+    logic [127:0] second_value;
+    bit okay;
+    phase("one-edge fabric reset as a read is handed to a slow core, then a read of another entry");
+    write_threshold(LEVEL_SESSION, 1, 22, 48'h7777_8888_9999);
+    write_threshold(LEVEL_SESSION, 1, 23, 48'hAAAA_BBBB_CCCC);
+    send_void(1, 22, 22, 22, (52 << 2) | 1, 300);
+    send_void(1, 23, 23, 23, (53 << 2) | 1, 400);
+    drain(2000);
+    read_entry(LEVEL_SESSION, 1, 22, 15, 1, okay, first_value);
+    read_entry(LEVEL_SESSION, 1, 23, 15, 1, okay, second_value);
+
+    // slow the core clock
+    slow_period = 2.5;
+    void'($value$plusargs("settle_core_period_ns=%f", slow_period));
+    saved_period = core_period;
+    core_period = slow_period;
+    wait_core(8);
+    $display("INFO core period %0.3f ns for the slow-core cases", core_period);
+
+    // step the handover edge through every phase of the core clock
+    for (int fall = 0; fall < 2; fall++) begin
+      for (int step = 0; step < 5; step++) begin
+        AhbTransfer first;
+        AhbTransfer second[$];
+        logic [127:0] seen;
+        longint handover_ps;
+        longint catch_ps;
+        bit all_okay;
+        string first_result;
+        string second_result;
+        longint period_ps;
+        longint offset_ps;
+        int waited;
+
+        // issue the read at the fabric edge that puts the first core edge after the handover in this step's fifth of a core cycle
+        period_ps = longint'(core_period * 1000.0);
+        waited = 0;
+        do begin
+          @(posedge fabric_clk);
+          #0.1;
+          handover_ps = now_ps() - 100 + 8000;
+          offset_ps = period_ps - (handover_ps - core_edge_ps) % period_ps;
+          waited++;
+        end while ((offset_ps * 5 / period_ps != step || offset_ps == period_ps) && waited < 200);
+        first = make_transfer(entry_address(LEVEL_SESSION, 1, 22, 0), 1'b0, 3'd2, 32'h0);
+        ahb_queue.push_back(first);
+        wait_data_phase(first);
+
+        // the request rises two edges after the data phase starts
+        if (first.start_ps + 4000 != handover_ps)
+          fail($sformatf("bench: the read's data phase started at %0d ps, not %0d ps", first.start_ps, handover_ps - 4000));
+        handover_ps = first.start_ps + 4000;
+        for (int word = 0; word < 4; word++)
+          second.push_back(make_transfer(entry_address(LEVEL_SESSION, 1, 23, word), 1'b0, 3'd2, 32'h0));
+        fork
+          begin
+            fabric_reset_at(first.start_ps + 500 + 1000 * fall, 1);
+            early_address = 1;
+            ahb_run(second);
+          end
+          begin
+            wait_until_ps(handover_ps);
+            @(posedge core_clk);
+            catch_ps = now_ps() - handover_ps;
+          end
+        join
+
+        // judge the second read against its own entry
+        all_okay = 1;
+        foreach (second[i]) begin
+          if (!second[i].done || second[i].response)
+            all_okay = 0;
+          seen[32 * i +: 32] = second[i].rdata;
+        end
+        first_result = "cut";
+        if (first.done)
+          first_result = first.response ? "ERROR" : "OKAY";
+        second_result = "ERROR";
+        if (all_okay)
+          second_result = seen == second_value ? "right" : "wrong";
+        $display("INFO fabric_settle_slow_core, first core edge %0d ps after the handover: first read %s, second read %s",
+                 catch_ps, first_result, second_result);
+        if (first.done && !first.response && first.rdata != first_value[31:0])
+          fail($sformatf("fabric_settle_slow_core, core edge %0d ps after the handover: the cut read ended OKAY with 0x%h, expected 0x%h",
+                         catch_ps, first.rdata, first_value[31:0]));
+        if (!all_okay)
+          fail($sformatf("fabric_settle_slow_core, core edge %0d ps after the handover: the next read got ERROR", catch_ps));
+        else if (seen != second_value)
+          fail($sformatf("fabric_settle_slow_core, core edge %0d ps after the handover: the next read returned 0x%h, expected 0x%h",
+                         catch_ps, seen, second_value));
+        snapshot_id = all_okay ? entry_id(LEVEL_SESSION, 1, 23) : SNAPSHOT_UNKNOWN;
+      end
+    end
+
+    // restore the core clock
+    core_period = saved_period;
+    wait_core(8);
   endtask
 
   // request_data counterexample of the message model
