@@ -75,13 +75,9 @@ Known misses and weak points
   maintenance write keeps it (`rtl/ure_part_counter.sv`), and one window
   entry's same-group commit enable held at 0 (`rtl/ure_part_window.sv`,
   `older_group`). At the top (t7): an inverted bit of the fold's saturation
-  constant and another `older_group` mutant of the window. A count near
-  2^48, or with bit 39 set, needs about 2^32 descriptors, and the sign-off
-  bench runs the kit's SRAM model, so none of its twelve runs reaches one.
-  `tests/run_bench.sh` has a thirteenth run, saturation, whose SRAM model
-  preloads counts near the top. It catches the inverted saturation constant,
-  which the partition's configuration plants as a fault
-  (`tests/cases/counter_saturation.patch`), and `make unit` covers the fold
+  constant and another `older_group` mutant of the window. No sign-off run
+  can reach either counter mutant, for the reasons given below. `make unit`
+  covers the fold
   near saturation. The `older_group` mutants rest on reasoning: a link left
   set points at a slot whose new occupant commits after the entry, and a
   snoop into a dead entry is overwritten by the counter read one edge after
@@ -93,15 +89,66 @@ Known misses and weak points
   target fails as undecided. Its bad input (`tests/cases/window_group_link_cleared.patch`)
   has not been seen to fail either.
 
-- The bench case fabric_settle has never been seen to fail. A slave that requests at once after a fabric reset
+- The flow counter's mutant (bit 39 inverted where a threshold write keeps
+  the counts, `rtl/ure_part_counter.sv` line 71) needs no large count,
+  because it would flip that bit in any flow entry written that way. No
+  flow entry is ever written that way. The partition takes a threshold
+  write at the session level only (`mnt_op` in "Purslane-URE interface",
+  Partition ports), the AHB-Lite slave answers a write to word 2 or 3 of a
+  flow or rating-group entry with ERROR, and the maintenance controller
+  takes the operation and the level together when it accepts a request and
+  holds both until the partition is done. A clear of a flow entry takes the
+  other input of that multiplexer. The sign-off command cannot prove the
+  mutant harmless because the partition's maintenance inputs are free at
+  its own level. A simulation probe that reported every load of the
+  threshold input into a flow counter reported none in the thirteen runs of
+  `tests/run_bench.sh`.
+- The top's mutant (bit 27 of partition 1's rating-group saturation value)
+  shows only when a byte count of stream 1 saturates. Only descriptors
+  raise a count, since a clear zeroes it, a threshold write keeps it and a
+  core reset zeroes every count. From zero, the first sum to carry out of
+  48 bits comes with descriptor 4,295,032,834 at 65,535 bytes each, and a
+  stream takes one descriptor every two cycles, so it needs 8.6 x 10^9
+  cycles (8.1 s at 1.06 GHz). The sign-off command's bench runs of the top
+  simulated 12 to 30 µs of time per second, so that run would take three to
+  seven days, against 40 seconds for all twelve runs. The saturation run of
+  `tests/run_bench.sh`, whose SRAM model preloads counts near the top,
+  fails on this mutant placed by hand in partition 1 alone. Stream 1's
+  rating group 250 then reads 281,474,842,492,927 bytes, 2^27 short of all
+  ones, both in the run's own count check and in the reference-model
+  comparison, and the other twelve runs pass. The run also fails on the
+  same constant inverted in every counter
+  (`tests/cases/counter_saturation.patch`, a fault of the partition's
+  sign-off configuration).
+- A slave that requests at once after a fabric reset
   (`tests/cases/slave_settle.patch`, a fault of the top's configuration)
-  fails the fabric_reset run in its entry checks, while fabric_settle
-  reports every read right. The slave's busy synchronizer has no reset, so
-  the old busy stays visible through a fabric reset and falls before the
-  slave can request again. Removing the settle wait alone
-  (`tests/cases/slave_settle_wait.patch`) passes the whole fabric_reset run,
-  so no case covers that safeguard.
-  The case write_register fails on a counter that skips its write register
+  fails the fabric_reset run in its entry checks. Removing only the settle
+  wait (`tests/cases/slave_settle_wait.patch`) shows nothing at the
+  specified clocks. The core takes a request within three of its 0.943 ns
+  cycles, so busy shows at the slave by the fourth fabric edge after the
+  request rose, even when a one-edge reset cuts the request at the next
+  edge. The slave decides on a new request three edges after its reset at
+  the earliest, which is no earlier than that fourth edge, so the busy check
+  of its wait state already holds it back, and the case fabric_settle passes
+  on the patch. The case fabric_settle_slow_core in the fabric_reset
+  run slows the core clock to 2.5 ns, cuts a read with a one-edge fabric
+  reset in the cycle that hands it over, and drives the next read's address
+  while the slave holds ready low, which AHB-Lite allows. It steps the first
+  core edge after the handover through five phases, twice. On the patch the
+  next read returned the cut read's entry in the four trials whose core edge
+  came 1.0 to 1.5 ns after the handover, and the design returned its own
+  entry in all ten.
+- By the same timing, the settle wait holds a new request back long enough
+  only while the core clock period stays below 1.5 fabric periods (3.0 ns)
+  after a one-edge fabric reset, and half a fabric period more for each
+  further edge of the reset. With a slower core clock the
+  request cut by the reset can reach the core late enough that its busy
+  arrives after the slave's first new request, and that request then ends
+  with the cut read's data. The fabric_reset run shows it on the design
+  when `+settle_core_period_ns` sets the slow-core case's period to 3.2,
+  3.5 or 4.5 ns (2, 4 and 6 of 10 trials wrong). The specification runs the core at 0.943 ns, so this is a limit
+  of use, not a failure at the specified clocks.
+- The case write_register fails on a counter that skips its write register
   (`tests/cases/counter_write_register.patch`, a fault of the partition's
   sign-off configuration).
 - About 5,500 of the partition's 5,862 hold buffers sit on scan shift
