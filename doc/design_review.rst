@@ -134,8 +134,9 @@ the protocol models were written, and was put through the same review.
        busy low. ``core_rst_n`` is synchronized into the fabric domain and
        ends a waiting transfer with ERROR.
      - messages model with both resets, ``core_reset`` and ``fabric_reset``
-       (each reset alone during AHB traffic, and a transfer in the first
-       cycle after it ends)
+       (each reset alone during AHB traffic, a transfer in the first
+       cycle after it ends, and a one-edge fabric reset as a read is handed
+       to a core clocked at 2.5 ns)
    * - R10
      - The two flops of the Johnson counter had no reset, so which phase
        pulsed first after ``scan_en`` fell depended on power-up. Captures
