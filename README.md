@@ -75,9 +75,11 @@ Known misses and weak points
   maintenance write keeps it (`rtl/ure_part_counter.sv`), and one window
   entry's same-group commit enable held at 0 (`rtl/ure_part_window.sv`,
   `older_group`). At the top (t7): an inverted bit of the fold's saturation
-  constant and another `older_group` mutant of the window. No sign-off run
-  can reach either counter mutant, for the reasons given below. `make unit`
-  covers the fold
+  constant and another `older_group` mutant of the window. The mutants
+  check alone, rerun with the slow-core fabric reset case in the bench, gave
+  the same counts and survivors at both levels. No sign-off run can reach
+  either counter mutant, for the reasons given below. `make unit` covers the
+  fold
   near saturation. The `older_group` mutants rest on reasoning: a link left
   set points at a slot whose new occupant commits after the entry, and a
   snoop into a dead entry is overwritten by the counter read one edge after
