@@ -15,10 +15,12 @@ p7 and t6 give the flow's final timing. Row p8 gives its whole sign-off run,
 which passed every check but the record, which had no row for its new
 figures yet. Row t7 gives its whole sign-off run, which failed the slew of
 20 scan-enable pins and two configuration items (``top_margin.rst``).
-Rows p9 and t8 were made again in a clean clone with an empty build folder,
-which gave the same netlists, DEF and views, and ``make signoff`` there gave
-SIGNOFF PASS at the release bars: 30 checks for p9 and 32 for t8. The records beside this file give
-the cause and the fix. ``signoff.csv`` holds the figures that the sign-off
+Rows p9 and t8 were made again in the release run, from a clean clone of
+commit e64f3c9 with an empty build folder on a newly set-up machine, which
+gave the same figures in every record. ``make signoff`` there gave SIGNOFF
+PASS at the release bars, 30 checks for p9 and 32 for t8, and the project's
+checks passed (``release.rst``). The records beside this file give the
+cause and the fix. ``signoff.csv`` holds the figures that the sign-off
 command's record check compares, written by ``signoff run
 signoff/ure_partition.toml --record`` on run p9 and ``signoff run
 signoff/ure_top.toml --record`` on run t7 (earlier on p5 and t5). Run p6 is a whole run of the
@@ -61,9 +63,11 @@ Records:
   load (p7 to p9).
 - ``top_margin.rst``: the top's setup margin and the flat timing of the
   whole hierarchy (t6, t7).
+- ``release.rst``: the release run of ``make signoff`` on commit e64f3c9,
+  its times and what it showed (p9, t8).
 
 Pictures: ``ure_partition_placed.png`` (p4), ``ure_partition_routed.png``
 (p9, signal wiring without fill and supplies), ``ure_top_placed.png`` (t3)
-and ``ure_top_routed.png`` (t7), drawn from the DEF by ``make
-partition-check``, ``make partition-picture``, ``make top`` and ``make
-top-picture``.
+and ``ure_top_routed.png`` (t8, from the release run), drawn from the DEF
+by ``make partition-check``, ``make partition-picture``, ``make top`` and
+``make top-picture``.

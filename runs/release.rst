@@ -1,0 +1,69 @@
+Release run
+===========
+
+Release 1.0 is commit e64f3c9. That commit was cloned into an empty folder
+on a newly set-up machine whose build folder was empty and whose layout
+tool had no cached results, and ``make signoff`` was run there, followed by
+``make handoff handoff-check``. The sign-off command was version 1.6d. The
+layout tool ran at 8 threads. CI's landing run (``.ci/run``, 12 threads)
+ran on the same machine during the first 22 minutes.
+
+Steps and times
+---------------
+
+The times come from the clean clone's logs and the files each step wrote.
+
+===================================================== ====================================================== ==========
+step                                                  result                                                 time
+===================================================== ====================================================== ==========
+partition synthesis, layout to GDS, views             layout of p9, every record figure equal                3.2 min
+``signoff run signoff/ure_partition.toml --release``  SIGNOFF PASS, 30 passed                                43.1 min
+top synthesis and layout to GDS                       layout of t8, every report figure equal                16.0 min
+``signoff run signoff/ure_top.toml --release``        SIGNOFF PASS, 32 passed                                60.8 min
+``make -j 3 checks``                                  every check passes                                     37.8 min
+whole ``make signoff``                                exit status 0                                          161.1 min
+``make handoff handoff-check``                        every view read back, PASS                             1.6 min
+===================================================== ====================================================== ==========
+
+The partition's run reported frozen, antenna, rebuilt and levels as not
+applicable, and the top's frozen and antenna. The whole ``make signoff``
+took 161.1 minutes of wall time (919 minutes of processor time).
+
+What it showed
+--------------
+
+- The layouts are those of p9 and t8. Every figure of the partition's
+  record row equals p9's (placed cells 30,493, cell area 4,804.9 um2, wire
+  273,026 um, power 27.52 mW), and every figure of the top's report equals
+  t8's: setup +35.2 ps (SS) and +283.2 ps (FF), hold +17.2 ps (SS) and
+  +5.6 ps (FF), IR drop 1.005%, power 136.08 mW, 22,581 placed cells.
+- At the partition this version of the sign-off command reads the fast
+  corner's setup slack 124.7 ps lower than the earlier version did on the
+  same layout: +197.4 ps in func (was +322.1 ps) and +1754.4 ps in shift and
+  capture (was +1879.1 ps). The worst fast-corner path is now
+  ``u_slice_link.slreq_slot[1]`` to the output port ``slreq_slot[1]``. The
+  slow corner (+76.1 ps func, +1662.2 ps shift and capture) and every hold
+  figure are unchanged.
+- The partition's mutants check drew 32 mutants in its main draw. It caught
+  28 of the 30 that it counts (26 by a failing run, 2 by a hung run), and
+  #2 and #24 survived. It proved #25 (``u_commit.prep_live`` inverted)
+  equivalent and set #29 (``u_memory.session_enable`` stuck at 1 during
+  initialization) aside. In control it caught 18 of 20, with #95 and #109
+  surviving. The top caught 28 of 30 (#9 and #29 survived) and 20 of 20 in
+  control. These are the survivors listed in the README.
+- The project's checks gave the figures of the earlier runs on p9 and t8,
+  each equal to the last digit: flat timing func setup +30.3 ps (slow) and
+  +275.7 ps (fast), hold +17.7 and +5.5 ps; shift and capture setup
+  +1536.7 ps (slow) and +1926.5 ps (fast), hold at least +5.5 ps; core skew
+  63.1 ps (slow) and 47.4 ps (fast); phases within 129.7 ps of their
+  offsets; shift IR drop at 1.25 times the load 0.154% (partition) and
+  0.392% VDD, 0.493% VSS (top); hold buffers 7.41% of the partition's cell
+  area and 5.65% of the top's, all RVT; SLVT 4.87% and 4.41%; partition
+  utilization 54.65%; scan shift through 8 and 40 chains with none failed,
+  and no phase crossing or lockup latch on the 40 chains that the stitching
+  check traced.
+- ``make handoff handoff-check`` read back the top's LEF and Liberty at all
+  three corners in the timing harness and both GDS files, with the figures
+  given in the README's hand-off table.
+- The bench runs include the slow-core fabric reset case, which was added
+  after p9 and t8 were signed off, and both bench checks passed with it.
