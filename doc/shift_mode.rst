@@ -249,8 +249,8 @@ give the same figures at both levels.
      - ``mnt_index[3]`` to ``u_maintenance.buffer[81]``
    * - partition (p9)
      - setup, fast
-     - 1879.1 ps
-     - ``mnt_index[2]`` to ``u_maintenance.buffer[88]``
+     - 1754.4 ps
+     - ``u_slice_link.slreq_slot[1]`` to the output ``slreq_slot[1]``
    * - partition (p9)
      - hold, slow
      - 9.6 ps
@@ -260,7 +260,12 @@ give the same figures at both levels.
      - 7.5 ps
      - ``u_flow_counter.advanced_count[31]`` to the SI pin of ``u_commit.prep_flow[31]``
 
-Every worst hold path starts and ends on the same clock.
+Every worst hold path starts and ends on the same clock. The figures are
+those of the release run (``runs/release.rst``, sign-off command 1.6d). On
+the same partition layout, that version reads the fast corner's setup
+slack 124.7 ps lower than the version before it did, with an output port
+at the end of the worst path. The slow corner and every hold figure are
+unchanged.
 
 In shift and capture the partition's port budgets are pushed out by 7.5 ns
 for setup, because a partition and the top can be that far apart in phase.

@@ -13,38 +13,39 @@ clocks: about 145,000 cells with fill excluded and 20 SRAMs.
 
 ![Routed top](runs/ure_top_routed.png)
 
-The routed top of run t7 (signal wiring only): the four partitions as
-abstracts, the bank column with its spine, the south strip with the link
-registers and the west column with the AHB-Lite slave.
+The routed top of run t8 (signal wiring only), as the release run rebuilt
+it: the four partitions as abstracts, the bank column with its spine, the
+south strip with the link registers and the west column with the AHB-Lite
+slave.
 
 Status
 ------
 
-**Both levels give SIGNOFF PASS** in whole runs of the sign-off command on
-their routed layouts: the partition (run p9, 29 passed) and the top with its
-four partition instances (run t8, 32 passed), both at the release bars. Every mode (func, shift,
-capture) closes at the slow and the fast corner, the top's GDS is merged with
-the partitions' GDS, and DRC and LVS pass at both levels. The project's own
-checks of the routed hierarchy pass as well: flat timing in every mode and
-corner, scan shift through all 48 chains, the stitching check against the
-shift phases, core skew and phase offsets, shift-mode IR drop, hold-buffer
-share, threshold flavours and utilization. `signoff/pending` is empty.
+**Release 1.0 is commit e64f3c9** (tag `release-1.0`). From a clean clone
+of that commit with an empty build folder, `make signoff` built both levels
+to GDS and gave SIGNOFF PASS in whole sign-off runs at the release bars: the
+partition (run p9, 30 passed) and the top with its four partition instances
+(run t8, 32 passed). The project's checks of the routed hierarchy then
+passed as well: flat timing in every mode and corner, scan shift through
+all 48 chains, the stitching check against the shift phases, core skew and
+phase offsets, shift-mode IR drop, hold-buffer share, threshold flavours
+and utilization. Every mode (func, shift, capture) closes at the slow and
+the fast corner, the top's GDS is merged with the partitions' GDS, and DRC
+and LVS pass at both levels. `signoff/pending` is empty. The run and its
+times are recorded in `runs/release.rst` and at the end of this file.
 
-The RTL is frozen at commit 4573c0b. The figures below come from commit
-52a4bb0, and each names its run; `runs/` holds the record of each run. Run
-p9 is the routed partition and run t8 the routed top on it, both made and
-signed off in a clean clone (see the end of this file). Release 1.0 is not
-named yet: `make signoff` passed both sign-off runs at the release bars, but
-its last step, the project's checks, was still running when this commit was
-made (the same checks passed on the same layouts in a run of their own).
+The RTL is frozen at commit 4573c0b. The figures below come from the
+release run on commit e64f3c9 (sign-off command 1.6d), and each names its
+run; `runs/` holds the record of each run. Later commits change only
+documents and run records.
 
 Targets and measured results
 ----------------------------
 
 | target | specification | partition (p9) | top (t8) |
 |---|---|---|---|
-| core clock, func | 0.943 ns, 28 ps setup and 8 ps hold uncertainty | setup +76.1 ps (SS), +322.1 ps (FF); hold +9.6 ps (SS), +7.5 ps (FF); TNS 0 | setup +35.2 ps (SS), +283.2 ps (FF); hold +17.2 ps (SS), +5.6 ps (FF); TNS 0 |
-| shift and capture | four 10 ns phases 2.5 ns apart | setup +1662.2 ps (SS), +1879.1 ps (FF); hold +9.6 ps (SS), +7.5 ps (FF); TNS 0 | setup +1528.1 ps (SS), +1918.8 ps (FF); hold +17.2 ps (SS), +5.6 ps (FF); TNS 0 |
+| core clock, func | 0.943 ns, 28 ps setup and 8 ps hold uncertainty | setup +76.1 ps (SS), +197.4 ps (FF); hold +9.6 ps (SS), +7.5 ps (FF); TNS 0 | setup +35.2 ps (SS), +283.2 ps (FF); hold +17.2 ps (SS), +5.6 ps (FF); TNS 0 |
+| shift and capture | four 10 ns phases 2.5 ns apart | setup +1662.2 ps (SS), +1754.4 ps (FF); hold +9.6 ps (SS), +7.5 ps (FF); TNS 0 | setup +1528.1 ps (SS), +1918.8 ps (FF); hold +17.2 ps (SS), +5.6 ps (FF); TNS 0 |
 | flat timing of the hierarchy | every mode and corner | \- | func setup +30.3 ps (slow), +275.7 ps (fast), hold +17.7 and +5.5 ps; shift and capture setup +1536.7 ps, hold at least +5.5 ps |
 | port budgets | 380 ps links, 1.0 ns AHB-Lite, 5 ns scan | sdc check passes | sdc check passes, budgets from the hierarchy's mean arrival |
 | core skew | at most 100 ps | 31.0 ps (sign-off) | 63.1 ps slow, 47.4 ps fast over 28,755 flops (`scripts/clock_skew.tcl`) |
@@ -61,10 +62,12 @@ Targets and measured results
 | mutants caught | 85% of 30, 70% of 20 in control | 28 and 18 | 28 and 20 |
 | throughput, round trip | at least 1.995 per cycle, at most 15 cycles | 2.000, 13 cycles (workload run) | same bench |
 
-Flat timing, skew, shift IR and the threshold shares come from `make
-checks` on the routed p9 and t8 layouts in the clean clone (46.9 minutes
-with three checks at a time, beside the top's sign-off run). The SRAM figures rest on the abstract fakeram model and are
-estimates.
+Flat timing, skew, shift IR and the threshold shares come from the release
+run's `make -j 3 checks` on the routed p9 and t8 layouts (37.8 minutes).
+The partition's fast-corner setup figures come from sign-off command 1.6d,
+which reads them 124.7 ps lower than the earlier version did on the same
+layout (`runs/release.rst`). The SRAM figures rest on the abstract fakeram
+model and are estimates.
 
 Known misses and weak points
 ----------------------------
@@ -218,10 +221,10 @@ Known misses and weak points
 - `scan_en` is held constant in every test-mode constraint set, so its
   window between phase 3 and phase 0 rests on the scan protocol, not on a
   timed path (`doc/shift_mode.rst`).
-- CI took 26.8 minutes on a clean clone of commit e1371e1 (1609 s, 15
-  passed), against an aim of 20, while a whole sign-off run of the top went
-  on beside it; an earlier clean run took 23.1 minutes under a load average
-  of about 20. It was not timed on an idle machine.
+- CI took 21.6 minutes on a clean clone of commit e64f3c9 with an empty
+  HOME (15 passed), against an aim of 20, while the release run's partition
+  layout and sign-off went on beside it. It was not timed on an idle
+  machine.
 
 Hand-off
 --------
@@ -237,8 +240,8 @@ sign-off compares them with every new build (`make views views-top` refresh
 them). `make handoff-check` reads the top's LEF and Liberty back in a timing
 harness with its budgets, and each GDS in the layout viewer's reader, and
 `make handoff-check-bad-input` shows both failing on a cut Liberty view and
-a GDS without the partition cell. On the layouts of runs p9 and t8 in the
-clean clone (3 minutes at 2 threads):
+a GDS without the partition cell. In the release run, on the layouts of
+runs p9 and t8 (1.6 minutes):
 
 | read back | result |
 |---|---|
@@ -274,7 +277,8 @@ Needed tools
 ------------
 
 - `signoff`, the installed sign-off command, which judges every level
-  (`signoff/ure_partition.toml`, `signoff/ure_top.toml`).
+  (`signoff/ure_partition.toml`, `signoff/ure_top.toml`). Release 1.0 was
+  signed off with version 1.6d.
 - The synthesis, layout, simulation and equivalence tools named in
   `tools/README.rst`, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7
   platform, OpenROAD, OpenSTA, Verilator, Yosys, SymbiYosys with z3 and
@@ -317,20 +321,21 @@ and commit the views.
 | `make views`, `make views-top` | refresh the committed views from a build |
 | `make model` | the Murphi models (needs rumur) |
 
-`make signoff` was run on a clean clone of commit 52a4bb0 whose build
-folder started empty. Its flow targets (`make partition-final
-partition-views partition-views-plain top-abstract top-final`, 28.9 minutes
-at 8 threads) were made first, while other runs went on, and gave the same
-netlists, DEF and views as the working build, byte for byte. The top's ECO
-stage was made again after the scan-enable fix. `make signoff` then ran
-both whole sign-off runs at the release bars and the project's checks:
+Release 1.0 (commit e64f3c9) was made by one `make signoff` in a clean
+clone whose build folder started empty, on a newly set-up machine with
+nothing cached, followed by `make handoff handoff-check`. The layout tool
+ran at 8 threads, and CI's landing run went on beside the first 22
+minutes (`runs/release.rst`):
 
 | step | result | time |
 |---|---|---|
-| partition, `signoff run signoff/ure_partition.toml --release` | SIGNOFF PASS, 30 passed, record within 2% of `runs/signoff.csv` | 46.7 min |
-| top, `signoff run signoff/ure_top.toml --release` | SIGNOFF PASS, 32 passed, record within 2% | 56.7 min |
-| `make -j 3 checks` (made by `make signoff`) | still running at this commit | \- |
-| `make -j 3 checks`, a run of its own on the same build | every check passes | 46.9 min |
+| partition synthesis, layout to GDS and views | every record figure equal to run p9 | 3.2 min |
+| partition, `signoff run signoff/ure_partition.toml --release` | SIGNOFF PASS, 30 passed, record within 2% of `runs/signoff.csv` | 43.1 min |
+| top synthesis and layout to GDS | every report figure equal to run t8 | 16.0 min |
+| top, `signoff run signoff/ure_top.toml --release` | SIGNOFF PASS, 32 passed, record within 2% | 60.8 min |
+| `make -j 3 checks` (made by `make signoff`) | every check passes | 37.8 min |
+| whole `make signoff` | exit status 0 | 161.1 min |
+| `make handoff handoff-check` | every view built and read back | 1.6 min |
 
 The top's record row comes from run t7, whose whole run recorded it before
 the scan-enable fix of t8, and t8 met it.
