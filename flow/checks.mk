@@ -50,7 +50,7 @@ CHECK_CORNERS := slow fast
   flat-timing flat-timing-partition flat-timing-bad-input clock-skew clock-skew-partition clock-skew-bad-input \
   ir-shift ir-shift-partition ir-shift-top ir-shift-bad-input
 
-checks: scan-shift scan-inputs-routed scan-phases flat-timing clock-skew ir-shift vt-share
+checks: scan-shift scan-inputs-routed scan-phases scan-en-window flat-timing clock-skew ir-shift vt-share
 
 # Scan shift simulation
 scan-shift: scan-shift-partition scan-shift-block
@@ -125,6 +125,43 @@ scan-phases-bad-input:
 	  $(CHECKS)/scan_phases/bad_input.log
 	grep -q "^scan phases: scan_phase_cross FAIL" $(CHECKS)/scan_phases/bad_input.log
 	echo "scan phases: fails on a chain that crosses a phase, as it must"
+
+# Timed window of scan_en between phase 3 and phase 0, the whole hierarchy
+# read flat with the test constraints and scan_en free, one corner a session.
+# The corners' windows must overlap.
+.PHONY: scan-en-window scan-en-window-bad-input
+
+scan-en-window: $(foreach corner,$(CHECK_CORNERS),scan-en-window-$(corner))
+	@open=$$(grep -h "^FIGURE scan_en_window_.*_open_ps" $(foreach corner,$(CHECK_CORNERS),$(CHECKS)/scan_en/ure_top_$(corner).log) \
+	  | awk 'NR == 1 || $$3 > m { m = $$3 } END { if (NR == $(words $(CHECK_CORNERS))) print m }'); \
+	close=$$(grep -h "^FIGURE scan_en_window_.*_close_ps" $(foreach corner,$(CHECK_CORNERS),$(CHECKS)/scan_en/ure_top_$(corner).log) \
+	  | awk 'NR == 1 || $$3 < m { m = $$3 } END { if (NR == $(words $(CHECK_CORNERS))) print m }'); \
+	[ -n "$$open" ] && [ -n "$$close" ] || { echo "scan_en window: FAIL: a corner gave no window"; exit 1; }; \
+	echo "FIGURE scan_en_window_open_ps $$open"; echo "FIGURE scan_en_window_close_ps $$close"; \
+	if awk "BEGIN { exit !($$close > $$open) }"; then \
+	  echo "scan_en window: PASS: at every corner scan_en may change from $$open ps to $$close ps after test_phase3's edge"; \
+	else echo "scan_en window: FAIL: the corners' windows do not overlap ($$open ps to $$close ps)"; exit 1; fi
+
+scan-en-window-%:
+	mkdir -p $(CHECKS)/scan_en
+	@CHECK_CORNER=$* CHECK_LIBS="$(CHECK_LIBS_$*)" CHECK_SDC=constraints/ure_top_test.sdc \
+	  CHECK_PHASE_CLOCKS="test_phase0 test_phase1 test_phase2 test_phase3" \
+	  CHECK_REPORT=$(CHECKS)/scan_en/ure_top_$*.rpt $(check_top) \
+	  sta -no_splash -threads $(CHECK_THREADS) -exit scripts/scan_en_window.tcl > $(CHECKS)/scan_en/ure_top_$*.log 2>&1; \
+	  status=$$?; grep -h "^scan_en window\|^FIGURE" $(CHECKS)/scan_en/ure_top_$*.log; \
+	  [ $$status -eq 0 ] || { echo "scan_en_window.tcl: failed, see $(CHECKS)/scan_en/ure_top_$*.log"; exit 1; }
+
+# Phase 0's scan enable comes 30 delay cells late, so the window is empty
+scan-en-window-bad-input:
+	mkdir -p $(CHECKS)/scan_en
+	-CHECK_CORNER=slow CHECK_TOP=scan_en_window CHECK_NETLISTS=tests/cases/scan_en_window.v CHECK_LIBS="$(CHECK_LIBS_slow)" \
+	  CHECK_SDC=tests/cases/scan_en_window.sdc CHECK_NO_PARASITICS=1 \
+	  CHECK_PHASE_CLOCKS="test_phase0 test_phase1 test_phase2 test_phase3" CHECK_REPORT=$(CHECKS)/scan_en/bad_input.rpt \
+	  sta -no_splash -threads $(CHECK_THREADS) -exit scripts/scan_en_window.tcl > $(CHECKS)/scan_en/bad_input.log 2>&1
+	grep "^scan_en window" $(CHECKS)/scan_en/bad_input.log
+	grep -q "^scan_en window: FAIL: the window is empty" $(CHECKS)/scan_en/bad_input.log
+	grep -q "^scan_en window: slow FAIL" $(CHECKS)/scan_en/bad_input.log
+	echo "scan_en window: fails on a scan enable that reaches phase 0 too late, as it must"
 
 # Session settings shared by flat timing and skew
 check_top = CHECK_TOP=ure_top CHECK_NETLISTS="$(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST)" \
