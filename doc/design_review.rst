@@ -206,8 +206,9 @@ the protocol models were written, and was put through the same review.
      - major
      - ``test_phase0_out`` forwards phase 0, and the scan ports are timed
        from it. ``scan_en`` may change only between a rising edge of phase 3
-       and the next rising edge of phase 0.
-     - ``test_mode``, scan shift simulation
+       and the next rising edge of phase 0, and timing allows only the first
+       900 ps of that window (runs p9 and t8).
+     - ``test_mode``, scan shift simulation, ``make scan-en-window``
    * - R16
      - Session at its threshold and slice over. A descriptor was dropped by
        the session, and bit 2 was set only if the filter happened to hold

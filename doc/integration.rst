@@ -329,8 +329,12 @@ phase 0 rises first.
 In test mode the block divides ``test_clk`` into four shift phases and
 forwards phase 0 on ``test_phase0_out``. Time the scan ports from that pin.
 ``scan_en`` may change only between a rising edge of phase 3 and the next
-rising edge of phase 0, a window of 2.5 ns. Each chain is launched and
-captured 5 ns from its own phase.
+rising edge of phase 0. Timing narrows that to the first 900 ps after phase
+3's edge at the registers, since the banks' SRAM enables of phase 0 are
+the last to meet setup (``make scan-en-window`` on runs p9 and t8: 901.1 ps
+at the slow corner, 1601.4 ps at the fast one; the shift and capture guide
+gives the table). Each chain is launched and captured 5 ns from its own
+phase.
 
 .. list-table::
    :header-rows: 1

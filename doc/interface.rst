@@ -272,7 +272,9 @@ With ``test_mode`` high, ``test_clk`` is divided into four 100 MHz phases,
 Phase 0 clocks the top's own registers and partition 0, and phase k clocks
 partition k. ``test_phase0_out`` carries phase 0 to the tester. ``scan_en``
 may change only between a rising edge of phase 3 and the next rising edge of
-phase 0, so each capture pulses the phases in the order 0, 1, 2, 3. Scan data
+phase 0, so each capture pulses the phases in the order 0, 1, 2, 3. Timed
+on runs p9 and t8, only the first 900 ps after phase 3's edge at the
+registers meet setup into phase 0 at every corner. Scan data
 is launched and captured 5 ns from the chain's own phase.
 
 The divider is held cleared while ``test_mode`` is low, so phase 0 is the

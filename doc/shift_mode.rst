@@ -100,8 +100,18 @@ of its own phase, at 100 MHz. Capture is a slow capture on the phases. With
 ``scan_en`` low, one capture pulses the phases in the order 0, 1, 2, 3.
 
 ``scan_en`` may change only between a rising edge of phase 3 and the next
-rising edge of phase 0, a window of 2.5 ns. Outside that window a phase
-edge would find some flops shifting and others capturing. Each SRAM wrapper
+rising edge of phase 0. Outside that window a phase edge would find some
+flops shifting and others capturing. Timing narrows the window to its first
+900 ps. The change must reach every scan enable, clock gate and SRAM enable
+of phase 0 before phase 0's edge, and the SRAM enables of the bank column
+are the last to meet setup. Read flat on the release build of runs p9 and
+t8 (``make scan-en-window``), a change launched at phase 3's edge as it
+reaches the registers meets setup into phase 0 if it comes at most 901.1 ps
+after that edge at the slow corner and 1601.4 ps after it at the fast one.
+It meets hold into phase 3 if it comes no earlier than 876.5 ps (slow) or
+490.2 ps (fast) before that edge. Change ``scan_en`` between phase 3's
+rising edge at the registers and 900 ps after it. The phase arrival table
+below relates that edge to ``test_phase0_out``. Each SRAM wrapper
 holds its chip enable low while ``scan_en`` is high, and every clock gate
 takes ``scan_en`` as its test enable, so the SRAMs stay quiet and every
 gated flop is clocked in shift.
@@ -190,7 +200,7 @@ The scan shift simulation of run t8 shifted every chain with ``scan_en``
 high and compared 112 bits on each. All 8 chains of the partition and all
 40 chains of the block passed, with every domain clocked on its own phase.
 That simulation shifts only. Capture and the ``scan_en`` window were not
-simulated.
+simulated. The window is timed instead (``make scan-en-window``, above).
 
 Lockup latches
 ~~~~~~~~~~~~~~
@@ -382,6 +392,77 @@ spread because it also clocks the top's 278 fabric registers, which the
 flow report places at 927.3 to 1023.5 ps against 886.0 ps for the mean of
 the top's core registers.
 
+Timed ``scan_en`` window
+------------------------
+
+Every test constraint set holds ``scan_en`` constant, so neither sign-off
+nor the flat timing times a path from it. ``make scan-en-window`` reads the
+routed hierarchy flat with the test constraints, leaves ``scan_en`` free and
+launches it at phase 3's edge as that edge reaches the registers (input
+delay 0 against the register nearest the phase's mean arrival). For each
+phase it reads the worst setup and hold slack of the paths from
+``scan_en``. Setup slack is how much later the change may come, hold slack
+how much earlier. The check fails when the window is empty at a corner or
+when the corners' windows do not overlap, and ``make
+scan-en-window-bad-input`` shows it failing on a netlist whose phase 0 scan
+enable comes through 30 delay cells. The figures below are from the release
+build of runs p9 and t8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 16 60
+
+   * - phase
+     - corner
+     - setup, hold
+     - worst endpoints (setup; hold)
+   * - 0
+     - slow
+     - 901.1, 7568.9 ps
+     - ``u_bank1.u_sram.u_ram`` chip enable; ``u_ahb_slave.core_threshold[3]``
+   * - 1
+     - slow
+     - 3579.7, 5713.2 ps
+     - ``u_part1/u_gate.u_fold_gate.u_icg``; ``u_part1/u_window.g_entry[3].flow_base[10]``
+   * - 2
+     - slow
+     - 5968.4, 3283.1 ps
+     - ``u_part2/u_gate.u_fold_gate.u_icg``; ``u_part2/u_window.g_entry[3].flow_base[10]``
+   * - 3
+     - slow
+     - 8370.3, 876.5 ps
+     - ``u_part3/u_gate.u_fold_gate.u_icg``; ``u_part3/u_window.g_entry[3].flow_base[10]``
+   * - 0
+     - fast
+     - 1601.4, 7597.7 ps
+     - ``u_bank1.u_sram.u_ram`` chip enable; ``u_ahb_slave.core_threshold[3]``
+   * - 1
+     - fast
+     - 4195.7, 5401.4 ps
+     - ``u_part1/u_sram_group.u_ram``; ``u_part1/u_window.g_entry[3].flow_base[10]``
+   * - 2
+     - fast
+     - 6634.5, 2940.2 ps
+     - ``u_part2/u_sram_group.u_ram``; ``u_part2/u_window.g_entry[3].flow_base[10]``
+   * - 3
+     - fast
+     - 9082.9, 490.2 ps
+     - ``u_part3/u_sram_group.u_ram``; ``u_part3/u_window.g_entry[3].flow_base[10]``
+
+The change may therefore come from 876.5 ps before to 901.1 ps after phase
+3's edge at the slow corner, and from 490.2 ps before to 1601.4 ps after it
+at the fast one. Both corners allow 490.2 ps before to 901.1 ps after. With
+the protocol's rule that phase 3 captures first, the tester's window is the
+first 900 ps after phase 3's edge, not the whole 2.5 ns to phase 0. Phase 0
+binds at the banks' SRAMs, whose wrappers gate the chip enable with
+``scan_en``. On the worst slow path, phase 3's edge reaches the reference
+register 1007.9 ps after ``test_clk`` and phase 0's reaches the SRAM 732.6
+ps after it, so the clock arrivals take 275.3 ps of the 2.5 ns. ``scan_en``
+then takes 1273.3 ps from its pin to the chip enable, through 26 buffers
+that the flow placed for slew and timing repair and one NOR gate, and the
+SRAM's setup takes 50 ps more. The partitions' clock gates and SRAMs meet
+phases 1 to 3 with at least 3.5 ns to spare.
+
 Shift power and IR drop
 -----------------------
 
@@ -440,10 +521,6 @@ What was not run
 
 These items were not checked in any run and remain open.
 
-* The delay of ``scan_en`` from its pin to the scan enables and clock gates
-  is not timed in any mode, because every test constraint holds
-  ``scan_en`` constant. The 2.5 ns window therefore rests on the protocol
-  alone.
 * The block's scan shift simulation traces the top's chains in the placed
   layout, before the hold repair and the ECO. The partitions'
   chains are traced in their routed netlist. The stitching check and the

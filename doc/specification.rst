@@ -459,7 +459,9 @@ capture pulses the phases in the order 0, 1, 2, 3. Its two flops are the
 only ones without scan. ``test_phase0_out`` carries phase 0 to the tester,
 and the scan ports are timed 5 ns from their own chain's phase. ``scan_en``
 may change only between a rising edge of phase 3 and the next rising edge of
-phase 0. Capture is a slow capture on the phases.
+phase 0, and the tester changes it within the part of that window that the
+timing of the layout allows (the first 900 ps after phase 3's edge on runs
+p9 and t8). Capture is a slow capture on the phases.
 
 Each level has eight chains, stitched by location after the first global
 placement, balanced within 5% and brought to their own scan pins. No chain

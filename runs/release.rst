@@ -65,5 +65,11 @@ What it showed
 - ``make handoff handoff-check`` read back the top's LEF and Liberty at all
   three corners in the timing harness and both GDS files, with the figures
   given in the README's hand-off table.
+- After the release, ``make -j 2 scan-en-window`` (6.7 minutes) timed the
+  ``scan_en`` window on this build, which no earlier check timed. It
+  passed: at both corners ``scan_en`` may change from 490.2 ps before to
+  901.1 ps after phase 3's edge at the registers. The protocol's 2.5 ns
+  window to phase 0 is therefore usable only for its first 900 ps, and the
+  documents now say so (the shift and capture guide gives the table).
 - The bench runs include the slow-core fabric reset case, which was added
   after p9 and t8 were signed off, and both bench checks passed with it.

@@ -36,8 +36,9 @@ times are recorded in `runs/release.rst` and at the end of this file.
 
 The RTL is frozen at commit 4573c0b. The figures below come from the
 release run on commit e64f3c9 (sign-off command 1.6d), and each names its
-run; `runs/` holds the record of each run. Later commits change only
-documents and run records.
+run; `runs/` holds the record of each run. Later commits change documents
+and run records, and add the `scan_en` window check to `make checks`
+(`make scan-en-window`), which was run on the release build on its own.
 
 Targets and measured results
 ----------------------------
@@ -218,13 +219,19 @@ Known misses and weak points
 - About 5,500 of the partition's 5,862 hold buffers sit on scan shift
   links, one delay cell between neighbouring scan flops. No area was
   recovered there (`runs/partition_closure.rst`).
-- `scan_en` is held constant in every test-mode constraint set, so its
-  window between phase 3 and phase 0 rests on the scan protocol, not on a
-  timed path (`doc/shift_mode.rst`).
+- `scan_en` is held constant in every test-mode constraint set, so
+  sign-off times no path from it. `make scan-en-window`, added after the
+  release, times it flat on the release build of p9 and t8: the change must
+  come within 901.1 ps after phase 3's edge at the registers (slow corner;
+  1601.4 ps fast), not anywhere in the 2.5 ns before phase 0, because the
+  banks' SRAM enables of phase 0 are the last to meet setup. The scan
+  protocol in the documents now states that narrower window. Capture with a
+  changing `scan_en` was not simulated (`doc/shift_mode.rst`).
 - CI took 21.6 minutes on a clean clone of commit e64f3c9 with an empty
   HOME (15 passed), against an aim of 20, while the release run's partition
-  layout and sign-off went on beside it. It was not timed on an idle
-  machine.
+  layout and sign-off went on beside it, and 21.8 minutes on commit 32be99b
+  (15 passed) beside two flat timing sessions of 4 threads. It was not
+  timed on an idle machine.
 
 Hand-off
 --------
@@ -317,6 +324,7 @@ and commit the views.
 | `make xprop`, `make unit` | the four-state reset run, the gate's fold near saturation |
 | `make window-proof`, `make window-proof-bad-input` | the proofs that four surviving mutants change no output, and the search on two faults that must fail (neither runs in CI) |
 | `make scan-inputs`, `make scan-phases`, `make vt-share` | the scan-input trace, the stitching check against the phases, the threshold flavours |
+| `make scan-en-window`, `make scan-en-window-bad-input` | the timed `scan_en` window between phase 3 and phase 0, part of `make checks` since the release, and its failing bad input |
 | `make pin-order`, `make pin-table PIN_TABLE_RUN=RUN` | the pin order against its generator, the integration guide's pin tables |
 | `make views`, `make views-top` | refresh the committed views from a build |
 | `make model` | the Murphi models (needs rumur) |
