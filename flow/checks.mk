@@ -132,15 +132,7 @@ scan-phases-bad-input:
 .PHONY: scan-en-window scan-en-window-bad-input
 
 scan-en-window: $(foreach corner,$(CHECK_CORNERS),scan-en-window-$(corner))
-	@open=$$(grep -h "^FIGURE scan_en_window_.*_open_ps" $(foreach corner,$(CHECK_CORNERS),$(CHECKS)/scan_en/ure_top_$(corner).log) \
-	  | awk 'NR == 1 || $$3 > m { m = $$3 } END { if (NR == $(words $(CHECK_CORNERS))) print m }'); \
-	close=$$(grep -h "^FIGURE scan_en_window_.*_close_ps" $(foreach corner,$(CHECK_CORNERS),$(CHECKS)/scan_en/ure_top_$(corner).log) \
-	  | awk 'NR == 1 || $$3 < m { m = $$3 } END { if (NR == $(words $(CHECK_CORNERS))) print m }'); \
-	[ -n "$$open" ] && [ -n "$$close" ] || { echo "scan_en window: FAIL: a corner gave no window"; exit 1; }; \
-	echo "FIGURE scan_en_window_open_ps $$open"; echo "FIGURE scan_en_window_close_ps $$close"; \
-	if awk "BEGIN { exit !($$close > $$open) }"; then \
-	  echo "scan_en window: PASS: at every corner scan_en may change from $$open ps to $$close ps after test_phase3's edge"; \
-	else echo "scan_en window: FAIL: the corners' windows do not overlap ($$open ps to $$close ps)"; exit 1; fi
+	@scripts/scan_en_overlap.sh $(foreach corner,$(CHECK_CORNERS),$(CHECKS)/scan_en/ure_top_$(corner).log)
 
 scan-en-window-%:
 	mkdir -p $(CHECKS)/scan_en
@@ -151,7 +143,8 @@ scan-en-window-%:
 	  status=$$?; grep -h "^scan_en window\|^FIGURE" $(CHECKS)/scan_en/ure_top_$*.log; \
 	  [ $$status -eq 0 ] || { echo "scan_en_window.tcl: failed, see $(CHECKS)/scan_en/ure_top_$*.log"; exit 1; }
 
-# Phase 0's scan enable comes 30 delay cells late, so the window is empty
+# Phase 0's scan enable comes 30 delay cells late, so the window is empty,
+# and two corners' windows that do not overlap must fail too
 scan-en-window-bad-input:
 	mkdir -p $(CHECKS)/scan_en
 	-CHECK_CORNER=slow CHECK_TOP=scan_en_window CHECK_NETLISTS=tests/cases/scan_en_window.v CHECK_LIBS="$(CHECK_LIBS_slow)" \
@@ -162,6 +155,11 @@ scan-en-window-bad-input:
 	grep -q "^scan_en window: FAIL: the window is empty" $(CHECKS)/scan_en/bad_input.log
 	grep -q "^scan_en window: slow FAIL" $(CHECKS)/scan_en/bad_input.log
 	echo "scan_en window: fails on a scan enable that reaches phase 0 too late, as it must"
+	-scripts/scan_en_overlap.sh tests/cases/scan_en_overlap_slow.log tests/cases/scan_en_overlap_fast.log \
+	  > $(CHECKS)/scan_en/bad_overlap.log 2>&1
+	cat $(CHECKS)/scan_en/bad_overlap.log
+	grep -q "^scan_en window: FAIL: the corners' windows do not overlap (300.0 ps to 200.0 ps)" $(CHECKS)/scan_en/bad_overlap.log
+	echo "scan_en window: fails on two corners whose windows do not overlap, as it must"
 
 # Session settings shared by flat timing and skew
 check_top = CHECK_TOP=ure_top CHECK_NETLISTS="$(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST)" \
