@@ -28,7 +28,12 @@ if [ -z "${SCAN_PARTITION_NETLIST:-}" ]; then
   SCAN_PARTITION_NETLIST=$partition_results/6_final.v
   [ -s "$SCAN_PARTITION_NETLIST" ] || SCAN_PARTITION_NETLIST=$partition_results/3_6_place_repair_timing.v
 fi
-top_def=${SCAN_TOP_DEF:-$top_results/3_5_place_dp.def}
+# The top's routed layout, or its placement before the tree where no route exists
+if [ -z "${SCAN_TOP_DEF:-}" ]; then
+  SCAN_TOP_DEF=$top_results/6_final.def
+  [ -s "$SCAN_TOP_DEF" ] || SCAN_TOP_DEF=$top_results/3_5_place_dp.def
+fi
+top_def=$SCAN_TOP_DEF
 partition_lef=${SCAN_PARTITION_LEF:-build/ure_top/abstract/ure_partition.lef}
 lefs="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \

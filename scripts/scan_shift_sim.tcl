@@ -28,13 +28,15 @@ if {[info exists ::env(SCAN_DEF)]} {
 set block [ord::get_db_block]
 puts "scan trace: [llength [$block getInsts]] instances in $top"
 
-# Write the netlist that the testbench reads, without the taps
+# Write the netlist that the testbench reads, without taps, decap and fill
+# These cells have no logic and no simulation model.
 if {[info exists ::env(SCAN_NETLIST_OUT)]} {
   set taps {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
-      if {[string match TAPCELL* [$master getName]]} {
-        lappend taps [$master getName]
+      set name [$master getName]
+      if {[string match TAPCELL* $name] || [string match DECAP* $name] || [string match FILLER* $name]} {
+        lappend taps $name
       }
     }
   }
