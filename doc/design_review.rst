@@ -148,10 +148,12 @@ the protocol models were written, and was put through the same review.
        always pulses first.
      - The four-state simulation of test-mode entry (``make xprop``) and
        the scan shift simulation (``make scan-shift``), which reads the
-       routed partition and the top's placed netlist. The shift simulation
-       raises ``test_mode`` and ``scan_en`` together, checks the order of
-       the four phases and flushes every chain. In run t8, 8 of 8 partition
-       chains and 40 of 40 block chains pass, with the phases in order.
+       routed netlists of both levels. The shift simulation raises
+       ``test_mode`` and ``scan_en`` together, checks the order of the four
+       phases and flushes every chain. In run t8, 8 of 8 partition chains
+       and 40 of 40 block chains pass, with the phases in order, on the
+       top's placed netlist in the release run and on its routed netlist
+       in a run of its own on the same build.
    * - R11
      - Slice over threshold, session just below its own. A passes the gate
        and is dropped by its slice, B waits for A's verdict and C for B's, so

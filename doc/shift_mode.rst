@@ -199,8 +199,11 @@ such inverter. Chain 32 (370 flops) is non-inverting, and chains 33 to 39
 The scan shift simulation of run t8 shifted every chain with ``scan_en``
 high and compared 112 bits on each. All 8 chains of the partition and all
 40 chains of the block passed, with every domain clocked on its own phase.
-That simulation shifts only. Capture and the ``scan_en`` window were not
-simulated. The window is timed instead (``make scan-en-window``, above).
+In the release run the simulation read the top's placed layout. It now
+reads the top's routed layout, with its hold buffers and ECO, and a run of
+its own on the release build passed all 40 block chains the same way. That
+simulation shifts only. Capture and the ``scan_en`` window were not
+simulated. The window is timed instead (``make scan-en-window``, below).
 
 Lockup latches
 ~~~~~~~~~~~~~~
@@ -521,9 +524,5 @@ What was not run
 
 These items were not checked in any run and remain open.
 
-* The block's scan shift simulation traces the top's chains in the placed
-  layout, before the hold repair and the ECO. The partitions'
-  chains are traced in their routed netlist. The stitching check and the
-  flat timing read the routed netlists of both levels.
 * No capture was simulated, and no pattern was generated or run.
 * The pairwise phase timing was run at the slow and fast corners only.

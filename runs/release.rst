@@ -71,5 +71,10 @@ What it showed
   901.1 ps after phase 3's edge at the registers. The protocol's 2.5 ns
   window to phase 0 is therefore usable only for its first 900 ps, and the
   documents now say so (the shift and capture guide gives the table).
+- The release run's scan shift simulation read the top's placed layout,
+  as the simulation did then. It now reads the routed layout, and a run of
+  its own on this build (``scripts/scan_shift_sim.sh`` for the partition,
+  then the block, 3.5 and 7.1 minutes at 4 threads) passed all 8 partition
+  chains and all 40 block chains, with the phases in order.
 - The bench runs include the slow-core fabric reset case, which was added
   after p9 and t8 were signed off, and both bench checks passed with it.

@@ -37,8 +37,10 @@ times are recorded in `runs/release.rst` and at the end of this file.
 The RTL is frozen at commit 4573c0b. The figures below come from the
 release run on commit e64f3c9 (sign-off command 1.6d), and each names its
 run; `runs/` holds the record of each run. Later commits change documents
-and run records, and add the `scan_en` window check to `make checks`
-(`make scan-en-window`), which was run on the release build on its own.
+and run records, add the `scan_en` window check to `make checks` (`make
+scan-en-window`) and let the scan shift simulation read the top's routed
+layout in place of its placement. Both were run on the release build on
+their own.
 
 Targets and measured results
 ----------------------------
@@ -324,7 +326,7 @@ and commit the views.
 | `make xprop`, `make unit` | the four-state reset run, the gate's fold near saturation |
 | `make window-proof`, `make window-proof-bad-input` | the proofs that four surviving mutants change no output, and the search on two faults that must fail (neither runs in CI) |
 | `make scan-inputs`, `make scan-phases`, `make vt-share` | the scan-input trace, the stitching check against the phases, the threshold flavours |
-| `make scan-en-window`, `make scan-en-window-bad-input` | the timed `scan_en` window between phase 3 and phase 0, part of `make checks` since the release, and its failing bad input |
+| `make scan-en-window`, `make scan-en-window-bad-input` | the timed `scan_en` window between phase 3 and phase 0, part of `make checks` since the release, and its two failing bad inputs |
 | `make pin-order`, `make pin-table PIN_TABLE_RUN=RUN` | the pin order against its generator, the integration guide's pin tables |
 | `make views`, `make views-top` | refresh the committed views from a build |
 | `make model` | the Murphi models (needs rumur) |
