@@ -76,5 +76,9 @@ What it showed
   its own on this build (``scripts/scan_shift_sim.sh`` for the partition,
   then the block, 3.5 and 7.1 minutes at 4 threads) passed all 8 partition
   chains and all 40 block chains, with the phases in order.
+- ``make -j 3 checks`` at commit c6d1184, with the ``scan_en`` window and
+  the routed scan shift simulation in it, was run again on this build
+  beside a CI run and passed every check in 37.0 minutes, with the same
+  figures.
 - The bench runs include the slow-core fabric reset case, which was added
   after p9 and t8 were signed off, and both bench checks passed with it.

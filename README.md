@@ -39,8 +39,8 @@ release run on commit e64f3c9 (sign-off command 1.6d), and each names its
 run; `runs/` holds the record of each run. Later commits change documents
 and run records, add the `scan_en` window check to `make checks` (`make
 scan-en-window`) and let the scan shift simulation read the top's routed
-layout in place of its placement. Both were run on the release build on
-their own.
+layout in place of its placement. `make -j 3 checks` with both changes
+passed every check on the release build (37.0 minutes, commit c6d1184).
 
 Targets and measured results
 ----------------------------
@@ -231,8 +231,9 @@ Known misses and weak points
   changing `scan_en` was not simulated (`doc/shift_mode.rst`).
 - CI took 21.6 minutes on a clean clone of commit e64f3c9 with an empty
   HOME (15 passed), against an aim of 20, while the release run's partition
-  layout and sign-off went on beside it, and 21.8 minutes on commit 32be99b
-  (15 passed) beside two flat timing sessions of 4 threads. It was not
+  layout and sign-off went on beside it, 21.8 minutes on commit 32be99b
+  beside two flat timing sessions of 4 threads, and 21.1 minutes on commit
+  c6d1184 beside `make -j 3 checks` (15 passed each time). It was not
   timed on an idle machine.
 
 Hand-off
