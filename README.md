@@ -34,6 +34,14 @@ the fast corner, the top's GDS is merged with the partitions' GDS, and DRC
 and LVS pass at both levels. `signoff/pending` is empty. The run and its
 times are recorded in `runs/release.rst` and at the end of this file.
 
+Open, and listed under known misses below: six mutants survive the
+sign-off command (four of them proved equivalent by the project's own
+proof, two out of any bench run's reach), capture was never simulated and
+no test patterns were made, the timed `scan_en` window is the first 900 ps
+after phase 3 rather than the protocol's whole 2.5 ns, the AHB-Lite
+slave's settle wait holds only while the core clock period stays under
+about 3.0 ns, and CI takes about 21 minutes against an aim of 20.
+
 The RTL is frozen at commit 4573c0b. The figures below come from the
 release run on commit e64f3c9 (sign-off command 1.6d), and each names its
 run; `runs/` holds the record of each run. Later commits change documents
@@ -53,6 +61,7 @@ Targets and measured results
 | port budgets | 380 ps links, 1.0 ns AHB-Lite, 5 ns scan | sdc check passes | sdc check passes, budgets from the hierarchy's mean arrival |
 | core skew | at most 100 ps | 31.0 ps (sign-off) | 63.1 ps slow, 47.4 ps fast over 28,755 flops (`scripts/clock_skew.tcl`) |
 | shift phases | each within 150 ps of its offset | \- | within 129.7 ps (phase 0, slow) over every flop, read flat |
+| `scan_en` window | changes between phase 3 and the next phase 0 | \- | first 901.1 ps after phase 3's edge (slow), 1601.4 ps (fast); `make scan-en-window` on p9 and t8 |
 | static IR drop at the load, functional | 0.6% partition, 1.8% top | 0.296% VDD, 0.293% VSS | 0.945% VDD, 1.005% VSS |
 | static IR drop at 1.25 times the shift load | 0.6% partition, 1.8% top | 0.154% VDD and VSS | 0.392% VDD, 0.493% VSS |
 | power, workload window | \- | 27.5 mW, of it 20.2 mW in the four SRAMs | 136.1 mW, of it 100 mW in the 20 SRAMs (each partition 27.5 mW) |
