@@ -6,6 +6,8 @@ include flow/partition.mk
 include flow/top.mk
 include flow/checks.mk
 include flow/handoff.mk
+include eco/fabric_reset.mk
+-include flow/eco_fabric_reset.mk
 -include model/model.mk
 include tests/formal/window.mk
 
