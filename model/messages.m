@@ -2,11 +2,13 @@
 
 const
   -- Checked as one model, the product ran past five minutes, so it runs in
-  -- two configurations. With CROSSING false, clears come straight from the core,
-  -- no reset is modelled and each partition has two window slots. With
-  -- CROSSING true, the fabric side, both resets and reads are added and each
-  -- partition has one slot.
+  -- three configurations. With CROSSING false, clears come straight from the
+  -- core, no reset is modelled and each partition has two window slots. With
+  -- CROSSING true, the fabric side, the core reset and reads are added and
+  -- each partition has one slot. The fabric reset is added only with
+  -- DESCRIPTORS false, where no descriptor is sent.
   CROSSING : false;
+  DESCRIPTORS : true;
   SLOTS : CROSSING ? 1 : 2;
   THRESHOLD : 1;
   CREDITS : 2;
@@ -16,7 +18,12 @@ const
   -- model with that safeguard removed, and the run must then fail.
   HOLD_WAITS_FOR_RESPONSES : true;
   CLEAR_BEHIND_EARLY_REQUESTS : true;
-  FABRIC_RESET_SETTLES : true;
+  FABRIC_RESET_HANDSHAKE : true;
+  HANDSHAKE_RUNS_THROUGH_RESET : true;
+  FLUSH_SAMPLED_WITH_REQUEST : true;
+  ACKNOWLEDGE_NEEDS_REQUEST_LOW : true;
+  ACKNOWLEDGE_NEEDS_IDLE : true;
+  SETTLE_AFTER_ACKNOWLEDGE_FALLS : true;
   REQUEST_DATA_KEPT : true;
   RESULT_KEPT : true;
   CORE_RESET_SEEN_FIRST : true;
@@ -80,6 +87,7 @@ type
   end;
 
   fabric_state_t : enum { F_RESET, F_WAIT_BUSY, F_IDLE, F_REQUEST, F_WAIT_DONE };
+  handshake_t : enum { H_RAISE, H_DROP, H_DONE };
   core_state_t : enum { C_RESET, C_INIT, C_IDLE, C_READ, C_HOLD, C_DRAIN, C_DONE };
 
 var
@@ -98,12 +106,19 @@ var
   request_data : operation_t;
   busy_seen : boolean;
   core_up_seen : boolean;
+  handshake : handshake_t;
+  flush : boolean;
+  flush_ack_seen : boolean;
 
   -- core side of the crossing
   core_state : core_state_t;
   core_pin : boolean;
   busy : boolean;
+  request_stage : boolean;
   request_seen : boolean;
+  flush_stage : boolean;
+  flush_seen : boolean;
+  flush_ack : boolean;
   core_operation : operation_t;
   result : transfer_t;
 
@@ -117,6 +132,15 @@ var
 function core_up() : boolean;
 begin
   return !core_pin & core_state != C_RESET & core_state != C_INIT;
+end;
+
+-- Acknowledge as the controller computes it at its next edge
+function acknowledge() : boolean;
+begin
+  if core_state = C_RESET then return false; endif;
+  return flush_seen
+         & (!ACKNOWLEDGE_NEEDS_REQUEST_LOW | !request_seen)
+         & (!ACKNOWLEDGE_NEEDS_IDLE | core_state = C_IDLE | core_state = C_INIT);
 end;
 
 function is_free(t : transfer_t) : boolean;
@@ -182,7 +206,7 @@ end;
 -- Forget values that nothing reads any more, so that equal states compare equal.
 procedure tidy();
 begin
-  if !request & !request_seen then
+  if !request & !request_stage & !request_seen then
     undefine request_data;
   endif;
   for t : transfer_t do
@@ -209,11 +233,18 @@ begin
   undefine request_data;
   busy_seen := false;
   core_up_seen := true;
+  handshake := H_DONE;
+  flush := false;
+  flush_ack_seen := false;
 
   core_state := C_IDLE;
   core_pin := false;
   busy := false;
+  request_stage := false;
   request_seen := false;
+  flush_stage := false;
+  flush_seen := false;
+  flush_ack := false;
   undefine core_operation;
   undefine result;
 
@@ -228,7 +259,8 @@ end;
 
 ruleset p : partition_t; s : bank_t; x : slot_t do
   rule "accept descriptor"
-    core_up()
+    DESCRIPTORS
+    & core_up()
     & part[p].entry[x].state = FREE
     & (x = 0 | part[p].entry[0].state != FREE)
     & ((!part[p].hold_applied & part[p].filter[s]) | part[p].credits > 0)
@@ -404,7 +436,7 @@ endruleset;
 ruleset t : transfer_t; kind : operation_kind_t; s : bank_t do
   rule "start transfer"
     CROSSING
-    & fabric_state = F_IDLE & core_up_seen & !busy_seen & is_free(t)
+    & fabric_state = F_IDLE & handshake = H_DONE & core_up_seen & !busy_seen & is_free(t)
   ==>
   begin
     active[t] := true;
@@ -462,6 +494,7 @@ rule "take request"
 begin
   assert !isundefined(request_data.transfer) "request taken with cleared data";
   assert !performed[request_data.transfer] "operation taken a second time";
+  flush_ack := acknowledge();
   core_operation := request_data;
   busy := true;
   if request_data.kind = READ_ENTRY then
@@ -551,8 +584,9 @@ end;
 
 -- Synchronizers
 
--- Each crossing copies its source after an unknown delay. The flops have no
--- reset, so they keep following their source through either reset.
+-- Busy, the core state and the acknowledge each copy their source after an
+-- unknown delay. The flops have no reset, so they keep following their
+-- source through either reset.
 
 rule "busy crosses"
   busy_seen != busy
@@ -561,20 +595,46 @@ begin
   busy_seen := busy;
 end;
 
-rule "request crosses"
-  request_seen != request
-==>
-begin
-  request_seen := request;
-  tidy();
-end;
-
 rule "core state crosses"
   core_up_seen != core_up()
 ==>
 begin
   core_up_seen := core_up();
 end;
+
+rule "acknowledge crosses"
+  flush_ack_seen != flush_ack
+==>
+begin
+  flush_ack_seen := flush_ack;
+end;
+
+-- The request and flush synchronizers have the same depth and one clock, so
+-- the controller sees both sources as they were at one earlier edge. Each is
+-- kept as two stages, and one rule advances both and updates the
+-- acknowledge, as a core edge does. A single copy per crossing could never
+-- show a request that is still in the first stage after the source fell.
+ruleset sample_request : boolean; sample_flush : boolean do
+  rule "core samples request and flush"
+    (sample_request | sample_flush)
+    & (!FLUSH_SAMPLED_WITH_REQUEST | (sample_request & sample_flush))
+    & (request_stage != request | request_seen != request_stage
+       | flush_stage != flush | flush_seen != flush_stage
+       | flush_ack != acknowledge())
+  ==>
+  begin
+    flush_ack := acknowledge();
+    if sample_request then
+      request_seen := request_stage;
+      request_stage := request;
+    endif;
+    if sample_flush then
+      flush_seen := flush_stage;
+      flush_stage := flush;
+    endif;
+    tidy();
+  end;
+endruleset;
 
 -- Core reset alone
 
@@ -590,6 +650,7 @@ rule "core enters reset"
 ==>
 begin
   core_state := C_RESET;
+  flush_ack := false;
   if !CORE_RESET_SEEN_FIRST then
     busy := false;
   endif;
@@ -621,12 +682,15 @@ begin
 end;
 
 -- Initialization takes about 260 core cycles, long enough for the fabric to
--- end a waiting transfer and for the request to settle low.
+-- end a waiting transfer, for the request to settle low, and for the flush
+-- and the acknowledge to pass their synchronizers.
 rule "initialization ends"
   core_state = C_INIT
   & !core_up_seen
   & fabric_state != F_REQUEST & fabric_state != F_WAIT_DONE
-  & !request & !request_seen
+  & !request & !request_stage & !request_seen
+  & flush_stage = flush & flush_seen = flush
+  & flush_ack = acknowledge() & flush_ack_seen = flush_ack
 ==>
 begin
   core_state := C_IDLE;
@@ -635,29 +699,73 @@ end;
 -- Fabric reset alone
 
 rule "assert fabric reset"
-  CROSSING & resets_allowed & fabric_state != F_RESET
+  CROSSING & !DESCRIPTORS & resets_allowed & fabric_state != F_RESET
 ==>
 begin
   if !isundefined(fabric_transfer) then
     active[fabric_transfer] := false;
     undefine fabric_transfer;
   endif;
-  request := false;
   if !REQUEST_DATA_KEPT then
     undefine request_data;
+  endif;
+  if FABRIC_RESET_HANDSHAKE & (handshake != H_DROP | !HANDSHAKE_RUNS_THROUGH_RESET) then
+    handshake := H_RAISE;
+    flush := true;
   endif;
   fabric_state := F_RESET;
   tidy();
 end;
 
--- The slave ignores busy for its first cycles after reset, which lets the
--- core see the request low and lets any late take show up as busy.
-rule "release fabric reset"
-  fabric_state = F_RESET
-  & (!FABRIC_RESET_SETTLES | (!request_seen & busy_seen = busy))
+-- The reset raises the flush at the edge at which it clears the request, and
+-- a core edge can catch the new flush with the old request. Clear the request
+-- in a step of its own so that the controller can sample both high.
+rule "reset clears request"
+  fabric_state = F_RESET & request
 ==>
 begin
-  fabric_state := F_WAIT_BUSY;
+  request := false;
+  tidy();
+end;
+
+rule "release fabric reset"
+  fabric_state = F_RESET & !request
+==>
+begin
+  if FABRIC_RESET_HANDSHAKE then
+    fabric_state := F_IDLE;
+  else
+    fabric_state := F_WAIT_BUSY;
+  endif;
+end;
+
+rule "acknowledge seen high"
+  handshake = H_RAISE & fabric_state != F_RESET & flush_ack_seen
+==>
+begin
+  flush := false;
+  if SETTLE_AFTER_ACKNOWLEDGE_FALLS then
+    handshake := H_DROP;
+  else
+    handshake := H_DONE;
+  endif;
+end;
+
+-- A reset in the drop phase raises the flush again only once the phase has
+-- ended. A flush cut short can still be in the core's synchronizer, and the
+-- acknowledge that it raises there later would be taken for the answer to a
+-- later flush. No request is raised in the drop phase, so there is nothing
+-- new to flush.
+rule "acknowledge seen low"
+  handshake = H_DROP & !flush_ack_seen
+==>
+begin
+  if fabric_state = F_RESET then
+    handshake := H_RAISE;
+    flush := true;
+  else
+    handshake := H_DONE;
+  endif;
 end;
 
 rule "stop resets"

@@ -7,8 +7,9 @@ MODEL_TIME_LIMIT ?= 300
 MODEL_CC ?= cc
 RUMUR ?= rumur
 
-MODEL_CHECKS := messages messages_crossing pipeline
-MODEL_FAULTS := late_response clear_order fabric_settle request_data result_data core_reset_order \
+MODEL_CHECKS := messages messages_crossing messages_reset pipeline
+MODEL_FAULTS := late_response clear_order fabric_settle handshake_reset flush_sampling acknowledge_request \
+                acknowledge_idle acknowledge_fall request_data result_data core_reset_order \
                 youngest_link linked_read write_register forwarded_lowest dropped_base
 
 .PHONY: model model-faults
@@ -26,6 +27,7 @@ $(MODEL_BUILD):
 # Set up each configuration
 
 MODEL_CROSSING := -e 's/^  CROSSING : false;/  CROSSING : true;/'
+MODEL_RESET := $(MODEL_CROSSING) -e 's/^  DESCRIPTORS : true;/  DESCRIPTORS : false;/'
 
 $(MODEL_BUILD)/messages.m: $(MODEL_SOURCE)/messages.m | $(MODEL_BUILD)
 	cp $< $@
@@ -34,12 +36,22 @@ $(MODEL_BUILD)/messages_crossing.m: $(MODEL_SOURCE)/messages.m | $(MODEL_BUILD)
 	sed $(MODEL_CROSSING) $< > $@
 	grep -q '^  CROSSING : true;' $@
 
+$(MODEL_BUILD)/messages_reset.m: $(MODEL_SOURCE)/messages.m | $(MODEL_BUILD)
+	sed $(MODEL_RESET) $< > $@
+	grep -q '^  CROSSING : true;' $@
+	grep -q '^  DESCRIPTORS : false;' $@
+
 $(MODEL_BUILD)/pipeline.m: $(MODEL_SOURCE)/pipeline.m | $(MODEL_BUILD)
 	cp $< $@
 
 # Seeded faults: model, safeguard turned off, extra edit, expected message
+
+# Without the handshake, a read taken twice stops the run first. Drop that
+# check so that the run goes on to the wrong result, which the testbench sees.
+MODEL_TAKEN_TWICE := -e '/"operation taken a second time"/d'
+
 define model_fault
-$(MODEL_BUILD)/fault_$(1).m: $(MODEL_SOURCE)/$(2).m | $(MODEL_BUILD)
+$(MODEL_BUILD)/fault_$(1).m: $(MODEL_SOURCE)/$(2).m $(MODEL_SOURCE)/model.mk | $(MODEL_BUILD)
 	sed -e 's/^  $(3) : true;/  $(3) : false;/' $(4) $$< > $$@
 	grep -q '^  $(3) : false;' $$@
 
@@ -49,8 +61,13 @@ endef
 
 $(eval $(call model_fault,late_response,messages,HOLD_WAITS_FOR_RESPONSES,,filter holds only slices at or over threshold))
 $(eval $(call model_fault,clear_order,messages,CLEAR_BEHIND_EARLY_REQUESTS,,younger descriptor decided before a slice clear))
-$(eval $(call model_fault,fabric_settle,messages,FABRIC_RESET_SETTLES,$(MODEL_CROSSING),transfer ended with the result of another operation))
-$(eval $(call model_fault,request_data,messages,REQUEST_DATA_KEPT,$(MODEL_CROSSING),request taken with cleared data))
+$(eval $(call model_fault,fabric_settle,messages,FABRIC_RESET_HANDSHAKE,$(MODEL_RESET) $(MODEL_TAKEN_TWICE),transfer ended with the result of another operation))
+$(eval $(call model_fault,handshake_reset,messages,HANDSHAKE_RUNS_THROUGH_RESET,$(MODEL_RESET),operation taken a second time))
+$(eval $(call model_fault,flush_sampling,messages,FLUSH_SAMPLED_WITH_REQUEST,$(MODEL_RESET),operation taken a second time))
+$(eval $(call model_fault,acknowledge_request,messages,ACKNOWLEDGE_NEEDS_REQUEST_LOW,$(MODEL_RESET),transfer ended with the result of another operation))
+$(eval $(call model_fault,acknowledge_idle,messages,ACKNOWLEDGE_NEEDS_IDLE,$(MODEL_RESET),transfer ended with the result of another operation))
+$(eval $(call model_fault,acknowledge_fall,messages,SETTLE_AFTER_ACKNOWLEDGE_FALLS,$(MODEL_RESET),operation taken a second time))
+$(eval $(call model_fault,request_data,messages,REQUEST_DATA_KEPT,$(MODEL_RESET),request taken with cleared data))
 $(eval $(call model_fault,result_data,messages,RESULT_KEPT,$(MODEL_CROSSING),transfer ended with no result))
 $(eval $(call model_fault,core_reset_order,messages,CORE_RESET_SEEN_FIRST,$(MODEL_CROSSING),transfer ended with no result))
 $(eval $(call model_fault,youngest_link,pipeline,LINK_TO_YOUNGEST,,base differs from the sequential count))
