@@ -245,3 +245,156 @@ the protocol models were written, and was put through the same review.
        later.
      - messages model (fault ``clear_order``), ``contention`` (slice-write
        order swept over 40 clear times from two reference points)
+
+Release 1.1: fabric reset by handshake
+--------------------------------------
+
+The change that replaces the slave's timed settle after a fabric reset was
+reviewed the same way before its patch was written, by reviewers who had no
+part in it and worked from the requirements and the change's plan. They
+worked the reset at every cycle of a read, a clear and a threshold write,
+one-edge, long and back-to-back resets, the core reset with the fabric
+reset, and core clocks much slower and much faster than the fabric clock.
+A first proposal for R21 answered every reset with an ERROR response, and
+its review gave R22 to R24. The revised proposal was read again and gave R25
+to R29. R19 is the fault that the change mends. R20 was found both by the
+first review, on a cycle model of the plan's rules, and by the message
+model, and R21 by the new testbench on the released RTL. R30 holds in 1.0
+and 1.1 alike and is written down here.
+
+The testbench runs named here are those of the patched copy of the bench
+(``eco/fabric_reset/bench.patch``), run on the patched sources. Every named
+run and model passes on the 1.1 design, and ``make eco-bench-release`` shows
+the released RTL failing the fabric_reset run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - shown by
+   * - R19
+     - Core clock at 3.2, 3.5 or 4.5 ns. A read is cut by a fabric reset as
+       it is handed to the core. The core takes it late, and its busy reaches
+       the slave after the slave's four cycles of busy low have passed. The
+       slave raises the next read, takes the cut read's busy for its own and
+       ends the next read with the cut read's data.
+     - critical
+     - The slave settles by a flush handshake: the core acknowledges the
+       flush only while idle and with the request sampled low at the same
+       edge, and the slave requests again only after the acknowledge falls.
+     - messages model (fault ``fabric_settle``), ``fabric_reset`` (sweep of
+       0.5 to 10 ns), ``make eco-bench-release``
+   * - R20
+     - Core clock at 10 ns, three fabric resets. A second reset comes just
+       after the slave drops its flush and raises a short new flush. The
+       stale acknowledge ends it at once, the slave settles and raises read
+       X, and the short flush then raises the acknowledge again. A third
+       reset cuts X, the slave takes that acknowledge as its answer, and the
+       core takes X with the fields of the next read, then that read again.
+     - critical
+     - A reset during the drop phase leaves that phase running, so the flush
+       never rises again before the core has seen it fall.
+     - messages model (fault ``handshake_reset``), ``fabric_reset``
+       (three resets with a slow core)
+   * - R21
+     - A fabric reset of one edge. The master, reset by the pin, takes the
+       next read at the first edge after the pin rises, while the slave's
+       synchronized reset has not yet arrived. The reset then returns the
+       slave to idle, and the read ends OKAY with 0. This happens at every
+       core period, 0.943 ns included.
+     - critical
+     - The pin clears the slave's reset synchronizer at once, and the
+       synchronized reset gates ``ahb_hreadyout``, so no address phase is
+       taken from the pin's fall until the slave is out of reset.
+     - ``fabric_reset`` (cycle sweep with one-edge resets, release timing of
+       ``ahb_hreadyout``)
+   * - R22
+     - First proposal for R21, with ERROR after every reset. On a bus with
+       another slave, an address phase can be taken between the two ERROR
+       cycles and gets a one-cycle ERROR. On a single-slave bus, the data
+       phase of an IDLE transfer gets wait states and ERROR.
+     - major
+     - ERROR only for an address phase taken while the slave is in reset
+       (``cut_pending``, cleared by the pin). The slave then holds the data
+       phase, which the interconnect routes to it, and answers with a
+       two-cycle ERROR.
+     - ``fabric_reset`` (address phases at edges N+1 and N+2 with another
+       slave driving HREADY)
+   * - R23
+     - The plan described the reset synchronizer once as asserting at once
+       and once as a plain two-flop synchronizer, and the edges of a
+       one-edge reset differ between them.
+     - minor
+     - The interface document gives one synchronizer, cleared by the pin,
+       and the edges of the release.
+     - ``fabric_reset`` (release timing of ``ahb_hreadyout``)
+   * - R24
+     - A staging write whose data phase closes while the pin falls takes
+       the master's reset-value write data.
+     - minor
+     - None needed: the staged bits are reset by the fabric reset, which now
+       reaches every slave register by the second edge after the fall.
+     - ``fabric_reset`` (staged threshold bits cleared by a fabric reset)
+   * - R25
+     - The plan left open what the slave drives in the cycle after its reset
+       is released. If its ready register reset to 1, an address phase taken
+       at edge N+2 on a bus with another slave would end OKAY with 0.
+     - major
+     - The ready register resets to 0. The interface document gives the
+       edges: ``ahb_hreadyout`` rises at edge N+3, the first address phase
+       is taken at N+4, and a cut data phase gets ERROR from N+3.
+     - ``fabric_reset`` (release timing of ``ahb_hreadyout``, address phases
+       at edges N+1 and N+2)
+   * - R26
+     - A master that is not reset by ``fabric_rst_n`` (a processor that
+       writes a reset controller) has a read open when the pin falls. The
+       read ends OKAY with 0 after the release.
+     - major
+     - No change to the design. The interface document and the integration
+       guide require ``fabric_rst_n`` to be the reset of the AHB-Lite
+       master and interconnect.
+     - none: outside the stated use
+   * - R27
+     - ``ahb_hreadyout`` is low during the reset and up to edge N+3, which
+       AMBA 5 AHB and a zero-wait check of IDLE transfers do not allow.
+     - minor
+     - No change: on a bus that this slave alone drives, holding HREADY low
+       is how the slave takes no transfer while it is in reset, as 1.0 did.
+       The interface document gives the window for a protocol checker.
+     - ``fabric_reset`` (release timing of ``ahb_hreadyout``)
+   * - R28
+     - The pin falls just before an edge, so the reset reaches some slave
+       registers at that edge and not others. The slave can raise a
+       one-cycle request together with the flush, and the core can
+       acknowledge for one core cycle and then take the request.
+     - minor
+     - None needed: the acknowledge falls at the edge at which busy rises,
+       the slave settles a register stage after it sees the acknowledge low
+       and still requests only with busy seen low, and the cut request's
+       fields were loaded with it.
+     - not simulated: a simulation without delays cannot split the reset
+   * - R29
+     - The pin's assertion path through the synchronizer's clear into
+       ``ahb_hreadyout`` has no clock, and the 943 ps bound on the reset
+       pins less the port's 1 ns output delay leaves it no budget.
+     - minor
+     - A false path from ``fabric_rst_n`` to ``ahb_hreadyout`` with its
+       reason in the ECO's constraints. The release is timed from the
+       synchronizer's clock.
+     - sign-off ``exceptions`` and ``slack`` of the ECO's configuration
+   * - R30
+     - A core reset shorter than the slave's view of it. The core leaves
+       reset and could take the slave's request again before the slave has
+       seen the core reset and dropped the request. This needs an
+       initialization shorter than about three fabric cycles and two core
+       cycles.
+     - minor
+     - None needed: initialization takes about 260 core cycles, and the core
+       takes no request before it ends, so the rule holds for any core
+       period above about 0.03 ns. The specification gives the length of
+       initialization.
+     - ``core_reset``, messages model (guard on the end of initialization)

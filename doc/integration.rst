@@ -191,9 +191,16 @@ asynchronously, and the block releases them internally through
 synchronizers. Every register inside resets synchronously, so each reset
 must be held low while its clocks run. Hold ``core_rst_n`` low for at least
 four cycles of ``core_clk`` and four cycles of ``fabric_clk``, because the
-fabric side also samples it. Hold ``fabric_rst_n`` low for at least four
-cycles of ``fabric_clk``. The two resets can be asserted and released in any
-order, and neither needs the other.
+fabric side also samples it. ``fabric_rst_n`` takes effect from any pulse:
+it clears the AHB-Lite slave's reset synchronizer at once, which also holds
+``ahb_hreadyout`` low. Release it just after an edge of ``fabric_clk``, as
+AHB-Lite requires of HRESETn. The two resets can be asserted and released in
+any order, at any ratio of the two clock periods, and neither needs the
+other.
+
+``fabric_rst_n`` must be the reset of the AHB-Lite master and interconnect
+that reach the slave. A master that stays out of reset while the pin is low
+loses the transfer that it has open, which ends OKAY with read data 0.
 
 After ``core_rst_n`` is released, the block initializes every entry, which
 takes about 260 core cycles. Descriptor ready stays low until then, and every
@@ -221,12 +228,15 @@ register.
        is set.
    * - ``fabric_rst_n``
      - The AHB-Lite slave returns to idle and its staged threshold bits are
-       cleared. An operation already handed to the core completes there and
-       its result is discarded. ``ahb_hreadyout`` is low from the third
-       ``fabric_clk`` edge of the reset until the slave can take a transfer,
-       and the first transfer after the reset waits until the core has
-       finished any operation handed over before it. Status bit 1 is
-       cleared. Descriptors are not affected.
+       cleared. An operation already handed to the core completes there, at
+       most once, and its result is discarded. ``ahb_hreadyout`` is low from
+       the pin's fall until the slave can take a transfer, at the fourth
+       ``fabric_clk`` edge after the pin rises. An entry or timestamp access
+       after the reset waits until the slave has flushed its request
+       crossing, so it ends with its own result at any ratio of the clock
+       periods. Where another slave drives HREADY while the reset is
+       released, an address phase to this slave in that window gets ERROR.
+       Status bit 1 is cleared. Descriptors are not affected.
 
 The classifier must discard its record of outstanding descriptors on all
 four streams whenever it applies or sees a core reset. The full table of

@@ -232,9 +232,11 @@ Resets
 ------
 
 ``core_rst_n`` and ``fabric_rst_n`` are asynchronous at the pins and are
-released inside through synchronizers. Every control register inside the
-block has a synchronous reset. Data registers that a valid bit qualifies
-have none.
+released inside through synchronizers. ``fabric_rst_n`` also clears the
+AHB-Lite slave's reset synchronizer at once, so the slave is in reset from
+the moment the pin falls. Every control register inside the block has a
+synchronous reset from its domain's synchronizer. Data registers that a
+valid bit qualifies have none.
 
 =========================================== =================================================================
 event                                       outcome
@@ -248,17 +250,46 @@ AHB transfer while the core is in reset     ERROR, also for a transfer already w
                                             case it ends OKAY with its data
 AHB transfer before initialization ends     ERROR, except the status words served without the core
 fabric reset alone                          The slave returns to idle. An operation already handed to the
-                                            core completes there and its result is discarded. Descriptors
-                                            are not affected.
-AHB transfer after a fabric reset           It waits until the core has finished any operation handed
-                                            over before the reset, and then proceeds.
+                                            core completes there, at most once, and its result is
+                                            discarded. Descriptors are not affected.
+AHB transfer after a fabric reset           It ends with its own result or with ERROR, at any ratio of the
+                                            two clock periods. An entry or timestamp access waits, with
+                                            ``ahb_hreadyout`` low, until the core has finished any
+                                            operation handed over before the reset (the flush below).
+address phase taken while the slave is in   ERROR. This happens only where another slave drives HREADY
+reset                                       in the two edges of the slave's reset release.
 =========================================== =================================================================
 
-``ahb_hreadyout`` is low from the third ``fabric_clk`` edge of a fabric
-reset until the slave can take a transfer, so no transfer completes while
-the slave is in reset. The status bit "core reset seen" is set while the
-core is in reset or initializing, and a fabric reset or a write of 1
-clears it.
+``ahb_hreadyout`` is low from the moment ``fabric_rst_n`` falls until the
+slave can take a transfer. The pin clears the reset synchronizer, whose
+output gates ``ahb_hreadyout`` directly, so no address phase is taken while
+the slave is in reset on a bus where the slave drives HREADY. With the pin
+released just after edge N of ``fabric_clk``, the synchronizer releases the
+slave's reset after edge N+2, the slave raises ``ahb_hreadyout`` at edge
+N+3, and the first address phase is taken at edge N+4. Where another slave
+or the default slave drives HREADY in that window, an address phase to this
+slave taken at edge N+1 or N+2 is answered, after wait states, with a
+two-cycle ERROR response from edge N+3. The slave performs nothing for it.
+``ahb_hresp`` and ``ahb_hreadyout`` are not driven high during reset, so a
+bus protocol checker must allow ``ahb_hreadyout`` low from the pin's fall to
+edge N+3.
+
+After every fabric reset the slave flushes its request crossing before it
+hands a new operation to the core. It raises a flush, which the core
+acknowledges only while idle and with the slave's request seen low at the
+same edge, and it requests again only once the acknowledge has fallen. A
+reset that comes while the flush is being dropped lets that phase finish.
+Status words and the staging write are served during the flush. An entry
+or timestamp access waits for it, and at the specified clocks the flush
+takes about 10 ``fabric_clk`` cycles.
+
+The status bit "core reset seen" is set while the core is in reset or
+initializing, and a fabric reset or a write of 1 clears it.
+
+``fabric_rst_n`` must be the reset of the AHB-Lite master and interconnect,
+asserted whenever they are reset and released no earlier than they are,
+just after an edge of ``fabric_clk`` as AHB-Lite requires. A master that
+stays out of reset while the pin is low loses the transfer it has open.
 
 Status words 0, 2 and 3 and the staging write to word 2 are served without
 the core, so they never get the ERROR of an uninitialized core. Every other

@@ -332,12 +332,49 @@ The AHB-Lite slave runs on ``fabric_clk`` and answers the register map of the
 interface document. A request crosses into the core domain through a request
 and busy handshake with held data. The slave raises the request with the
 operation held stable. The core raises busy when it takes the request, and
-drops it only when the operation is done and it sees the request low. After
-a fabric reset the slave waits until it sees busy low through its
-synchronizer before it takes a transfer, so an operation handed over before
-the reset cannot answer a later one. ``core_rst_n`` is also synchronized into
-the fabric domain, which ends a waiting transfer with ERROR as soon as a core
-reset is seen.
+drops it only when the operation is done and it sees the request low.
+``core_rst_n`` is also synchronized into the fabric domain, which ends a
+waiting transfer with ERROR as soon as a core reset is seen.
+
+A fabric reset clears the slave's reset synchronizer at once (``ure_reset_sync``),
+and the synchronized reset gates ``ahb_hreadyout``, so the bus takes no
+address phase from the moment the pin falls. A request cut by the reset can
+still be in the core's synchronizer, or taken there with its busy not yet
+seen, for as long as the core clock is slow. Release 1.0 waited four fabric
+cycles with busy low, which held only while the core period stayed under
+about 1.5 fabric periods. The slave now settles by a flush handshake
+instead:
+
+=============== ============================================================
+signal          rule
+=============== ============================================================
+``core_flush``  slave, set by the fabric reset unless the reset finds the
+                drop phase running, cleared when the acknowledge is seen
+                high
+``flush_ack``   controller, ``flush_seen & ~request_seen & idle`` at each
+                core edge, cleared by the core reset
+``settled``     slave, set once the acknowledge is seen low after the flush
+                fell, cleared by the fabric reset
+=============== ============================================================
+
+The flush and request synchronizers of the controller have one depth and
+one clock, so an acknowledge means that the controller sampled the request
+low at the edge at which it sampled the flush high. Any request from before
+the reset is then either gone or taken and finished, because the controller
+acknowledges only while idle. The slave requests again only once it has seen
+the acknowledge fall, which happens only when the controller has seen the
+flush low, so no acknowledge is left in flight. A reset that finds the drop
+phase running leaves it running, because a flush raised again at once could
+still be in the controller's synchronizer when the acknowledge of the last
+one falls, and its late acknowledge would answer a later flush. The message
+model checks this without any bound on the ratio of the two clock periods
+(see the model document).
+
+An address phase taken while the slave is in reset, which happens only where
+another slave drives HREADY during the reset's release, sets ``cut_pending``.
+The pin clears it, because the master's own reset ends any transfer that it
+had started. The slave leaves reset through a two-cycle ERROR response for
+it.
 
 ``core_clk`` and ``fabric_clk`` are asynchronous. Every signal between them
 passes through ``ure_sync`` or is held data qualified by a synchronized
@@ -792,4 +829,6 @@ stalls and bypasses given above. Both check ownership, data, order and
 deadlock. Both run with ``make model`` and report no error. Their
 findings, what each leaves out and the choices made in writing them are
 given in the protocol models document, and each counterexample became a
-testbench case.
+testbench case. Since release 1.1 the messages model runs the fabric reset
+with no bound on the ratio of the two clock periods. The 1.0 timed settle
+fails it, and is kept as a fault run, and the flush handshake passes.
