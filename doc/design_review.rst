@@ -382,10 +382,14 @@ the released RTL failing the fabric_reset run.
        ``ahb_hreadyout`` has no clock, and the 943 ps bound on the reset
        pins less the port's 1 ns output delay leaves it no budget.
      - minor
-     - A false path from ``fabric_rst_n`` to ``ahb_hreadyout`` with its
-       reason in the ECO's constraints. The release is timed from the
+     - None needed: the timing analysis, sign-off's included, does not time
+       through a flop's clear to its output, so that path is not timed. A
+       false path written for it matched no path in sign-off's exceptions
+       check and was taken out. The clear pins' recovery is timed under the
+       943 ps bound on the reset pins, and the release from the
        synchronizer's clock.
-     - sign-off ``exceptions`` and ``slack`` of the ECO's configuration
+     - sign-off ``exceptions``, ``constrained`` and ``slack`` of the ECO's
+       configuration
    * - R30
      - A core reset shorter than the slave's view of it. The core leaves
        reset and could take the slave's request again before the slave has

@@ -270,6 +270,7 @@ N+3, and the first address phase is taken at edge N+4. Where another slave
 or the default slave drives HREADY in that window, an address phase to this
 slave taken at edge N+1 or N+2 is answered, after wait states, with a
 two-cycle ERROR response from edge N+3. The slave performs nothing for it.
+An address phase taken at edge N+3 or later is served as usual.
 ``ahb_hresp`` and ``ahb_hreadyout`` are not driven high during reset, so a
 bus protocol checker must allow ``ahb_hreadyout`` low from the pin's fall to
 edge N+3.
