@@ -26,7 +26,8 @@ $(UNIT)/fold_pass: tests/unit/ure_fold_adder_tb.sv rtl/ure_part_fold_adder.sv rt
 	grep "^fold:" $(UNIT)/fold.log
 	touch $@
 
-.PHONY: all bench unit xprop ci signoff signoff-partition signoff-top partition-check-bad-input pin-order \
+.PHONY: all bench unit xprop ci signoff signoff-partition signoff-top signoff-eco signoff-release-1.0 \
+  partition-check-bad-input pin-order \
   partition-views-plain views
 
 # Every level through placement, with its checks
@@ -55,14 +56,27 @@ $(XPROP)/pass: $(XPROP_SOURCES)
 ci:
 	scripts/ci.sh
 
-# Whole sign-off at the release bars, partition first
-# Each level is built to GDS first, and the project's own checks run on the
-# routed hierarchy after the command has judged both levels.
-signoff: signoff-partition signoff-top
-	$(MAKE) -j 3 checks
+# Whole sign-off of release 1.1 at the release bars
+# Both released levels are built to GDS and the fabric reset ECO is applied
+# to the released top while the partition's own run goes on. The ECO's run
+# follows the partition's, one run at a time, and the project's checks then
+# read the hierarchy with the ECO's top.
+signoff:
+	$(MAKE) partition-final partition-views partition-views-plain
+	$(MAKE) -j 2 signoff-partition eco-build
+	signoff run signoff/ure_top_eco_fabric_reset.toml --release
+	$(MAKE) -j 3 eco-checks
 
 signoff-partition: partition-final partition-views
 	signoff run signoff/ure_partition.toml --release
+
+# The ECO's run alone, once the partition's run has passed on its layout
+signoff-eco: eco-build
+	signoff run signoff/ure_top_eco_fabric_reset.toml --release
+
+# Release 1.0's top and its checks, which make signoff no longer runs
+signoff-release-1.0: signoff-partition signoff-top
+	$(MAKE) -j 3 checks
 
 signoff-top: signoff-partition partition-views-plain
 	$(MAKE) top-abstract top-final

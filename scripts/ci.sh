@@ -13,9 +13,11 @@ started=$SECONDS
 # threads, and the sign-off command starts a build while one of its cores is
 # free, so five cores run two builds at once where four would run them one
 # after another. The partition and top lanes finish well inside that time on
-# one thread each, which keeps CI at 12 of the 15 cores.
+# one thread each. The ECO lane builds one testbench, which takes the last
+# three of the 15 cores.
 function_threads=5
 lane_threads=1
+eco_threads=3
 
 # The top is synthesized on the committed partition views, so that no lane
 # waits for the partition's routing
@@ -77,15 +79,24 @@ lane_top() {
   step scan-inputs-bad-input make scan-inputs-bad-input
 }
 
+# The fabric reset ECO: its patches applied to a copy of the released
+# sources, then the design and bench checks of its own configuration
+lane_eco() {
+  step eco-sources make eco-sources
+  step eco-function signoff_step eco-function signoff/ure_top_eco_fabric_reset.toml -j "$eco_threads" \
+    --only lock,design,bench
+}
+
 steps=(partition-function top-function pin-order four-state gate-fold partition-placement partition-placed-checks
   partition-equivalence scan-inputs-partition floorplan-check-bad-input scan-inputs-bad-input top-synthesis
-  scan-inputs-top partition-early top-early)
+  scan-inputs-top partition-early top-early eco-sources eco-function)
 
 # Run the lanes side by side
 lane_partition_function &
 lane_top_function &
 lane_partition &
 lane_top &
+lane_eco &
 wait
 
 # Tally every step, a missing verdict as a failure
