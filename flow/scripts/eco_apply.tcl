@@ -430,8 +430,9 @@ set fence_box ""
 if {$fence ne "NULL"} {
   set fence_box [lindex [[$fence getRegion] getBoundaries] 0]
 }
-# Keep the new cells that join the slave's fence above the south strip,
-# whose buses leave no room for them
+# Keep the slave's new logic in its fence above the south strip, whose
+# buses leave no room for it: packed into the strip beside the fence, a cone
+# of 145 cells left the router 90 to 130 violations there.
 set fenced {}
 set strip_top [expr {27 * [$block getDbUnitsPerMicron]}]
 proc clamp {name x y} {
@@ -470,7 +471,7 @@ dict for {name inst} $new_cells {
         lappend points [list new [$other_inst getName]]
       } else {
         lappend points [list fixed [center $other_inst]]
-        if {[dict exists $retyped_cells [$other_inst getName]]} {
+        if {$fence ne "NULL" && [$other_inst getGroup] eq $fence} {
           incr slave_pull
         }
       }
@@ -479,6 +480,9 @@ dict for {name inst} $new_cells {
       lassign [$bterm getFirstPinLocation] found x y
       if {$found} {
         lappend points [list fixed [list $x $y]]
+        if {[string match ahb_* [$bterm getName]] || [$bterm getName] eq "fabric_rst_n"} {
+          incr slave_pull
+        }
       }
     }
     if {[llength $points]} {
@@ -487,9 +491,7 @@ dict for {name inst} $new_cells {
   }
   dict set links $name $nets
 
-  # Keep a new cell that meets the retyped reset synchronizer beside it, in
-  # the slave's fence. Left outside, the nearest free sites are in the south
-  # strip, and its wires to the synchronizer crowded the strip's corner.
+  # Keep a new cell that meets the slave's registers or ports in its fence
   if {$fence ne "NULL" && $slave_pull > 0 && [$inst getGroup] eq "NULL"} {
     $fence addInst $inst
     dict set fenced $name 1
@@ -497,6 +499,38 @@ dict for {name inst} $new_cells {
   dict set targets $name [list [expr {[[$block getDieArea] xMax] / 2.0}] [expr {[[$block getDieArea] yMax] / 2.0}]]
 }
 
+# Fence the rest of the slave's new cones with them
+# A new cell that meets only new cells joins the fence when one of them has,
+# unless it also meets the maintenance controller's new cells.
+set growing 1
+while {$growing && $fence ne "NULL"} {
+  set growing 0
+  dict for {name nets} $links {
+    if {[dict exists $fenced $name]} {
+      continue
+    }
+    set join 0
+    set refuse 0
+    foreach points $nets {
+      foreach point $points {
+        lassign $point kind where
+        if {$kind ne "new"} {
+          continue
+        }
+        if {[dict exists $fenced $where]} {
+          set join 1
+        } elseif {[string match u_maintenance.* $where]} {
+          set refuse 1
+        }
+      }
+    }
+    if {$join && !$refuse} {
+      $fence addInst [dict get $new_cells $name]
+      dict set fenced $name 1
+      set growing 1
+    }
+  }
+}
 puts "eco apply: [dict size $fenced] new cells join the slave's fence"
 for {set round 0} {$round < 50} {incr round} {
   set next {}

@@ -403,6 +403,28 @@ dict for {cell_name bigger} $upsize {
   puts "eco apply: $cell_name upsized to $bigger"
 }
 
+# Find the cell that the last insert_buffer made
+# insert_buffer appends a number to the name it is given, so the new cell is
+# found as the one cell that the database did not hold before.
+set known_cells {}
+foreach inst [$block getInsts] {
+  dict set known_cells [$inst getName] 1
+}
+proc last_inserted {} {
+  global block known_cells
+  set made {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $known_cells [$inst getName]]} {
+      dict set known_cells [$inst getName] 1
+      lappend made [$inst getName]
+    }
+  }
+  if {[llength $made] != 1} {
+    error "eco apply: insert_buffer made [llength $made] cells: $made"
+  }
+  return [lindex $made 0]
+}
+
 # Buffer the drivers of the slow buffers
 # The new buffer stands beside the driver, a port or a cell that can't grow,
 # and takes every load of its net.
@@ -442,7 +464,7 @@ dict for {cell_name slew} $moves {
   insert_buffer -buffer_cell BUFx4f_ASAP7_75t_$flavour -load_pins [get_pins $loads] \
     -location [list [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]] \
     -buffer_name eco_slew_$moved -net_name eco_slew_net_$moved
-  lappend new_cells eco_slew_$moved
+  lappend new_cells [last_inserted]
   dict set touched [$in_net getName] $in_net
   puts [format "eco apply: eco_slew_%d beside the driver of %s (%.1f ps of input slew)" $moved $cell_name $slew]
   incr moved
@@ -456,7 +478,7 @@ foreach swap $swaps {
   insert_buffer -buffer_cell $replacement -load_pins [get_pins $loads] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name eco_swap_$index -net_name eco_swap_net_$index
-  lappend new_cells eco_swap_$index
+  lappend new_cells [last_inserted]
   puts "eco apply: $replacement in place of $cell_name"
   incr index
 }
@@ -485,44 +507,92 @@ dict for {pin cell} $plan {
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set buffer [insert_buffer -buffer_cell $cell -load_pins $sta_pin -location $location \
     -buffer_name eco_hold_$index -net_name eco_hold_net_$index]
-  lappend new_cells eco_hold_$index
+  lappend new_cells [last_inserted]
   puts "eco apply: $cell before $pin"
   incr index
 }
 
-# Take out the fill around the new cells, then legalize them and unlock the
-# rest
-# The new cells stand where insert_buffer put them, over other cells. The
-# fill within 3 um of each, in its row, leaves the legalizer room nearby.
-set margin [expr {3 * [$block getDbUnitsPerMicron]}]
-foreach cell_name $new_cells {
-  set inst [$block findInst $cell_name]
-
-  # Find a buffer whose name insert_buffer extended
-  if {$inst eq "NULL"} {
-    foreach candidate [$block getInsts] {
-      if {[string match ${cell_name}* [$candidate getName]] && [$candidate getPlacementStatus] eq "PLACED"} {
-        set inst $candidate
+# Put each new cell on a run of fill cells near where insert_buffer left it
+# The cells around stay where they are, so the new cell takes the nearest
+# row span made of fill alone, and that fill goes. The gaps are filled again
+# after routing.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set fill_rows {}
+foreach other [$block getInsts] {
+  if {[[$other getMaster] getType] eq "CORE_SPACER"} {
+    set box [$other getBBox]
+    dict lappend fill_rows [$box yMin] [list [$box xMin] [$box xMax] $other]
+  }
+}
+dict for {y spans} $fill_rows {
+  dict set fill_rows $y [lsort -integer -index 0 $spans]
+}
+set destroyed {}
+proc place_on_fill {inst} {
+  global fill_rows row_height freed_fill
+  set width [[$inst getMaster] getWidth]
+  lassign [$inst getLocation] x y
+  set y [expr {$y / $row_height * $row_height}]
+  set best ""
+  set best_cost Inf
+  for {set step -6} {$step <= 6} {incr step} {
+    set row_y [expr {$y + $step * $row_height}]
+    if {![dict exists $fill_rows $row_y]} {
+      continue
+    }
+    set spans [dict get $fill_rows $row_y]
+    set count [llength $spans]
+    for {set first 0} {$first < $count} {incr first} {
+      set start [lindex $spans $first 0]
+      set cost [expr {abs($start - $x) + abs($row_y - $y)}]
+      if {$cost >= $best_cost} {
+        continue
+      }
+      set end [lindex $spans $first 1]
+      set last $first
+      while {$end - $start < $width && $last + 1 < $count && [lindex $spans [expr {$last + 1}] 0] == $end} {
+        incr last
+        set end [lindex $spans $last 1]
+      }
+      if {$end - $start >= $width} {
+        set best [list $row_y $first $last $start]
+        set best_cost $cost
       }
     }
   }
+  if {$best eq ""} {
+    error "eco apply: no run of fill near [$inst getName]"
+  }
+  lassign $best row_y first last start
+  set spans [dict get $fill_rows $row_y]
+  set orient [[lindex $spans $first 2] getOrient]
+  foreach span [lrange $spans $first $last] {
+    dict set ::destroyed [lindex $span 2] 1
+    odb::dbInst_destroy [lindex $span 2]
+    incr freed_fill
+  }
+  dict set fill_rows $row_y [lreplace $spans $first $last]
+  $inst setOrient $orient
+  $inst setLocation $start $row_y
+  $inst setPlacementStatus LOCKED
+}
+
+foreach cell_name $new_cells {
+  set inst [$block findInst $cell_name]
+
   if {$inst eq "NULL"} {
     error "eco apply: no new cell $cell_name in the database"
   }
-
-  # Let a buffer leave the fence of the cell that it drives, which has no
-  # free sites left for it
   if {[$inst getGroup] ne "NULL"} {
     [$inst getGroup] removeInst $inst
   }
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  lassign [$inst getLocation] x y
-  $inst setLocation $x [expr {$y / $row_height * $row_height}]
-  incr freed_fill [free_fill $inst $margin]
+  place_on_fill $inst
+  lappend unlocked $inst
 }
-detailed_placement
 foreach inst $unlocked {
-  $inst setPlacementStatus PLACED
+  if {![dict exists $destroyed $inst]} {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # Route the changed nets again
@@ -533,10 +603,26 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 0
-set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
+# A call that ends with violations is followed by up to two more, once the
+# nets of the violations have lost their wires
+for {set call 1} {$call <= 3} {incr call} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 0
+  set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+  set text [read $report]
+  close $report
+  set violations [regexp -all -line {^\s*violation type:} $text]
+  puts "eco apply: call $call of the router left $violations violations"
+  if {!$violations} {
+    break
+  }
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      dict set touched $name $net
+    }
+  }
+}
 if {$violations} {
   error "eco apply: $violations routing violations after the ECO, see eco_route_drc.rpt"
 }
