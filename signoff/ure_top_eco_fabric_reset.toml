@@ -276,8 +276,25 @@ fails = "bench:run/test=fabric_reset"
 [frozen]
 start = "build/ure_top/results/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "to be completed"
+except = ["u_ahb_slave.core_flush$_DFFE_PP_", "u_ahb_slave.cut_pending$_DFFE_PN0P_",
+  "u_ahb_slave.ready$_DFFE_PP_", "u_ahb_slave.u_flush_ack_sync.stage1$_DFF_P_",
+  "u_ahb_slave.u_flush_ack_sync.stage2$_DFF_P_", "u_maintenance.flush_ack$_SDFF_PP0_",
+  "u_maintenance.u_flush_sync.stage1$_DFF_P_", "u_maintenance.u_flush_sync.stage2$_DFF_P_",
+  "_13138_", "_20626_", "_20627_", "_20628_", "_20629_", "_20630_", "_20631_", "_20632_",
+  "_20635_", "_20636_", "_20637_", "_20638_", "_20639_", "_20640_", "_20641_", "_20642_",
+  "_20643_", "_20644_", "_20645_", "_20646_", "_20647_", "_20648_", "_20694_", "_20696_",
+  "_20697_", "_20698_", "_20699_", "_20700_", "_20701_", "_20702_", "_20703_", "_20704_",
+  "_20840_", "_22082_", "_22083_", "_22084_", "_22085_", "_22086_", "_22087_", "_22088_",
+  "_22089_", "_22090_", "_22091_", "_22092_", "_22093_", "hold14610", "hold14633", "hold6773",
+  "hold7670", "hold7990", "hold8020", "input27", "input31", "input326", "load_slew10070",
+  "load_slew11552", "load_slew11556", "load_slew11617", "load_slew11777", "load_slew11912",
+  "load_slew11916", "load_slew11973", "load_slew12009", "load_slew12124", "load_slew12200",
+  "load_slew12595", "load_slew8138", "load_slew8142", "load_slew8300", "load_slew9306",
+  "load_slew9310", "load_slew9547", "output395", "rebuffer12648", "rebuffer12652", "rebuffer12699",
+  "rebuffer3770", "rebuffer3774", "rebuffer3821", "rebuffer3848", "rebuffer4242", "rebuffer4246",
+  "u_ahb_slave.hreadyout$_DFFE_PP_", "u_ahb_slave.settle_count[0]$_DFFE_PP_",
+  "u_ahb_slave.settle_count[1]$_DFFE_PP_", "wire12460", "wire12464", "wire12499", "wire12581"]
+reason = "the ECO's own changes: the eight new registers join the clock tree as sinks, and the released cells that the change left without loads are removed (the three released registers settle_count[0], settle_count[1] and hreadyout, their fan-in gates, and the buffers and hold cells on the nets that went with them), as make eco-top-final lists them in build/ure_top_eco/reports/eco_changes.rpt"
 
 # Targets of the ECO, set from the reviewed change before its final layout
 # run: about 130 cells of fan-in cones and 8 registers, up to 60 buffers and
