@@ -603,6 +603,40 @@ may come between the two. For example, a threshold of 2^32 bytes is written
 as 0x0000_0000 to word 2 and 0x0000_0001 to word 3. The new threshold applies
 from the next descriptor on.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 changes the AHB-Lite slave's fabric reset by an ECO on the
+released layout (run e1, ``runs/eco_fabric_reset.rst``). For the chip the
+changes are these:
+
+- ``fabric_rst_n`` takes effect from any pulse and holds ``ahb_hreadyout``
+  low from its fall, and it must be the reset of the AHB-Lite master and
+  interconnect (see Resets). A transfer after a fabric reset ends with its
+  own result or with ERROR at any ratio of the two clock periods, so you
+  can run the core clock slowly, for example at bring-up, while the fabric
+  runs at speed.
+- Where another slave or the default slave drives HREADY while the reset is
+  released, an address phase to this block taken at the first or second
+  edge after the pin rises gets a two-cycle ERROR.
+- Ports, pins, pin order, outline and the clock tree did not move, and the
+  frozen check of the sign-off holds every released cell in its place. The
+  ECO's views are in ``views/ure_top_eco``.
+- Three flops of the slave are no longer scan flops, and the top's chains
+  changed length by one flop or less (shift and capture guide).
+
+The AHB-Lite ports' worst slack in functional mode, from the layout tool's
+timing of both final layouts with the same script:
+
+=============== ===================== ===================== ===================== =====================
+corner          inputs, setup         inputs, hold          outputs, setup        outputs, hold
+=============== ===================== ===================== ===================== =====================
+slow            +60.3 to +87.8 ps     +178.5 to +114.7 ps   +196.0 to +190.1 ps   +198.0 to +209.4 ps
+fast            +492.0 to +494.9 ps   +98.4 to +65.6 ps     +519.8 to +513.9 ps   +128.5 to +134.0 ps
+=============== ===================== ===================== ===================== =====================
+
+Each cell gives release 1.0 (run t8) and then release 1.1 (run e1).
+
 Known limits
 ------------
 

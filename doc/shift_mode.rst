@@ -176,14 +176,15 @@ chains run straight from the top's pins to its own.
      - p9
    * - ``ure_top``, own flops
      - 8
-     - 370 (chain 32), 369 (chains 33 to 39), 2,953 in all
+     - 370 (chains 32, 36 and 38), 369 (chains 33, 34, 35, 37 and 39),
+       2,955 in all
      - 0.27%
-     - t8
+     - e1
    * - block pins
      - 40
-     - 815 (chains 0 to 31), 369 or 370 (chains 32 to 39), 29,033 in all
+     - 815 (chains 0 to 31), 369 or 370 (chains 32 to 39), 29,035 in all
      - \-
-     - t8
+     - e1
 
 Each level must be balanced within 5%. The longest chain sets the shift
 time, so one load or unload takes 815 phase periods,
@@ -192,9 +193,18 @@ time, so one load or unload takes 815 phase periods,
 Every scan flop of the kit drives its chain from its inverted output. A
 partition chain of odd length ends in an inverter, so all 32 partition
 chains at the block's pins are non-inverting. The top's own chains have no
-such inverter. Chain 32 (370 flops) is non-inverting, and chains 33 to 39
-(369 flops each) invert, so your patterns must expect the complement at
-``scan_out[39:33]``.
+such inverter. In release 1.1 (run e1) chains 32, 36 and 38 (370 flops)
+are non-inverting, and chains 33, 34, 35, 37 and 39 (369 flops each)
+invert, so your patterns must expect the complement at those outputs. In
+release 1.0 (run t8) chain 32 alone was non-inverting.
+
+Three flops of the AHB-Lite slave are not scan flops in release 1.1, because
+the kit has no scan flop with an asynchronous clear: the two flops of its
+fabric reset synchronizer (``u_ahb_slave.u_reset_sync``) and the flag of an
+address phase taken during the reset (``u_ahb_slave.cut_pending``). Hold
+``fabric_rst_n`` high through shift and capture, so that the synchronizer
+holds 1 two phase 0 edges after test mode is entered, and pulse it once
+before the first pattern, so that the flag is known.
 
 The scan shift simulation of run t8 shifted every chain with ``scan_en``
 high and compared 112 bits on each. All 8 chains of the partition and all

@@ -98,3 +98,11 @@ handoff-release-1.0:
 
 handoff-check-release-1.0:
 	$(MAKE) handoff-check-levels HANDOFF=build/handoff_1.0
+
+# Picture of the ECO's routed top
+.PHONY: eco-top-picture
+eco-top-picture: build/ure_top_eco/ure_top_final.png
+
+build/ure_top_eco/ure_top_final.png: export PICTURE_WIDTH = 1200
+build/ure_top_eco/ure_top_final.png: build/ure_top_eco/results/6_final.gds
+	$(call picture,build/ure_top_eco/results/6_final.def,$(TOP_LEFS),$@)

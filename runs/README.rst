@@ -47,6 +47,7 @@ t6    top           partition p8, ECO at 20 ps     routed    +12.5 ps           
 p9    partition     BUFx12f at each SRAM clock     signed    +76.1 ps           0         +7.5    0     0      30,493              91.91 x 182.52
 t7    top           partition p9, sign-off         routed    +35.2 ps           0         +5.6    0     0      22,581              498.31 x 207.63
 t8    top           scan-enable slew, release      signed    +35.2 ps           0         +5.6    0     0      22,581              498.31 x 207.63
+e1    top           fabric reset ECO on t8         routed    +27.0 ps           0         +5.6    0     \-     \-                  498.31 x 207.63
 ===== ============= ============================== ========= ================== ========= ======= ===== ====== =================== ==========================
 
 Records:
@@ -65,9 +66,12 @@ Records:
   whole hierarchy (t6, t7).
 - ``release.rst``: the release run of ``make signoff`` on commit e64f3c9,
   its times and what it showed (p9, t8).
+- ``eco_fabric_reset.rst``: the fabric reset ECO of release 1.1 on the
+  released top, its goals and the cases that failed on 1.0 (e1).
 
 Pictures: ``ure_partition_placed.png`` (p4), ``ure_partition_routed.png``
 (p9, signal wiring without fill and supplies), ``ure_top_placed.png`` (t3)
-and ``ure_top_routed.png`` (t8, from the release run), drawn from the DEF
+``ure_top_routed.png`` (t8, from the release run) and
+``ure_top_eco_routed.png`` (e1, ``make eco-top-picture``), drawn from the DEF
 by ``make partition-check``, ``make partition-picture``, ``make top`` and
 ``make top-picture``.
