@@ -98,7 +98,27 @@ Cases that failed on 1.0
 ``make eco-bench-release`` runs the new bench on the released RTL and keeps
 its log in ``build/eco_fabric_reset/release_bench``. Its fabric_reset run
 fails, and the target passes only when the cut read's data is returned at
-3.2, 3.5 and 4.5 ns. The new checks that fail there:
+3.2, 3.5 and 4.5 ns. The sweep's wrong trials on the released RTL, out of
+the trials in brackets:
+
+========= ============ =========== =========== ============== ============== ===========
+period    handover     read cut    clear cut   threshold cut  back-to-back   core reset
+========= ============ =========== =========== ============== ============== ===========
+0.5 ns    0 (10)       1 (12)      1 (11)      1 (11)         1 (4)          0 (3)
+0.943 ns  0 (10)       1 (15)      1 (14)      1 (14)         1 (4)          0 (3)
+2.0 ns    0 (10)       1 (23)      1 (21)      1 (21)         1 (4)          0 (3)
+2.5 ns    0 (10)       1 (28)      1 (26)      1 (24)         1 (4)          0 (3)
+3.2 ns    2 (10)       1 (34)      1 (28)      2 (31)         1 (4)          0 (3)
+3.5 ns    3 (10)       0 (35)      0 (31)      1 (31)         1 (4)          0 (3)
+4.5 ns    5 (10)       2 (42)      0 (38)      5 (38)         1 (4)          0 (3)
+10 ns     0 (10)       2 (83)      4 (73)      6 (79)         1 (4)          0 (3)
+========= ============ =========== =========== ============== ============== ===========
+
+At the faster periods the wrong trials are the one-edge resets of R21.
+The three-reset case had 6 wrong trials of 60 at 10 ns and none of 15 at
+20 ns. Its sweep spans the read time that it measures first, which is
+shorter on the released RTL, so it runs fewer trials there. The new checks
+that fail there:
 
 - the release timing of ``ahb_hreadyout``: high 50 ps after the pin fell,
   and high at edges 0 to 2 of the reset;

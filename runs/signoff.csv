@@ -32,3 +32,20 @@ ure_top,setup_slack_ns,0.03524
 ure_top,synth_cells,12136
 ure_top,timed_endpoints,22084
 ure_top,wire_length_um,451043
+ure_top_eco_fabric_reset,bench_descriptors_per_cycle,2
+ure_top_eco_fabric_reset,bench_round_trip_cycles,13
+ure_top_eco_fabric_reset,bench_workload_end_ns,4337
+ure_top_eco_fabric_reset,bench_workload_start_ns,561
+ure_top_eco_fabric_reset,cell_area_um2,2847.82
+ure_top_eco_fabric_reset,core_area_um2,103465
+ure_top_eco_fabric_reset,die_area_um2,103465
+ure_top_eco_fabric_reset,excepted_endpoints,612
+ure_top_eco_fabric_reset,exceptions,17
+ure_top_eco_fabric_reset,hold_slack_ns,0.005606
+ure_top_eco_fabric_reset,max_delays_ns,12.943
+ure_top_eco_fabric_reset,period_ns,0.943
+ure_top_eco_fabric_reset,power_mw,136.091
+ure_top_eco_fabric_reset,setup_slack_ns,0.034951
+ure_top_eco_fabric_reset,synth_cells,12137
+ure_top_eco_fabric_reset,timed_endpoints,22111
+ure_top_eco_fabric_reset,wire_length_um,456584

@@ -11,44 +11,57 @@ identical partitions (`ure_partition`, one per stream) and a top (`ure_top`)
 with four slice banks, a crossbar, an AHB-Lite slave and staggered scan
 clocks: about 145,000 cells with fill excluded and 20 SRAMs.
 
-![Routed top](runs/ure_top_routed.png)
+![Routed top](runs/ure_top_eco_routed.png)
 
-The routed top of run t8 (signal wiring only), as the release run rebuilt
-it: the four partitions as abstracts, the bank column with its spine, the
-south strip with the link registers and the west column with the AHB-Lite
-slave.
+The routed top of release 1.1 (run e1, signal wiring only): the four
+partitions as abstracts, the bank column with its spine, the south strip
+with the link registers and the west column with the AHB-Lite slave, whose
+fabric reset the ECO of release 1.1 changed.
 
 Status
 ------
 
-**Release 1.0 is commit e64f3c9** (tag `release-1.0`). From a clean clone
-of that commit with an empty build folder, `make signoff` built both levels
-to GDS and gave SIGNOFF PASS in whole sign-off runs at the release bars: the
-partition (run p9, 30 passed) and the top with its four partition instances
-(run t8, 32 passed). The project's checks of the routed hierarchy then
-passed as well: flat timing in every mode and corner, scan shift through
-all 48 chains, the stitching check against the shift phases, core skew and
-phase offsets, shift-mode IR drop, hold-buffer share, threshold flavours
-and utilization. Every mode (func, shift, capture) closes at the slow and
-the fast corner, the top's GDS is merged with the partitions' GDS, and DRC
-and LVS pass at both levels. `signoff/pending` is empty. The run and its
-times are recorded in `runs/release.rst` and at the end of this file.
+**Release 1.1 is the fabric reset ECO on release 1.0** (tag `release-1.1`).
+In release 1.0 the AHB-Lite slave ended a fabric reset by time, which held
+only while the core period stayed under about 1.5 fabric periods. Release
+1.1 settles by a flush handshake through two new synchronizers, asserts the
+slave's reset at once from the pin and answers an address phase taken
+during the reset with ERROR, so that a transfer after a fabric reset ends
+with its own result or with ERROR at any ratio of the clock periods. The
+change is an ECO on the routed release database: the RTL and bench changes
+are patches in `eco/fabric_reset/`, which `make eco-sources` applies to a
+copy of the released sources, and `make eco-top-final` copies the new
+logic into the released top (run e1, `runs/eco_fabric_reset.rst`). The
+partitions, the outline, the pins, the pin order and the clock tree are
+those of release 1.0. The released RTL and bench in `rtl/` and `tests/`
+are unchanged.
 
-Open, and listed under known misses below: six mutants survive the
-sign-off command (four of them proved equivalent by the project's own
-proof, two out of any bench run's reach), capture was never simulated and
-no test patterns were made, the timed `scan_en` window is the first 900 ps
-after phase 3 rather than the protocol's whole 2.5 ns, the AHB-Lite
-slave's settle wait holds only while the core clock period stays under
-about 3.0 ns, and CI takes about 21 minutes against an aim of 20.
+On the ECO's layout, the sign-off checks run one group at a time in the
+working tree all passed: lock, design, bench, coverage and mutants on the
+patched sources (27 of 30 and 19 of 20), frozen against the released top
+(197 cells added, 89 removed, 2 resized, none moved, 874 nets rerouted),
+equivalence with the synthesized netlist and the patched RTL, structure,
+crossings, placement, grid, macros, routing, clocks, electrical, slack,
+exceptions, constraints, power, the committed views and the partition's
+level. Its functional setup slack is +35.0 ps (SS) and +282.9 ps (FF) and
+its hold +17.2 ps (SS) and +5.6 ps (FF); shift and capture have +1527.2 ps
+and +1918.4 ps of setup. The release run of `make signoff` from a clean
+clone is recorded in `runs/release.rst`.
 
-The RTL is frozen at commit 4573c0b. The figures below come from the
-release run on commit e64f3c9 (sign-off command 1.6d), and each names its
-run; `runs/` holds the record of each run. Later commits change documents
-and run records, add the `scan_en` window check to `make checks` (`make
-scan-en-window`) and let the scan shift simulation read the top's routed
-layout in place of its placement. `make -j 3 checks` with both changes
-passed every check on the release build (37.0 minutes, commit c6d1184).
+**Release 1.0 is commit e64f3c9** (tag `release-1.0`) and stays buildable.
+Its RTL is that of 1.1 and its scripts are unchanged, so `make top-final`
+still rebuilds the released top, `make signoff-release-1.0` runs the
+partition's and the 1.0 top's whole sign-off and the project's checks on
+the 1.0 hierarchy, and `make handoff-release-1.0` writes its hand-off into
+`build/handoff_1.0`. The 1.0 top's configuration (`signoff/ure_top.toml`)
+gave SIGNOFF PASS at the release bars on its release run at commit e64f3c9
+(`runs/release.rst`), with the same sign-off command, 1.6d, and was not run
+again for 1.1.
+
+Open, and listed under known misses below: three flops of the slave have no
+scan twin, capture was never simulated and no test patterns were made, the
+timed `scan_en` window is the first 900 ps after phase 3 rather than the
+protocol's whole 2.5 ns, and CI takes about 22 minutes against an aim of 20.
 
 Targets and measured results
 ----------------------------
@@ -196,34 +209,46 @@ Known misses and weak points
   same constant inverted in every counter
   (`tests/cases/counter_saturation.patch`, a fault of the partition's
   sign-off configuration).
-- A slave that requests at once after a fabric reset
-  (`tests/cases/slave_settle.patch`, a fault of the top's configuration)
-  fails the fabric_reset run in its entry checks. Removing only the settle
-  wait (`tests/cases/slave_settle_wait.patch`) shows nothing at the
-  specified clocks. The core takes a request within three of its 0.943 ns
-  cycles, so busy shows at the slave by the fourth fabric edge after the
-  request rose, even when a one-edge reset cuts the request at the next
-  edge. The slave decides on a new request three edges after its reset at
-  the earliest, which is no earlier than that fourth edge, so the busy check
-  of its wait state already holds it back, and the case fabric_settle passes
-  on the patch. The case fabric_settle_slow_core in the fabric_reset
-  run slows the core clock to 2.5 ns, cuts a read with a one-edge fabric
-  reset in the cycle that hands it over, and drives the next read's address
-  while the slave holds ready low, which AHB-Lite allows. It steps the first
-  core edge after the handover through five phases, twice. On the patch the
-  next read returned the cut read's entry in the four trials whose core edge
-  came 1.0 to 1.5 ns after the handover, and the design returned its own
-  entry in all ten.
-- By the same timing, the settle wait holds a new request back long enough
-  only while the core clock period stays below 1.5 fabric periods (3.0 ns)
-  after a one-edge fabric reset, and half a fabric period more for each
-  further edge of the reset. With a slower core clock the
-  request cut by the reset can reach the core late enough that its busy
-  arrives after the slave's first new request, and that request then ends
-  with the cut read's data. The fabric_reset run shows it on the design
-  when `+settle_core_period_ns` sets the slow-core case's period to 3.2,
-  3.5 or 4.5 ns (2, 4 and 6 of 10 trials wrong). The specification runs the core at 0.943 ns, so this is a limit
-  of use, not a failure at the specified clocks.
+- Release 1.0's settle wait held a new request back only while the core
+  clock period stayed below about 1.5 fabric periods, and the read after a
+  one-edge fabric reset could end OKAY with 0 at any core period. Release
+  1.1 closes both (`runs/eco_fabric_reset.rst`). On the released RTL the
+  1.1 bench's fabric_reset run fails (`make eco-bench-release`), and the
+  faults `tests/cases/slave_settle.patch` and
+  `tests/cases/slave_settle_wait.patch` of the 1.0 configuration stay as
+  they were. The 1.1 configuration plants a slave that is settled as soon
+  as its reset ends (`tests/cases/eco_settle_at_once.patch`), which the
+  fabric_reset run's sweep catches at the slow core periods.
+- The mutants check of the 1.1 configuration on the patched sources,
+  before the bench's last additions, caught 27 of 30 and 19 of 20 in
+  control. Two survivors are those of 1.0 (the top's saturation constant
+  and a rating-group link of the window, proved equivalent by `make
+  window-proof`). Survivor #24 clears the reset synchronizer's first flop
+  no longer, which releases the slave's reset one edge early; the bench's
+  check of `ahb_hreadyout` at edges N+1 to N+3 after each release was added
+  for it afterwards. Survivor #104 acknowledges a flush while the
+  controller is busy. That changes no output: busy rises at the take, a
+  core edge before such an acknowledge, and busy and the acknowledge reach
+  the slave through synchronizers of one depth on one clock, so the slave,
+  which requests only with busy seen low, waits for the operation either
+  way. This rests on reasoning and was not proved, and the message model,
+  which lets busy cross with any delay, fails without that term
+  (`acknowledge_idle`).
+- Three flops of the AHB-Lite slave have no scan twin in the kit, because
+  they are cleared by `fabric_rst_n` at once: the reset synchronizer's two
+  flops and the flag of an address phase taken during the reset. They left
+  the top's chains, and the tester must hold `fabric_rst_n` high in shift
+  and capture and pulse it once before the first pattern
+  (`doc/shift_mode.rst`).
+- The reset pin falling just before a fabric edge, so that the reset
+  reaches some slave registers at that edge and not others (review item
+  R28), was not simulated, because a simulation without delays cannot split
+  the reset. The design holds by the argument in the review.
+- `fabric_rst_n` must be the reset of the AHB-Lite master and interconnect.
+  A master that stays out of reset while the pin is low loses the transfer
+  it has open, which ends OKAY with 0 (review item R26). The slave also
+  holds `ahb_hreadyout` low during its reset, as 1.0 did, which AMBA 5 AHB
+  does not allow (R27).
 - The case write_register fails on a counter that skips its write register
   (`tests/cases/counter_write_register.patch`, a fault of the partition's
   sign-off configuration).
@@ -238,29 +263,31 @@ Known misses and weak points
   banks' SRAM enables of phase 0 are the last to meet setup. The scan
   protocol in the documents now states that narrower window. Capture with a
   changing `scan_en` was not simulated (`doc/shift_mode.rst`).
-- CI took 21.6 minutes on a clean clone of commit e64f3c9 with an empty
-  HOME (15 passed), against an aim of 20, while the release run's partition
-  layout and sign-off went on beside it, 21.8 minutes on commit 32be99b
-  beside two flat timing sessions of 4 threads, and 21.1 minutes on commit
-  c6d1184 beside `make -j 3 checks` (15 passed each time). It was not
-  timed on an idle machine.
+- CI took 22.4 minutes on a clean clone of commit 1c1cce4 with an empty
+  HOME (17 passed), against an aim of 20, beside the ECO's layout runs of 8
+  threads. The ECO lane that 1.1 added (the patches applied, then the ECO
+  configuration's design and bench checks, 3 threads) passed in 16.0
+  minutes of it. CI was not timed on an idle machine.
 
 Hand-off
 --------
 
 `make handoff` writes each level's hand-off into `build/handoff/ure_partition`
-and `build/handoff/ure_top` from its final database: the GDS (the top's
+and `build/handoff/ure_top` from its final database, which for the top is
+the ECO's layout of release 1.1 (`make handoff-release-1.0` writes release
+1.0's into `build/handoff_1.0`): the GDS (the top's
 holds the partition cell, placed four times), the LEF, Liberty at the slow,
 typical and fast corners (one corner per session, from the functional
 constraints without driving cells), the final netlist, SPEF for each corner,
 each mode's SDC and the clock insertion delays. The top's and the
 partition's LEF and Liberty are also committed in `views/`, and the top's
 sign-off compares them with every new build (`make views views-top` refresh
-them). `make handoff-check` reads the top's LEF and Liberty back in a timing
+them); the views of the ECO's top are in `views/ure_top_eco` (`make
+views-top-eco`). `make handoff-check` reads the top's LEF and Liberty back in a timing
 harness with its budgets, and each GDS in the layout viewer's reader, and
 `make handoff-check-bad-input` shows both failing on a cut Liberty view and
-a GDS without the partition cell. In the release run, on the layouts of
-runs p9 and t8 (1.6 minutes):
+a GDS without the partition cell. In the release run of 1.0, on the
+layouts of runs p9 and t8 (1.6 minutes):
 
 | read back | result |
 |---|---|
@@ -311,8 +338,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs 15 steps in four lanes side by side, each lane's steps in order with
-a fixed number of threads, 12 in all:
+It runs 17 steps in five lanes side by side, each lane's steps in order with
+a fixed number of threads, 15 in all:
 
 | lane | threads | steps |
 |---|---|---|
@@ -320,6 +347,7 @@ a fixed number of threads, 12 in all:
 | top function | 5 | the same checks of the top |
 | partition | 1 | placement, placed checks, equivalence, the scan-input check of the placed netlist, the floorplan check on a broken DEF, early sign-off |
 | top | 1 | synthesis on the committed partition views, the scan-input check of the synthesized top, early sign-off, pin order, the four-state reset run, the gate-fold test, the scan-input check on two bad netlists |
+| fabric reset ECO | 3 | the patches applied to a copy of the released sources, then the lock, design and bench checks of `signoff/ure_top_eco_fabric_reset.toml` |
 
 CI does not route the partition: the top is synthesized on the partition
 views committed in `views/`, and the top's whole sign-off fails where they
@@ -329,8 +357,11 @@ and commit the views.
 | target | what it does |
 |---|---|
 | `make` | both levels through placement, with their checks |
-| `make signoff` | both levels to GDS, the whole sign-off run of each, partition first, then `make checks` |
-| `make checks` | the project's checks of the routed hierarchy |
+| `make signoff` | both released levels to GDS, the fabric reset ECO on the top, the whole sign-off run of the partition and of the ECO, then `make eco-checks` |
+| `make signoff-release-1.0` | release 1.0's own whole sign-off runs and `make checks` |
+| `make checks`, `make eco-checks` | the project's checks of the routed hierarchy with the 1.0 top or with the ECO's top |
+| `make eco-sources`, `make eco-bench`, `make eco-bench-release` | the patched copy of the sources, the bench on it, and the new bench on the released RTL, which must fail |
+| `make eco-top-final`, `make eco-top-picture` | the ECO on the released top to GDS, with its timing and change reports, and its picture |
 | `make handoff`, `make handoff-check` | the hand-off views and their read-back |
 | `make bench` | every testbench run, outside the sign-off command |
 | `make xprop`, `make unit` | the four-state reset run, the gate's fold near saturation |
@@ -338,7 +369,7 @@ and commit the views.
 | `make scan-inputs`, `make scan-phases`, `make vt-share` | the scan-input trace, the stitching check against the phases, the threshold flavours |
 | `make scan-en-window`, `make scan-en-window-bad-input` | the timed `scan_en` window between phase 3 and phase 0, part of `make checks` since the release, and its two failing bad inputs |
 | `make pin-order`, `make pin-table PIN_TABLE_RUN=RUN` | the pin order against its generator, the integration guide's pin tables |
-| `make views`, `make views-top` | refresh the committed views from a build |
+| `make views`, `make views-top`, `make views-top-eco` | refresh the committed views from a build |
 | `make model` | the Murphi models (needs rumur) |
 
 Release 1.0 (commit e64f3c9) was made by one `make signoff` in a clean
