@@ -56,10 +56,12 @@ eco-bench-release: $(ECO_RELEASE_SOURCE)/applied
 	touch $(ECO_RELEASE_BENCH)/fault_shown
 
 # The released top rebuilt, then the ECO's layout and views
+# Each runs as one job, even beside the partition's sign-off under make -j,
+# because the layout flow's stages on one command line follow each other.
 .PHONY: eco-build eco-checks views-top-eco
 eco-build: partition-views-plain
-	$(MAKE) top-abstract top-final
-	$(MAKE) eco-top-final eco-top-views
+	$(MAKE) -j 1 top-abstract top-final
+	$(MAKE) -j 1 eco-top-final eco-top-views
 
 # The project's checks on the hierarchy with the ECO's top
 ECO_CHECK_TOP = build/ure_top_eco
