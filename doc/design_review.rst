@@ -132,8 +132,9 @@ the protocol models were written, and was put through the same review.
      - critical
      - A request and busy handshake, with busy dropped only when the core is
        done and the request is low. After a fabric reset the slave waits for
-       busy low. ``core_rst_n`` is synchronized into the fabric domain and
-       ends a waiting transfer with ERROR.
+       busy low, which release 1.1 replaces by a flush handshake (R19).
+       ``core_rst_n`` is synchronized into the fabric domain and ends a
+       waiting transfer with ERROR.
      - messages model with both resets, ``core_reset`` and ``fabric_reset``
        (each reset alone during AHB traffic, a transfer in the first
        cycle after it ends, and a one-edge fabric reset as a read is handed
