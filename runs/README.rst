@@ -15,6 +15,8 @@ p7 and t6 give the flow's final timing. Row p8 gives its whole sign-off run,
 which passed every check but the record, which had no row for its new
 figures yet. Row t7 gives its whole sign-off run, which failed the slew of
 20 scan-enable pins and two configuration items (``top_margin.rst``).
+Row e1 gives the whole sign-off run of release 1.1, in which the fabric
+reset ECO on t8 gave SIGNOFF PASS, 33 checks (``eco_fabric_reset.rst``).
 Rows p9 and t8 were made again in the release run, from a clean clone of
 commit e64f3c9 with an empty build folder on a newly set-up machine, which
 gave the same figures in every record. ``make signoff`` there gave SIGNOFF
@@ -47,7 +49,7 @@ t6    top           partition p8, ECO at 20 ps     routed    +12.5 ps           
 p9    partition     BUFx12f at each SRAM clock     signed    +76.1 ps           0         +7.5    0     0      30,493              91.91 x 182.52
 t7    top           partition p9, sign-off         routed    +35.2 ps           0         +5.6    0     0      22,581              498.31 x 207.63
 t8    top           scan-enable slew, release      signed    +35.2 ps           0         +5.6    0     0      22,581              498.31 x 207.63
-e1    top           fabric reset ECO on t8         routed    +27.0 ps           0         +5.6    0     \-     \-                  498.31 x 207.63
+e1    top           fabric reset ECO on t8         signed    +35.0 ps           0         +5.6    0     0      22,689              498.31 x 207.63
 ===== ============= ============================== ========= ================== ========= ======= ===== ====== =================== ==========================
 
 Records:

@@ -89,8 +89,11 @@ hold-buffer share              5.65%                  PASS (under 10%)
 top chains                     370, 369 x 7           370 x 3, 369 x 5
 ============================== ====================== ======================
 
-Capture has the figures of shift. The sign-off figures of the ECO's
-configuration are given in the README with the release run.
+Capture has the figures of shift. In the 1.1 release run the ECO's
+configuration gave SIGNOFF PASS with ``--release``, 33 checks (setup +34.95
+ps SS and +282.9 ps FF, hold +17.2 ps SS and +5.6 ps FF, IR drop 1.005%,
+power 136.09 mW), and ``make eco-checks`` passed on the hierarchy
+(``runs/release.rst``).
 
 Cases that failed on 1.0
 ------------------------

@@ -82,3 +82,44 @@ What it showed
   figures.
 - The bench runs include the slow-core fabric reset case, which was added
   after p9 and t8 were signed off, and both bench checks passed with it.
+
+Release 1.1 run
+===============
+
+Release 1.1 is commit 7dd690c. ``make signoff`` was started in a clean
+clone of commit a9e0b71 with an empty build folder, with the layout tool at
+8 threads. While the partition's sign-off ran, the clone was fast-forwarded
+to commit 82c03bf, whose changes against a9e0b71 are documents, the ECO's
+record figures in ``runs/signoff.csv`` and a picture target. Beside the
+partition's run, under ``make -j 2``, the layout flow's floorplan of the
+released top started before its synthesis stage had written its database,
+and ``make signoff`` stopped there once the partition's run had ended. Commit
+7dd690c builds the released top and the ECO as one job each. The clone was
+fast-forwarded to it, and the steps that remained were run in the same
+clone and build folder: ``make eco-build``, the ECO's sign-off run,
+``make -j 3 eco-checks`` and ``make handoff handoff-check``. The sign-off
+command was version 1.6d.
+
+===================================================== ====================================================== ==========
+step                                                  result                                                 time
+===================================================== ====================================================== ==========
+partition synthesis, layout to GDS, views             layout of p9                                           2.3 min
+``signoff run signoff/ure_partition.toml --release``  SIGNOFF PASS, 30 passed, record within 2%              42.9 min
+released top to GDS, ECO to GDS, ECO views            layouts of t8 and e1, views equal to the committed     22.5 min
+``signoff run signoff/ure_top_eco_fabric_reset.toml   SIGNOFF PASS, 33 passed, record within 2%              71.5 min
+--release``
+``make -j 3 eco-checks``                              every check passes                                     31.7 min
+``make handoff handoff-check``                        every view read back, 579 pins as in 1.0, PASS         1.9 min
+===================================================== ====================================================== ==========
+
+The partition's run reported frozen, antenna, rebuilt and levels as not
+applicable, and the ECO's run antenna, since the kit has no antenna rules.
+The ECO's run judged the layout against the released top's (frozen: 197
+cells added, 89 removed, 2 resized, none moved, 874 nets rerouted), the
+final netlist against the synthesized patched RTL and the patched RTL, the
+patched bench on both netlists from random starts, the committed views of
+the ECO's top, and the planted slave that settles without the flush, which
+the fabric_reset run caught. Its figures: setup +34.95 ps (SS) and +282.9 ps
+(FF), hold +17.2 ps (SS) and +5.6 ps (FF) in every mode, shift and capture
+setup +1527.2 ps (SS) and +1918.4 ps (FF), IR drop 1.005%, power 136.09 mW,
+22,689 placed cells, mutants 28 of 30 and 19 of 20 in control.

@@ -36,17 +36,20 @@ partitions, the outline, the pins, the pin order and the clock tree are
 those of release 1.0. The released RTL and bench in `rtl/` and `tests/`
 are unchanged.
 
-On the ECO's layout, the sign-off checks run one group at a time in the
-working tree all passed: lock, design, bench, coverage and mutants on the
-patched sources (27 of 30 and 19 of 20), frozen against the released top
-(197 cells added, 89 removed, 2 resized, none moved, 874 nets rerouted),
-equivalence with the synthesized netlist and the patched RTL, structure,
-crossings, placement, grid, macros, routing, clocks, electrical, slack,
-exceptions, constraints, power, the committed views and the partition's
-level. Its functional setup slack is +35.0 ps (SS) and +282.9 ps (FF) and
-its hold +17.2 ps (SS) and +5.6 ps (FF); shift and capture have +1527.2 ps
-and +1918.4 ps of setup. The release run of `make signoff` from a clean
-clone is recorded in `runs/release.rst`.
+Release 1.1 is commit 7dd690c. From a clean clone with an empty build
+folder, `make signoff` built both released levels to GDS, applied the ECO
+and gave SIGNOFF PASS at the release bars for the partition (30 passed) and
+for the ECO's configuration, `signoff/ure_top_eco_fabric_reset.toml` (33
+passed), and `make -j 3 eco-checks` passed every project check on the
+hierarchy with the ECO's top. The run stopped once on a fault of the new
+`make signoff` itself, which started the released top's floorplan before
+its synthesis beside the partition's run; commit 7dd690c mends it, and the
+remaining steps ran in the same clone (`runs/release.rst`). The ECO's run
+held the layout to the released top (197 cells added against a goal of 200,
+89 removed against 120, none moved, 2 resized, 874 nets rerouted against
+2,500), proved the final netlist equal to the patched RTL, and caught the
+planted slave that settles without the flush. The figures below name their
+run.
 
 **Release 1.0 is commit e64f3c9** (tag `release-1.0`) and stays buildable.
 Its RTL is that of 1.1 and its scripts are unchanged, so `make top-final`
@@ -61,34 +64,36 @@ again for 1.1.
 Open, and listed under known misses below: three flops of the slave have no
 scan twin, capture was never simulated and no test patterns were made, the
 timed `scan_en` window is the first 900 ps after phase 3 rather than the
-protocol's whole 2.5 ns, and CI takes about 22 minutes against an aim of 20.
+protocol's whole 2.5 ns, and CI runs close to its aim of 20 minutes.
 
 Targets and measured results
 ----------------------------
 
-| target | specification | partition (p9) | top (t8) |
-|---|---|---|---|
-| core clock, func | 0.943 ns, 28 ps setup and 8 ps hold uncertainty | setup +76.1 ps (SS), +197.4 ps (FF); hold +9.6 ps (SS), +7.5 ps (FF); TNS 0 | setup +35.2 ps (SS), +283.2 ps (FF); hold +17.2 ps (SS), +5.6 ps (FF); TNS 0 |
-| shift and capture | four 10 ns phases 2.5 ns apart | setup +1662.2 ps (SS), +1754.4 ps (FF); hold +9.6 ps (SS), +7.5 ps (FF); TNS 0 | setup +1528.1 ps (SS), +1918.8 ps (FF); hold +17.2 ps (SS), +5.6 ps (FF); TNS 0 |
-| flat timing of the hierarchy | every mode and corner | \- | func setup +30.3 ps (slow), +275.7 ps (fast), hold +17.7 and +5.5 ps; shift and capture setup +1536.7 ps, hold at least +5.5 ps |
-| port budgets | 380 ps links, 1.0 ns AHB-Lite, 5 ns scan | sdc check passes | sdc check passes, budgets from the hierarchy's mean arrival |
-| core skew | at most 100 ps | 31.0 ps (sign-off) | 63.1 ps slow, 47.4 ps fast over 28,755 flops (`scripts/clock_skew.tcl`) |
-| shift phases | each within 150 ps of its offset | \- | within 129.7 ps (phase 0, slow) over every flop, read flat |
-| `scan_en` window | changes between phase 3 and the next phase 0 | \- | first 901.1 ps after phase 3's edge (slow), 1601.4 ps (fast); `make scan-en-window` on p9 and t8 |
-| static IR drop at the load, functional | 0.6% partition, 1.8% top | 0.296% VDD, 0.293% VSS | 0.945% VDD, 1.005% VSS |
-| static IR drop at 1.25 times the shift load | 0.6% partition, 1.8% top | 0.154% VDD and VSS | 0.392% VDD, 0.493% VSS |
-| power, workload window | \- | 27.5 mW, of it 20.2 mW in the four SRAMs | 136.1 mW, of it 100 mW in the 20 SRAMs (each partition 27.5 mW) |
-| hold buffers | under 10% of cell area | 7.41%, every one RVT | 5.65%, every one RVT |
-| SLVT share | at most 35% of cells | 4.87% | 4.41% |
-| partition utilization | 54% | 54.65% routed | \- |
-| outline | 2.4:1, south long; goals 16,800 and 103,500 um2 | 91.908 x 182.52 um, 16,775 um2 | 498.312 x 207.63 um, 103,465 um2 |
-| channels between partitions | at most 12 um | \- | about 8 um |
-| SRAM clock-pin slew | 60 ps, as register clock pins | 17.6 to 33.9 ps (fast to slow) | \- |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 and 18 | 28 and 20 |
-| throughput, round trip | at least 1.995 per cycle, at most 15 cycles | 2.000, 13 cycles (workload run) | same bench |
+| target | specification | partition (p9) | top, release 1.0 (t8) | top, release 1.1 (e1) |
+|---|---|---|---|---|
+| core clock, func | 0.943 ns, 28 ps setup and 8 ps hold uncertainty | setup +76.1 ps (SS), +197.4 ps (FF); hold +9.6 ps (SS), +7.5 ps (FF); TNS 0 | setup +35.2 ps (SS), +283.2 ps (FF); hold +17.2 ps (SS), +5.6 ps (FF); TNS 0 | setup +35.0 ps (SS), +282.9 ps (FF); hold +17.2 ps (SS), +5.6 ps (FF); TNS 0 |
+| shift and capture | four 10 ns phases 2.5 ns apart | setup +1662.2 ps (SS), +1754.4 ps (FF); hold +9.6 ps (SS), +7.5 ps (FF); TNS 0 | setup +1528.1 ps (SS), +1918.8 ps (FF); hold +17.2 ps (SS), +5.6 ps (FF); TNS 0 | setup +1527.2 ps (SS), +1918.4 ps (FF); hold +17.2 ps (SS), +5.6 ps (FF); TNS 0 |
+| flat timing of the hierarchy | every mode and corner | \- | func setup +30.3 ps (slow), +275.7 ps (fast), hold +17.7 and +5.5 ps; shift and capture setup +1536.7 ps, hold at least +5.5 ps | func setup +29.1 ps (slow), +275.6 ps (fast), hold +17.7 and +5.6 ps; shift and capture setup +1536.3 ps, hold at least +5.6 ps |
+| port budgets | 380 ps links, 1.0 ns AHB-Lite, 5 ns scan | sdc check passes | sdc check passes, budgets from the hierarchy's mean arrival | sdc check passes |
+| core skew | at most 100 ps | 31.0 ps (sign-off) | 63.1 ps slow, 47.4 ps fast over 28,755 flops (`scripts/clock_skew.tcl`) | 62.7 ps slow, 47.2 ps fast over 28,758 flops |
+| shift phases | each within 150 ps of its offset | \- | within 129.7 ps (phase 0, slow) over every flop, read flat | within 126.0 ps (phase 0, slow) over every flop, read flat |
+| `scan_en` window | changes between phase 3 and the next phase 0 | \- | first 901.1 ps after phase 3's edge (slow), 1601.4 ps (fast); `make scan-en-window` on p9 and t8 | first 893.2 ps after phase 3's edge (slow), 1590.7 ps (fast) |
+| static IR drop at the load, functional | 0.6% partition, 1.8% top | 0.296% VDD, 0.293% VSS | 0.945% VDD, 1.005% VSS | 1.005% (worst rail) |
+| static IR drop at 1.25 times the shift load | 0.6% partition, 1.8% top | 0.154% VDD and VSS | 0.392% VDD, 0.493% VSS | 0.408% VDD, 0.519% VSS |
+| power, workload window | \- | 27.5 mW, of it 20.2 mW in the four SRAMs | 136.1 mW, of it 100 mW in the 20 SRAMs (each partition 27.5 mW) | 136.1 mW |
+| hold buffers | under 10% of cell area | 7.41%, every one RVT | 5.65%, every one RVT | 5.60%, every one RVT |
+| SLVT share | at most 35% of cells | 4.87% | 4.41% | 4.39% |
+| partition utilization | 54% | 54.65% routed | \- | \- |
+| outline | 2.4:1, south long; goals 16,800 and 103,500 um2 | 91.908 x 182.52 um, 16,775 um2 | 498.312 x 207.63 um, 103,465 um2 | as t8 |
+| channels between partitions | at most 12 um | \- | about 8 um | as t8 |
+| SRAM clock-pin slew | 60 ps, as register clock pins | 17.6 to 33.9 ps (fast to slow) | \- | \- |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 and 18 | 28 and 20 | 28 and 19 |
+| throughput, round trip | at least 1.995 per cycle, at most 15 cycles | 2.000, 13 cycles (workload run) | same bench | same bench |
 
 Flat timing, skew, shift IR and the threshold shares come from the release
-run's `make -j 3 checks` on the routed p9 and t8 layouts (37.8 minutes).
+runs' `make -j 3 checks` on the routed p9 and t8 layouts (37.8 minutes) and
+`make -j 3 eco-checks` on p9 and e1. The e1 figures come from the 1.1
+release run (`runs/release.rst`).
 The partition's fast-corner setup figures come from sign-off command 1.6d,
 which reads them 124.7 ps lower than the earlier version did on the same
 layout (`runs/release.rst`). The SRAM figures rest on the abstract fakeram
@@ -219,20 +224,20 @@ Known misses and weak points
   they were. The 1.1 configuration plants a slave that is settled as soon
   as its reset ends (`tests/cases/eco_settle_at_once.patch`), which the
   fabric_reset run's sweep catches at the slow core periods.
-- The mutants check of the 1.1 configuration on the patched sources,
-  before the bench's last additions, caught 27 of 30 and 19 of 20 in
-  control. Two survivors are those of 1.0 (the top's saturation constant
-  and a rating-group link of the window, proved equivalent by `make
-  window-proof`). Survivor #24 clears the reset synchronizer's first flop
-  no longer, which releases the slave's reset one edge early; the bench's
-  check of `ahb_hreadyout` at edges N+1 to N+3 after each release was added
-  for it afterwards. Survivor #104 acknowledges a flush while the
-  controller is busy. That changes no output: busy rises at the take, a
-  core edge before such an acknowledge, and busy and the acknowledge reach
-  the slave through synchronizers of one depth on one clock, so the slave,
-  which requests only with busy seen low, waits for the operation either
-  way. This rests on reasoning and was not proved, and the message model,
-  which lets busy cross with any delay, fails without that term
+- The mutants check of the 1.1 configuration in its release run caught 28
+  of 30 and 19 of 20 in control. Two survivors are those of 1.0 at the top
+  (the saturation constant of a rating-group counter, #10, and a
+  rating-group link of the window, #30, which `make window-proof` proves
+  equivalent as t8's #29). An earlier run, before the bench checked
+  `ahb_hreadyout` at edges N+1 to N+3 after each release, also left #24,
+  the reset synchronizer's first flop no longer cleared, and that check
+  now catches it. Survivor #104 acknowledges a flush while the controller
+  is busy. That changes no output: busy rises at the take, a core edge
+  before such an acknowledge, and busy and the acknowledge reach the slave
+  through synchronizers of one depth on one clock, so the slave, which
+  requests only with busy seen low, waits for the operation either way.
+  This rests on reasoning and was not proved, and the message model, which
+  lets busy cross with any delay, fails without that term
   (`acknowledge_idle`).
 - Three flops of the AHB-Lite slave have no scan twin in the kit, because
   they are cleared by `fabric_rst_n` at once: the reset synchronizer's two
@@ -264,10 +269,11 @@ Known misses and weak points
   protocol in the documents now states that narrower window. Capture with a
   changing `scan_en` was not simulated (`doc/shift_mode.rst`).
 - CI took 22.4 minutes on a clean clone of commit 1c1cce4 with an empty
-  HOME (17 passed), against an aim of 20, beside the ECO's layout runs of 8
-  threads. The ECO lane that 1.1 added (the patches applied, then the ECO
-  configuration's design and bench checks, 3 threads) passed in 16.0
-  minutes of it. CI was not timed on an idle machine.
+  HOME (17 passed) beside the ECO's layout runs of 8 threads, and 19.1
+  minutes on commit 7c6ac6b beside `make -j 3 eco-checks` (17 passed),
+  against an aim of 20. The ECO lane that 1.1 added (the patches applied,
+  then the ECO configuration's design and bench checks, 3 threads) took 14
+  to 16 minutes of that. CI was not timed on an idle machine.
 
 Hand-off
 --------
@@ -371,6 +377,19 @@ and commit the views.
 | `make pin-order`, `make pin-table PIN_TABLE_RUN=RUN` | the pin order against its generator, the integration guide's pin tables |
 | `make views`, `make views-top`, `make views-top-eco` | refresh the committed views from a build |
 | `make model` | the Murphi models (needs rumur) |
+
+Release 1.1 (commit 7dd690c) was made by `make signoff` in a clean clone
+whose build folder started empty, with the layout tool at 8 threads
+(`runs/release.rst`):
+
+| step | result | time |
+|---|---|---|
+| partition synthesis, layout to GDS and views | layout of p9 | 2.3 min |
+| partition, `signoff run signoff/ure_partition.toml --release` | SIGNOFF PASS, 30 passed, record within 2% | 42.9 min |
+| released top and the ECO to GDS, the ECO's views (`make eco-build`) | layouts of t8 and e1 | 22.5 min |
+| ECO, `signoff run signoff/ure_top_eco_fabric_reset.toml --release` | SIGNOFF PASS, 33 passed, record within 2% | 71.5 min |
+| `make -j 3 eco-checks` | every check passes | 31.7 min |
+| `make handoff handoff-check` | every view built and read back; the ECO top's LEF has the 579 signal pins of 1.0 | 1.9 min |
 
 Release 1.0 (commit e64f3c9) was made by one `make signoff` in a clean
 clone whose build folder started empty, on a newly set-up machine with
