@@ -2,12 +2,11 @@
 
 .DEFAULT_GOAL := all
 
+include eco/fabric_reset.mk
 include flow/partition.mk
 include flow/top.mk
 include flow/checks.mk
 include flow/handoff.mk
-include eco/fabric_reset.mk
--include flow/eco_fabric_reset.mk
 -include model/model.mk
 include tests/formal/window.mk
 
@@ -26,7 +25,7 @@ $(UNIT)/fold_pass: tests/unit/ure_fold_adder_tb.sv rtl/ure_part_fold_adder.sv rt
 	grep "^fold:" $(UNIT)/fold.log
 	touch $@
 
-.PHONY: all bench unit xprop ci signoff signoff-partition signoff-top signoff-eco signoff-release-1.0 \
+.PHONY: all bench unit xprop ci signoff signoff-partition signoff-top top-build-job \
   partition-check-bad-input pin-order \
   partition-views-plain views
 
@@ -56,30 +55,26 @@ $(XPROP)/pass: $(XPROP_SOURCES)
 ci:
 	scripts/ci.sh
 
-# Whole sign-off of release 1.1 at the release bars
-# Both released levels are built to GDS and the fabric reset ECO is applied
-# to the released top while the partition's own run goes on. The ECO's run
-# follows the partition's, one run at a time, and the project's checks then
-# read the hierarchy with the ECO's top.
+# Whole sign-off of release 1.2 at the release bars
+# The partition is built to GDS first. The top's layout then runs beside the
+# partition's sign-off run, the top's run follows, and the project's checks
+# and the hand-off read the routed hierarchy. Releases 1.0 and 1.1 are built
+# from their tags.
 signoff:
 	$(MAKE) partition-final partition-views partition-views-plain
-	$(MAKE) -j 2 signoff-partition eco-build
-	signoff run signoff/ure_top_eco_fabric_reset.toml --release
-	$(MAKE) -j 3 eco-checks
+	$(MAKE) -j 2 signoff-partition top-build-job
+	signoff run signoff/ure_top.toml --release
+	$(MAKE) -j 3 checks
+	$(MAKE) handoff handoff-check
 
 signoff-partition: partition-final partition-views
 	signoff run signoff/ure_partition.toml --release
 
-# The ECO's run alone, once the partition's run has passed on its layout
-signoff-eco: eco-build
-	signoff run signoff/ure_top_eco_fabric_reset.toml --release
+# Run the top's layout as one job with its stages in order, even under make -j
+top-build-job: partition-views-plain
+	$(MAKE) -j 1 top-abstract top-final
 
-# Release 1.0's top and its checks, which make signoff no longer runs
-signoff-release-1.0: signoff-partition signoff-top
-	$(MAKE) -j 3 checks
-
-signoff-top: signoff-partition partition-views-plain
-	$(MAKE) top-abstract top-final
+signoff-top: signoff-partition top-build-job
 	signoff run signoff/ure_top.toml --release
 
 # The written south-edge pin order equals what its generator writes

@@ -32,8 +32,7 @@ top_views_FLOW_CONFIG = $(ure_top_FLOW_CONFIG)
 top_views_BUILD = $(TOP_VIEWS_WORK)
 
 # The partition's views as the top was built on them
-HANDOFF_ABSTRACT ?= $(abspath $(HANDOFF_TOP_SOURCE))/abstract
-handoff_abstract = $(HANDOFF_ABSTRACT)
+handoff_abstract = $(abspath $(HANDOFF_TOP_SOURCE))/abstract
 handoff_top_settings = PARTITION_LEF=$(handoff_abstract)/ure_partition.lef \
   PARTITION_LIB_SLOW=$(handoff_abstract)/ure_partition_slow.lib \
   PARTITION_LIB_TYPICAL=$(handoff_abstract)/ure_partition_typical.lib \
@@ -47,10 +46,10 @@ handoff_sdc_ure_top_func = constraints/ure_top.sdc
 handoff_sdc_ure_top_shift = constraints/ure_top_shift.sdc
 handoff_sdc_ure_top_capture = constraints/ure_top_capture.sdc
 
-.PHONY: handoff-levels handoff-partition handoff-top top-views views-top handoff-check-levels handoff-check-bad-input \
+.PHONY: handoff handoff-partition handoff-top top-views views-top handoff-check handoff-check-bad-input \
   handoff-check-gds-ure_partition handoff-check-gds-ure_top vt-share vt-share-partition vt-share-top vt-share-bad-input
 
-handoff-levels: handoff-partition handoff-top
+handoff: handoff-partition handoff-top
 handoff-partition: $(call handoff_files,ure_partition)
 handoff-top: $(call handoff_files,ure_top)
 top-views: $(TOP_VIEWS)/ure_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/ure_top_$(corner).lib)
@@ -174,7 +173,7 @@ define handoff_gds_session
 	cat $(HANDOFF_CHECK)/$(4).log
 endef
 
-handoff-check-levels: $(foreach corner,$(HANDOFF_CORNERS),handoff-check-views-$(corner)) handoff-check-gds-ure_partition \
+handoff-check: $(foreach corner,$(HANDOFF_CORNERS),handoff-check-views-$(corner)) handoff-check-gds-ure_partition \
   handoff-check-gds-ure_top
 
 handoff-check-views-%: $(HANDOFF_TOP)/ure_top_%.lib $(HANDOFF_TOP)/ure_top.lef $(HANDOFF_TOP)/ure_top_func.sdc \

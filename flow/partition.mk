@@ -29,7 +29,8 @@ partition_place_inputs = $(addprefix $(PARTITION_SCRIPTS)/,pins.tcl scan_stitch.
 partition_check_inputs = $(addprefix $(PARTITION_SCRIPTS)/,placed_checks.tcl) scripts/check_floorplan.tcl \
   constraints/ure_partition_func.sdc
 partition_equivalence_inputs = $(EQUIVALENCE_INPUTS)
-partition_cts_inputs = $(addprefix $(PARTITION_SCRIPTS)/,clock_tree_setup.tcl clock_tree_repair.tcl hold_repair.tcl) \
+partition_cts_inputs = $(addprefix $(PARTITION_SCRIPTS)/,clock_tree_setup.tcl clock_tree_repair.tcl hold_repair.tcl \
+  scan_reorder.tcl link_hold.tcl) \
   $(ure_partition_FLOW_CONFIG) $(ure_partition_SDC) tools/tools.mk
 partition_route_inputs = $(addprefix $(PARTITION_SCRIPTS)/,global_route_repair.tcl hold_repair.tcl) $(ure_partition_FLOW_CONFIG)
 partition_final_inputs = $(ure_partition_FLOW_CONFIG)
@@ -56,7 +57,7 @@ partition: partition-check partition-equivalence
 partition-cts: $(PARTITION_RESULTS)/4_cts.odb $(PARTITION)/hold_share_cts.verdict
 partition-route: $(PARTITION_RESULTS)/5_route.odb
 partition-final: $(PARTITION_RESULTS)/6_final.gds $(PARTITION)/hold_share_route.verdict $(PARTITION)/utilization.verdict \
-  $(foreach mode,$(PARTITION_MODES),$(PARTITION)/reports/final_timing_$(mode).rpt)
+  $(foreach mode,$(PARTITION_MODES),$(PARTITION)/reports/final_timing_$(mode).rpt) $(PARTITION)/reports/hold_classes.rpt
 partition-views: $(foreach corner,slow typical fast,$(PARTITION_VIEWS)/ure_partition_$(corner).lib)
 
 # Synthesis
@@ -126,6 +127,13 @@ $(PARTITION)/hold_share_route.verdict: export SHARE_DATABASE = $(abspath $(PARTI
 $(PARTITION)/hold_share_route.verdict: export SHARE_NAME = hold_share_route
 $(PARTITION)/hold_share_route.verdict: $(PARTITION_RESULTS)/6_final.gds $(PARTITION)/stamps/share.sum
 	$(call layout_script,ure_partition,$(PARTITION_SCRIPTS)/hold_share.tcl,hold_share_route)
+
+# Hold buffers of the routed partition by class
+$(PARTITION)/reports/hold_classes.rpt: $(PARTITION_RESULTS)/6_final.gds $(PARTITION_SCRIPTS)/hold_classes.tcl
+	rm -f $@
+	$(call layout,ure_partition,run RUN_SCRIPT=$(abspath $(PARTITION_SCRIPTS)/hold_classes.tcl) RUN_LOG_NAME_STEM=hold_classes \
+	  CLASSES_DATABASE=$(abspath $(PARTITION_RESULTS)/6_final.odb) CLASSES_REPORT=$(abspath $@))
+	test -s $@ && cat $@
 
 # Utilization of the routed partition
 $(PARTITION)/utilization.verdict: export UTILIZATION_DATABASE = $(abspath $(PARTITION_RESULTS)/6_final.odb)

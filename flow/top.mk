@@ -2,9 +2,11 @@
 
 include tools/tools.mk
 
+# The top is built from release 1.1's sources: the released RTL with the
+# fabric reset change of eco/fabric_reset/ applied by make eco-sources.
 ure_top_TOP = ure_top
-ure_top_RTL = rtl/ure_top.sv $(sort $(wildcard rtl/ure_top_*.sv)) \
-  rtl/ure_sram_256x128.sv rtl/ure_clock_gate.sv rtl/ure_sync.sv rtl/ure_clock_mux.sv
+ure_top_RTL = $(addprefix $(ECO_SOURCE)/rtl/,ure_top.sv $(notdir $(sort $(wildcard rtl/ure_top_*.sv))) \
+  ure_sram_256x128.sv ure_clock_gate.sv ure_sync.sv ure_clock_mux.sv ure_reset_sync.sv)
 ure_top_SDC = constraints/ure_top.sdc
 ure_top_FLOW_CONFIG = flow/ure_top/config.mk
 ure_top_BUILD ?= build/ure_top
@@ -51,7 +53,8 @@ top_floorplan_inputs = $(TOP)/synth/$(ure_top_TOP).v $(ure_top_SDC) $(ure_top_FL
   $(TOP_FLOORPLAN_SCRIPTS) constraints/ure_top_pin_order.txt $(PARTITION_LEF) $(PARTITION_LIB_FAST)
 top_place_inputs = $(addprefix $(TOP_SCRIPTS)/,top_scan_stitch.tcl place_settings.tcl) $(ure_top_FLOW_CONFIG)
 top_cts_inputs = $(addprefix $(TOP_SCRIPTS)/,top_clock_tree_setup.tcl top_clock_tree_repair.tcl \
-  top_clock_balance.tcl top_mode_hold.tcl hold_repair.tcl) $(TOP_MODE_SDC) $(ure_top_FLOW_CONFIG) tools/tools.mk
+  top_clock_balance.tcl top_mode_hold.tcl hold_repair.tcl scan_reorder.tcl link_hold.tcl) $(TOP_MODE_SDC) \
+  $(ure_top_FLOW_CONFIG) tools/tools.mk
 top_route_inputs = $(addprefix $(TOP_SCRIPTS)/,top_global_route_repair.tcl top_mode_hold.tcl hold_repair.tcl) \
   $(ure_top_FLOW_CONFIG)
 top_eco_inputs = $(addprefix $(TOP_SCRIPTS)/,top_eco_find.tcl top_eco_apply.tcl) $(TOP_MODE_SDC) \
@@ -66,7 +69,7 @@ $(TOP)/stamps/%.sum: FORCE
 	@md5sum $(top_$*_inputs) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(TOP)/stamps/synth.sum: $(PARTITION_LIB_SLOW)
+$(TOP)/stamps/synth.sum: $(PARTITION_LIB_SLOW) $(ECO_SOURCE)/applied
 $(TOP)/stamps/floorplan.sum: $(TOP)/synth/$(ure_top_TOP).v $(PARTITION_LEF) $(PARTITION_LIB_FAST)
 
 .PHONY: FORCE top-abstract top-synth top-floorplan top-place top-report top-check top \
@@ -82,7 +85,7 @@ top: top-report top-check
 top-cts: $(TOP_RESULTS)/4_cts.odb $(TOP)/reports/top_clocks_cts.rpt $(TOP)/hold_share_cts.verdict
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: top-cts $(TOP_RESULTS)/6_final.gds $(TOP)/reports/top_clocks_final.rpt $(TOP)/hold_share_route.verdict \
-  $(foreach mode,$(TOP_MODES),$(TOP)/reports/top_final_timing_$(mode).rpt)
+  $(foreach mode,$(TOP_MODES),$(TOP)/reports/top_final_timing_$(mode).rpt) $(TOP)/reports/hold_classes.rpt
 
 # Copy the partition's views, with the obstructions clipped to its outline
 $(TOP)/abstract/copied: $(TOP)/stamps/abstract.sum
@@ -283,6 +286,13 @@ $(TOP)/hold_share_cts.verdict: export SHARE_DATABASE = $(abspath $(TOP_RESULTS)/
 $(TOP)/hold_share_cts.verdict: export SHARE_NAME = hold_share_cts
 $(TOP)/hold_share_cts.verdict: $(TOP_RESULTS)/4_cts.odb $(TOP)/stamps/share.sum
 	$(call layout_script,ure_top,$(TOP_SCRIPTS)/hold_share.tcl,hold_share_cts)
+
+# Hold buffers of the routed top by class
+$(TOP)/reports/hold_classes.rpt: $(TOP_RESULTS)/6_final.gds $(TOP_SCRIPTS)/hold_classes.tcl
+	rm -f $@
+	$(call layout,ure_top,$(TOP_PARTITION) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/hold_classes.tcl) \
+	  RUN_LOG_NAME_STEM=hold_classes CLASSES_DATABASE=$(abspath $(TOP_RESULTS)/6_final.odb) CLASSES_REPORT=$(abspath $@))
+	test -s $@ && cat $@
 
 $(TOP)/hold_share_route.verdict: export SHARE_DATABASE = $(abspath $(TOP_RESULTS)/6_final.odb)
 $(TOP)/hold_share_route.verdict: export SHARE_NAME = hold_share_route

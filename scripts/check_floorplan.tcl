@@ -46,10 +46,11 @@ foreach inst [$block getInsts] {
 
 # Utilization over the rows left after macro placement
 # The rows are sized for 54% once the clock tree, hold buffers and routing
-# repair are in, which added 10% to the placed partition's cell area in the
-# routed one. A placed partition therefore reads near 54 / 1.10 = 49.1%, and
-# is held within one point of it. The routed partition is held within one
-# point of 54% by scripts/check_utilization.tcl.
+# repair are in, which added 3% to the placed partition's cell area in the
+# routed one (run p12: 4,378.1 um2 placed, 4,525.1 um2 routed, taps in both).
+# A placed partition therefore reads near 54 / 1.03 = 52.4%, and is held
+# within one point of it. The routed partition is held within one point of
+# 54% by scripts/check_utilization.tcl.
 set row_area 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -60,8 +61,8 @@ if {$row_area == 0} {
 } else {
   set utilization [expr {100.0 * $cell_area / $row_area}]
   puts [format "check: utilization %.1f%% of %.0f um2 of rows" $utilization [expr {$row_area / double([$tech getDbUnitsPerMicron]) ** 2}]]
-  if {abs($utilization - 54.0 / 1.10) > 1.0} {
-    fail [format "utilization %.1f%% at placement is more than one point from %.1f%%" $utilization [expr {54.0 / 1.10}]]
+  if {abs($utilization - 54.0 / 1.03) > 1.0} {
+    fail [format "utilization %.1f%% at placement is more than one point from %.1f%%" $utilization [expr {54.0 / 1.03}]]
   }
 }
 

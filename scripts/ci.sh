@@ -12,12 +12,12 @@ started=$SECONDS
 # The function checks take longest. Each builds three testbenches of four
 # threads, and the sign-off command starts a build while one of its cores is
 # free, so five cores run two builds at once where four would run them one
-# after another. The partition and top lanes finish well inside that time on
-# one thread each. The ECO lane builds one testbench, which takes the last
-# three of the 15 cores.
-function_threads=5
+# after another. The top's function lane is the longest of all, so it also
+# takes the three cores that are left, for its bench and mutant runs. The
+# partition and top lanes finish well inside that time on one thread each.
+partition_function_threads=5
+top_function_threads=8
 lane_threads=1
-eco_threads=3
 
 # The top is synthesized on the committed partition views, so that no lane
 # waits for the partition's routing
@@ -48,12 +48,12 @@ signoff_step() {
 
 # Lanes
 lane_partition_function() {
-  step partition-function signoff_step partition-function signoff/ure_partition.toml -j "$function_threads" \
-    --only lock,design,bench,coverage,mutants
+  step partition-function signoff_step partition-function signoff/ure_partition.toml \
+    -j "$partition_function_threads" --only lock,design,bench,coverage,mutants
 }
 
 lane_top_function() {
-  step top-function signoff_step top-function signoff/ure_top.toml -j "$function_threads" \
+  step top-function signoff_step top-function signoff/ure_top.toml -j "$top_function_threads" \
     --only lock,design,bench,coverage,mutants
 }
 
@@ -79,24 +79,18 @@ lane_top() {
   step scan-inputs-bad-input make scan-inputs-bad-input
 }
 
-# The fabric reset ECO: its patches applied to a copy of the released
-# sources, then the design and bench checks of its own configuration
-lane_eco() {
-  step eco-sources make eco-sources
-  step eco-function signoff_step eco-function signoff/ure_top_eco_fabric_reset.toml -j "$eco_threads" \
-    --only lock,design,bench
-}
-
 steps=(partition-function top-function pin-order four-state gate-fold partition-placement partition-placed-checks
   partition-equivalence scan-inputs-partition floorplan-check-bad-input scan-inputs-bad-input top-synthesis
-  scan-inputs-top partition-early top-early eco-sources eco-function)
+  scan-inputs-top partition-early top-early eco-sources)
+
+# Make the 1.1 sources once, before both top lanes read them
+step eco-sources make eco-sources
 
 # Run the lanes side by side
 lane_partition_function &
 lane_top_function &
 lane_partition &
 lane_top &
-lane_eco &
 wait
 
 # Tally every step, a missing verdict as a failure

@@ -129,3 +129,9 @@ says = "saturation: forwarded"
 patch = "tests/cases/counter_write_register.patch"
 command = "tests/run_bench.sh test=same_index"
 says = "write_register, 10 cycles apart"
+
+# Release 1.2's outline: the width that gives the smallest die, with rows
+# for the routed cells at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16600

@@ -1,7 +1,9 @@
 include = "signoff/ure_top.limits.toml"
 design = "designs/ure_top.json"
 
-# The top's layout checks run on 15,000 cells and four partitions' GDS
+# Release 1.2's top is built from the 1.1 sources, the released RTL and
+# bench with eco/fabric_reset/*.patch applied by make eco-sources.
+# The top's layout checks run on 15,000 cells and four partitions' GDS.
 patience = 2
 
 [files]
@@ -101,9 +103,6 @@ sources.VDD = [
   ["M9", 427.000, 20.000], ["M9", 427.000, 25.000], ["M9", 427.000, 30.000], ["M9", 417.000, 20.000],
   ["M9", 417.000, 25.000], ["M9", 417.000, 30.000], ["M9", 427.000, 120.000], ["M9", 427.000, 125.000],
   ["M9", 427.000, 130.000], ["M9", 417.000, 120.000], ["M9", 417.000, 125.000], ["M9", 417.000, 130.000],
-  ["M9", 477.000, 70.000], ["M9", 477.000, 75.000], ["M9", 477.000, 80.000], ["M9", 467.000, 70.000],
-  ["M9", 467.000, 75.000], ["M9", 467.000, 80.000], ["M9", 477.000, 170.000], ["M9", 477.000, 175.000],
-  ["M9", 477.000, 180.000], ["M9", 467.000, 170.000], ["M9", 467.000, 175.000], ["M9", 467.000, 180.000],
 ]
 sources.VSS = [
   ["M9", 32.000, 70.000], ["M9", 32.000, 75.000], ["M9", 32.000, 80.000], ["M9", 22.000, 70.000],
@@ -133,9 +132,6 @@ sources.VSS = [
   ["M9", 432.000, 70.000], ["M9", 432.000, 75.000], ["M9", 432.000, 80.000], ["M9", 422.000, 70.000],
   ["M9", 422.000, 75.000], ["M9", 422.000, 80.000], ["M9", 432.000, 170.000], ["M9", 432.000, 175.000],
   ["M9", 432.000, 180.000], ["M9", 422.000, 170.000], ["M9", 422.000, 175.000], ["M9", 422.000, 180.000],
-  ["M9", 482.000, 20.000], ["M9", 482.000, 25.000], ["M9", 482.000, 30.000], ["M9", 472.000, 20.000],
-  ["M9", 472.000, 25.000], ["M9", 472.000, 30.000], ["M9", 482.000, 120.000], ["M9", 482.000, 125.000],
-  ["M9", 482.000, 130.000], ["M9", 472.000, 120.000], ["M9", 472.000, 125.000], ["M9", 472.000, 130.000],
 ]
 
 # Scan ports are idle in functional mode and only bounded there; the tester
@@ -188,11 +184,21 @@ from = ["core_rst_n"]
 to = ["u_core_reset_sync.stage1", "u_ahb_slave.u_core_reset_sync.stage1"]
 reason = "core reset pin, released through the core domain's synchronizer and seen by the AHB-Lite slave through its own"
 
+# The fabric reset pin clears the flag of an address phase taken during the
+# reset directly. The bus reset is released just after a fabric_clk edge, a
+# cycle before the master can drive its first transfer, and the flag's
+# recovery check times the release.
+[[crossing]]
+scheme = "other"
+from = ["fabric_rst_n"]
+to = ["u_ahb_slave.cut_pending"]
+reason = "asynchronous clear of the slave's cut-transfer flag, released a cycle before the bus can take an address phase and timed by its recovery check"
+
 [[crossing]]
 scheme = "reset"
 from = ["fabric_rst_n"]
-to = ["u_ahb_slave.u_reset_sync.stage1"]
-reason = "fabric reset pin, released through the slave's synchronizer"
+to = ["u_ahb_slave.u_reset_sync.stage1", "u_ahb_slave.u_reset_sync.stage2"]
+reason = "fabric reset pin, asserted at once into both flops of the slave's reset synchronizer and released through it"
 
 # The maintenance handshake: request from the fabric, busy and initialization
 # done from the core, each through a two-stage synchronizer
@@ -201,12 +207,19 @@ scheme = "synchroniser"
 from = ["u_ahb_slave.core_request", "u_maintenance.busy", "init_done"]
 reason = "request and busy handshake of the AHB-Lite slave and the maintenance controller, and the core's initialization flag"
 
+# The flush after a fabric reset: the slave's flush into the core domain and
+# the controller's acknowledge back, each through a two-stage synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.core_flush", "u_maintenance.flush_ack"]
+reason = "flush handshake that ends the settling after a fabric reset; the flush synchronizer matches the request synchronizer in depth and clock"
+
 # Scan ends that meet a functional clock
 # The top's eight chains are stitched by location towards their scan_out pins
-# on the west edge, so each ends on a register of the AHB-Lite slave: in this
-# layout two on the threshold field, one on the index field, four on the
-# snapshot that the slave returns on a read and one on the snapshot's tag
-# (build/ure_top/results/top_scan_chains.txt).
+# on the west edge, so they end on registers of the AHB-Lite slave. The list
+# names the slave registers that chains have ended on so far. Each layout's
+# chain list (build/ure_top/results/top_scan_chains.txt) gives its own ends,
+# and a chain that ends on another register needs that register added here.
 [[crossing]]
 scheme = "other"
 from = ["u_ahb_slave.core_threshold", "u_ahb_slave.core_index", "u_ahb_slave.snapshot", "u_ahb_slave.snapshot_tag"]
@@ -239,8 +252,17 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the interface document answers IDLE and BUSY alike, and NONSEQ and SEQ alike, so only htrans[1] is read"
 
-# A slave that requests at once after a fabric reset. The fabric reset run
-# catches it in its entry checks, not in the fabric_settle case.
+# A slave that is settled as soon as its reset ends and requests without
+# the flush. The fault patches the fabric reset change, so the sources are
+# made again. The fabric reset run's sweep catches it at the slow core periods.
 [[fault]]
-patch = "tests/cases/slave_settle.patch"
+patch = "tests/cases/eco_settle_at_once.patch"
+build = "make eco-sources"
 fails = "bench:run/test=fabric_reset"
+
+# Release 1.2's outline, from a partition at 54% utilization sized by the
+# floorplan equation of the Purslane-URE specification (Floorplan). The
+# limits file keeps the ceiling of 103,500 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 95600

@@ -9,7 +9,7 @@ repair_design_helper
 repair_timing_helper -setup
 source $::env(FLOW_SCRIPTS)/hold_repair.tcl
 restore_hold_rvt
-repair_hold_with_rvt
+repair_hold_with_rvt $::env(ROUTE_HOLD_SLACK_MARGIN)
 
 # Legalize and route the changed nets
 detailed_placement

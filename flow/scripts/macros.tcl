@@ -25,7 +25,13 @@ if {[llength $srams] != 4} {
 
 # Order them west to east
 set order {u_sram_flow0 u_sram_flow1 u_sram_group u_sram_session}
-set channel [ord::microns_to_dbu $::env(SRAM_CHANNEL)]
+# The outline leaves one pin channel for each facing pair
+set macro_total 0
+foreach sram $srams {
+  incr macro_total [[$sram getMaster] getWidth]
+}
+set channel [expr {([$die dx] - $macro_total) / 2}]
+puts "macros: pin channels of [ord::dbu_to_microns $channel] um"
 set x [$die xMin]
 foreach wrapper $order orient {R180 MX R180 MX} {
   set inst ""

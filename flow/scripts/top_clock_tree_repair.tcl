@@ -231,6 +231,14 @@ foreach entry $sram_drivers {
     $name [[$input getNet] getName] [clock_arrival $name core_clk fast] [expr {$target + $::env(SRAM_CLOCK_LEAD)}]]
 }
 
+# Order the top's chains by clock leaf
+# Hold of the shift links is counted at the fast corner before and after the
+# new order, and before any repair (reports/link_hold_*.rpt).
+source $::env(TOP_SCRIPTS)/link_hold.tcl
+link_hold_report tree_location_order
+source $::env(TOP_SCRIPTS)/scan_reorder.tcl
+link_hold_report tree_leaf_order
+
 # Repair setup
 repair_timing_helper -setup
 

@@ -54,7 +54,8 @@ proc path_arrivals {path} {
 # lists the hold cells on each path that misses the setup target, with their
 # delay on that path. Every later session gives the hold slack through each
 # of them and its delay there, so the apply session can take out those that
-# the hold of every mode and corner can spare.
+# the hold of every mode and corner can spare. The faster delay cells that an
+# earlier round put in place of hold cells are listed with them.
 if {[info exists ::env(ECO_STRIP_FIND)]} {
   set strip [open $::env(ECO_STRIP_FIND) w]
   set sizes [open $::env(ECO_STRIP_FIND).size w]
@@ -78,7 +79,7 @@ if {[info exists ::env(ECO_STRIP_FIND)]} {
         continue
       }
       set delay [expr {[dict get $arrivals $name/Y] - [dict get $arrivals $name/A]}]
-      if {[string match hold* $name]} {
+      if {[string match hold* $name] || [string match eco_swap_* $name]} {
         puts $strip [format "%s %s %.2f %.2f" $endpoint $name $deficit $delay]
       } elseif {[regexp {^BUFx[23]_ASAP7_75t_(L|R|SL)$} $cell -> flavour]} {
         # A small repair buffer that a larger one of its flavour could speed up

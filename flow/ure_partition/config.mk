@@ -19,21 +19,24 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# The pin channels set the partition's width. The die is 2.4 times as wide as
-# it is tall, and its height is a partition plus the 25 um strip, so a
-# narrow, tall partition forces a wide die with an empty bank column. With
-# the 8,860 um2 of rows that WINDOW 12 needs, the die is smallest with a
-# partition about 92 um wide (4 w + 98 = 2.4 (86 + 8860 / w + 25), where 98 um
-# is the west column, four channels and a bank column of two SRAMs and a
-# spine). The four SRAMs take 67 um, so each pair's pin channel is 12.5 um.
-# The SRAM pins escape on M4 into it, and their wires leave over the macros
-# on M5 and M6, which the macros leave free.
+# The die is 2.4 times as wide as it is tall, and its height is a partition
+# plus the 25 um strip, so the partition's width and height trade against the
+# die's. The outline script takes the width that gives the smallest die,
+#   4 w + 98 = 2.4 (86.13 + R / w + 25),
+# where R is the row area at 54% utilization, 98 um is the west column, four
+# channels and a bank column of two SRAMs and a spine, and 86.13 um is the
+# SRAM band. The four SRAMs take 66.88 um of that width, and the rest is
+# shared by the two pin channels, each at least 12.5 um. The SRAM pins escape
+# on M4 into the channels, and their wires leave over the macros on M5 and
+# M6, which the macros leave free. TOP_AREA_GOAL is the die area goal of the
+# top's configuration.
 export PLACE_SITE = asap7sc7p5t
 export TARGET_UTILIZATION = 0.54
 export TOP_STRIP = 25.0
 export TOP_ASPECT = 2.4
-export TOP_AREA_GOAL = 103500
-export SRAM_CHANNEL = 12.5
+export TOP_AREA_GOAL = 95600
+export TOP_FIXED_WIDTH = 98.0
+export SRAM_CHANNEL_MIN = 12.5
 export MACRO_HALO = 2.0
 export TAP_DISTANCE = 25
 # Synthesis builds slack-rich trees of buffers for placement to rebuild, so
@@ -56,6 +59,12 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 # Scan
 export SCAN_CHAINS = 8
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# After the clock tree each chain is ordered leaf by leaf. A step between
+# leaves whose estimated cost passes the LVT link's 12.6 ps budget is avoided
+# by swapping neighbouring leaves where that adds at most 10 um of wire.
+export SCAN_FIRST_PORT = 0
+export REORDER_STEP_BUDGET = 12.6
+export REORDER_SWAP_WIRE = 10
 
 # Placement and repair
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_settings.tcl
@@ -75,9 +84,11 @@ export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 export SRAM_CLOCK_LEAD = 15
 
 # Hold
-# Hold inside the block read 4 to 6 ps worse in flat timing of the top than
-# in the block alone, so repair keeps 8 ps in hand.
-export HOLD_SLACK_MARGIN = 8
+# Repair keeps no margin beyond the constraints' 8 ps of hold uncertainty.
+# On the global routes the repair would pad every endpoint that meets hold
+# narrowly whenever its margin is 0 or more, so there it is a hair below 0.
+export HOLD_SLACK_MARGIN = 0
+export ROUTE_HOLD_SLACK_MARGIN = -0.1
 
 # Routing
 # Repair on the global routes is the hook's, so that hold keeps to its own

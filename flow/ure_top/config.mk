@@ -71,6 +71,13 @@ export POST_PDN_TCL = $(TOP_SCRIPTS)/top_bumps.tcl
 export PRE_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/place_settings.tcl
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_scan_stitch.tcl
+# After the clock tree each of the top's eight chains (ports 32 to 39) is
+# ordered leaf by leaf, as in the partition, and the chain list is rewritten.
+export SCAN_CHAINS = 8
+export SCAN_FIRST_PORT = 32
+export REORDER_STEP_BUDGET = 12.6
+export REORDER_SWAP_WIRE = 10
+export SCAN_CHAIN_LIST = $(RESULTS_DIR)/top_scan_chains.txt
 export TNS_END_PERCENT = 100
 
 # Clock tree
@@ -87,14 +94,14 @@ export SRAM_CLOCK_LEAD = 10
 export CLOCK_PAD_BUFFER = BUFx4_ASAP7_75t_R
 
 # Repair margins
-# After the tree, hold repair keeps 2 ps in hand for the change from
-# estimated to routed wires. On the global routes it pads only the ends that
-# miss by more than 1 ps: any margin of 0 or more there also pads ends that
-# meet hold narrowly, which took 2,700 buffers on some 2,000 paths that met,
-# several of them setup paths into the slice banks. Setup keeps 10 ps for the
-# change from global routes to extraction.
-export HOLD_SLACK_MARGIN = 2
-export ROUTE_HOLD_SLACK_MARGIN = -1
+# Hold repair keeps no margin beyond the constraints' 8 ps of hold
+# uncertainty. On the global routes the repair would pad every endpoint that
+# meets hold narrowly whenever its margin is 0 or more, which once took 2,700
+# buffers on some 2,000 paths that met, several of them setup paths into the
+# slice banks, so there the margin is a hair below 0. Setup keeps 10 ps for
+# the change from global routes to extraction.
+export HOLD_SLACK_MARGIN = 0
+export ROUTE_HOLD_SLACK_MARGIN = -0.1
 export SETUP_SLACK_MARGIN = 10
 
 # Routing layers
