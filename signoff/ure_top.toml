@@ -216,13 +216,13 @@ reason = "flush handshake that ends the settling after a fabric reset; the flush
 
 # Scan ends that meet a functional clock
 # The top's eight chains are stitched by location towards their scan_out pins
-# on the west edge, so they end on registers of the AHB-Lite slave. The list
-# names the slave registers that chains have ended on so far. Each layout's
-# chain list (build/ure_top/results/top_scan_chains.txt) gives its own ends,
-# and a chain that ends on another register needs that register added here.
+# on the west edge, so each ends on a register of the AHB-Lite slave: in this
+# layout two on the threshold field, one on the index field, one on the
+# snapshot that the slave returns on a read, two on the staged threshold and
+# two on the access address (build/ure_top/results/top_scan_chains.txt).
 [[crossing]]
 scheme = "other"
-from = ["u_ahb_slave.core_threshold", "u_ahb_slave.core_index", "u_ahb_slave.snapshot", "u_ahb_slave.snapshot_tag"]
+from = ["u_ahb_slave.core_threshold", "u_ahb_slave.core_index", "u_ahb_slave.snapshot", "u_ahb_slave.staged_threshold", "u_ahb_slave.access_address"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "a chain ends on a slave register, and scan_out is idle in functional mode and bounded against core_clk only"
