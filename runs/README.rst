@@ -21,11 +21,18 @@ Rows p9 and t8 were made again in the release run, from a clean clone of
 commit e64f3c9 with an empty build folder on a newly set-up machine, which
 gave the same figures in every record. ``make signoff`` there gave SIGNOFF
 PASS at the release bars, 30 checks for p9 and 32 for t8, and the project's
-checks passed (``release.rst``). The records beside this file give the
-cause and the fix. ``signoff.csv`` holds the figures that the sign-off
-command's record check compares, written by ``signoff run
-signoff/ure_partition.toml --record`` on run p9 and ``signoff run
-signoff/ure_top.toml --record`` on run t7 (earlier on p5 and t5). Run p6 is a whole run of the
+checks passed (``release.rst``). Rows p12 and t10 are release 1.2, whose release run is in
+``release.rst``. The records beside this file give the cause and the fix.
+``signoff.csv`` holds the figures that the sign-off command's record check
+compares. Its rows were written by ``signoff run ... --record`` on runs p12
+and t10, each with every check but coverage, mutants, the gate-level bench
+and faults (and DRC at the top); before that on p9 and t7 (earlier on p5
+and t5). The top counts each partition at the power of the partition's own
+whole run once that run has passed, and p12's recording run was not whole,
+so the top's recording run gave 26.258 mW without them. Its row holds that
+figure plus four times p12's 27.4013 mW, 135.863 mW, which is how the top's
+power is composed (in release 1.1, 136.091 mW = 26.008 mW + 4 x 27.5208 mW),
+and the release run's record check compares it. Run p6 is a whole run of the
 partition on p5's layout after the top's RTL changed, since the partition's
 bench is the top's; it passed with the same figures.
 
@@ -50,6 +57,12 @@ p9    partition     BUFx12f at each SRAM clock     signed    +76.1 ps           
 t7    top           partition p9, sign-off         routed    +35.2 ps           0         +5.6    0     0      22,581              498.31 x 207.63
 t8    top           scan-enable slew, release      signed    +35.2 ps           0         +5.6    0     0      22,581              498.31 x 207.63
 e1    top           fabric reset ECO on t8         signed    +35.0 ps           0         +5.6    0     0      22,689              498.31 x 207.63
+p10   partition     leaf order, no hold margin     routed    +47.9 ps           0         +8.8    0     \-     \-                  91.91 x 182.52
+p11   partition     no padding on global routes    routed    +50.9 ps           0         +2.1    0     \-     \-                  91.91 x 182.52
+p12   partition     outline at 54%, leaf swaps     signed    +62.9 ps           0         +3.6    0     0      25,514              95.15 x 174.42
+t9    top           fresh top on p12, 1.1 sources  routed    -15.9 ps           -15.9 ps  +6.4    0     \-     \-                  478.87 x 199.53
+t10   top           ECO strips its own cells       @@T10STAGE@@    @@T10WNS@@           0         @@T10HOLD@@    0     0      @@T10CELLS@@              478.87 x 199.53
+t11   top           wider swaps, late leaves first routed    -20.0 ps           -138.1 ps +5.4    0     \-     \-                  478.87 x 199.53
 ===== ============= ============================== ========= ================== ========= ======= ===== ====== =================== ==========================
 
 Records:
@@ -70,6 +83,9 @@ Records:
   its times and what it showed (p9, t8).
 - ``eco_fabric_reset.rst``: the fabric reset ECO of release 1.1 on the
   released top, its goals and the cases that failed on 1.0 (e1).
+- ``area_recovery.rst``: hold buffers on the scan links, the chains ordered
+  by clock leaf, the repair margins and the outline at 54% of release 1.2
+  (p10 to p12, t9 to t11).
 
 Pictures: ``ure_partition_placed.png`` (p4), ``ure_partition_routed.png``
 (p9, signal wiring without fill and supplies), ``ure_top_placed.png`` (t3)
