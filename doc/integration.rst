@@ -9,9 +9,10 @@ bump array over its whole area. The ports, link protocols and registers are
 given in the interface document, and shift and capture in the shift and
 capture guide.
 
-Figures measured on the layout name the run that made them. Run p9 is the
-partition's signed-off layout, and run t8 is the top's signed-off layout on
-it. These are the layouts handed over.
+Figures measured on the layout name the run that made them. This guide
+describes release 1.2. Run p12 is the partition's layout, and run t10 is
+the top's layout on it. These are the layouts handed over. What changed
+against release 1.1 is listed under Changes in release 1.2.
 
 Clocks
 ------
@@ -54,38 +55,38 @@ same delay.
      - slow
      - typical
      - fast
-     - source (run t8)
+     - source (run t10)
    * - ``core_clk``, the top's registers
-     - 817.9 ps
-     - 572.5 ps
-     - 433.5 ps
+     - 788.8 ps
+     - 554.8 ps
+     - 421.7 ps
      - sign-off timing
    * - ``core_clk``, every flop of the hierarchy
-     - 813.7 ps
+     - 783.2 ps
      - \-
-     - 431.9 ps
-     - flat skew check, 28,755 flops
+     - 417.2 ps
+     - flat skew check, 28,758 flops
    * - ``fabric_clk``, the AHB-Lite slave
-     - 709.6 ps
-     - 482.2 ps
-     - 354.7 ps
+     - 686.1 ps
+     - 464.7 ps
+     - 340.8 ps
      - sign-off timing
    * - ``test_clk``, phase 0 registers
-     - 898.5 ps
-     - 623.0 ps
-     - 467.8 ps
+     - 835.2 ps
+     - 588.3 ps
+     - 447.1 ps
      - sign-off timing, shift mode
    * - ``test_clk``, ``test_phase0_out`` pin
-     - 594.8 ps
+     - 489.7 ps
      - \-
-     - 299.9 ps
+     - 246.5 ps
      - phase timing, shift mode
 
-Across the hierarchy the core clock reaches its flops within 63.1 ps at the
-slow corner and 47.4 ps at the fast one (run t8, flat skew check), inside
-the 100 ps limit. The flow's clock report of run t8 puts the
-core-clock registers between 778.0 and 829.6 ps at the slow corner and the
-AHB-Lite slave's between 679.1 and 775.2 ps.
+Across the hierarchy the core clock reaches its flops within 77.4 ps at the
+slow corner and 48.3 ps at the fast one (run t10, flat skew check), against
+the 100 ps limit. The flow's clock report of run t10 puts the core-clock
+registers between 740.1 and 791.0 ps at the slow corner and the AHB-Lite
+slave's between 652.2 and 745.9 ps.
 
 Port budgets
 ------------
@@ -137,51 +138,84 @@ output with 10 fF, and the link outputs with 5 fF. The reset pins are asserted
 without a clock and released through synchronizers, so they have no budget.
 Their delay to the first synchronizer stage is bounded to 943 ps in
 functional mode and 10 ns in test mode, and their hold is not checked. The
-idle scan ports get 100 ps because the chains of ``u_part3`` end about
-450 um from their pins, and the tester uses them only in shift and capture.
+idle scan ports get 100 ps because the chains of ``u_part3`` end near the
+east end of the die, far from their pins on the west edge, and the tester
+uses them only in shift and capture.
 
 The budgets count from the block's insertion delay, the mean clock arrival
 over every register of the hierarchy, the partitions' registers included.
 Balance the chip's tree so that its registers that talk to the block are
 clocked this much after the block's clock pin:
 
-========== ================ ================
-clock      slow             fast
-========== ================ ================
-core_clk   813.6 ps         431.8 ps
-fabric_clk 705.7 ps         352.3 ps
-========== ================ ================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
 
-These figures come from the flat timing of run t8, which counts the budgets
-from them. Sign-off reads the partitions as blocks, so it counts the same
-budgets from the top's own registers, 817.9 ps and 433.5 ps for
-``core_clk``. The two references lie within 4.3 ps of each other, and the
-design meets its budgets from both.
+   * - clock
+     - slow
+     - fast
+   * - ``core_clk``
+     - 783.1 ps
+     - 417.2 ps
+   * - ``fabric_clk``
+     - 687.4 ps
+     - 340.7 ps
+
+These figures come from the flat timing of run t10, which counts the
+budgets from them. Sign-off reads the partitions as blocks, so it counts the
+same budgets from the top's own registers, given for ``core_clk`` in the
+insertion delay table above. The two references lie within 5.7 ps of each
+other.
 
 Flat timing
 ~~~~~~~~~~~
 
 Sign-off reads the partitions as blocks. The project's flat timing reads both
 levels' routed netlists with every partition's parasitics, and counts the
-budgets from the mean arrival over every register of the hierarchy. Every
-mode passes at both corners (run t8):
+budgets from the mean arrival over every register of the hierarchy. The
+table gives its worst slacks on run t10, where every mode passes at both
+corners.
 
-======== ====== ============= ==============================
-mode     corner setup WNS     hold WNS
-======== ====== ============= ==============================
-func     slow   30.3 ps       17.7 ps
-func     fast   275.7 ps      5.5 ps
-shift    slow   1536.7 ps     24.5 ps
-shift    fast   1926.5 ps     7.5 ps
-capture  slow   1536.7 ps     10.2 ps
-capture  fast   1926.5 ps     5.5 ps
-======== ====== ============= ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
 
-The worst functional path runs from a partition's slice request register
-into a slice bank's SRAM address register, and the worst link input is
-``verdict1_ready`` at 31.2 ps. In run t5 the flat timing missed setup by
-9.3 ps at four descriptor inputs, whose hold padding the ECO after routing
-now trims wherever setup is under 20 ps.
+   * - mode
+     - corner
+     - setup WNS
+     - hold WNS
+   * - func
+     - slow
+     - 7.6 ps
+     - 12.3 ps
+   * - func
+     - fast
+     - 274.6 ps
+     - 3.6 ps
+   * - shift
+     - slow
+     - 1550.0 ps
+     - 14.5 ps
+   * - shift
+     - fast
+     - 1946.7 ps
+     - 6.3 ps
+   * - capture
+     - slow
+     - 1550.0 ps
+     - 12.3 ps
+   * - capture
+     - fast
+     - 1946.7 ps
+     - 3.6 ps
+
+The worst functional path is itself a link input, from ``verdict0_ready``
+to the clock gate of ``u_verdict_link0`` at 7.6 ps. The worst path between
+registers runs from a partition's slice request register into a slice
+bank's SRAM address register (``u_part0/u_slice_link.slreq_slice[1]`` to
+``u_bank3.sram_address[1]``) at 11.5 ps. In run t5 the flat timing missed
+setup by 9.3 ps at four descriptor inputs, whose hold padding the ECO after
+routing now trims wherever setup is under 20 ps.
 
 Resets
 ------
@@ -254,23 +288,24 @@ block.
 Bump map
 ~~~~~~~~
 
-The bumps sit at x = 25 + 50i um (i from 0 to 9) and y = 25 + 50j um (j
-from 0 to 3), 40 sites on the 498.312 x 207.630 um outline. A site carries
-VDD when i + j is even and VSS when it is odd, so each supply has 20 bumps.
+The bumps sit at x = 25 + 50i um and y = 25 + 50j um wherever a 16 um
+bump lies wholly on the die. On the 478.872 x 199.530 um outline that is i
+from 0 to 8 and j from 0 to 3, 36 sites. A site carries VDD when i + j is
+even and VSS when it is odd, so each supply has 18 bumps.
 
-============ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
-y (um)       25     75     125    175    225    275    325    375    425    475
-============ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
-175          VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD
-125          VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS
-75           VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD
-25           VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS
-============ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+============ ====== ====== ====== ====== ====== ====== ====== ====== ======
+y (um)       25     75     125    175    225    275    325    375    425
+============ ====== ====== ====== ====== ====== ====== ====== ====== ======
+175          VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS
+125          VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD
+75           VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS
+25           VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD
+============ ====== ====== ====== ====== ====== ====== ====== ====== ======
 
 The header row gives x in um. Under each 16 um bump the block has a pin on
 each of its two M9 straps of that supply, 16 um tall. The block must be
 placed with the chip's bump grid on these sites. Sign-off feeds the grid at
-three points 5 um apart on each strap under each bump, 120 points for each
+three points 5 um apart on each strap under each bump, 108 points for each
 supply, as listed in the top's sign-off configuration.
 
 Rail current
@@ -279,18 +314,31 @@ Rail current
 The current is taken at the typical corner's 0.7 V supply. Each figure is
 the current into VDD, and the same current leaves by VSS.
 
-============================================ ========== =========== ===========
-load                                         power      at the load 1.25 times
-============================================ ========== =========== ===========
-functional, workload run (t8 sign-off)       136.1 mW   194 mA      243 mA
-shift (t8 checks)                            23.7 mW    33.9 mA     42.4 mA
-============================================ ========== =========== ===========
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - load
+     - power
+     - at the load
+     - 1.25 times
+   * - functional, workload run (t10 and p12 sign-off)
+     - 135.9 mW
+     - 194 mA
+     - 243 mA
+   * - shift (t10 checks)
+     - 24.7 mW
+     - 35.2 mA
+     - 44.0 mA
 
 The functional figure counts each of the 20 SRAMs at 5 mW, 100 mW in all,
 over the 4,000 cycles in which the workload runs at full rate. Of the
-136.1 mW, each partition draws 27.5 mW (20.2 mW of it in its four SRAMs) and
-the top's own four SRAMs 20.0 mW. Spread over the 20 bumps of a supply, the
-functional current is about 9.7 mA a bump.
+functional power, each partition draws 27.4 mW (20.2 mW of it in its four
+SRAMs) and the top's own four SRAMs 20.0 mW. The top's sign-off (run t10)
+counted the partitions at no power and gave 26.3 mW for the top alone, so
+the functional figure adds the partition's own sign-off figure (run p12)
+four times. Spread over the 18 bumps of a supply, the functional current is
+about 10.8 mA a bump.
 
 IR drop
 ~~~~~~~
@@ -311,19 +359,22 @@ to the chip and must be covered by the chip's own budget.
      - top VSS
      - partition VDD
      - partition VSS
-   * - functional (t8, p9 sign-off)
-     - 0.945%
-     - 1.005%
-     - 0.296%
-     - 0.293%
+   * - functional (t10, p12 sign-off)
+     - 0.786%
+     - 0.785%
+     - 0.227%
+     - 0.231%
    * - share
      - 1.8%
      - 1.8%
      - 0.6%
      - 0.6%
 
-Shift gives a lower drop at both levels, as the shift and capture guide
-shows.
+The top's sign-off of run t10 counted the partitions at no power, so its
+figures leave out the partitions' current through the top's grid and
+understate the top's drop at the full functional load.
+
+The shift and capture guide gives the drop in shift.
 
 Test interface
 --------------
@@ -339,12 +390,11 @@ phase 0 rises first.
 In test mode the block divides ``test_clk`` into four shift phases and
 forwards phase 0 on ``test_phase0_out``. Time the scan ports from that pin.
 ``scan_en`` may change only between a rising edge of phase 3 and the next
-rising edge of phase 0. Timing narrows that to the first 900 ps after phase
-3's edge at the registers, since the banks' SRAM enables of phase 0 are
-the last to meet setup (``make scan-en-window`` on runs p9 and t8: 901.1 ps
-at the slow corner, 1601.4 ps at the fast one; the shift and capture guide
-gives the table). Each chain is launched and captured 5 ns from its own
-phase.
+rising edge of phase 0. Timing narrows that to the first 1000 ps after
+phase 3's edge at the registers. ``make scan-en-window`` on runs p12 and
+t10 allows 1002.8 ps at the slow corner and 1697.1 ps at the fast one, and
+the shift and capture guide gives the table and the endpoints that set it.
+Each chain is launched and captured 5 ns from its own phase.
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +454,7 @@ The block assumes the following of what surrounds it.
        reaches the block at a time, or the masters take turns around
        multi-word reads and threshold writes.
    * - chip power
-     - The bump grid lies on the block's 40 sites, and the chip's own drop
+     - The bump grid lies on the block's 36 sites, and the chip's own drop
        above the bumps fits its own budget.
    * - chip routing
      - Nothing is routed over the block, whose signals use up to M7 and its
@@ -476,9 +526,11 @@ verdict        length                31:16            336 to 399
 
 Bit b of a field of stream k is at the field's first position plus
 4 (b - lowest bit) + k. The layout spreads the 400 pins evenly on M5 from
-x = 2.0 um to 489.832 um, about 1.22 um apart, each snapped to the track
-grid. The table below gives every pin's layer and the x of its center, at
-y = 0.042 um.
+x = 2.0 um to 476.872 um, 2 um in from each end of the edge and about
+1.19 um apart, each snapped to the track grid. The table below gives every
+pin's layer and the x of its center, at y = 0.042 um. It is generated from
+the top's layout of release 1.2 (run t10) by ``make pin-table``, as is the
+west edge's table.
 
 .. include:: ure_top_pins_south.inc
 
@@ -489,8 +541,8 @@ The block sets its west order. From south to north, the scan pins come
 first as ``scan_in`` and ``scan_out`` pairs by chain, beside the strip. The
 clocks, resets and test controls follow in the middle, and AHB-Lite takes
 the north end, with the write and read data paired by bit. The layout
-spreads the 179 pins evenly on M4 from y = 2.0 um to 202.93 um, about
-1.13 um apart. The table gives every pin's layer and the y of its center,
+spreads the 179 pins evenly on M4 from y = 2.0 um to 197.530 um, about
+1.10 um apart. The table gives every pin's layer and the y of its center,
 at x = 0.042 um.
 
 .. include:: ure_top_pins_west.inc
@@ -529,7 +581,7 @@ both levels are also kept in ``views/``.
    * - shift results
      - shift-mode timing and IR drop, in the shift and capture guide
 
-The views of release 1.0 come from runs p9 and t8. The README names the
+The views of release 1.2 come from runs p12 and t10. The README names the
 release commit and the clean-checkout run that rebuilt and signed it off.
 
 Software
@@ -602,6 +654,35 @@ the first write in one register for all entries, so no other threshold write
 may come between the two. For example, a threshold of 2^32 bytes is written
 as 0x0000_0000 to word 2 and 0x0000_0001 to word 3. The new threshold applies
 from the next descriptor on.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 recovers area on the design of release 1.1. Its RTL and
+testbench are those of release 1.1, and its functional behaviour, resets,
+registers and scan protocol are unchanged against release 1.1. Both levels
+are laid out anew (runs p12 and t10). For the chip the changes are these:
+
+- The die is 478.872 x 199.530 um (95,549 um2), 7.7% smaller than the
+  498.312 x 207.630 um (103,465 um2) of release 1.1. The partition measures
+  95.148 x 174.420 um, against 91.908 x 182.520 um. The specification
+  derives both (Floorplan).
+- Every pin is on the same edge and in the same order as before, and the
+  south edge keeps the classifier's order. The pin coordinates changed,
+  because both edges are shorter. The tables under Pins are regenerated from
+  the release 1.2 layout.
+- The bump grid keeps its 50 um pitch and its origin, but the shorter south
+  edge holds nine columns of bumps instead of ten, 36 sites in all (Bump
+  map).
+- The partition's views changed with its outline, pins and timing, and the
+  top's views are written from the release 1.2 top. Release 1.1's separate
+  views of the ECO's top are not delivered with release 1.2.
+- Every chain keeps its scan ports and phase, each partition chain its 815
+  flops and each chain of the top 369 or 370 flops. The order of the flops
+  inside every chain changed (shift and capture guide, Scan chains), so
+  patterns written for release 1.1 must be generated again.
+- The insertion delays, the ``scan_en`` window, the rail current and the IR
+  drop are those of the new layout, as this guide gives them.
 
 Changes in release 1.1
 ----------------------

@@ -8,10 +8,10 @@ shift phases. A two-flop Johnson counter divides ``test_clk`` (2.5 ns) into
 AHB-Lite slave and ``u_part0``. Phase k clocks ``u_part<k>``. The stagger
 spreads the shift current over the phase period, and every chain stays on
 one phase because of it. This guide is for the test and power engineers who
-integrate the block. Every figure comes from the handed-over
-layouts, run p9 of the partition and run t8 of the top. The sign-off
-figures are from their sign-off runs, and the others from the project's
-checks on the same two layouts.
+integrate the block. It describes release 1.2, and every layout figure
+comes from the handed-over layouts, run p12 of the partition and run t10
+of the top. The sign-off figures are from their sign-off runs, and the
+others from the project's checks on the same two layouts.
 
 Clocks
 ------
@@ -86,8 +86,9 @@ the divider holds phases 2 and 3 high. When ``test_mode`` rises while
 ``core_clk`` is low, the clocks of ``u_part2`` and ``u_part3`` therefore
 rise once at that moment. That edge comes before any shift and does no
 harm, but your pattern generator must expect one extra clock in those two
-partitions at entry. The scan shift simulation of run t8 saw exactly that
-edge, one in domain 2 and one in domain 3, and no other rise off its phase.
+partitions at entry. The scan shift simulation of run t8 (release 1.0) saw
+exactly that edge, one in domain 2 and one in domain 3, and no other rise
+off its phase.
 
 To return to functional mode, stop ``core_clk`` and ``fabric_clk``, lower
 ``test_mode``, start the clocks and apply both resets.
@@ -101,17 +102,16 @@ of its own phase, at 100 MHz. Capture is a slow capture on the phases. With
 
 ``scan_en`` may change only between a rising edge of phase 3 and the next
 rising edge of phase 0. Outside that window a phase edge would find some
-flops shifting and others capturing. Timing narrows the window to its first
-900 ps. The change must reach every scan enable, clock gate and SRAM enable
-of phase 0 before phase 0's edge, and the SRAM enables of the bank column
-are the last to meet setup. Read flat on the release build of runs p9 and
-t8 (``make scan-en-window``), a change launched at phase 3's edge as it
-reaches the registers meets setup into phase 0 if it comes at most 901.1 ps
-after that edge at the slow corner and 1601.4 ps after it at the fast one.
-It meets hold into phase 3 if it comes no earlier than 876.5 ps (slow) or
-490.2 ps (fast) before that edge. Change ``scan_en`` between phase 3's
-rising edge at the registers and 900 ps after it. The phase arrival table
-below relates that edge to ``test_phase0_out``. Each SRAM wrapper
+flops shifting and others capturing. Timing narrows the window further,
+because the change must reach every scan enable, clock gate and SRAM enable
+of phase 0 before phase 0's edge. Read flat on runs p12 and t10
+(``make scan-en-window``), a change launched at phase 3's edge as it
+reaches the registers meets setup into phase 0 if it comes at most
+1002.8 ps after that edge at the slow corner and 1697.1 ps after it at the
+fast one. It meets hold into phase 3 if it comes no earlier than 785.4 ps
+(slow) or 441.1 ps (fast) before that edge. Change ``scan_en`` between phase
+3's rising edge at the registers and 1000 ps after it. The phase arrival
+table below relates that edge to ``test_phase0_out``. Each SRAM wrapper
 holds its chip enable low while ``scan_en`` is high, and every clock gate
 takes ``scan_en`` as its test enable, so the SRAMs stay quiet and every
 gated flop is clocked in shift.
@@ -139,26 +139,36 @@ the mean arrival of phase 0 at its registers, not from the pin. The
 forwarded phase leaves the block earlier than phase 0 reaches its
 registers, so your strobe must allow for the difference.
 
-========== =============================== =============================== ==========
-corner     ``test_phase0_out`` at the pin  phase 0 at its registers, mean  difference
-========== =============================== =============================== ==========
-slow       594.8 ps                        892.2 ps                        297.4 ps
-fast       299.9 ps                        457.2 ps                        157.3 ps
-========== =============================== =============================== ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
 
-Both columns count from the edge of ``test_clk`` at its pin. They come from
-``make phase-timing`` in shift mode on run t8, which reads both levels flat,
-so the mean includes the 9,473 flops of phase 0, those of ``u_part0`` among
-them. In capture mode the mean is 1.3 ps later at the slow corner and
-0.5 ps later at the fast one.
+   * - corner
+     - ``test_phase0_out`` at the pin
+     - phase 0 at its registers, mean
+     - difference
+   * - slow
+     - 489.7 ps
+     - 825.3 ps
+     - 335.6 ps
+   * - fast
+     - 246.5 ps
+     - 433.0 ps
+     - 186.5 ps
+
+Both columns count from the edge of ``test_clk`` at its pin. The pin's
+arrival comes from ``make phase-timing`` in shift mode on run t10, and the
+mean from the flat timing of the same run in shift mode. Both read both
+levels flat, so the mean includes the flops of ``u_part0``, and the flat
+skew check counts 9,478 flops on phase 0. In capture mode the mean is
+3.6 ps later at the slow corner and 2.5 ps later at the fast one.
 
 Scan chains
 -----------
 
-Each level has eight chains of its own, stitched by location after the
-first global placement and brought to its own scan pins. No chain leaves its
-level. The block has 40 chains at its pins, since each partition's eight
-chains run straight from the top's pins to its own.
+Each level has eight chains of its own, brought to its own scan pins. No
+chain leaves its level. The block has 40 chains at its pins, since each
+partition's eight chains run straight from the top's pins to its own.
 
 .. list-table::
    :header-rows: 1
@@ -173,18 +183,18 @@ chains run straight from the top's pins to its own.
      - 8
      - 815 each, 6,520 in all
      - 0%
-     - p9
+     - p12
    * - ``ure_top``, own flops
      - 8
-     - 370 (chains 32, 36 and 38), 369 (chains 33, 34, 35, 37 and 39),
+     - 370 (chains 32, 33 and 34), 369 (the others),
        2,955 in all
      - 0.27%
-     - e1
+     - t10
    * - block pins
      - 40
      - 815 (chains 0 to 31), 369 or 370 (chains 32 to 39), 29,035 in all
      - \-
-     - e1
+     - t10
 
 Each level must be balanced within 5%. The longest chain sets the shift
 time, so one load or unload takes 815 phase periods,
@@ -193,27 +203,95 @@ time, so one load or unload takes 815 phase periods,
 Every scan flop of the kit drives its chain from its inverted output. A
 partition chain of odd length ends in an inverter, so all 32 partition
 chains at the block's pins are non-inverting. The top's own chains have no
-such inverter. In release 1.1 (run e1) chains 32, 36 and 38 (370 flops)
-are non-inverting, and chains 33, 34, 35, 37 and 39 (369 flops each)
-invert, so your patterns must expect the complement at those outputs. In
-release 1.0 (run t8) chain 32 alone was non-inverting.
+such inverter, so a chain of 370 flops is non-inverting and a chain of 369
+flops inverts. Your patterns must expect the complement at the outputs of
+chains 35, 36, 37, 38 and 39. In release 1.1 (run e1) chains 32, 36 and
+38 were the non-inverting ones, and in release 1.0 (run t8) chain 32 alone.
 
-Three flops of the AHB-Lite slave are not scan flops in release 1.1, because
-the kit has no scan flop with an asynchronous clear: the two flops of its
-fabric reset synchronizer (``u_ahb_slave.u_reset_sync``) and the flag of an
-address phase taken during the reset (``u_ahb_slave.cut_pending``). Hold
-``fabric_rst_n`` high through shift and capture, so that the synchronizer
-holds 1 two phase 0 edges after test mode is entered, and pulse it once
-before the first pattern, so that the flag is known.
+Three flops of the AHB-Lite slave are not scan flops since release 1.1,
+because the kit has no scan flop with an asynchronous clear: the two flops
+of its fabric reset synchronizer (``u_ahb_slave.u_reset_sync``) and the flag
+of an address phase taken during the reset (``u_ahb_slave.cut_pending``).
+Hold ``fabric_rst_n`` high through shift and capture, so that the
+synchronizer holds 1 two phase 0 edges after test mode is entered, and pulse
+it once before the first pattern, so that the flag is known.
 
-The scan shift simulation of run t8 shifted every chain with ``scan_en``
-high and compared 112 bits on each. All 8 chains of the partition and all
-40 chains of the block passed, with every domain clocked on its own phase.
-In the release run the simulation read the top's placed layout. It now
-reads the top's routed layout, with its hold buffers and ECO, and a run of
-its own on the release build passed all 40 block chains the same way. That
-simulation shifts only. Capture and the ``scan_en`` window were not
-simulated. The window is timed instead (``make scan-en-window``, below).
+Chain order
+~~~~~~~~~~~
+
+The chains are built in two steps at both levels. After the first global
+placement they are stitched by location. In a partition the scan flops are
+cut into eight vertical strips of equal count, and each chain climbs the
+west half of its strip and comes down the east half, so that both of its
+ends lie near the scan pins on the south edge. In the top the flops are
+taken west to east in bands 6 um wide and dealt to the eight chains in
+turn, and each chain runs east through every other flop and back west
+through the rest, so that both of its ends lie near the scan pins on the
+west edge.
+
+Once the clock tree is built, each chain is ordered again, leaf by leaf of
+the tree. It keeps its flops, its length and its scan ports, and visits the
+flops of one leaf after another: the leaves in the order in which the
+location stitch reached them, and the flops of one leaf in their location
+order. The last flop, which the stitch chose for the scan output, stays
+last. Only the order inside the chain changes, so your patterns must follow
+the order of the release they are written for.
+
+The order matters for hold in shift. The clock paths of two flops on one
+leaf part only on the leaf net, so a link between them keeps most of the
+launching flop's clock-to-output delay as hold margin. A link between two
+leaves also sees the skew between the leaves and, at the fast corner, often
+needs a hold buffer. Where a step between two leaves is estimated to cost
+more than the 12.6 ps that an LVT link can absorb, neighbouring leaves are
+swapped if that takes the step under this budget for little extra wire
+(at most 10 um in a partition and 40 um in the top). In the top, a leaf
+that is still entered over budget may also move to the head of its chain,
+next to the west edge, for up to 60 um of extra wire. A partition's chain
+heads lie at its scan pins on the south edge, far from most leaves, so no
+leaf moves there.
+
+The table counts the shift links that fail hold at the fast corner after
+the tree and before any repair, with the flow's constraints and their 8 ps
+of hold uncertainty, in the order by location and in the order by leaf.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 30 28
+
+   * - level
+     - order
+     - links failing hold
+     - worst slack
+   * - partition (p12)
+     - by location
+     - 1,499 of 6,520
+     - -26.0 ps
+   * - partition (p12)
+     - by leaf
+     - 105 of 6,520
+     - -28.7 ps
+   * - top (t10)
+     - by location
+     - 224 of 2,931
+     - -48.7 ps
+   * - top (t10)
+     - by leaf
+     - 23 of 2,853
+     - -48.9 ps
+
+In the partition every link that still fails after the new order joins two
+leaves, and none lies within one leaf. Its leaves are clocked between 148.9
+and 167.4 ps at the fast corner (p12). The routed partition of run p12
+holds 405 hold buffers on its scan links, where run p9 of release 1.1 held
+5,556. The routed top of run t10 holds 297 hold buffers on its scan links.
+
+The scan shift simulation shifts every chain with ``scan_en`` high and
+compares 112 bits on each, with every domain clocked on its own phase. It
+reads the top's routed layout, with its hold buffers and ECO. Its result on
+runs p12 and t10: all 8 chains of the partition and all 40 chains of the
+block passed. That simulation shifts only. Capture and the ``scan_en``
+window were not simulated. The window is timed instead
+(``make scan-en-window``, below).
 
 Lockup latches
 ~~~~~~~~~~~~~~
@@ -229,18 +307,19 @@ constraints, traces every chain from ``scan_in`` to ``scan_out`` through
 buffers, inverters and the partitions, and fails when two neighbouring
 stages of a chain sit on different clocks, whether or not a lockup latch
 lies between them. It also fails on a fork, a stage with no clock, or a
-chain that does not end at its own output. On run t8 it traced 40 chains
-and 29,033 flops with no phase crossing and no lockup latch. ``make
-scan-phases-bad-input`` runs it on a small netlist whose second chain passes
-from phase 0 into phase 1, and passes only when the check fails there.
+chain that does not end at its own output. Its result on runs p12 and t10:
+40 chains and 29,035 flops traced, with no phase crossing and no lockup
+latch. ``make scan-phases-bad-input`` runs it on a small netlist whose
+second chain passes from phase 0 into phase 1, and passes only when the
+check fails there.
 
 Shift and capture timing
 ------------------------
 
 Sign-off times the top with the partitions read as blocks from their timing
 views, and the partition alone on its one clock. The table gives its worst
-slack in each mode and corner with the path that sets it. Shift and capture
-give the same figures at both levels.
+slack at each corner, the worse of shift and capture, with the path that
+sets it.
 
 .. list-table::
    :header-rows: 1
@@ -250,45 +329,40 @@ give the same figures at both levels.
      - corner
      - slack
      - worst path
-   * - top (t8)
+   * - top (t10)
      - setup, slow
-     - 1528.1 ps
-     - ``u_part3/slreq_valid`` to ``u_bank3.sram_address[2]`` (phase 3 into phase 0)
-   * - top (t8)
+     - 1551.1 ps
+     - ``u_part3/slreq_slice[0]`` to ``u_bank0.sram_address[3]`` (phase 3 into phase 0)
+   * - top (t10)
      - setup, fast
-     - 1918.8 ps
-     - ``u_part3/slreq_slice[1]`` to ``u_bank3.sram_address[7]`` (phase 3 into phase 0)
-   * - top (t8)
+     - 1945.5 ps
+     - ``u_part3/slreq_slice[1]`` to ``u_crossbar.gen_queue[3].u_queue.left_count[0]`` (phase 3 into phase 0)
+   * - top (t10)
      - hold, slow
-     - 17.2 ps
-     - ``u_crossbar.gen_queue[1].u_queue.held_length[3]`` to the SI pin of ``u_bank0.request_length[2]``
-   * - top (t8)
+     - 14.2 ps
+     - ``u_bank0.request_length[7]`` to ``u_bank0.lookup_length[7]``
+   * - top (t10)
      - hold, fast
-     - 5.6 ps
-     - ``u_bank0.entry[76]`` to the SI pin of ``u_bank1.entry[116]``
-   * - partition (p9)
+     - 7.9 ps
+     - ``u_bank1.response_valid[1]`` to the SI pin of ``u_maintenance.result[32]``
+   * - partition (p12)
      - setup, slow
-     - 1662.2 ps
-     - ``mnt_index[3]`` to ``u_maintenance.buffer[81]``
-   * - partition (p9)
+     - 1642.6 ps
+     - the input ``verdict_ready`` to the clock gate ``u_window.g_entry[3].u_flow_gate.u_icg``
+   * - partition (p12)
      - setup, fast
-     - 1754.4 ps
+     - 1747.9 ps
      - ``u_slice_link.slreq_slot[1]`` to the output ``slreq_slot[1]``
-   * - partition (p9)
+   * - partition (p12)
      - hold, slow
-     - 9.6 ps
-     - ``desc_data[0]`` to ``u_intake.intake_descriptor[0]``
-   * - partition (p9)
+     - 12.6 ps
+     - ``u_window.g_entry[9].session_base[44]`` to the SI pin of ``u_window.g_entry[8].session_base[44]``
+   * - partition (p12)
      - hold, fast
-     - 7.5 ps
-     - ``u_flow_counter.advanced_count[31]`` to the SI pin of ``u_commit.prep_flow[31]``
+     - 3.6 ps
+     - ``u_window.g_entry[0].descriptor[56]`` to the SI pin of ``u_commit.verdict_data[5]``
 
-Every worst hold path starts and ends on the same clock. The figures are
-those of the release run (``runs/release.rst``, sign-off command 1.6d). On
-the same partition layout, that version reads the fast corner's setup
-slack 124.7 ps lower than the version before it did, with an output port
-at the end of the worst path. The slow corner and every hold figure are
-unchanged.
+The figures are those of the sign-off runs of release 1.2.
 
 In shift and capture the partition's port budgets are pushed out by 7.5 ns
 for setup, because a partition and the top can be that far apart in phase.
@@ -297,7 +371,7 @@ into ``u_part<k>``, for k from 1 to 3, has 2.5k ns of the phase period,
 and a path from ``u_part<k>`` back to the top has 10 - 2.5k ns. The
 tightest crossings are therefore those between phase 0 and phase 1 (top
 into ``u_part1``) and between phase 3 and phase 0 (``u_part3`` into the
-top). Sign-off's worst setup path in these modes is of the second kind.
+top).
 
 Sign-off does not break the slack down by launching clock, so
 ``scripts/phase_timing.tcl`` (``make phase-timing``) reports the worst
@@ -305,51 +379,169 @@ setup and hold slack of every pair of phases. It reads both levels' routed
 netlists flat, with each partition's parasitics under its instance, one mode
 at one corner per session.
 
-The tables give run t8, read with the partitions of run p9. Pairs that are
-missing have no path between them, since every path between two partitions
-passes a register of the top.
+The tables give run t10, read with the partitions of run p12. Pairs that
+are missing have no path between them, since every path between two
+partitions passes a register of the top.
 
 In shift:
 
-=========== =========== ============ ============ ============ ============
-launch      capture     setup, slow  hold, slow   setup, fast  hold, fast
-=========== =========== ============ ============ ============ ============
-phase 0     phase 0     8459.4 ps    24.5 ps      9163.4 ps    7.5 ps
-phase 0     phase 1     1685.5 ps    7595.9 ps    2067.4 ps    7531.4 ps
-phase 0     phase 2     4250.9 ps    5062.9 ps    4606.1 ps    5012.4 ps
-phase 0     phase 3     6673.8 ps    2497.0 ps    7077.5 ps    2477.2 ps
-phase 1     phase 0     6607.0 ps    2548.9 ps    6980.6 ps    2546.2 ps
-phase 1     phase 1     9163.7 ps    24.5 ps      9521.4 ps    8.5 ps
-phase 2     phase 0     4106.5 ps    5116.3 ps    4480.4 ps    5075.2 ps
-phase 2     phase 2     9163.7 ps    24.5 ps      9521.4 ps    8.5 ps
-phase 3     phase 0     1536.7 ps    7639.5 ps    1926.5 ps    7588.8 ps
-phase 3     phase 3     9163.7 ps    24.5 ps      9521.4 ps    8.5 ps
-=========== =========== ============ ============ ============ ============
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 19 19 19 19
+
+   * - launch
+     - capture
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - phase 0
+     - phase 0
+     - 4204.6 ps
+     - 14.5 ps
+     - 9180.4 ps
+     - 6.3 ps
+   * - phase 0
+     - phase 1
+     - 1693.6 ps
+     - 7555.6 ps
+     - 2061.2 ps
+     - 7518.6 ps
+   * - phase 0
+     - phase 2
+     - 4249.6 ps
+     - 5020.7 ps
+     - 4588.3 ps
+     - 4997.0 ps
+   * - phase 0
+     - phase 3
+     - 6742.4 ps
+     - 2528.0 ps
+     - 7081.4 ps
+     - 2506.9 ps
+   * - phase 1
+     - phase 0
+     - 6584.5 ps
+     - 2600.4 ps
+     - 6976.5 ps
+     - 2560.0 ps
+   * - phase 1
+     - phase 1
+     - 3746.9 ps
+     - 14.5 ps
+     - 9513.6 ps
+     - 6.3 ps
+   * - phase 2
+     - phase 0
+     - 4088.0 ps
+     - 5132.7 ps
+     - 4477.8 ps
+     - 5080.7 ps
+   * - phase 2
+     - phase 2
+     - 3639.7 ps
+     - 14.5 ps
+     - 9513.6 ps
+     - 6.3 ps
+   * - phase 3
+     - phase 0
+     - 1550.0 ps
+     - 7655.2 ps
+     - 1946.7 ps
+     - 7604.0 ps
+   * - phase 3
+     - phase 3
+     - 3641.0 ps
+     - 14.5 ps
+     - 9513.6 ps
+     - 6.3 ps
 
 In capture:
 
-=========== =========== ============ ============ ============ ============
-launch      capture     setup, slow  hold, slow   setup, fast  hold, fast
-=========== =========== ============ ============ ============ ============
-phase 0     phase 0     4117.6 ps    10.2 ps      4509.2 ps    5.5 ps
-phase 0     phase 1     1671.0 ps    7566.1 ps    2040.8 ps    7508.8 ps
-phase 0     phase 2     4168.9 ps    5062.9 ps    4518.8 ps    5012.4 ps
-phase 0     phase 3     6649.9 ps    2497.0 ps    7009.9 ps    2477.2 ps
-phase 1     phase 0     6607.0 ps    2548.9 ps    6980.6 ps    2546.2 ps
-phase 1     phase 1     3802.9 ps    20.4 ps      4396.1 ps    7.5 ps
-phase 2     phase 0     4102.0 ps    5064.7 ps    4476.7 ps    5051.9 ps
-phase 2     phase 2     3697.4 ps    20.4 ps      4330.4 ps    7.5 ps
-phase 3     phase 0     1536.7 ps    7584.2 ps    1926.5 ps    7563.5 ps
-phase 3     phase 3     3551.7 ps    20.4 ps      4242.6 ps    7.5 ps
-=========== =========== ============ ============ ============ ============
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 19 19 19 19
+
+   * - launch
+     - capture
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - phase 0
+     - phase 0
+     - 4204.6 ps
+     - 12.3 ps
+     - 4540.6 ps
+     - 3.6 ps
+   * - phase 0
+     - phase 1
+     - 1693.6 ps
+     - 7534.1 ps
+     - 2048.5 ps
+     - 7501.2 ps
+   * - phase 0
+     - phase 2
+     - 4239.0 ps
+     - 5020.7 ps
+     - 4556.3 ps
+     - 4997.0 ps
+   * - phase 0
+     - phase 3
+     - 6685.2 ps
+     - 2528.0 ps
+     - 7028.3 ps
+     - 2506.9 ps
+   * - phase 1
+     - phase 0
+     - 6584.5 ps
+     - 2600.4 ps
+     - 6976.5 ps
+     - 2560.0 ps
+   * - phase 1
+     - phase 1
+     - 3728.7 ps
+     - 12.3 ps
+     - 4365.4 ps
+     - 3.6 ps
+   * - phase 2
+     - phase 0
+     - 4088.0 ps
+     - 5120.4 ps
+     - 4477.8 ps
+     - 5067.2 ps
+   * - phase 2
+     - phase 2
+     - 3613.0 ps
+     - 12.3 ps
+     - 4289.9 ps
+     - 3.6 ps
+   * - phase 3
+     - phase 0
+     - 1550.0 ps
+     - 7603.2 ps
+     - 1946.7 ps
+     - 7562.5 ps
+   * - phase 3
+     - phase 3
+     - 3561.1 ps
+     - 12.3 ps
+     - 4255.2 ps
+     - 3.6 ps
 
 Every crossing between phases has at least 2.5 ns of the phase period for
-setup, and its hold slack is at least 2477.2 ps, as the stagger intends.
-Within one phase, capture is tighter than shift because the functional
-paths replace the short scan paths. The flat figures differ
-from sign-off's above because flat timing reads the partitions' own
-registers, where sign-off reads their timing views, and it finds a
-reference register on every phase.
+setup, and its hold slack is at least 2506.9 ps, as the stagger intends.
+Within one phase, capture is tighter than shift in hold at both corners and
+in setup at the fast corner, where the functional paths replace the short
+scan paths. At the slow corner the setup slack within one phase is much the
+same in both modes, 4204.6 ps for phase 0 in each and at most 79.9 ps apart
+for the others, because the tester's own ports set it: the AHB-Lite inputs
+change 5 ns after phase 0, and the worst of them in shift at the slow corner
+is ``ahb_hwdata[30]`` into ``u_ahb_slave.staged_threshold[14]`` (4204.6 ps).
+The flat figures differ from
+sign-off's above because flat timing reads the partitions' own registers,
+where sign-off reads their timing views, and it finds a reference register
+on every phase.
 
 Phase arrivals
 --------------
@@ -373,37 +565,36 @@ phase 0.
      - spread, fast (flat)
    * - 0
      - 0 ns
-     - 858.5 to 1023.5 ps
-     - 131.2 ps
-     - -35.1 to +129.7 ps
-     - -14.5 to +51.5 ps
+     - 794.0 to 922.3 ps
+     - 94.0 ps
+     - -34.9 to +93.3 ps
+     - -16.4 to +27.1 ps
    * - 1
      - 2.5 ns
-     - 3353.1 ps
-     - 39.2 ps
-     - -40.6 to -10.8 ps
-     - -1.9 to +18.9 ps
+     - 3341.5 ps
+     - 13.2 ps
+     - +4.6 to +39.4 ps
+     - +12.7 to +35.9 ps
    * - 2
      - 5.0 ns
-     - 5897.0 ps
-     - 4.7 ps
-     - +3.3 to +33.1 ps
-     - +24.7 to +45.6 ps
+     - 5879.7 ps
+     - 51.3 ps
+     - +42.5 to +77.3 ps
+     - +34.9 to +58.0 ps
    * - 3
      - 7.5 ns
-     - 8432.3 ps
-     - 40.0 ps
-     - +38.5 to +68.3 ps
-     - +48.2 to +69.1 ps
+     - 8383.8 ps
+     - 55.4 ps
+     - +46.6 to +81.4 ps
+     - +43.9 to +67.1 ps
 
-All figures are from run t8. The flow report's figures count from the edge
-of ``test_clk`` at its pin. At the fast corner the flow report puts the
-phases within 47.3, 2.4, 24.3 and 47.8 ps of their offsets. The flat
-measurement includes 29,033 flops, every flop but the two divider flops, and
-its worst figure is 129.7 ps (phase 0, slow corner). Phase 0 has the widest
-spread because it also clocks the top's 278 fabric registers, which the
-flow report places at 927.3 to 1023.5 ps against 886.0 ps for the mean of
-the top's core registers.
+All figures are from run t10. The flow report's figures count from the
+edge of ``test_clk`` at its pin. At the fast corner the flow report puts
+the phases within 21.9, 14.7, 36.9 and 45.9 ps of their offsets. The flat
+measurement includes 29,038 flops, every flop but the two divider flops,
+and its worst figure is 93.3 ps (phase 0, slow corner). Phase 0 also clocks
+the top's 280 fabric registers, which the flow report places at 828.6 to
+922.3 ps against 824.7 ps for the mean of the top's core registers.
 
 Timed ``scan_en`` window
 ------------------------
@@ -418,8 +609,8 @@ phase it reads the worst setup and hold slack of the paths from
 how much earlier. The check fails when the window is empty at a corner or
 when the corners' windows do not overlap, and ``make
 scan-en-window-bad-input`` shows it failing on a netlist whose phase 0 scan
-enable comes through 30 delay cells. The figures below are from the release
-build of runs p9 and t8.
+enable comes through 30 delay cells. The figures below are from runs p12
+and t10.
 
 .. list-table::
    :header-rows: 1
@@ -431,50 +622,50 @@ build of runs p9 and t8.
      - worst endpoints (setup; hold)
    * - 0
      - slow
-     - 901.1, 7568.9 ps
-     - ``u_bank1.u_sram.u_ram`` chip enable; ``u_ahb_slave.core_threshold[3]``
+     - 1002.8, 7624.0 ps
+     - ``u_bank1.u_result_gate.u_icg``; ``u_ahb_slave.core_threshold[9]``
    * - 1
      - slow
-     - 3579.7, 5713.2 ps
-     - ``u_part1/u_gate.u_fold_gate.u_icg``; ``u_part1/u_window.g_entry[3].flow_base[10]``
+     - 3741.0, 5561.6 ps
+     - ``u_part1/u_session_counter.u_write_gate.u_icg``; ``u_part1/u_gate.gate_slot[3]``
    * - 2
      - slow
-     - 5968.4, 3283.1 ps
-     - ``u_part2/u_gate.u_fold_gate.u_icg``; ``u_part2/u_window.g_entry[3].flow_base[10]``
+     - 5950.6, 3249.2 ps
+     - ``u_part2/u_session_counter.u_write_gate.u_icg``; ``u_part2/u_gate.gate_slot[3]``
    * - 3
      - slow
-     - 8370.3, 876.5 ps
-     - ``u_part3/u_gate.u_fold_gate.u_icg``; ``u_part3/u_window.g_entry[3].flow_base[10]``
+     - 8454.0, 785.4 ps
+     - ``u_part3/u_session_counter.u_write_gate.u_icg``; ``u_part3/u_gate.gate_slot[3]``
    * - 0
      - fast
-     - 1601.4, 7597.7 ps
-     - ``u_bank1.u_sram.u_ram`` chip enable; ``u_ahb_slave.core_threshold[3]``
+     - 1697.1, 7610.0 ps
+     - ``u_bank1.u_result_gate.u_icg``; ``u_ahb_slave.core_threshold[9]``
    * - 1
      - fast
-     - 4195.7, 5401.4 ps
-     - ``u_part1/u_sram_group.u_ram``; ``u_part1/u_window.g_entry[3].flow_base[10]``
+     - 4271.3, 5316.9 ps
+     - ``u_part1/u_sram_session.u_ram``; ``u_part1/u_gate.gate_slot[3]``
    * - 2
      - fast
-     - 6634.5, 2940.2 ps
-     - ``u_part2/u_sram_group.u_ram``; ``u_part2/u_window.g_entry[3].flow_base[10]``
+     - 6621.8, 2923.5 ps
+     - ``u_part2/u_sram_session.u_ram``; ``u_part2/u_gate.gate_slot[3]``
    * - 3
      - fast
-     - 9082.9, 490.2 ps
-     - ``u_part3/u_sram_group.u_ram``; ``u_part3/u_window.g_entry[3].flow_base[10]``
+     - 9118.1, 441.1 ps
+     - ``u_part3/u_sram_session.u_ram``; ``u_part3/u_gate.gate_slot[3]``
 
-The change may therefore come from 876.5 ps before to 901.1 ps after phase
-3's edge at the slow corner, and from 490.2 ps before to 1601.4 ps after it
-at the fast one. Both corners allow 490.2 ps before to 901.1 ps after. With
-the protocol's rule that phase 3 captures first, the tester's window is the
-first 900 ps after phase 3's edge, not the whole 2.5 ns to phase 0. Phase 0
-binds at the banks' SRAMs, whose wrappers gate the chip enable with
-``scan_en``. On the worst slow path, phase 3's edge reaches the reference
-register 1007.9 ps after ``test_clk`` and phase 0's reaches the SRAM 732.6
-ps after it, so the clock arrivals take 275.3 ps of the 2.5 ns. ``scan_en``
-then takes 1273.3 ps from its pin to the chip enable, through 26 buffers
-that the flow placed for slew and timing repair and one NOR gate, and the
-SRAM's setup takes 50 ps more. The partitions' clock gates and SRAMs meet
-phases 1 to 3 with at least 3.5 ns to spare.
+The change may therefore come from 785.4 ps before to 1002.8 ps after
+phase 3's edge at the slow corner, and from 441.1 ps before to 1697.1 ps
+after it at the fast one. With the protocol's rule that phase 3 captures
+first, the tester's window is the first 1000 ps after phase 3's edge, not
+the whole 2.5 ns to phase 0. Phase 0 binds at the clock gate
+``u_bank1.u_result_gate.u_icg`` of slice bank 1, which takes ``scan_en``
+as its test enable. On the worst slow path, phase 3's edge reaches the
+reference register 955.9 ps after ``test_clk`` and phase 0's reaches the
+clock gate 644.1 ps after it, so the clock arrivals take 311.8 ps of the
+2.5 ns. ``scan_en`` then takes 1109.3 ps from its pin to the clock gate,
+through 19 buffers that the flow placed for slew and timing repair, and the
+gate's setup takes 71.1 ps more. The partitions' clock gates and SRAMs meet
+phases 1 to 3 with at least 3.7 ns to spare.
 
 Shift power and IR drop
 -----------------------
@@ -485,15 +676,28 @@ specification gives.
 Power is taken at the typical corner and its 0.7 V supply. The top's
 analysis holds each partition at the partition's own shift load.
 
-============================================ ============ ===========
-load (run p9 and t8 checks)                  partition    block
-============================================ ============ ===========
-standard cells                               3.173 mW     7.043 mW
-SRAMs, 0.2 mW each                           0.800 mW     0.800 mW
-four partitions                              \-           15.892 mW
-load                                         3.973 mW     23.735 mW
-1.25 times the load                          4.966 mW     29.669 mW
-============================================ ============ ===========
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - load (runs p12 and t10, checks)
+     - partition
+     - block
+   * - standard cells
+     - 3.220 mW
+     - 7.772 mW
+   * - SRAMs, 0.2 mW each
+     - 0.800 mW
+     - 0.800 mW
+   * - four partitions
+     - \-
+     - 16.080 mW
+   * - load
+     - 4.020 mW
+     - 24.652 mW
+   * - 1.25 times the load
+     - 5.025 mW
+     - 30.815 mW
 
 The drop is linear in the load, so the drop at 1.25 times the load is the
 analysed drop times 1.25. The project's script compares that figure with
@@ -509,16 +713,16 @@ stricter than the limit of 3% at 1.25 times the load.
      - partition VSS
      - top VDD
      - top VSS
-   * - shift, 1.25 times the load (p9, t8 checks)
-     - 0.154%
-     - 0.154%
-     - 0.392%
-     - 0.493%
-   * - functional, at the load (p9, t8 sign-off)
-     - 0.296%
-     - 0.293%
-     - 0.945%
-     - 1.005%
+   * - shift, 1.25 times the load (p12, t10 checks)
+     - 0.168%
+     - 0.183%
+     - 0.501%
+     - 0.467%
+   * - functional, at the load (p12, t10 sign-off)
+     - 0.227%
+     - 0.231%
+     - 0.786%
+     - 0.785%
    * - share at the load
      - 0.6%
      - 0.6%
@@ -526,8 +730,12 @@ stricter than the limit of 3% at 1.25 times the load.
      - 1.8%
 
 The functional figures count each SRAM at 5 mW, as the Power section of the
-specification gives, over the workload's full-rate window. The functional drop is the higher of
-the two loads at both levels, so shift does not set the grid.
+specification gives, over the workload's full-rate window. The top's
+sign-off of run t10 counted the partitions at no power, so the top's
+functional figures leave out the partitions' current through the top's grid
+and understate its drop at the full load. The higher of the two drops at
+each level sets the grid, and in release 1.2 that is the functional load at
+both levels.
 
 What was not run
 ----------------

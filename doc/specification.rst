@@ -497,15 +497,17 @@ only ones without scan. ``test_phase0_out`` carries phase 0 to the tester,
 and the scan ports are timed 5 ns from their own chain's phase. ``scan_en``
 may change only between a rising edge of phase 3 and the next rising edge of
 phase 0, and the tester changes it within the part of that window that the
-timing of the layout allows (the first 900 ps after phase 3's edge on runs
-p9 and t8). Capture is a slow capture on the phases.
+timing of the layout allows, which the shift and capture guide gives for
+the current release. Capture is a slow capture on the phases.
 
 Each level has eight chains, stitched by location after the first global
-placement, balanced within 5% and brought to their own scan pins. No chain
-leaves its level, so no chain crosses phases and no lockup latch is needed.
-Functional paths between a partition and the top do cross phases in shift
-and capture. The 2.5 ns stagger leaves them at least 2.5 ns of setup margin
-and of hold margin.
+placement, balanced within 5% and brought to their own scan pins. Once the
+clock tree is built, each chain keeps its flops but visits them clock leaf
+by clock leaf, so that few shift links join two leaves and need a hold
+buffer. No chain leaves its level, so no chain crosses phases and no lockup
+latch is needed. Functional paths between a partition and the top do cross
+phases in shift and capture. The 2.5 ns stagger leaves them at least 2.5 ns
+of setup margin and of hold margin.
 
 Clock gates are instantiated only through ``ure_clock_gate``, around the
 kit's integrated clock gate, with its test enable on ``scan_en``. Each SRAM
@@ -532,31 +534,37 @@ reported for each level after clock tree synthesis and again after routing.
 Floorplan
 ---------
 
-The outline was frozen with the RTL. The figures below are measured on the
-routed partition of run p8 and the top of run t6, which ``runs/`` records.
+The outline is derived from the synthesized netlist by the floorplan
+equation below, so it follows the cell area that the layout flow leaves. The
+figures below are those of release 1.2. The partition's are measured on the
+routed partition of run p12, which ``runs/`` records, and the die follows
+from that partition's outline.
 
 .. list-table::
    :header-rows: 1
    :widths: 35 65
 
    * - item
-     - frozen value
+     - value
    * - partition standard cells
-     - 31,748 cells, 4,843 um2 with taps, tree and hold buffers (p8)
+     - 26,661 cells, 4,525.1 um2 with taps, tree and hold buffers (p12)
    * - partition SRAMs
      - 4 x 16.72 x 84.0 um = 5,618 um2
    * - partition outline
-     - 91.908 x 182.52 um, 16,775 um2
+     - 95.148 x 174.420 um, 16,596 um2
    * - partition utilization
-     - 54.66% of 8,859 um2 of rows (p8)
+     - 53.87% of 8,400.6 um2 of rows (p12)
    * - slice banks
      - 4 x 16.72 x 84.0 um
    * - die
-     - 498.312 x 207.63 um, 103,465 um2, 2.4:1, south edge long
+     - 478.872 x 199.530 um, 95,549 um2, 2.4:1, south edge long
    * - south pins
      - 4 x 66 descriptor and 4 x 34 verdict signals, 400 in all
    * - west pins
      - 179 AHB-Lite, scan, test, clock and reset signals
+
+Release 1.1 had a partition of 91.908 x 182.520 um and a die of
+498.312 x 207.630 um (103,465 um2). The die of release 1.2 is 7.7% smaller.
 
 The four partitions sit in one row above the south strip, from west to east
 ``u_part0``, ``u_part1``, the bank column, ``u_part2`` and ``u_part3``.
@@ -571,57 +579,86 @@ Partition
 ~~~~~~~~~
 
 Each partition has its four SRAMs side by side along its north edge, in two
-pairs whose pin edges face a shared pin channel of 12.5 um. The SRAMs are
-turned (R180 and MX), so that their clock, enable and address pins lie at
-their south ends, 2 um above the rows, and each SRAM's clock buffer stands in
-the top row under its clock pin. The band of SRAMs and their 2 um halo is
-86.13 um (319 rows) high and holds no rows, since rows in the channels would
-be under 14 um wide and get no tap.
+pairs whose pin edges face a shared pin channel. The SRAMs are turned (R180
+and MX), so that their clock, enable and address pins lie at their south
+ends, 2 um above the rows, and each SRAM's clock buffer stands in the top
+row under its clock pin. The band of SRAMs and their 2 um halo is 86.13 um
+(319 rows) high and holds no rows, since rows in the channels would be under
+14 um wide inside the SRAMs' halo and get no tap.
 
-The partition is as wide as its SRAM row, 4 x 16.72 + 2 x 12.5 = 91.88 um,
-or 91.908 um in whole sites. The width w that gives the smallest die solves
-4 w + 98 = 2.4 (86 + R / w + 25). Here R is the row area, 98 um is the width
-of the west column, four channels and a bank column, and 25 um is the strip.
-For R of about 8,860 um2, w is about 92 um.
+The die is 2.4 times as wide as it is tall, and its height is the strip plus
+a partition, so the partition's width and height trade against the die's.
+The partition width w that gives the smallest die solves
 
-The rows are sized from the synthesized netlist. Run p8's netlist holds
-22,171 cells of 3,694 um2, and scan adds 475 um2 for 6,520 flops. In the
-routed partition of run p7, tree, repair and hold buffers added 14% to that
-scan netlist (4,762 um2 against 4,169 um2 without taps). The rows must
-therefore hold 4,753 um2 and the taps at 54%, which takes 358 rows. One row
-fewer keeps the top within its area goal (below), so the partition has 357
-rows of 91.908 um (8,859 um2) under the SRAM band and measures 91.908 x
-182.52 um. The routed partition of run p8 then holds 4,843 um2 of standard
-cells with taps, tree and buffers, 54.66% of its rows.
+.. math::
+
+   4 w + 98 = 2.4 \left(86.13 + \frac{R}{w} + 25\right)
+
+Here R is the row area at 54% utilization, 98 um is the width of the west
+column, four channels and a bank column of two SRAMs and a spine, 86.13 um
+is the SRAM band and 25 um is the strip. With the 8,400.6 um2 of rows
+derived below, w is 95.1 um, or 95.148 um in whole sites. Up to release
+1.1 the width came from the SRAM row instead. The four SRAMs take 66.88 um
+of the width, and the two pin channels share the rest, 14.134 um each. A
+channel must be at least 12.5 um wide, the width on which the SRAM pins of
+releases 1.0 and 1.1 were routed, so the partition is never narrower than
+91.88 um.
+
+The rows are sized from the synthesized netlist. Run p12's netlist holds
+22,171 cells of 3,694.0 um2, and scan adds 475.3 um2 for 6,520 flops. In the
+routed partition of run p11, tree, repair and hold buffers added 7.4% to
+that scan netlist (4,477.6 um2 against 4,169.3 um2, without taps). The rows
+must therefore hold 4,477.9 um2 and the taps at 54%, which takes 327 rows of
+95.148 um (8,400.6 um2) under the SRAM band, and the partition measures
+95.148 x 174.420 um. The routed partition of run p12 then holds 4,525.1 um2
+of standard cells with taps, tree and buffers (33.4 um2 of taps), 53.87% of
+its rows.
+
+The rows of release 1.1 were sized for a growth of 14%, measured on run p7.
+The growth is smaller now because the scan chains are ordered by clock leaf
+once the clock tree is built (Clocks and test), and hold repair keeps no
+margin beyond the 8 ps hold uncertainty of the constraints. The routed
+partition of run p12 has 405 hold buffers on scan links, 8 on scan ports and
+297 on functional paths, where run p9 of release 1.1 had 5,556, 9 and 297.
 
 Utilization is the standard-cell area, taps, tree and buffers included and
 fill and decap excluded, over the area of the rows that remain after macro
 placement. ``scripts/check_utilization.tcl`` measures it on the routed
 partition and holds it within one point of 54%. The floorplan check holds the
-placed partition within one point of 54 / 1.10 = 49.1%, since the tree and
-hold buffers added 10% to the placed partition's cell area in the routed
-one.
+placed partition within one point of 54 / 1.03 = 52.4%, since the tree and
+repair added 3% to the placed partition's cell area in the routed one (run
+p12: 4,378.1 um2 placed and 4,525.1 um2 routed, taps in both). The placed
+partition of run p12 reads 52.1%.
 
 The SRAM pins are on M4 and their obstructions end at M4, so the partition
 routes over them on M5 and M6. Every partition pin is on its south edge on
 M5, so the top reaches every partition from the strip. The partition has 277
-pins, which sit about 0.33 um apart on its 92 um edge.
+pins, which sit about 0.34 um apart on its 95 um edge.
 
 Bank column and die
 ~~~~~~~~~~~~~~~~~~~
 
 The bank column holds the four slice banks in two stacks of two, pin edges
 facing a central spine with the crossbar and the bank pipelines. A stack is
-168 um tall, so the column reaches down through the strip, and the strip's
-horizontal buses pass over the banks on M6.
+168 um tall. Both stacks end just under the north edge and start above the
+strip, so the strip's horizontal buses pass below the bank column.
 
 The die height is the strip plus a partition in whole rows,
-25 + 182.52 = 207.52 um, rounded up to 207.63 um. Its width follows from the
-2.4:1 aspect, 498.312 um in whole sites, and the bank column's spine takes
-what the west column (12 um), four partitions (367.6 um), four channels of
-8 um, two SRAMs and a 1.5 um east margin leave. The die is 103,465 um2,
-within the goal of 103,500 um2. A partition of 358 rows (182.79 um) would
-make the die 498.96 x 207.90 um, 103,736 um2, past that goal.
+25 + 174.420 = 199.420 um, rounded up to 199.530 um. Its width follows from
+the 2.4:1 aspect, 478.872 um in whole sites. The bank column's spine takes
+what the west column, four partitions, four channels of 8 um, two SRAMs and
+a 1.5 um east margin leave:
+
+.. math::
+
+   478.872 - 12 - 4 \times 95.148 - 4 \times 8 - 2 \times 16.72 - 1.5 = 19.34 \text{ um}
+
+In release 1.1 the spine was 51.7 um. The die is 95,549 um2, within the
+die area goal of 95,600 um2 that the top's sign-off configuration sets, and
+the sign-off limits keep their ceiling of 103,500 um2. A partition of 328
+rows (174.69 um) would make the die 479.52 x 199.80 um, 95,808 um2, past
+that goal, so the 327 rows of the equation are also the most that the goal
+allows.
 
 South strip
 ~~~~~~~~~~~
@@ -653,11 +690,10 @@ partitions. The busiest cuts are those beside the bank column.
 M4 tracks are 48 nm apart and M6 tracks 64 nm, so a strip h um high gives
 h / 0.048 + h / 0.064 = 36.5 h horizontal tracks. At 25 um that is about 910
 tracks, of which the crossing signals take a little over half. The rest is
-left for the strip's own link registers and skid buffers, the hold buffers
-that the phase crossings need, and the M6-only passage over the bank column,
-where the SRAMs block M4. The strip must therefore stay at least 25 um high.
-The global router's overflow in the first placed run confirms the figure or
-raises it.
+left for the strip's own link registers and skid buffers and for the hold
+buffers that the phase crossings need. The strip must therefore stay at
+least 25 um high. The global router's overflow in the first placed run
+confirms the figure or raises it.
 
 Power
 -----
