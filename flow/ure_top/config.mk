@@ -29,15 +29,14 @@ export SDC_FILE = $(TOP_ROOT)/constraints/ure_top.sdc
 # follows from the 2.4:1 outline. From west to east the row holds the west
 # column, u_part0, u_part1, the bank column, u_part2 and u_part3, with a
 # channel between neighbours, and the bank column's spine takes what is left:
-#   height = strip + partition         = 25.0 + 163.62           = 188.73 um (whole rows)
-#   width  = 2.4 x height                                        = 452.95 um (whole sites)
+#   height = strip + partition         = 25.0 + 174.42           = 199.53 um (whole rows)
+#   width  = 2.4 x height                                        = 478.87 um (whole sites)
 #   spine  = width - west column - 4 partitions - 4 channels - 2 SRAMs - east margin
-#          = 452.95 - 12.0 - 4 x 80.03 - 4 x 8.0 - 2 x 16.72 - 1.5 = 53.9 um
-# The bank column is two SRAM stacks of 2 x 84.0 um, which is taller than
-# the partition row, so it reaches 20 um into the strip. The strip's buses
-# cross it on M5 and M6, above the SRAMs' M1 to M4 blockage. A strip of
-# 25 um gives 520 M4 and 390 M6 tracks against the 410 signals of its busiest
-# cut, beside the bank column.
+#          = 478.87 - 12.0 - 4 x 95.15 - 4 x 8.0 - 2 x 16.72 - 1.5 = 19.3 um
+# The bank column is two SRAM stacks of 2 x 84.0 um, which start above the
+# strip, so the strip's buses pass below it. A strip of 25 um gives 520 M4
+# and 390 M6 tracks against the 410 signals of its busiest cut, beside the
+# bank column.
 export TOP_ASPECT = 2.4
 export TOP_WEST_COLUMN = 12.0
 export TOP_CHANNEL = 8.0
