@@ -11,6 +11,7 @@ Purslane-URE documents
    shift_mode
    design_review
    model
+   verification
 
 .. list-table::
    :header-rows: 1
@@ -39,3 +40,7 @@ Purslane-URE documents
    * - protocol models
      - ``model.rst``
      - the Murphi models, their results and counterexamples
+   * - verification results and known misses
+     - ``verification.rst``
+     - the results of releases 1.0 and 1.1, the surviving mutants and their
+       proofs, and every known miss

@@ -334,11 +334,9 @@ the current into VDD, and the same current leaves by VSS.
 The functional figure counts each of the 20 SRAMs at 5 mW, 100 mW in all,
 over the 4,000 cycles in which the workload runs at full rate. Of the
 functional power, each partition draws 27.4 mW (20.2 mW of it in its four
-SRAMs) and the top's own four SRAMs 20.0 mW. The top's sign-off (run t10)
-counted the partitions at no power and gave 26.3 mW for the top alone, so
-the functional figure adds the partition's own sign-off figure (run p12)
-four times. Spread over the 18 bumps of a supply, the functional current is
-about 10.8 mA a bump.
+SRAMs) and the top's own four SRAMs 20.0 mW; the top's sign-off of run t10
+counts each partition at its own sign-off figure of run p12. Spread over the
+18 bumps of a supply, the functional current is about 10.8 mA a bump.
 
 IR drop
 ~~~~~~~
@@ -360,8 +358,8 @@ to the chip and must be covered by the chip's own budget.
      - partition VDD
      - partition VSS
    * - functional (t10, p12 sign-off)
-     - 0.786%
-     - 0.785%
+     - 1.085%
+     - 0.924%
      - 0.227%
      - 0.231%
    * - share
@@ -369,10 +367,6 @@ to the chip and must be covered by the chip's own budget.
      - 1.8%
      - 0.6%
      - 0.6%
-
-The top's sign-off of run t10 counted the partitions at no power, so its
-figures leave out the partitions' current through the top's grid and
-understate the top's drop at the full functional load.
 
 The shift and capture guide gives the drop in shift.
 
@@ -702,7 +696,9 @@ changes are these:
   edge after the pin rises gets a two-cycle ERROR.
 - Ports, pins, pin order, outline and the clock tree did not move, and the
   frozen check of the sign-off holds every released cell in its place. The
-  ECO's views are in ``views/ure_top_eco``.
+  ECO's views were in ``views/ure_top_eco`` at the ``release-1.1`` tag;
+  from release 1.2 the views in ``views/ure_top`` are those of the top laid
+  out from the 1.1 sources.
 - Three flops of the slave are no longer scan flops, and the top's chains
   changed length by one flop or less (shift and capture guide).
 

@@ -721,8 +721,8 @@ stricter than the limit of 3% at 1.25 times the load.
    * - functional, at the load (p12, t10 sign-off)
      - 0.227%
      - 0.231%
-     - 0.786%
-     - 0.785%
+     - 1.085%
+     - 0.924%
    * - share at the load
      - 0.6%
      - 0.6%
@@ -730,10 +730,8 @@ stricter than the limit of 3% at 1.25 times the load.
      - 1.8%
 
 The functional figures count each SRAM at 5 mW, as the Power section of the
-specification gives, over the workload's full-rate window. The top's
-sign-off of run t10 counted the partitions at no power, so the top's
-functional figures leave out the partitions' current through the top's grid
-and understate its drop at the full load. The higher of the two drops at
+specification gives, over the workload's full-rate window, and the top
+counts each partition at its own sign-off power. The higher of the two drops at
 each level sets the grid, and in release 1.2 that is the functional load at
 both levels.
 

@@ -31,8 +31,9 @@ and t5). The top counts each partition at the power of the partition's own
 whole run once that run has passed, and p12's recording run was not whole,
 so the top's recording run gave 26.258 mW without them. Its row holds that
 figure plus four times p12's 27.4013 mW, 135.863 mW, which is how the top's
-power is composed (in release 1.1, 136.091 mW = 26.008 mW + 4 x 27.5208 mW),
-and the release run's record check compares it. Run p6 is a whole run of the
+power is composed (in release 1.1, 136.091 mW = 26.008 mW + 4 x 27.5208 mW).
+The release run's top counted the partitions and gave 135.86 mW, and its
+record check passed. Run p6 is a whole run of the
 partition on p5's layout after the top's RTL changed, since the partition's
 bench is the top's; it passed with the same figures.
 
@@ -61,7 +62,7 @@ p10   partition     leaf order, no hold margin     routed    +47.9 ps           
 p11   partition     no padding on global routes    routed    +50.9 ps           0         +2.1    0     \-     \-                  91.91 x 182.52
 p12   partition     outline at 54%, leaf swaps     signed    +62.9 ps           0         +3.6    0     0      25,514              95.15 x 174.42
 t9    top           fresh top on p12, 1.1 sources  routed    -15.9 ps           -15.9 ps  +6.4    0     \-     \-                  478.87 x 199.53
-t10   top           ECO strips its own cells       @@T10STAGE@@    @@T10WNS@@           0         @@T10HOLD@@    0     0      @@T10CELLS@@              478.87 x 199.53
+t10   top           ECO strips its own cells       signed    +22.9 ps           0         +7.9    0     0      22,292              478.87 x 199.53
 t11   top           wider swaps, late leaves first routed    -20.0 ps           -138.1 ps +5.4    0     \-     \-                  478.87 x 199.53
 ===== ============= ============================== ========= ================== ========= ======= ===== ====== =================== ==========================
 
@@ -88,8 +89,7 @@ Records:
   (p10 to p12, t9 to t11).
 
 Pictures: ``ure_partition_placed.png`` (p4), ``ure_partition_routed.png``
-(p9, signal wiring without fill and supplies), ``ure_top_placed.png`` (t3)
-``ure_top_routed.png`` (t8, from the release run) and
-``ure_top_eco_routed.png`` (e1, ``make eco-top-picture``), drawn from the DEF
-by ``make partition-check``, ``make partition-picture``, ``make top`` and
-``make top-picture``.
+(p12, signal wiring without fill and supplies), ``ure_top_placed.png`` (t3)
+and ``ure_top_routed.png`` (t10), drawn from the DEF by
+``make partition-check``, ``make partition-picture``, ``make top`` and
+``make top-picture``. Release 1.1's picture of e1 is kept at its tag.

@@ -68,9 +68,11 @@ What was changed
   either level. On the global routes the margin is -0.1 ps, because with 0
   the router's repair padded 916 endpoints that met hold (p10, 798 buffers).
   No endpoint was given a margin of its own, since none was measured to need
-  one: the extracted hold of the routed partition is +3.6 ps (sign-off, p12) at
-  the fast corner, and the flat timing of the whole hierarchy is
-  +3.6 ps at the fast corner in the functional mode (``make flat-timing``).
+  one. The partition's worst hold at the fast corner reads +3.7 ps in the
+  flow's own extracted timing, +3.6 ps at sign-off (p12) and +3.6 ps in the
+  flat timing of the whole hierarchy (``make flat-timing``), so the 4 to
+  6 ps by which flat hold once read worse than the block's own no longer
+  shows, and no endpoint misses hold in any of them.
 - The top's ECO may take out the faster delay cells that its own earlier
   round put in place of hold cells (``flow/scripts/top_eco_find.tcl``),
   which gave t10 its last 19 ps of setup.
@@ -140,7 +142,115 @@ of RVT buffers, was stopped at the tree: its count was the same.
 Before and after
 ----------------
 
-@@TABLES@@
+Figures of p9 and e1 are those of release 1.1's release run, and figures
+of p12 and t10 those of release 1.2's release run (``release.rst``) and of
+``make -j 3 checks`` on the same layouts.
+Setup and hold are the sign-off run's worst slack per mode and corner,
+shift power and its IR drop those of ``make ir-shift`` (at 1.25 times the
+load), and the functional IR drop that of sign-off at the workload's power.
+
+Partition:
+
+======================================= ==================== =====================
+figure                                  1.1 (p9)             1.2 (p12)
+======================================= ==================== =====================
+hold buffers, scan link                 5,556                405
+hold buffers, scan port                 9                    8
+hold buffers, functional                297                  297
+placed cells                            30,493               25,514
+cell area                               4,804.9 um2          4,491.6 um2
+utilization of the rows                 54.65%               53.87%
+outline                                 91.908 x 182.520 um  95.148 x 174.420 um
+die area                                16,775 um2           16,596 um2
+func setup / hold, slow                 +76.1 ps / +9.6 ps   +62.9 ps / +12.6 ps
+func setup / hold, fast                 +197.4 ps / +7.5 ps  +190.9 ps / +3.6 ps
+shift setup / hold, slow                +1662.2 ps / +9.6 ps +1642.6 ps / +12.6 ps
+shift setup / hold, fast                +1754.4 ps / +7.5 ps +1747.9 ps / +3.6 ps
+capture setup / hold, slow              +1662.2 ps / +9.6 ps +1642.6 ps / +12.6 ps
+capture setup / hold, fast              +1754.4 ps / +7.5 ps +1747.9 ps / +3.6 ps
+TNS, every mode and corner              0                    0
+wire length                             273,026 um           306,262 um
+global-route overflow, last iteration   2 tracks             13 tracks
+detailed-route violations               0                    0
+power, workload window                  27.52 mW             27.40 mW
+of it in cells, SRAMs aside             7.29 mW              7.17 mW
+leakage                                 0.570 mW             0.570 mW
+shift power (load, cells)               3.973 mW, 3.173 mW   4.020 mW, 3.220 mW
+IR drop, shift (1.25 x load, VDD / VSS) 0.154% / 0.154%      0.168% / 0.183%
+IR drop, functional                     0.296%               0.231%
+======================================= ==================== =====================
+
+Top:
+
+======================================= ===================== =====================
+figure                                  1.1 (e1)              1.2 (t10)
+======================================= ===================== =====================
+hold buffers, scan link                 1,204                 297
+hold buffers, scan port                 124                   160
+hold buffers, functional                893                   1,106
+placed cells                            22,689                22,292
+cell area                               2,847.8 um2           2,798.0 um2
+outline                                 498.312 x 207.630 um  478.872 x 199.530 um
+die area                                103,465 um2           95,549 um2
+func setup / hold, slow                 +35.0 ps / +17.2 ps   +22.9 ps / +14.2 ps
+func setup / hold, fast                 +282.9 ps / +5.6 ps   +285.1 ps / +7.9 ps
+shift setup / hold, slow                +1527.2 ps / +17.2 ps +1551.1 ps / +14.2 ps
+shift setup / hold, fast                +1918.4 ps / +5.6 ps  +1945.5 ps / +7.9 ps
+capture setup / hold, slow              +1527.2 ps / +17.2 ps +1551.1 ps / +14.2 ps
+capture setup / hold, fast              +1918.4 ps / +5.6 ps  +1945.5 ps / +7.9 ps
+TNS, every mode and corner              0                     0
+wire length                             456,584 um            485,223 um
+global-route overflow, last iteration   23 tracks (t8)        35 tracks
+detailed-route violations               0                     0
+power, workload window                  136.09 mW             135.86 mW
+of it in cells, SRAMs aside             6.03 mW               6.28 mW
+leakage                                 0.555 mW              0.552 mW
+shift power (load, cells)               23.832 mW, 7.140 mW   24.652 mW, 7.772 mW
+IR drop, shift (1.25 x load, VDD / VSS) 0.408% / 0.519%       0.501% / 0.467%
+IR drop, functional                     1.005%                1.085%
+======================================= ===================== =====================
+
+The whole hierarchy, from ``make -j 3 checks`` (1.1 on e1's hierarchy):
+
+======================================== ======================= =======================
+figure                                   1.1                     1.2
+======================================== ======================= =======================
+flat func setup / hold, slow             +29.1 ps / +17.7 ps     +7.6 ps / +12.3 ps
+flat func setup / hold, fast             +275.6 ps / +5.6 ps     +274.6 ps / +3.6 ps
+flat shift and capture setup, slow, fast +1536.3 / +1926.4 ps    +1550.0 / +1946.7 ps
+core skew, slow and fast                 62.7 / 47.2 ps          77.4 / 48.3 ps
+phases, worst distance from offset       126.0 ps                93.3 ps
+``scan_en`` window after phase 3, slow   893.2 ps                1002.8 ps
+hold buffers in cell area, partition     7.41%                   1.01%
+hold buffers in cell area, top           5.60%                   4.28%
+SLVT share, partition and top            4.87% and 4.39%         5.88% and 3.52%
+======================================== ======================= =======================
+
+Four figures got worse, each within its limit. The flat functional setup
+at the slow corner fell to +7.6 ps on ``u_ahb_slave.snapshot[116]`` into
+``u_verdict_link2.pin_data[6]``, a path of the fabric-to-core bound whose
+capture register now carries hold cells (see the functional hold cells
+below). The core skew at the slow corner rose to 77.4 ps, between
+``u_verdict_link3.partition_ready`` in the south strip and a register inside
+``u_part1``, since the smaller partition's tree and the top's tree were both
+built again. The sign-off setup slack of the partition fell from +76.1 to
++62.9 ps at the slow corner, and its fast hold slack from +7.5 to +3.6 ps,
+which is the 8 ps margin no longer kept. The top's functional IR drop rose
+from 1.005% to 1.085% (limit 1.8%), worst inside ``u_part1``'s footprint:
+the same 108 feed points of the bump array now serve a die 7.7% smaller
+with the same partition current, and the partitions' straps are shorter
+but no wider.
+
+Over the whole block, four partitions and the top, the placed cells fall
+from 144,661 to 124,348 (14%), the standard-cell area from 22,067 to
+20,765 um2 (6%) and the die from 103,465 to 95,549 um2 (7.7%). Power falls
+little, since the SRAMs take 20 of the partition's 27.4 mW and the hold
+cells were the smallest delay cells: 0.12 mW a partition in the workload
+window, and leakage not at all. The chains ordered by leaf are longer
+wires, so the partition's wire grew 12% and shift power rose 1% to 9%.
+The global routes of both levels end their iterations with a few tracks
+over on edges that still have free tracks, and detailed routing leaves no
+violation. The top's e1 reused t8's routes, so its overflow is t8's.
 
 What is open
 ------------

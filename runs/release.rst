@@ -123,3 +123,44 @@ the fabric_reset run caught. Its figures: setup +34.95 ps (SS) and +282.9 ps
 (FF), hold +17.2 ps (SS) and +5.6 ps (FF) in every mode, shift and capture
 setup +1527.2 ps (SS) and +1918.4 ps (FF), IR drop 1.005%, power 136.09 mW,
 22,689 placed cells, mutants 28 of 30 and 19 of 20 in control.
+
+Release 1.2 run
+===============
+
+Release 1.2 is commit a5dd188. It was cloned into an empty folder with an
+empty build folder, and ``make signoff`` ran there once, without a stop,
+from 04:02 to 06:38 UTC: the partition to GDS and its views, the
+partition's sign-off beside the top's layout from the 1.1 sources, the
+top's sign-off, ``make -j 3 checks`` and ``make handoff handoff-check``.
+The sign-off command was version 1.6d and the layout tool ran at 8
+threads. From 05:59 a CI run of commit 0790449 (comment and documents
+only against a5dd188) ran beside the project's checks: 16 passed in
+37.1 minutes.
+
+===================================================== ====================================================== ==========
+step                                                  result                                                 time
+===================================================== ====================================================== ==========
+partition synthesis, layout to GDS, views             layout of p12, every figure equal                      3.2 min
+``signoff run signoff/ure_partition.toml --release``  SIGNOFF PASS, 30 passed, record within 2%              38.6 min
+top synthesis from the 1.1 sources, layout to GDS     layout of t10, every figure equal (beside the above)   16.9 min
+``signoff run signoff/ure_top.toml --release``        SIGNOFF PASS, 32 passed, record within 2%              74.9 min
+``make -j 3 checks``                                  every check passes                                     37.5 min
+``make handoff handoff-check``                        every view read back, 579 pins as in 1.0, PASS         1.7 min
+whole ``make signoff``                                exit status 0                                          155.9 min
+===================================================== ====================================================== ==========
+
+The partition's run reported frozen, antenna, rebuilt and levels as not
+applicable, and the top's frozen and antenna, since nothing is frozen and
+the kit has no antenna rules. The top's run counted each partition at the
+power of the partition's whole run and passed its levels check on the
+partition's GDS. Its figures: setup +22.9 ps (SS) and +285.1 ps (FF), hold
++14.2 ps (SS) and +7.9 ps (FF) in every mode, shift and capture setup
++1551.1 ps (SS) and +1945.5 ps (FF), IR drop 1.085%, power 135.86 mW,
+22,292 placed cells, mutants 28 of 30 and 19 of 20 in control, and the
+planted slave that settles without the flush caught by the fabric reset
+run. The partition's: setup +62.9 ps (SS) and +190.9 ps (FF), hold
++12.6 ps (SS) and +3.6 ps (FF), IR drop 0.231%, power 27.40 mW, 25,514
+placed cells, mutants 28 of 30 and 18 of 20 in control, both planted
+counter faults caught. The layouts were those of the recording runs in
+every figure, and the project's checks gave the figures of
+``area_recovery.rst``.
