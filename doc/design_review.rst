@@ -403,3 +403,90 @@ the released RTL failing the fabric_reset run.
        period above about 0.03 ns. The specification gives the length of
        initialization.
      - ``core_reset``, messages model (guard on the end of initialization)
+
+Release 1.3: slave reset at the port
+------------------------------------
+
+The change that holds ``ahb_hreadyout`` high through a fabric reset was
+reviewed before its patch was written, by a reviewer who had no part in it
+and worked from the requirements, the interface document and the change's
+proposal. The proposal released the slave at the pin's own edge (N+1),
+drove both response ports from registers set and cleared by the pin, and
+removed the reset synchronizer and ``cut_pending``. The reviewer worked each
+reset alone, each reset at every cycle of a read, a clear and a threshold
+write, an access in the first cycle after each reset, each edge from N to
+N+3 with and without a master reset by the pin, one-edge and shorter
+pulses, releases near an edge, test mode and core periods from 0.5 to
+10 ns, partly in a cycle simulation of the proposal. That review gave R31
+to R33. The message model, brought to the new protocol, gave R34 on the
+revised design. R27, R28 and R29 of release 1.1 are closed by this change.
+
+Testbench runs named here are those of the 1.3 bench (``eco/ahb_ready/``),
+run on the 1.3 sources. ``make ready-bench-release`` shows the new runs
+failing on the 1.2 sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - shown by
+   * - R31
+     - A pulse of ``fabric_rst_n`` that spans no edge of ``fabric_clk``, in
+       the last wait state of a read. The pin sets ``ahb_hreadyout`` at once,
+       but no register with a synchronous reset from the pin sees the pulse.
+       The read ends OKAY with the previous data, the state register stays
+       in its wait state, and the next transfers each end OKAY one edge after
+       their address phase without being decoded, a clear among them.
+     - major
+     - A reset flag, set at once by the pin and taking the pin's value at
+       every edge, resets the whole slave at every edge at which it is set.
+       The slave then runs from N+2, the first edge at which a master reset
+       by the pin can sample an address phase, so no window is left.
+     - ``reset_split`` (pulses between two edges in every cycle of a read,
+       a clear and a threshold write), ``reset_edges``
+   * - R32
+     - With the slave's reset taken from the pin, about 75 registers would
+       sample the pin under the 943 ps bound of the 1.2 constraints, which
+       ignores clock latency, and the hold exception's reason (the
+       synchronizers take any hold miss) no longer holds. The sign-off
+       crossing entries name the removed synchronizer and ``cut_pending``.
+     - major
+     - With the flag of R31 the pin reaches three registers only, the flag
+       and the two response registers, whose recovery checks time it under
+       the 943 ps bound. A release seen an edge early ends the slave's reset
+       an edge early while the master, reset by the same pin, still drives
+       IDLE, which the constraints' hold exception now rests on. The
+       crossing entries name the three registers with that reason. The
+       constraints of release 1.2 stay as they are, since its layout is
+       rebuilt from them.
+     - sign-off ``crossings``, ``slack``, ``constrained`` and
+       ``exceptions`` of the ECO's configuration, ``reset_edges``
+   * - R33
+     - A master that the pin does not reset has a read of an entry open
+       when the pin falls. The read ends OKAY at the first edge with the
+       read data of the status read before it, and a clear or threshold
+       write still waiting for the flush is never done.
+     - minor
+     - None needed in the design: HREADYOUT high and OKAY from the fall
+       force an open data phase to end OKAY, and only the stated use avoids
+       it. The interface document lists both cases outside the stated use,
+       with the read data that each returns.
+     - ``reset_edges`` (master not reset by the pin)
+   * - R34
+     - The pin falls just before an edge while the slave is settled.
+       ``settled`` takes the reset at that edge and ``core_flush`` only at
+       the next, so the slave finds both low, takes this for a drop phase
+       and raises no flush. With a core clock of about five fabric cycles
+       or slower, a cut clear is taken by the core and the next read ends
+       with its result, or the core takes the cut request with the next
+       read's fields and then that read again. Release 1.2 has the same
+       test.
+     - critical
+     - The slave takes a drop phase only from ``core_flush`` low with the
+       acknowledge still seen high, and raises the flush otherwise.
+     - messages model (``messages_split``, fault ``drop_told``),
+       ``reset_split``

@@ -231,12 +231,12 @@ link is held.
 Resets
 ------
 
-``core_rst_n`` and ``fabric_rst_n`` are asynchronous at the pins and are
-released inside through synchronizers. ``fabric_rst_n`` also clears the
-AHB-Lite slave's reset synchronizer at once, so the slave is in reset from
-the moment the pin falls. Every control register inside the block has a
-synchronous reset from its domain's synchronizer. Data registers that a
-valid bit qualifies have none.
+``core_rst_n`` is asynchronous at its pin and is released inside through a
+synchronizer in each domain that it reaches. ``fabric_rst_n`` is the bus
+reset of AHB-Lite (HRESETn). It may fall at any time and must be released
+just after a rising edge of ``fabric_clk``, within the same 1.0 ns as the
+other AHB-Lite inputs. Every control register inside the block has a
+synchronous reset. Data registers that a valid bit qualifies have none.
 
 =========================================== =================================================================
 event                                       outcome
@@ -256,41 +256,67 @@ AHB transfer after a fabric reset           It ends with its own result or with 
                                             two clock periods. An entry or timestamp access waits, with
                                             ``ahb_hreadyout`` low, until the core has finished any
                                             operation handed over before the reset (the flush below).
-address phase taken while the slave is in   ERROR. This happens only where another slave drives HREADY
-reset                                       in the two edges of the slave's reset release.
 =========================================== =================================================================
 
-``ahb_hreadyout`` is low from the moment ``fabric_rst_n`` falls until the
-slave can take a transfer. The pin clears the reset synchronizer, whose
-output gates ``ahb_hreadyout`` directly, so no address phase is taken while
-the slave is in reset on a bus where the slave drives HREADY. With the pin
-released just after edge N of ``fabric_clk``, the synchronizer releases the
-slave's reset after edge N+2, the slave raises ``ahb_hreadyout`` at edge
-N+3, and the first address phase is taken at edge N+4. Where another slave
-or the default slave drives HREADY in that window, an address phase to this
-slave taken at edge N+1 or N+2 is answered, after wait states, with a
-two-cycle ERROR response from edge N+3. The slave performs nothing for it.
-An address phase taken at edge N+3 or later is served as usual.
-``ahb_hresp`` and ``ahb_hreadyout`` are not driven high during reset, so a
-bus protocol checker must allow ``ahb_hreadyout`` low from the pin's fall to
-edge N+3.
+Fabric reset at the port
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the moment ``fabric_rst_n`` falls, ``ahb_hreadyout`` is high and
+``ahb_hresp`` is OKAY, as AMBA 5 AHB requires of a slave in reset. Both
+ports come straight from registers, which the pin sets and clears at once.
+The pin also sets the slave's reset flag at once. The slave's registers are
+reset at every edge at which the flag is set, and the flag takes the pin's
+value at every edge. With the pin released just after edge N, the slave is
+in reset at every edge up to N+1 and runs from edge N+2. A pulse of the pin
+that spans no edge still resets the whole slave at the next edge.
+
+``fabric_rst_n`` must be the reset of the AHB-Lite master and interconnect,
+asserted whenever they are reset and released no earlier than they are.
+This is the stated use. In reset such a master drives IDLE, and its outputs
+come from registers, so its first address phase is sampled at edge N+2 at
+the earliest.
+
+======================= =============================================================================
+address phase at edge   outcome, stated use
+======================= =============================================================================
+any edge up to N+1      None can be taken. The master drives IDLE, which is answered with OKAY and no
+                        wait state, and ``ahb_hreadyout`` stays high.
+N+2                     Served as at any later edge. A status word or the staging write takes one wait
+                        state and ends OKAY. An entry or timestamp access waits, with ``ahb_hreadyout``
+                        low, for the flush (about 10 cycles) and then for its core operation, and ends
+                        OKAY with its result, or with ERROR while the core is in reset or initializing.
+N+3                     Served as at N+2.
+======================= =============================================================================
+
+A master that the pin does not reset is outside the stated use. AHB-Lite
+lets no slave stall or refuse a transfer in reset, so these cases end OKAY
+without their operation.
+
+=============================================== =============================================================
+case, outside the stated use                    outcome
+=============================================== =============================================================
+address phase at any edge up to N+1             Ends OKAY at the next edge, and nothing is done. Read data
+                                                is 0. A bus protocol checker flags HTRANS not IDLE in reset
+                                                as the master's fault.
+data phase open when the pin falls              Ends OKAY at the first edge after the fall, a read with the
+                                                read data of the transfer before it. An operation already
+                                                handed to the core completes there at most once and its
+                                                result is discarded. A clear or threshold write still
+                                                waiting for the flush or for the core is not done.
+=============================================== =============================================================
 
 After every fabric reset the slave flushes its request crossing before it
 hands a new operation to the core. It raises a flush, which the core
 acknowledges only while idle and with the slave's request seen low at the
 same edge, and it requests again only once the acknowledge has fallen. A
-reset that comes while the flush is being dropped lets that phase finish.
+reset that comes while the flush is being dropped, with the acknowledge
+still seen high, lets that phase finish.
 Status words and the staging write are served during the flush. An entry
 or timestamp access waits for it, and at the specified clocks the flush
 takes about 10 ``fabric_clk`` cycles.
 
 The status bit "core reset seen" is set while the core is in reset or
 initializing, and a fabric reset or a write of 1 clears it.
-
-``fabric_rst_n`` must be the reset of the AHB-Lite master and interconnect,
-asserted whenever they are reset and released no earlier than they are,
-just after an edge of ``fabric_clk`` as AHB-Lite requires. A master that
-stays out of reset while the pin is low loses the transfer it has open.
 
 Status words 0, 2 and 3 and the staging write to word 2 are served without
 the core, so they never get the ERROR of an uninitialized core. Every other

@@ -9,6 +9,8 @@ const
   -- DESCRIPTORS false, where no descriptor is sent.
   CROSSING : false;
   DESCRIPTORS : true;
+  FABRIC_RESET : CROSSING & !DESCRIPTORS;
+  FALL_SPLIT : false;
   SLOTS : CROSSING ? 1 : 2;
   THRESHOLD : 1;
   CREDITS : 2;
@@ -27,6 +29,8 @@ const
   REQUEST_DATA_KEPT : true;
   RESULT_KEPT : true;
   CORE_RESET_SEEN_FIRST : true;
+  SLAVE_RELEASED_WITH_MASTER : true;
+  DROP_TOLD_BY_ACKNOWLEDGE : true;
 
 type
   partition_t : scalarset(2);
@@ -86,7 +90,7 @@ type
     transfer : transfer_t;
   end;
 
-  fabric_state_t : enum { F_RESET, F_WAIT_BUSY, F_IDLE, F_REQUEST, F_WAIT_DONE };
+  fabric_state_t : enum { F_RESET, F_WAIT_BUSY, F_IDLE, F_WAIT, F_REQUEST, F_WAIT_DONE };
   handshake_t : enum { H_RAISE, H_DROP, H_DONE };
   core_state_t : enum { C_RESET, C_INIT, C_IDLE, C_READ, C_HOLD, C_DRAIN, C_DONE };
 
@@ -98,6 +102,10 @@ var
   count : array [bank_t] of count_t;
   round_robin : array [bank_t] of partition_t;
   filter_hold : boolean;
+
+  -- AHB-Lite master, reset by the fabric reset pin
+  fabric_pin : boolean;
+  master_transfer : transfer_t;
 
   -- fabric side of the crossing
   fabric_state : fabric_state_t;
@@ -146,6 +154,9 @@ end;
 function is_free(t : transfer_t) : boolean;
 begin
   if active[t] then return false; endif;
+  if !isundefined(master_transfer) then
+    if master_transfer = t then return false; endif;
+  endif;
   if !isundefined(request_data.transfer) then
     if request_data.transfer = t then return false; endif;
   endif;
@@ -156,6 +167,14 @@ begin
     if result = t then return false; endif;
   endif;
   return true;
+end;
+
+function slave_holds_phase() : boolean;
+begin
+  if isundefined(master_transfer) | isundefined(fabric_transfer) then
+    return false;
+  endif;
+  return master_transfer = fabric_transfer;
 end;
 
 function other_slot(x : slot_t) : slot_t;
@@ -200,6 +219,7 @@ procedure end_transfer();
 begin
   active[fabric_transfer] := false;
   undefine fabric_transfer;
+  undefine master_transfer;
   fabric_state := F_IDLE;
 end;
 
@@ -226,6 +246,9 @@ begin
       round_robin[b] := p;
     endfor;
   endfor;
+
+  fabric_pin := false;
+  undefine master_transfer;
 
   fabric_state := F_IDLE;
   undefine fabric_transfer;
@@ -433,22 +456,47 @@ endruleset;
 
 -- AHB transfers on the fabric side
 
-ruleset t : transfer_t; kind : operation_kind_t; s : bank_t do
-  rule "start transfer"
+-- The master can issue as soon as the pin is released. The slave shows
+-- HREADYOUT high and OKAY while idle and all through its reset, so the
+-- phase is taken at once, and a slave still in reset ignores it.
+ruleset t : transfer_t do
+  rule "issue transfer"
     CROSSING
-    & fabric_state = F_IDLE & handshake = H_DONE & core_up_seen & !busy_seen & is_free(t)
+    & !fabric_pin & isundefined(master_transfer) & is_free(t)
+    & (fabric_state = F_IDLE | fabric_state = F_RESET)
   ==>
   begin
-    active[t] := true;
-    performed[t] := false;
-    fabric_transfer := t;
+    master_transfer := t;
+    if fabric_state = F_IDLE then
+      active[t] := true;
+      performed[t] := false;
+      fabric_transfer := t;
+      fabric_state := F_WAIT;
+    endif;
+  end;
+endruleset;
+
+-- The slave holds the address fields from the address phase on. Nothing
+-- reads them before the request rises, so the model picks them here.
+ruleset kind : operation_kind_t; s : bank_t do
+  rule "raise request"
+    fabric_state = F_WAIT & handshake = H_DONE & core_up_seen & !busy_seen
+  ==>
+  begin
     request_data.kind := kind;
     request_data.slice := s;
-    request_data.transfer := t;
+    request_data.transfer := fabric_transfer;
     request := true;
     fabric_state := F_REQUEST;
   end;
 endruleset;
+
+rule "data phase ends without the slave"
+  !isundefined(master_transfer) & !slave_holds_phase()
+==>
+begin
+  error "transfer ended with OKAY and no operation";
+end;
 
 rule "request taken"
   fabric_state = F_REQUEST & core_up_seen & busy_seen
@@ -471,7 +519,7 @@ begin
 end;
 
 rule "core reset ends transfer"
-  (fabric_state = F_REQUEST | fabric_state = F_WAIT_DONE) & !core_up_seen
+  (fabric_state = F_WAIT | fabric_state = F_REQUEST | fabric_state = F_WAIT_DONE) & !core_up_seen
 ==>
 begin
   request := false;
@@ -698,24 +746,39 @@ end;
 
 -- Fabric reset alone
 
-rule "assert fabric reset"
-  CROSSING & !DESCRIPTORS & resets_allowed & fabric_state != F_RESET
-==>
-begin
-  if !isundefined(fabric_transfer) then
-    active[fabric_transfer] := false;
-    undefine fabric_transfer;
-  endif;
-  if !REQUEST_DATA_KEPT then
-    undefine request_data;
-  endif;
-  if FABRIC_RESET_HANDSHAKE & (handshake != H_DROP | !HANDSHAKE_RUNS_THROUGH_RESET) then
-    handshake := H_RAISE;
-    flush := true;
-  endif;
-  fabric_state := F_RESET;
-  tidy();
-end;
+-- The pin resets the master and, at the first edge at which it is low, the
+-- slave. Either ends the transfer, and the master starts no other while the
+-- pin is low.
+-- The pin can fall close to that edge, so a settled slave can clear settled
+-- there and miss the rise of the flush until the next edge. With FALL_SPLIT
+-- the reset then finds the flush low with settled low. The slave takes a
+-- drop phase only from the acknowledge still seen high, so it raises the
+-- flush at the next edge all the same.
+ruleset split : boolean do
+  rule "assert fabric reset"
+    FABRIC_RESET & resets_allowed & fabric_state != F_RESET
+    & (!split | (FALL_SPLIT & FABRIC_RESET_HANDSHAKE & handshake = H_DONE))
+  ==>
+  begin
+    fabric_pin := true;
+    undefine master_transfer;
+    if !isundefined(fabric_transfer) then
+      active[fabric_transfer] := false;
+      undefine fabric_transfer;
+    endif;
+    if !REQUEST_DATA_KEPT then
+      undefine request_data;
+    endif;
+    if split & (!DROP_TOLD_BY_ACKNOWLEDGE | flush_ack_seen) then
+      handshake := H_DROP;
+    elsif FABRIC_RESET_HANDSHAKE & (handshake != H_DROP | !HANDSHAKE_RUNS_THROUGH_RESET) then
+      handshake := H_RAISE;
+      flush := true;
+    endif;
+    fabric_state := F_RESET;
+    tidy();
+  end;
+endruleset;
 
 -- The reset raises the flush at the edge at which it clears the request, and
 -- a core edge can catch the new flush with the old request. Clear the request
@@ -728,15 +791,32 @@ begin
   tidy();
 end;
 
-rule "release fabric reset"
-  fabric_state = F_RESET & !request
-==>
+-- The slave must run from the first edge at which the master, reset by the
+-- same pin, can sample an address phase.
+procedure slave_leaves_reset();
 begin
   if FABRIC_RESET_HANDSHAKE then
     fabric_state := F_IDLE;
   else
     fabric_state := F_WAIT_BUSY;
   endif;
+end;
+
+rule "release fabric reset"
+  fabric_pin & fabric_state = F_RESET & !request
+==>
+begin
+  fabric_pin := false;
+  if SLAVE_RELEASED_WITH_MASTER then
+    slave_leaves_reset();
+  endif;
+end;
+
+rule "slave leaves reset late"
+  !fabric_pin & fabric_state = F_RESET
+==>
+begin
+  slave_leaves_reset();
 end;
 
 rule "acknowledge seen high"
@@ -811,3 +891,7 @@ liveness "descriptors and transfers finish"
         part[p].entry[x].state = FREE
       endforall
     endforall;
+
+-- Only the configuration with the fabric reset can reach this.
+cover "transfer taken while the flush handshake runs"
+  !FABRIC_RESET | (fabric_state = F_WAIT & handshake != H_DONE);

@@ -7,9 +7,9 @@ MODEL_TIME_LIMIT ?= 300
 MODEL_CC ?= cc
 RUMUR ?= rumur
 
-MODEL_CHECKS := messages messages_crossing messages_reset pipeline
+MODEL_CHECKS := messages messages_crossing messages_reset pipeline messages_split
 MODEL_FAULTS := late_response clear_order fabric_settle handshake_reset flush_sampling acknowledge_request \
-                acknowledge_idle acknowledge_fall request_data result_data core_reset_order \
+                acknowledge_idle acknowledge_fall request_data result_data core_reset_order slave_release drop_told \
                 youngest_link linked_read write_register forwarded_lowest dropped_base
 
 .PHONY: model model-faults
@@ -28,6 +28,7 @@ $(MODEL_BUILD):
 
 MODEL_CROSSING := -e 's/^  CROSSING : false;/  CROSSING : true;/'
 MODEL_RESET := $(MODEL_CROSSING) -e 's/^  DESCRIPTORS : true;/  DESCRIPTORS : false;/'
+MODEL_SPLIT := $(MODEL_RESET) -e 's/^  FALL_SPLIT : false;/  FALL_SPLIT : true;/'
 
 $(MODEL_BUILD)/messages.m: $(MODEL_SOURCE)/messages.m | $(MODEL_BUILD)
 	cp $< $@
@@ -40,6 +41,12 @@ $(MODEL_BUILD)/messages_reset.m: $(MODEL_SOURCE)/messages.m | $(MODEL_BUILD)
 	sed $(MODEL_RESET) $< > $@
 	grep -q '^  CROSSING : true;' $@
 	grep -q '^  DESCRIPTORS : false;' $@
+
+# The fabric reset split across its first edge, between settled and the flush
+$(MODEL_BUILD)/messages_split.m: $(MODEL_SOURCE)/messages.m | $(MODEL_BUILD)
+	sed $(MODEL_SPLIT) $< > $@
+	grep -q '^  DESCRIPTORS : false;' $@
+	grep -q '^  FALL_SPLIT : true;' $@
 
 $(MODEL_BUILD)/pipeline.m: $(MODEL_SOURCE)/pipeline.m | $(MODEL_BUILD)
 	cp $< $@
@@ -70,6 +77,8 @@ $(eval $(call model_fault,acknowledge_fall,messages,SETTLE_AFTER_ACKNOWLEDGE_FAL
 $(eval $(call model_fault,request_data,messages,REQUEST_DATA_KEPT,$(MODEL_RESET),request taken with cleared data))
 $(eval $(call model_fault,result_data,messages,RESULT_KEPT,$(MODEL_CROSSING),transfer ended with no result))
 $(eval $(call model_fault,core_reset_order,messages,CORE_RESET_SEEN_FIRST,$(MODEL_CROSSING),transfer ended with no result))
+$(eval $(call model_fault,drop_told,messages,DROP_TOLD_BY_ACKNOWLEDGE,$(MODEL_SPLIT),operation taken a second time))
+$(eval $(call model_fault,slave_release,messages,SLAVE_RELEASED_WITH_MASTER,$(MODEL_RESET),transfer ended with OKAY and no operation))
 $(eval $(call model_fault,youngest_link,pipeline,LINK_TO_YOUNGEST,,base differs from the sequential count))
 $(eval $(call model_fault,linked_read,pipeline,IGNORE_READ_WHEN_LINKED,,base differs from the sequential count))
 $(eval $(call model_fault,write_register,pipeline,LOAD_FROM_WRITE_REGISTER,,entry lost its predecessor before taking its base))
