@@ -3,9 +3,12 @@
 .DEFAULT_GOAL := all
 
 include eco/fabric_reset.mk
+include eco/ahb_ready.mk
 include flow/partition.mk
 include flow/top.mk
+include flow/eco_ahb_ready.mk
 include flow/checks.mk
+include flow/capture.mk
 include flow/handoff.mk
 -include model/model.mk
 include tests/formal/window.mk
@@ -25,7 +28,7 @@ $(UNIT)/fold_pass: tests/unit/ure_fold_adder_tb.sv rtl/ure_part_fold_adder.sv rt
 	grep "^fold:" $(UNIT)/fold.log
 	touch $@
 
-.PHONY: all bench unit xprop ci signoff signoff-partition signoff-top top-build-job \
+.PHONY: all bench unit xprop ci signoff signoff-partition signoff-release-1.2 top-build-job \
   partition-check-bad-input pin-order \
   partition-views-plain views
 
@@ -55,17 +58,21 @@ $(XPROP)/pass: $(XPROP_SOURCES)
 ci:
 	scripts/ci.sh
 
-# Whole sign-off of release 1.2 at the release bars
-# The partition is built to GDS first. The top's layout then runs beside the
-# partition's sign-off run, the top's run follows, and the project's checks
-# and the hand-off read the routed hierarchy. Releases 1.0 and 1.1 are built
-# from their tags.
+# Whole sign-off of release 1.3 at the release bars
+# The partition is built to GDS first. Release 1.2's top and the ECO's
+# layout then run beside the partition's sign-off run, the ECO's run
+# follows, and the project's checks and the hand-off read the routed
+# hierarchy with the ECO's top.
 signoff:
 	$(MAKE) partition-final partition-views partition-views-plain
-	$(MAKE) -j 2 signoff-partition top-build-job
-	signoff run signoff/ure_top.toml --release
-	$(MAKE) -j 3 checks
+	$(MAKE) -j 2 signoff-partition eco-build
+	signoff run signoff/ure_top_eco_ahb_ready.toml --release
+	$(MAKE) -j 3 eco-checks
 	$(MAKE) handoff handoff-check
+
+# Sign-off of release 1.2's top alone
+signoff-release-1.2: signoff-partition top-build-job
+	signoff run signoff/ure_top.toml --release
 
 signoff-partition: partition-final partition-views
 	signoff run signoff/ure_partition.toml --release
@@ -73,9 +80,6 @@ signoff-partition: partition-final partition-views
 # Run the top's layout as one job with its stages in order, even under make -j
 top-build-job: partition-views-plain
 	$(MAKE) -j 1 top-abstract top-final
-
-signoff-top: signoff-partition top-build-job
-	signoff run signoff/ure_top.toml --release
 
 # The written south-edge pin order equals what its generator writes
 pin-order:

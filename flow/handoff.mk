@@ -46,10 +46,10 @@ handoff_sdc_ure_top_func = constraints/ure_top.sdc
 handoff_sdc_ure_top_shift = constraints/ure_top_shift.sdc
 handoff_sdc_ure_top_capture = constraints/ure_top_capture.sdc
 
-.PHONY: handoff handoff-partition handoff-top top-views views-top handoff-check handoff-check-bad-input \
+.PHONY: handoff-levels handoff-partition handoff-top top-views views-top handoff-check-levels handoff-check-bad-input \
   handoff-check-gds-ure_partition handoff-check-gds-ure_top vt-share vt-share-partition vt-share-top vt-share-bad-input
 
-handoff: handoff-partition handoff-top
+handoff-levels: handoff-partition handoff-top
 handoff-partition: $(call handoff_files,ure_partition)
 handoff-top: $(call handoff_files,ure_top)
 top-views: $(TOP_VIEWS)/ure_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/ure_top_$(corner).lib)
@@ -173,7 +173,7 @@ define handoff_gds_session
 	cat $(HANDOFF_CHECK)/$(4).log
 endef
 
-handoff-check: $(foreach corner,$(HANDOFF_CORNERS),handoff-check-views-$(corner)) handoff-check-gds-ure_partition \
+handoff-check-levels: $(foreach corner,$(HANDOFF_CORNERS),handoff-check-views-$(corner)) handoff-check-gds-ure_partition \
   handoff-check-gds-ure_top
 
 handoff-check-views-%: $(HANDOFF_TOP)/ure_top_%.lib $(HANDOFF_TOP)/ure_top.lef $(HANDOFF_TOP)/ure_top_func.sdc \
