@@ -41,6 +41,9 @@ puts "scan phases: $top linked, [llength [get_cells -hierarchical *]] cells, [jo
 # Sort a cell into the stages that a chain may pass
 proc stage_kind {inst} {
   set master [get_property $inst ref_name]
+  if {[string match eco_scan_mux_* [get_full_name $inst]]} {
+    return scan_mux
+  }
   switch -glob $master {
     SDF* { return flop }
     DHL* - DLL* { return latch }
@@ -102,6 +105,20 @@ proc next_stage {start} {
         latch {
           if {$port eq "D"} {
             lappend found [list latch $inst]
+          }
+        }
+        scan_mux {
+          # A flop with no scan twin takes the chain through a multiplexer
+          if {$port eq "B1"} {
+            set mux_loads [[$inst find_pin Y] connected_pin_iterator]
+            while {[$mux_loads has_next]} {
+              set load [$mux_loads next]
+              if {![$load is_top_level_port] && ![$load is_hierarchical]
+                  && [get_property $load lib_pin_name] eq "D"} {
+                lappend found [list flop [$load instance]]
+              }
+            }
+            $mux_loads finish
           }
         }
         repeater {

@@ -66,6 +66,9 @@ proc stage_kind {inst} {
   if {[string match SDFH* $master]} {
     return flop
   }
+  if {[string match eco_scan_mux_* [$inst getName]]} {
+    return scan_mux
+  }
   if {[regexp {^(BUF|HB)} $master]} {
     return buffer
   }
@@ -73,6 +76,20 @@ proc stage_kind {inst} {
     return inverter
   }
   return other
+}
+
+# The flop that a scan multiplexer feeds
+proc muxed_flop {mux} {
+  set output [[$mux findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [string match DFF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
 
 # Find the next stage of a chain from a net
@@ -107,6 +124,17 @@ proc next_stage {net} {
             lappend found [list flop $inst $inversions]
           }
         }
+        scan_mux {
+          # A flop with no scan twin sits behind a multiplexer whose second
+          # input takes the chain
+          if {$pin eq "B1"} {
+            set flop [muxed_flop $inst]
+            if {$flop eq ""} {
+              error "scan multiplexer [$inst getName] drives no flop"
+            }
+            lappend found [list flop $flop $inversions]
+          }
+        }
         partition {
           if {[regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
             lappend found [list partition [list $inst $bit] $inversions]
@@ -132,7 +160,7 @@ proc next_stage {net} {
 # Count the scan flops of this level
 set flop_count 0
 foreach inst [$block getInsts] {
-  if {[stage_kind $inst] eq "flop"} {
+  if {[stage_kind $inst] eq "flop" || ([stage_kind $inst] eq "scan_mux" && [muxed_flop $inst] ne "")} {
     incr flop_count
   }
 }
