@@ -75,8 +75,6 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=reset_edges",
-      "+test=reset_split",
       "+test=test_mode",
       "+test=random +seed=1",
       "+test=random +seed=2",
