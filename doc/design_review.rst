@@ -422,7 +422,10 @@ to R33. The message model, brought to the new protocol, gave R34 on the
 revised design. R27, R28 and R29 of release 1.1 are closed by this change.
 
 Testbench runs named here are those of the 1.3 bench (``eco/ahb_ready/``),
-run on the 1.3 sources. ``make ready-bench-release`` shows the new runs
+run on the 1.3 sources by ``make ready-bench``. The sign-off command runs
+``reset_edges`` inside ``fabric_reset``. ``reset_split`` forces registers
+inside the slave and runs only in the project's bench, with the probes of
+``tests/ure_tb_probes.sv``. ``make ready-bench-release`` shows the new runs
 failing on the 1.2 sources.
 
 .. list-table::
@@ -446,8 +449,9 @@ failing on the 1.2 sources.
        every edge, resets the whole slave at every edge at which it is set.
        The slave then runs from N+2, the first edge at which a master reset
        by the pin can sample an address phase, so no window is left.
-     - ``reset_split`` (pulses between two edges in every cycle of a read,
-       a clear and a threshold write), ``reset_edges``
+     - ``reset_edges`` (pulses between two edges in every cycle of a read,
+       a clear, a threshold write and an ERROR response, then a read, a
+       clear and a bad access that must each end with their own result)
    * - R32
      - With the slave's reset taken from the pin, about 75 registers would
        sample the pin under the 943 ps bound of the 1.2 constraints, which
@@ -489,4 +493,4 @@ failing on the 1.2 sources.
      - The slave takes a drop phase only from ``core_flush`` low with the
        acknowledge still seen high, and raises the flush otherwise.
      - messages model (``messages_split``, fault ``drop_told``),
-       ``reset_split``
+       ``reset_split`` (3 of 992 trials failed before the fix)

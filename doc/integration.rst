@@ -221,20 +221,24 @@ Resets
 ------
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low. You can assert them
-asynchronously, and the block releases them internally through
-synchronizers. Every register inside resets synchronously, so each reset
-must be held low while its clocks run. Hold ``core_rst_n`` low for at least
-four cycles of ``core_clk`` and four cycles of ``fabric_clk``, because the
-fabric side also samples it. ``fabric_rst_n`` takes effect from any pulse:
-it clears the AHB-Lite slave's reset synchronizer at once, which also holds
-``ahb_hreadyout`` low. Release it just after an edge of ``fabric_clk``, as
-AHB-Lite requires of HRESETn. The two resets can be asserted and released in
-any order, at any ratio of the two clock periods, and neither needs the
-other.
+asynchronously. ``core_rst_n`` is released internally through synchronizers,
+and every register inside resets synchronously, so it must be held low while
+its clocks run, for at least four cycles of ``core_clk`` and four cycles of
+``fabric_clk``, because the fabric side also samples it.
+
+``fabric_rst_n`` is the bus reset (HRESETn) and takes effect from any pulse.
+From its fall ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, as AMBA 5
+AHB requires. Release it just after an edge of ``fabric_clk``, within the
+1.0 ns of the other AHB-Lite inputs. The slave runs from the second edge
+after that, the first at which a master reset by the same pin can present
+an address phase. The two resets can be asserted and released in any order,
+at any ratio of the two clock periods, and neither needs the other.
 
 ``fabric_rst_n`` must be the reset of the AHB-Lite master and interconnect
 that reach the slave. A master that stays out of reset while the pin is low
-loses the transfer that it has open, which ends OKAY with read data 0.
+loses the transfer that it has open, which ends OKAY without its operation,
+and a transfer that it starts in reset ends OKAY with read data 0. The
+interface document gives each case by edge.
 
 After ``core_rst_n`` is released, the block initializes every entry, which
 takes about 260 core cycles. Descriptor ready stays low until then, and every
@@ -263,14 +267,13 @@ register.
    * - ``fabric_rst_n``
      - The AHB-Lite slave returns to idle and its staged threshold bits are
        cleared. An operation already handed to the core completes there, at
-       most once, and its result is discarded. ``ahb_hreadyout`` is low from
-       the pin's fall until the slave can take a transfer, at the fourth
-       ``fabric_clk`` edge after the pin rises. An entry or timestamp access
-       after the reset waits until the slave has flushed its request
-       crossing, so it ends with its own result at any ratio of the clock
-       periods. Where another slave drives HREADY while the reset is
-       released, an address phase to this slave in that window gets ERROR.
-       Status bit 1 is cleared. Descriptors are not affected.
+       most once, and its result is discarded. ``ahb_hreadyout`` is high and
+       ``ahb_hresp`` OKAY from the pin's fall, and the slave takes an
+       address phase from the second ``fabric_clk`` edge after the pin
+       rises. An entry or timestamp access after the reset waits until the
+       slave has flushed its request crossing, so it ends with its own
+       result at any ratio of the clock periods. Status bit 1 is cleared.
+       Descriptors are not affected.
 
 The classifier must discard its record of outstanding descriptors on all
 four streams whenever it applies or sees a core reset. The full table of
@@ -648,6 +651,35 @@ the first write in one register for all entries, so no other threshold write
 may come between the two. For example, a threshold of 2^32 bytes is written
 as 0x0000_0000 to word 2 and 0x0000_0001 to word 3. The new threshold applies
 from the next descriptor on.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 changes the AHB-Lite slave's reset by an ECO on the layout of
+release 1.2 (run t10 as rebuilt, ECO run r1, ``runs/eco_ahb_ready.rst``).
+For the chip the changes are these:
+
+- ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY from the fall of
+  ``fabric_rst_n``, where release 1.2 held ``ahb_hreadyout`` low until the
+  third edge after the pin rose. Both ports now come straight from
+  registers, with no gate between a reset and the port.
+- The slave runs from the second ``fabric_clk`` edge after the pin rises
+  (N+2 with the pin released just after edge N), which is the first edge at
+  which a master reset by the same pin can present an address phase. An
+  address phase at N+2 or later is served as usual. Release 1.2 took its
+  first address phase at N+4 and answered one taken at N+1 or N+2 with
+  ERROR. That ERROR is gone with the window.
+- ``fabric_rst_n`` is now specified as released just after an edge within
+  1.0 ns, as the AHB-Lite inputs are, because the slave samples it at the
+  next edge.
+- Pins, pin order and the 579 signal pins are those of release 1.2, and
+  the outline and every released cell but the ECO's own are in place (the
+  frozen check of the sign-off). The ECO's top views are in
+  ``views/ure_top_eco``.
+- Every flop of the slave is now on a chain. The reset flag and the ready
+  and response registers sit behind scan multiplexers, and the tester no
+  longer pulses ``fabric_rst_n`` before the first pattern (shift and
+  capture guide).
 
 Changes in release 1.2
 ----------------------

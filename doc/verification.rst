@@ -338,12 +338,17 @@ rating-group link of the window (#30), which ``make window-proof`` proves
 equivalent as t8's #29.
 
 Survivor #104 acknowledges a flush while the maintenance controller is
-busy. That changes no output. Busy rises at the take, a core edge before
-such an acknowledge, and busy and the acknowledge reach the slave through
-synchronizers of one depth on one clock. The slave requests only with busy
-seen low, so it waits for the operation either way. This rests on
-reasoning and was not proved. The message model, which lets busy cross
-with any delay, fails without that term (``acknowledge_idle``).
+busy. That changes no output at the ports, because the slave requests only
+with busy seen low and waits for the operation either way. The interface
+document states that the core acknowledges the flush only while idle, and
+since release 1.3 the bench asserts it in every run (flush acknowledge high
+only with the controller idle and not busy). With the mutant applied by
+hand to the 1.3 sources, reset_split fails on that assertion alone ("flush
+acknowledge high with the maintenance controller busy 1 in state 1"), and
+it passes without the mutant, so #104 is killed by a test. The kill reads
+a register inside the maintenance controller, and no test measures the
+flush's latency at the ports. The message model fails without that term
+(``acknowledge_idle``).
 
 An earlier run, before the bench checked ``ahb_hreadyout`` at edges N+1 to
 N+3 after each release, also left #24 alive (the reset synchronizer's first
@@ -369,25 +374,52 @@ fabric_reset run's sweep catches at the slow core periods.
 AHB-Lite slave and its reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three flops of the AHB-Lite slave have no scan twin in the kit, because
-they are cleared by ``fabric_rst_n`` at once: the reset synchronizer's two
-flops and the flag of an address phase taken during the reset. They left
-the top's chains. The tester must hold ``fabric_rst_n`` high in shift and
-capture and pulse it once before the first pattern ("Purslane-URE shift and
-capture", section "Scan chains").
+Release 1.3 holds ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY from the
+fall of ``fabric_rst_n``, from registers that the pin sets and clears at
+once, and the slave runs from the second edge after the release (R27, R29
+and R31 to R34 of "Purslane-URE design review"). The bench's protocol check
+runs in every run that drives the AHB-Lite port, and the planted fault
+``tests/cases/ahb_ready_low_in_reset.patch`` fails it. The three flops with
+an asynchronous set or clear sit behind scan multiplexers, shift through
+their chains and capture their functional inputs (``make scan-capture``),
+so the tester no longer pulses ``fabric_rst_n`` before the first pattern.
 
-The reset pin falling just before a fabric edge, so that the reset reaches
-some slave registers at that edge and not others (review item R28 of
-"Purslane-URE design review"), was not simulated, because a simulation
-without delays cannot split the reset. The design holds by the argument in
-the review.
+The reset split across one fabric edge (R28) is simulated. reset_split
+resets groups of the slave's registers one edge before the rest,
+across every third cycle of a read, a clear and a threshold write at core
+periods of 0.943 and 10 ns. On
+the 1.2 sources and on the first 1.3 sources, 3 of its 992 trials failed
+when ``settled`` took the reset an edge before the flush (R34, also found
+by the message model). On the 1.3 sources all 992 pass. The split is a
+bench model of the effect, not a simulation of the netlist with delays.
+A pulse of the pin between two edges (R31) is tested at the ports in every
+cycle of a read, a clear, a threshold write and an ERROR response
+(reset_edges, 94 cases).
+
+The sign-off command's bench may not reach inside the design, so the
+checks that do live in ``tests/ure_tb_probes.sv``, which only the project's
+bench compiles (``make ready-bench``, with ``URE_PROBES`` defined): the
+flush acknowledge held to an idle controller, the watch of every operation
+that the core takes, and the forcing of reset_split. The sign-off command's
+runs of the bench and its mutants check therefore see neither, so #104
+still counts as a survivor there, and the take counts of reset_edges
+(none at N+1, exactly one at N+2) are checked only in the project's bench.
+The sign-off command runs reset_edges inside the fabric_reset run, because
+its configuration allows 12 runs.
 
 ``fabric_rst_n`` must be the reset of the AHB-Lite master and interconnect.
-A master that stays out of reset while the pin is low loses the transfer it
-has open, which ends OKAY with 0 (review item R26).
+A master that the pin does not reset is outside the stated use: a transfer
+it starts at an edge up to N+1 ends OKAY without its operation, and one it
+has open when the pin falls ends OKAY at the next edge (R26, R33). AMBA 5
+AHB asks HREADYOUT high and OKAY of a slave in reset, so these cases cannot
+end otherwise, and they stay listed.
 
-The slave holds ``ahb_hreadyout`` low during its reset, as 1.0 did, which
-AMBA 5 AHB does not allow (review item R27).
+Three checks of the 1.3 bench were not seen to fail on a bad input: the
+first wait state after an address phase at N+2, the staged bits cleared by
+a reset, and the rule that an address phase taken in reset ends OKAY at the
+next edge (this last one was seen to fail only through its master-fault
+part). The split sweep steps by three cycles at 10 ns and uses two core
+periods.
 
 Counter write register
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -425,9 +457,11 @@ enables of phase 0 are the last to meet setup. The
 scan protocol in "Purslane-URE shift and capture" now states that narrower
 window (section "Timed ``scan_en`` window").
 
-Capture with a changing ``scan_en`` was not simulated. No capture was
-simulated at all, and no test pattern was generated or run ("Purslane-URE
-shift and capture", section "What was not run").
+Capture with a changing ``scan_en`` was not simulated. Capture was
+simulated for the three flops behind scan multiplexers only, with four
+patterns on the routed netlist of run r1 and no delays. No test pattern was
+generated by ATPG or run ("Purslane-URE shift and capture", section "What
+was not run").
 
 CI time
 ~~~~~~~

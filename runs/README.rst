@@ -22,7 +22,8 @@ commit e64f3c9 with an empty build folder on a newly set-up machine, which
 gave the same figures in every record. ``make signoff`` there gave SIGNOFF
 PASS at the release bars, 30 checks for p9 and 32 for t8, and the project's
 checks passed (``release.rst``). Rows p12 and t10 are release 1.2, whose release run is in
-``release.rst``. The records beside this file give the cause and the fix.
+``release.rst``. Row r1 is the ECO of release 1.3 on t10, with the sign-off
+command's setup and hold from its recording run. The records beside this file give the cause and the fix.
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares. Its rows were written by ``signoff run ... --record`` on runs p12
 and t10, each with every check but coverage, mutants, the gate-level bench
@@ -64,6 +65,7 @@ p12   partition     outline at 54%, leaf swaps     signed    +62.9 ps           
 t9    top           fresh top on p12, 1.1 sources  routed    -15.9 ps           -15.9 ps  +6.4    0     \-     \-                  478.87 x 199.53
 t10   top           ECO strips its own cells       signed    +22.9 ps           0         +7.9    0     0      22,292              478.87 x 199.53
 t11   top           wider swaps, late leaves first routed    -20.0 ps           -138.1 ps +5.4    0     \-     \-                  478.87 x 199.53
+r1    top           slave reset ECO on t10         routed    +22.9 ps           0         +7.9    0     \-     22,339              478.87 x 199.53
 ===== ============= ============================== ========= ================== ========= ======= ===== ====== =================== ==========================
 
 Records:
@@ -87,9 +89,11 @@ Records:
 - ``area_recovery.rst``: hold buffers on the scan links, the chains ordered
   by clock leaf, the repair margins and the outline at 54% of release 1.2
   (p10 to p12, t9 to t11).
+- ``eco_ahb_ready.rst``: the slave reset ECO of release 1.3 on t10, its
+  goals, and the before-and-after table against t10 (r1).
 
 Pictures: ``ure_partition_placed.png`` (p4), ``ure_partition_routed.png``
-(p12, signal wiring without fill and supplies), ``ure_top_placed.png`` (t3)
-and ``ure_top_routed.png`` (t10), drawn from the DEF by
-``make partition-check``, ``make partition-picture``, ``make top`` and
-``make top-picture``. Release 1.1's picture of e1 is kept at its tag.
+(p12, signal wiring without fill and supplies), ``ure_top_placed.png`` (t3),
+``ure_top_routed.png`` (t10) and ``ure_top_eco_routed.png`` (r1), drawn
+from the DEF by ``make partition-check``, ``make partition-picture``,
+``make top``, ``make top-picture`` and ``make eco-top-picture``. Release 1.1's picture of e1 is kept at its tag.
