@@ -23,7 +23,12 @@ gave the same figures in every record. ``make signoff`` there gave SIGNOFF
 PASS at the release bars, 30 checks for p9 and 32 for t8, and the project's
 checks passed (``release.rst``). Rows p12 and t10 are release 1.2, whose release run is in
 ``release.rst``. Row r1 is the ECO of release 1.3 on t10, with the sign-off
-command's setup and hold from its recording run. The records beside this file give the cause and the fix.
+command's setup and hold from its recording run. Its rows in
+``signoff.csv`` were written by two recording runs of the ECO's
+configuration on r1 (placement, size, routing, slack, exceptions,
+constrained and bench, then design, bench and power). Its power row is
+composed as for t10: the recording run gave 26.2582 mW for the top's own
+cells, and four times p12's 27.4013 mW makes 135.863 mW. The records beside this file give the cause and the fix.
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares. Its rows were written by ``signoff run ... --record`` on runs p12
 and t10, each with every check but coverage, mutants, the gate-level bench

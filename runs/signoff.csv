@@ -32,3 +32,20 @@ ure_top,setup_slack_ns,0.022915
 ure_top,synth_cells,12050
 ure_top,timed_endpoints,22111
 ure_top,wire_length_um,485223
+ure_top_eco_ahb_ready,bench_descriptors_per_cycle,2
+ure_top_eco_ahb_ready,bench_round_trip_cycles,13
+ure_top_eco_ahb_ready,bench_workload_end_ns,4337
+ure_top_eco_ahb_ready,bench_workload_start_ns,561
+ure_top_eco_ahb_ready,cell_area_um2,2802.44
+ure_top_eco_ahb_ready,core_area_um2,95549.3
+ure_top_eco_ahb_ready,die_area_um2,95549.3
+ure_top_eco_ahb_ready,excepted_endpoints,766
+ure_top_eco_ahb_ready,exceptions,17
+ure_top_eco_ahb_ready,hold_slack_ns,0.007876
+ure_top_eco_ahb_ready,max_delays_ns,12.943
+ure_top_eco_ahb_ready,period_ns,0.943
+ure_top_eco_ahb_ready,power_mw,135.863
+ure_top_eco_ahb_ready,setup_slack_ns,0.022915
+ure_top_eco_ahb_ready,synth_cells,11986
+ure_top_eco_ahb_ready,timed_endpoints,22099
+ure_top_eco_ahb_ready,wire_length_um,489887
