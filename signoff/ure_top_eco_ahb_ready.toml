@@ -253,10 +253,11 @@ names = ["ahb_htrans[0]"]
 reason = "the interface document answers IDLE and BUSY alike, and NONSEQ and SEQ alike, so only htrans[1] is read"
 
 # A slave that is settled as soon as its reset ends and requests without
-# the flush. The fault patches the fabric reset change, so the sources are
-# made again. The fabric reset run's sweep catches it at the slow core periods.
+# the flush. The fault patches the slave reset change, whose settling block
+# the 1.1 case no longer applies to, so the sources are made again. The
+# fabric reset run's sweep catches it at the slow core periods.
 [[fault]]
-patch = "tests/cases/eco_settle_at_once.patch"
+patch = "tests/cases/ready_settle_at_once.patch"
 build = "make ready-sources"
 fails = "bench:run/test=fabric_reset"
 
