@@ -350,6 +350,14 @@ a register inside the maintenance controller, and no test measures the
 flush's latency at the ports. The message model fails without that term
 (``acknowledge_idle``).
 
+Release 1.3's mutants check (the ECO's release run) draws from the 1.3
+sources, and caught 27 of 30 and 19 of 20 in control. #10 and #29 match
+t8's survivors (a saturation constant and a window link). #104 is the
+flush acknowledge without its idle term, killed by the project's bench
+only. #9 is the flush acknowledge without its request-low term, which no
+bench run catches and which stays a survivor. The message model's fault
+run ``acknowledge_request`` shows that term to matter.
+
 An earlier run, before the bench checked ``ahb_hreadyout`` at edges N+1 to
 N+3 after each release, also left #24 alive (the reset synchronizer's first
 flop no longer cleared). That check now catches it.

@@ -21,6 +21,25 @@ first at power-on, on its bus protocol check::
 
   ERROR cycle 2: AHB protocol: ahb_hreadyout 0, ahb_hresp 0 with fabric_rst_n low, 1 edges into the reset, expected 1 and OKAY
 
+The new runs on both sources, from ``make ready-bench-release`` (1.2) and
+``tests/run_bench.sh`` of ``make ready-sources`` (1.3), with the probes:
+
+============== ========================================== ==========================================
+run            release 1.2 sources                        release 1.3 sources
+============== ========================================== ==========================================
+fabric_reset   FAIL, 29,197 errors, 3 entries wrong       pass, 0 errors
+reset_edges    FAIL, 110 wrong checks in 94 cases,        pass, 94 cases, 0 wrong
+               3 entries wrong
+reset_split    FAIL, 3 of 992 trials wrong (R34),         pass, 992 trials, 0 wrong
+               7,971 errors
+============== ========================================== ==========================================
+
+On 1.2 each run's first error is the protocol check above. reset_edges
+also shows phases at N+1 to N+3 taken late or answered with ERROR, IDLE in
+reset answered with ``ahb_hreadyout`` low, and a data phase open at the
+fall ended at N+3. The other 12 runs pass on 1.3 and fail on 1.2 on the
+protocol check alone.
+
 Fix
 ---
 
@@ -96,7 +115,41 @@ added        127      160
 removed      80       100
 moved        2        2
 resized      3        10
+rerouted     351      1,500
 ============ ======== ======
+
+Sign-off
+--------
+
+In the release run's clone, the ECO's configuration gave SIGNOFF PASS at
+the release bars, 32 checks passed, lock and antenna not applicable
+(commit 79340a9, 78 minutes, "Release run" record). Its first run, at
+d2ff32d, failed the faults check alone, because the settle-at-once case of
+release 1.1 no longer applies on top of the 1.3 patch. From the passing run:
+
+::
+
+  PASS  frozen       7 of 7 items passed
+  PASS  crossings    12 of 12 items passed
+  PASS  faults       2 of 2 items passed, 2083 s
+  PASS  record       19 of 19 items passed, 0 s
+  figures: ... power_mw=135.86 period_ns=0.943 setup_slack_ns=0.022915 hold_slack_ns=0.007876 ...
+  SIGNOFF PASS ure_top_eco_ahb_ready: 32 passed; not applicable: lock, antenna
+
+Its mutants check caught 27 of 30 and 19 of 20 in control (t10: 28 of 30
+and 19 of 20). The draw follows the sources, so its numbers differ from
+1.2's. #10 (a saturation constant) and #29 (a window link, which
+``make window-proof`` proves harmless) survive as t8's #9 and #29 did.
+#104 drops the idle term of the flush acknowledge and is killed by the
+project's bench, whose assertion inside the design the sign-off command's
+bench may not carry. #9 drops the request-low term of the flush
+acknowledge (``u_maintenance.request_seen`` stuck at 0) and no bench run
+catches it. The message model's fault run ``acknowledge_request`` shows
+that the term matters when a cut request is still in the core's
+synchronizer, which the bench did not reach. It stays a survivor without a
+better test in this release. Setup and hold in
+every mode and corner, IR drop (1.085% VDD, 0.924% VSS) and power
+(135.86 mW) equal t10's.
 
 Before and after
 ----------------

@@ -164,3 +164,56 @@ placed cells, mutants 28 of 30 and 18 of 20 in control, both planted
 counter faults caught. The layouts were those of the recording runs in
 every figure, and the project's checks gave the figures of
 ``area_recovery.rst``.
+
+Release 1.3 run
+===============
+
+Release 1.3 was first cut at commit d2ff32d. It was cloned into an empty
+folder with an empty build folder, and ``make signoff`` was run there once,
+without interruption, with sign-off command 1.6d and the layout tool at 8
+threads. Nothing else ran on the machine but the record of the new bench
+on the 1.2 sources in the first 10 minutes.
+
+===================================================== ====================================================== ==========
+step                                                  result                                                 time
+===================================================== ====================================================== ==========
+partition synthesis, layout to GDS, views             layout of p12                                          2.5 min
+``signoff run signoff/ure_partition.toml --release``  SIGNOFF PASS, 29 passed                                21.1 min
+release 1.2's top to GDS, beside the partition's run  layout of t10                                          8.0 min
+ECO to GDS and its views                              layout of r1                                           7.1 min
+``signoff run signoff/ure_top_eco_ahb_ready.toml``    SIGNOFF FAIL, 31 passed, failed faults                 78.0 min
+``--release``
+whole ``make signoff``                                exit status 2, stopped after the ECO's run             100.7 min
+===================================================== ====================================================== ==========
+
+Both runs reported lock as not applicable, because the clone lay outside
+the folder with which the lock check compares the project, and
+``signoff lock`` in the working tree at that commit gave LOCK PASS. The
+partition's run also reported frozen, antenna, rebuilt and levels, and the
+ECO's antenna, as not applicable. The DEF of each level equalled the
+working build's byte for byte (p12, t10 and r1).
+
+The ECO's faults check failed on the settle-at-once fault of release 1.1:
+its case patches the settling block of ``eco/fabric_reset/rtl.patch``, and
+the 1.3 patch, which changes that block again, then no longer applies, so
+the faulty copy did not build. Every other check passed, the record check
+included (19 figures within 2%). The case ``ready_settle_at_once.patch``
+now plants the same fault in the 1.3 patch, and the fabric_reset run
+catches it (commit 79340a9).
+
+In the same clone, at commit 79340a9 and on the same build, the ECO's
+configuration was then run whole once more at the release bars, from
+18:39 to 19:58 (78 minutes): SIGNOFF PASS, 32 passed, with lock and antenna
+not applicable. Its planted faults both failed the bench
+(the ready held low in reset on the protocol check of every run, the
+settle-at-once slave on the fabric_reset run at 3.2 ns), and the record
+check passed. ``make eco-checks`` and ``make handoff handoff-check`` of
+that ``make signoff`` did not run in the clone, because the run had
+stopped. They ran in the working build, whose DEF of every level equals
+the clone's: every project check passed (scan shift of 48 chains, capture
+of the three multiplexed flops, flat timing in every mode at both corners,
+skew, phases, the ``scan_en`` window, shift IR, SLVT shares), and the
+hand-off wrote and read back 1.3's views in 1.0 minute (579 signal pins,
+GDS with four partitions, worst slow-corner port setup +40.9 ps and hold
++41.7 ps). One uninterrupted ``make signoff`` of 79340a9 from a clean clone
+was not run, since it needs about 135 minutes on this machine.
