@@ -67,8 +67,13 @@ set_false_path -setup -from $scan_inputs -to [get_pins u_part*/scan_in*]
 set_false_path -setup -from $scan_inputs -through [get_pins u_part*/scan_in*]
 
 # AHB-Lite
+# The bus reset fabric_rst_n is released just after a fabric_clk edge within
+# the bus budget. Its release reaches the slave's reset flag on D and its
+# ready and response registers on their set and clear pins, so it is timed
+# as a bus input into all three, setup and recovery late, hold and removal
+# early.
 set fabric_reference [at_mean_arrival fabric_clk]
-set bus_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set bus_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready fabric_rst_n}]
 set bus_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 set_input_delay {*}$fabric_reference -max 1000 $bus_inputs
 set_input_delay {*}$fabric_reference -min 0 $bus_inputs
@@ -87,10 +92,10 @@ set_max_delay 2000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 # Hold has no meaning between the unrelated clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 
-# Asynchronous resets
-# Both reset pins are asserted without a clock and released through
-# synchronizers, so they are bounded to the faster domain's period.
-set reset_inputs [get_ports {core_rst_n fabric_rst_n}]
-set_max_delay 943 -ignore_clock_latency -from $reset_inputs
-# The synchronizers take any hold miss of the reset pins
-set_false_path -hold -from $reset_inputs
+# Core reset
+# core_rst_n is asserted without a clock and released through the core
+# domain's two-stage synchronizers, so it is bounded to a core period.
+set reset_input [get_ports core_rst_n]
+set_max_delay 943 -ignore_clock_latency -from $reset_input
+# The synchronizers take any hold miss of the core reset pin
+set_false_path -hold -from $reset_input

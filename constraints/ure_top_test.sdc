@@ -69,17 +69,17 @@ foreach phase {0 1 2 3 0} first {0 8 16 24 32} {
 # the scan data.
 set reference [at_mean_arrival test_phase0]
 set data_inputs [get_ports {desc*_valid desc*_data* verdict*_ready ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite
-  ahb_hsize* ahb_hwdata* ahb_hready}]
+  ahb_hsize* ahb_hwdata* ahb_hready fabric_rst_n}]
 set data_outputs [get_ports {desc*_ready verdict*_valid verdict*_data* ahb_hrdata* ahb_hreadyout ahb_hresp}]
 set_input_delay {*}$reference -max 5000 $data_inputs
 set_input_delay {*}$reference -min 0 $data_inputs
 set_output_delay {*}$reference -max 5000 $data_outputs
 set_output_delay {*}$reference -min 0 $data_outputs
 
-# Asynchronous resets
-# Both reset pins are asserted without a clock and released through
-# synchronizers, so they are bounded to one phase period.
-set reset_inputs [get_ports {core_rst_n fabric_rst_n}]
-set_max_delay 10000 -ignore_clock_latency -from $reset_inputs
-# The synchronizers take any hold miss of the reset pins
-set_false_path -hold -from $reset_inputs
+# Core reset
+# core_rst_n is asserted without a clock and released through the core
+# domain's synchronizers, so it is bounded to one phase period.
+set reset_input [get_ports core_rst_n]
+set_max_delay 10000 -ignore_clock_latency -from $reset_input
+# The synchronizers take any hold miss of the core reset pin
+set_false_path -hold -from $reset_input
