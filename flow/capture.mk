@@ -1,8 +1,8 @@
-# Scan capture simulation of the ECO's routed top
+# Scan capture simulation of the routed top
 
-CAPTURE_OUT ?= build/checks_eco/capture
+CAPTURE_OUT ?= build/checks/capture
 CAPTURE_THREADS ?= 4
-CAPTURE_TOP_DEF ?= build/ure_top_eco/results/6_final.def
+CAPTURE_TOP_DEF ?= build/ure_top/results/6_final.def
 CAPTURE_PARTITION_NETLIST ?= build/ure_partition/results/6_final.v
 CAPTURE_PARTITION_LEF ?= build/ure_top/abstract/ure_partition.lef
 capture_settings = CAPTURE_THREADS=$(CAPTURE_THREADS) CAPTURE_TOP_DEF=$(CAPTURE_TOP_DEF) \

@@ -76,8 +76,8 @@ if {[llength $partitions] != 4 || [llength $banks] != 4} {
   }
   set strip [microns [lindex $row 0]]
   puts [format "check: south strip %.3f um high" $strip]
-  if {$strip < 25.0} {
-    fail [format "south strip is %.3f um high, under 25 um" $strip]
+  if {$strip < 30.0} {
+    fail [format "south strip is %.3f um high, under 30 um" $strip]
   }
 
   # West column
@@ -224,6 +224,20 @@ proc repeater {inst} {
   expr {$inputs == 1 && $outputs == 1 && ![[$inst getMaster] isSequential]}
 }
 
+# A flop with an asynchronous set or clear takes scan through a multiplexer
+# on its D pin, whose B1 pin is then the chain's next stage.
+proc muxed_flop {mux} {
+  foreach output [$mux getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach iterm [[$output getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "D" && [[[$iterm getInst] getMaster] isSequential]} {
+        return [$iterm getInst]
+      }
+    }
+  }
+  return ""
+}
+
 proc next_stage {net} {
   set front [list $net]
   set seen {}
@@ -237,6 +251,9 @@ proc next_stage {net} {
       set inst [$iterm getInst]
       if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
         return [list flop $inst]
+      }
+      if {[string match scan_mux_* [$inst getName]] && [[$iterm getMTerm] getName] eq "B1"} {
+        return [list flop [muxed_flop $inst]]
       }
       if {[repeater $inst]} {
         foreach output [$inst getITerms] {
@@ -257,14 +274,26 @@ proc next_stage {net} {
 
 set flop_count 0
 set plain {}
+set muxed {}
+foreach inst [$block getInsts] {
+  if {[string match scan_mux_* [$inst getName]]} {
+    set flop [muxed_flop $inst]
+    if {$flop eq ""} {
+      fail "scan multiplexer [$inst getName] drives no flop"
+    } else {
+      dict set muxed [$flop getName] 1
+    }
+  }
+}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* $master] || [dict exists $muxed [$inst getName]]} {
     incr flop_count
   } elseif {[string match DFF* $master]} {
     lappend plain [$inst getName]
   }
 }
+puts "check: [dict size $muxed] flops behind scan multiplexers"
 if {[llength $plain] != 2 || [llength [lsearch -all -inline -glob $plain u_test_clocks.*]] != 2} {
   fail "flops without scan are not just the two divider flops: $plain"
 }

@@ -16,13 +16,13 @@ case "${1:-}" in
     ;;
 esac
 
-out=${CAPTURE_OUT:-build/checks_eco/capture}
+out=${CAPTURE_OUT:-build/checks/capture}
 threads=${CAPTURE_THREADS:-4}
-top_def=${CAPTURE_TOP_DEF:-build/ure_top_eco/results/6_final.def}
+top_def=${CAPTURE_TOP_DEF:-build/ure_top/results/6_final.def}
 partition_netlist=${CAPTURE_PARTITION_NETLIST:-build/ure_partition/results/6_final.v}
 partition_lef=${CAPTURE_PARTITION_LEF:-build/ure_top/abstract/ure_partition.lef}
 broken_flop=${CAPTURE_BROKEN_FLOP:-u_ahb_slave.reset_hold\$_DFF_PP1_}
-flops='u_ahb_slave.reset_hold$_DFF_PP1_ u_ahb_slave.ready$_DFFE_PP_ u_ahb_slave.hresp$_DFFE_PP_'
+flops='u_ahb_slave.reset_hold$_DFF_PP1_ u_ahb_slave.ready$_DFF_PP1_ u_ahb_slave.hresp$_DFF_PP0_'
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 lefs="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \

@@ -41,7 +41,7 @@ puts "scan phases: $top linked, [llength [get_cells -hierarchical *]] cells, [jo
 # Sort a cell into the stages that a chain may pass
 proc stage_kind {inst} {
   set master [get_property $inst ref_name]
-  if {[string match eco_scan_mux_* [get_full_name $inst]]} {
+  if {[string match *scan_mux_* [get_full_name $inst]]} {
     return scan_mux
   }
   switch -glob $master {

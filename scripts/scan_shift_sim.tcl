@@ -66,7 +66,7 @@ proc stage_kind {inst} {
   if {[string match SDFH* $master]} {
     return flop
   }
-  if {[string match eco_scan_mux_* [$inst getName]]} {
+  if {[string match *scan_mux_* [$inst getName]]} {
     return scan_mux
   }
   if {[regexp {^(BUF|HB)} $master]} {

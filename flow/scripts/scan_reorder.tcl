@@ -42,6 +42,36 @@ proc reorder_is_scan_flop {inst} {
   string match SDFH* [[$inst getMaster] getName]
 }
 
+# A flop with an asynchronous set or clear takes scan through the
+# multiplexer on its D pin, whose B1 pin is then its scan input.
+proc reorder_is_scan_mux {inst} {
+  string match scan_mux_* [$inst getName]
+}
+
+proc reorder_mux_flop {mux} {
+  set output [reorder_output $mux]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && [[[$iterm getInst] getMaster] isSequential]} {
+        return [$iterm getInst]
+      }
+    }
+  }
+  utl::error FLW 956 "scan order: scan multiplexer [$mux getName] drives no flop"
+}
+
+proc reorder_scan_pin {inst} {
+  if {[reorder_is_scan_flop $inst]} {
+    return [$inst findITerm SI]
+  }
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [reorder_is_scan_mux [$iterm getInst]]} {
+      return [[$iterm getInst] findITerm B1]
+    }
+  }
+  utl::error FLW 957 "scan order: [$inst getName] has neither a scan input nor a scan multiplexer"
+}
+
 # Follow a net through repeaters to the scan input it feeds
 # Returns the SI pin, or the load that leads to the given scan_out port.
 proc reorder_scan_load {net port} {
@@ -66,6 +96,9 @@ proc reorder_scan_load {net port} {
       set inst [$iterm getInst]
       set start [expr {$first eq "" ? $iterm : $first}]
       if {[reorder_is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
+        return [list flop $iterm $start]
+      }
+      if {[reorder_is_scan_mux $inst] && [[$iterm getMTerm] getName] eq "B1"} {
         return [list flop $iterm $start]
       }
       if {[reorder_is_repeater $inst]} {
@@ -104,6 +137,9 @@ proc reorder_trace {chain} {
       set head [$si getNet]
     }
     set inst [$si getInst]
+    if {[reorder_is_scan_mux $inst]} {
+      set inst [reorder_mux_flop $inst]
+    }
     if {[lsearch -exact $flops $inst] >= 0} {
       utl::error FLW 952 "scan order: chain $chain loops at [$inst getName]"
     }
@@ -335,7 +371,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # Collect the scan-only repeaters between flops before cutting the links
   set repeaters {}
   foreach inst $flops {
-    set si [$inst findITerm SI]
+    set si [reorder_scan_pin $inst]
     set net [$si getNet]
     while {$net ne "NULL"} {
       set driver ""
@@ -362,11 +398,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   # Relink the chain in its new order
   foreach inst $flops {
-    [$inst findITerm SI] disconnect
+    [reorder_scan_pin $inst] disconnect
   }
   set net $head
   foreach inst $order {
-    [$inst findITerm SI] connect $net
+    [reorder_scan_pin $inst] connect $net
     set net [[$inst findITerm QN] getNet]
   }
   if {[lindex $order end] ne [lindex $flops end]} {

@@ -6,10 +6,30 @@ set chain_count 8
 set first_port 32
 set band [expr {round(6.0 * $dbu)}]
 
+# The scan input of a flop: its own, or that of the multiplexer on its D pin
+proc scan_input {inst} {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    return [$inst findITerm SI]
+  }
+  set data [$inst findITerm D]
+  if {$data eq "NULL"} {
+    return NULL
+  }
+  set data_net [$data getNet]
+  if {$data_net ne "NULL"} {
+    foreach iterm [$data_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match scan_mux_* [[$iterm getInst] getName]]} {
+        return [[$iterm getInst] findITerm B1]
+      }
+    }
+  }
+  return NULL
+}
+
 # Collect the scan flops by place
 set flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![[$inst getMaster] isSequential] || [scan_input $inst] eq "NULL"} continue
   lassign [$inst getLocation] x y
   lappend flops [list [expr {$x / $band}] $y $inst]
 }
@@ -100,7 +120,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set net [$input getNet]
 
   foreach inst $members {
-    set iterm [$inst findITerm SI]
+    set iterm [scan_input $inst]
     $iterm disconnect
     $iterm connect $net
     set net [output_net $inst]

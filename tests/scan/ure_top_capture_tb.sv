@@ -22,8 +22,8 @@ module ure_top_capture_tb;
   // in test mode.
   localparam string TARGET_NAME [TARGETS] = '{
     "u_ahb_slave.reset_hold$_DFF_PP1_",
-    "u_ahb_slave.ready$_DFFE_PP_",
-    "u_ahb_slave.hresp$_DFFE_PP_"
+    "u_ahb_slave.ready$_DFF_PP1_",
+    "u_ahb_slave.hresp$_DFF_PP0_"
   };
   localparam logic RESET_VALUE [TARGETS] = '{1'b1, 1'b1, 1'b0};
   localparam logic PIN_RESET_N [PATTERNS] = '{1'b1, 1'b0, 1'b1, 1'b0};
