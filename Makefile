@@ -4,9 +4,9 @@
 
 include eco/fabric_reset.mk
 include eco/ahb_ready.mk
+include eco/slice_credits.mk
 include flow/partition.mk
 include flow/top.mk
-include flow/eco_ahb_ready.mk
 include flow/checks.mk
 include flow/capture.mk
 include flow/handoff.mk
@@ -28,7 +28,7 @@ $(UNIT)/fold_pass: tests/unit/ure_fold_adder_tb.sv rtl/ure_part_fold_adder.sv rt
 	grep "^fold:" $(UNIT)/fold.log
 	touch $@
 
-.PHONY: all bench unit xprop ci signoff signoff-partition signoff-release-1.2 top-build-job \
+.PHONY: all bench unit xprop xprop-bad-input ci signoff signoff-partition handoff handoff-check top-build-job \
   partition-check-bad-input pin-order \
   partition-views-plain views
 
@@ -39,43 +39,58 @@ all: partition top-abstract top
 bench:
 	tests/run_bench.sh
 
-# Four-state run of reset and test-mode entry
+# Four-state run of reset and test-mode entry, on the sources of release 1.4
 XPROP := build/xprop
-XPROP_SOURCES = $(sort $(wildcard tests/models/*.sv)) $(sort $(wildcard rtl/*.sv)) tests/xprop/ure_xprop_tb.sv
+xprop_sources = $(sort $(wildcard tests/models/*.sv)) $(addprefix $(1)/rtl/,$(notdir $(sort $(wildcard rtl/*.sv)))) \
+  tests/xprop/ure_xprop_tb.sv
 
 xprop: $(XPROP)/pass
 
-$(XPROP)/pass: $(XPROP_SOURCES)
+$(XPROP)/pass: $(CREDITS_SOURCE)/applied tests/xprop/ure_xprop_tb.sv $(wildcard tests/models/*.sv)
 	rm -f $@
 	mkdir -p $(XPROP)
-	$(call simulate,$(XPROP_SOURCES),ure_xprop_tb,1) > $(XPROP)/xprop.log 2>&1 \
+	$(call simulate,$(call xprop_sources,$(CREDITS_SOURCE)),ure_xprop_tb,1) > $(XPROP)/xprop.log 2>&1 \
 	  || (tail -20 $(XPROP)/xprop.log; exit 1)
 	grep -q "^xprop: 1 passed, 0 failed" $(XPROP)/xprop.log || (tail -20 $(XPROP)/xprop.log; exit 1)
 	grep "^xprop:" $(XPROP)/xprop.log
 	touch $@
 
+# The same run on a bad input: the test clock divider without its clear.
+# The run must end with its failure line.
+XPROP_BAD := build/xprop_bad
+
+xprop-bad-input: $(CREDITS_SOURCE)/applied
+	$(call eco_copy,$(XPROP_BAD)/src,$(ECO_PATCHES) $(READY_PATCHES) $(CREDITS_PATCHES) tests/cases/xprop_divider_no_clear.patch)
+	-$(call simulate,$(call xprop_sources,$(XPROP_BAD)/src),ure_xprop_tb,1) > $(XPROP_BAD)/xprop.log 2>&1
+	grep "^xprop: unknown control output" $(XPROP_BAD)/xprop.log | head -3
+	grep -q "xprop: 0 passed, 1 failed" $(XPROP_BAD)/xprop.log \
+	  || (echo "xprop: no failure on a divider without its clear"; tail -20 $(XPROP_BAD)/xprop.log; exit 1)
+	echo "xprop: fails on a divider without its clear, as it must"
+
 # Checks that CI runs on every landing
 ci:
 	scripts/ci.sh
 
-# Whole sign-off of release 1.3 at the release bars
-# The partition is built to GDS first. Release 1.2's top and the ECO's
-# layout then run beside the partition's sign-off run, the ECO's run
-# follows, and the project's checks and the hand-off read the routed
-# hierarchy with the ECO's top.
+# Whole sign-off at the release bars
+# The partition is built to GDS first. The top's layout then runs beside the
+# partition's sign-off run, the top's run follows, and the project's checks
+# and the hand-off read the routed hierarchy.
 signoff:
 	$(MAKE) partition-final partition-views partition-views-plain
-	$(MAKE) -j 2 signoff-partition eco-build
-	signoff run signoff/ure_top_eco_ahb_ready.toml --release
-	$(MAKE) -j 3 eco-checks
-	$(MAKE) handoff handoff-check
-
-# Sign-off of release 1.2's top alone
-signoff-release-1.2: signoff-partition top-build-job
+	$(MAKE) -j 2 signoff-partition top-build-job
 	signoff run signoff/ure_top.toml --release
+	$(MAKE) -j 3 checks scan-capture scan-capture-bad-input
+	$(MAKE) handoff handoff-check
 
 signoff-partition: partition-final partition-views
 	signoff run signoff/ure_partition.toml --release
+
+# Hand-off of both levels
+handoff: top-build-job
+	$(MAKE) handoff-levels
+
+handoff-check:
+	$(MAKE) handoff-check-levels
 
 # Run the top's layout as one job with its stages in order, even under make -j
 top-build-job: partition-views-plain

@@ -1,32 +1,31 @@
 {
   "top": "ure_top",
   "files": [
-    "build/eco_fabric_reset/src/rtl/ure_sram_256x128.sv",
-    "build/eco_fabric_reset/src/rtl/ure_clock_gate.sv",
-    "build/eco_fabric_reset/src/rtl/ure_sync.sv",
-    "build/eco_fabric_reset/src/rtl/ure_reset_sync.sv",
-    "build/eco_fabric_reset/src/rtl/ure_clock_mux.sv",
-    "build/eco_fabric_reset/src/rtl/ure_part_commit.sv",
-    "build/eco_fabric_reset/src/rtl/ure_part_counter.sv",
-    "build/eco_fabric_reset/src/rtl/ure_part_filter.sv",
-    "build/eco_fabric_reset/src/rtl/ure_part_fold_adder.sv",
-    "build/eco_fabric_reset/src/rtl/ure_part_gate.sv",
-    "build/eco_fabric_reset/src/rtl/ure_part_intake.sv",
-    "build/eco_fabric_reset/src/rtl/ure_part_maintenance.sv",
-    "build/eco_fabric_reset/src/rtl/ure_part_memory.sv",
-    "build/eco_fabric_reset/src/rtl/ure_part_prefix_adder.sv",
-    "build/eco_fabric_reset/src/rtl/ure_part_slice_link.sv",
-    "build/eco_fabric_reset/src/rtl/ure_part_window.sv",
-    "build/eco_fabric_reset/src/rtl/ure_partition.sv",
-    "build/eco_fabric_reset/src/rtl/ure_top_ahb_slave.sv",
-    "build/eco_fabric_reset/src/rtl/ure_top_crossbar.sv",
-    "build/eco_fabric_reset/src/rtl/ure_top_descriptor_link.sv",
-    "build/eco_fabric_reset/src/rtl/ure_top_maintenance.sv",
-    "build/eco_fabric_reset/src/rtl/ure_top_request_queue.sv",
-    "build/eco_fabric_reset/src/rtl/ure_top_slice_bank.sv",
-    "build/eco_fabric_reset/src/rtl/ure_top_test_clocks.sv",
-    "build/eco_fabric_reset/src/rtl/ure_top_verdict_link.sv",
-    "build/eco_fabric_reset/src/rtl/ure_top.sv"
+    "build/eco_slice_credits/src/rtl/ure_sram_256x128.sv",
+    "build/eco_slice_credits/src/rtl/ure_clock_gate.sv",
+    "build/eco_slice_credits/src/rtl/ure_sync.sv",
+    "build/eco_slice_credits/src/rtl/ure_clock_mux.sv",
+    "build/eco_slice_credits/src/rtl/ure_part_commit.sv",
+    "build/eco_slice_credits/src/rtl/ure_part_counter.sv",
+    "build/eco_slice_credits/src/rtl/ure_part_filter.sv",
+    "build/eco_slice_credits/src/rtl/ure_part_fold_adder.sv",
+    "build/eco_slice_credits/src/rtl/ure_part_gate.sv",
+    "build/eco_slice_credits/src/rtl/ure_part_intake.sv",
+    "build/eco_slice_credits/src/rtl/ure_part_maintenance.sv",
+    "build/eco_slice_credits/src/rtl/ure_part_memory.sv",
+    "build/eco_slice_credits/src/rtl/ure_part_prefix_adder.sv",
+    "build/eco_slice_credits/src/rtl/ure_part_slice_link.sv",
+    "build/eco_slice_credits/src/rtl/ure_part_window.sv",
+    "build/eco_slice_credits/src/rtl/ure_partition.sv",
+    "build/eco_slice_credits/src/rtl/ure_top_ahb_slave.sv",
+    "build/eco_slice_credits/src/rtl/ure_top_crossbar.sv",
+    "build/eco_slice_credits/src/rtl/ure_top_descriptor_link.sv",
+    "build/eco_slice_credits/src/rtl/ure_top_maintenance.sv",
+    "build/eco_slice_credits/src/rtl/ure_top_request_queue.sv",
+    "build/eco_slice_credits/src/rtl/ure_top_slice_bank.sv",
+    "build/eco_slice_credits/src/rtl/ure_top_test_clocks.sv",
+    "build/eco_slice_credits/src/rtl/ure_top_verdict_link.sv",
+    "build/eco_slice_credits/src/rtl/ure_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -61,8 +60,8 @@
   "bench": {
     "top": "ure_tb",
     "files": [
-      "build/eco_fabric_reset/src/tests/ure_ref_model.sv",
-      "build/eco_fabric_reset/src/tests/ure_tb.sv"
+      "build/eco_slice_credits/src/tests/ure_ref_model.sv",
+      "build/eco_slice_credits/src/tests/ure_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -83,7 +82,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco_fabric_reset/src/tests/ure_ref_model.sv",
+  "model": "build/eco_slice_credits/src/tests/ure_ref_model.sv",
   "macros": [
     "fakeram_256x128",
     "ure_partition"

@@ -2,9 +2,11 @@
 
 include tools/tools.mk
 
+# The partition is built from release 1.4's sources: the released RTL with
+# the changes of eco/ applied by make credits-sources.
 ure_partition_TOP = ure_partition
-ure_partition_RTL = rtl/ure_partition.sv $(sort $(wildcard rtl/ure_part_*.sv)) \
-  rtl/ure_sram_256x128.sv rtl/ure_clock_gate.sv rtl/ure_sync.sv
+ure_partition_RTL = $(addprefix $(CREDITS_SOURCE)/rtl/,ure_partition.sv $(notdir $(sort $(wildcard rtl/ure_part_*.sv))) \
+  ure_sram_256x128.sv ure_clock_gate.sv ure_sync.sv)
 ure_partition_SDC = constraints/ure_partition_flow.sdc
 ure_partition_FLOW_CONFIG = flow/ure_partition/config.mk
 ure_partition_BUILD ?= build/ure_partition
@@ -33,6 +35,8 @@ partition_cts_inputs = $(addprefix $(PARTITION_SCRIPTS)/,clock_tree_setup.tcl cl
   scan_reorder.tcl link_hold.tcl) \
   $(ure_partition_FLOW_CONFIG) $(ure_partition_SDC) tools/tools.mk
 partition_route_inputs = $(addprefix $(PARTITION_SCRIPTS)/,global_route_repair.tcl hold_repair.tcl) $(ure_partition_FLOW_CONFIG)
+partition_eco_inputs = $(addprefix $(PARTITION_SCRIPTS)/,top_eco_find.tcl top_eco_apply.tcl) $(PARTITION_MODE_SDC) \
+  $(ure_partition_FLOW_CONFIG)
 partition_final_inputs = $(ure_partition_FLOW_CONFIG)
 partition_timing_inputs = $(PARTITION_SCRIPTS)/final_timing.tcl $(PARTITION_MODE_SDC)
 partition_views_inputs = $(PARTITION_SCRIPTS)/views.tcl constraints/ure_partition_func.sdc
@@ -43,6 +47,7 @@ $(PARTITION)/stamps/%.sum: FORCE
 	@md5sum $(partition_$*_inputs) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+$(PARTITION)/stamps/synth.sum: $(CREDITS_SOURCE)/applied
 $(PARTITION)/stamps/floorplan.sum: $(PARTITION)/synth/$(ure_partition_TOP).v
 
 .PHONY: FORCE partition-synth partition-floorplan partition-place partition-check partition-equivalence partition \
@@ -100,8 +105,60 @@ $(PARTITION_RESULTS)/4_cts.odb: $(PARTITION_RESULTS)/3_6_place_repair_timing.odb
 	$(call layout,ure_partition,$(call layout_clock_tree,20) do-4_1_cts do-4_cts)
 
 # Global and detailed routing with fill
-$(PARTITION_RESULTS)/5_route.odb: $(PARTITION_RESULTS)/4_cts.odb $(PARTITION)/stamps/route.sum
-	$(call layout,ure_partition,do-route)
+$(PARTITION_RESULTS)/5_3_fillcell.odb: $(PARTITION_RESULTS)/4_cts.odb $(PARTITION)/stamps/route.sum
+	rm -f $(PARTITION_RESULTS)/5_*
+	$(call layout,ure_partition,do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc)
+	test -s $@
+
+# Hold ECO on the routed partition
+# Hold repair works from the global routes, and the extracted detailed
+# routes leave a few short paths, such as a scan input port's path to the
+# first flop of its chain, some ps under zero at the fast corner. Each round
+# extracts the detailed routes, lists every endpoint under the hold target in
+# each mode at each corner, a session each, and pads them with delay cells
+# routed in place. The round's search also lists the hold cells on paths that
+# miss the setup target, so that padding never costs setup.
+# The target leaves 1 ps over the hold check for the difference between this
+# extraction and sign-off's.
+PARTITION_ECO_HOLD_TARGET := 1
+PARTITION_ECO_SDCS := func $(abspath constraints/ure_partition_func.sdc) \
+  shift $(abspath constraints/ure_partition_shift.sdc) capture $(abspath constraints/ure_partition_capture.sdc)
+partition_eco_list = $(abspath $(PARTITION)/eco)/round$(1)_$(2).txt
+
+define partition_eco_session
+	$(call layout,ure_partition,run RUN_SCRIPT=$(abspath $(PARTITION_SCRIPTS)/top_eco_find.tcl) \
+	  RUN_LOG_NAME_STEM=eco_find_$(2)_$(3)_$(4) ECO_MODE=$(3) ECO_CORNER=$(4) ECO_HOLD_TARGET=$(PARTITION_ECO_HOLD_TARGET) \
+	  ECO_MODE_SDCS="$(PARTITION_ECO_SDCS)" \
+	  ECO_SOURCE=$(abspath $(1)) ECO_LIST=$(call partition_eco_list,$(2),$(3)_$(4)) ECO_PRIOR_LISTS="$(5)" \
+	  ECO_STRIP_CANDIDATES=$(call partition_eco_list,$(2),strip))
+	grep -h "^eco find: $(3) $(4): [0-9]* pins" $(PARTITION)/logs/eco_find_$(2)_$(3)_$(4).log
+
+endef
+
+partition_eco_earlier = $(foreach earlier,$(eco_before_$(2)),$(call partition_eco_list,$(1),$(earlier)))
+
+# $(call partition_eco_round,SOURCE,ROUND,RESULT)
+define partition_eco_round
+	mkdir -p $(PARTITION)/eco
+	$(call layout,ure_partition,run RUN_SCRIPT=$(abspath $(PARTITION_SCRIPTS)/top_eco_find.tcl) \
+	  RUN_LOG_NAME_STEM=eco_find_$(2)_strip ECO_MODE=func ECO_CORNER=slow ECO_HOLD_TARGET=$(PARTITION_ECO_HOLD_TARGET) \
+	  ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) ECO_MODE_SDCS="$(PARTITION_ECO_SDCS)" \
+	  ECO_SOURCE=$(abspath $(1)) ECO_LIST=$(call partition_eco_list,$(2),strip_session) \
+	  ECO_STRIP_FIND=$(call partition_eco_list,$(2),strip))
+	grep -h "^eco find: func slow: [0-9]* paths" $(PARTITION)/logs/eco_find_$(2)_strip.log
+	$(foreach session,$(ECO_SESSIONS),$(call partition_eco_session,$(1),$(2),$(call eco_mode,$(session)),$(call eco_corner,$(session)),$(call partition_eco_earlier,$(2),$(session))))
+	$(call layout,ure_partition,run RUN_SCRIPT=$(abspath $(PARTITION_SCRIPTS)/top_eco_apply.tcl) \
+	  RUN_LOG_NAME_STEM=eco_apply_$(2) ECO_HOLD_TARGET=$(PARTITION_ECO_HOLD_TARGET) ECO_SOURCE=$(abspath $(1)) \
+	  ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_STRIP_LIST=$(call partition_eco_list,$(2),strip) \
+	  ECO_RESULT=$(abspath $(3)) ECO_LISTS="$(foreach session,$(ECO_SESSIONS),$(call partition_eco_list,$(2),$(session)))")
+	grep -h "^eco apply: .*\(nothing to do\|placed and routed\)" $(PARTITION)/logs/eco_apply_$(2).log
+endef
+
+$(PARTITION_RESULTS)/5_route.odb: $(PARTITION_RESULTS)/5_3_fillcell.odb $(PARTITION)/stamps/eco.sum
+	rm -rf $(PARTITION)/eco $(PARTITION_RESULTS)/5_4_*
+	$(call partition_eco_round,$<,1,$(PARTITION_RESULTS)/5_4_eco_1.odb)
+	$(call partition_eco_round,$(PARTITION_RESULTS)/5_4_eco_1.odb,2,$(PARTITION_RESULTS)/5_4_eco_2.odb)
+	cp $(PARTITION_RESULTS)/5_4_eco_2.odb $@
 
 # Final database, DEF, netlist, parasitics and GDS
 $(PARTITION_RESULTS)/6_final.gds: $(PARTITION_RESULTS)/5_route.odb $(PARTITION)/stamps/final.sum

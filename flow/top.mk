@@ -2,11 +2,11 @@
 
 include tools/tools.mk
 
-# The top is built from release 1.1's sources: the released RTL with the
-# fabric reset change of eco/fabric_reset/ applied by make eco-sources.
+# The top is built from release 1.4's sources: the released RTL with the
+# changes of eco/ applied by make credits-sources.
 ure_top_TOP = ure_top
-ure_top_RTL = $(addprefix $(ECO_SOURCE)/rtl/,ure_top.sv $(notdir $(sort $(wildcard rtl/ure_top_*.sv))) \
-  ure_sram_256x128.sv ure_clock_gate.sv ure_sync.sv ure_clock_mux.sv ure_reset_sync.sv)
+ure_top_RTL = $(addprefix $(CREDITS_SOURCE)/rtl/,ure_top.sv $(notdir $(sort $(wildcard rtl/ure_top_*.sv))) \
+  ure_sram_256x128.sv ure_clock_gate.sv ure_sync.sv ure_clock_mux.sv)
 ure_top_SDC = constraints/ure_top.sdc
 ure_top_FLOW_CONFIG = flow/ure_top/config.mk
 ure_top_BUILD ?= build/ure_top
@@ -69,7 +69,7 @@ $(TOP)/stamps/%.sum: FORCE
 	@md5sum $(top_$*_inputs) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(TOP)/stamps/synth.sum: $(PARTITION_LIB_SLOW) $(ECO_SOURCE)/applied
+$(TOP)/stamps/synth.sum: $(PARTITION_LIB_SLOW) $(CREDITS_SOURCE)/applied
 $(TOP)/stamps/floorplan.sum: $(TOP)/synth/$(ure_top_TOP).v $(PARTITION_LEF) $(PARTITION_LIB_FAST)
 
 .PHONY: FORCE top-abstract top-synth top-floorplan top-place top-report top-check top \
@@ -197,6 +197,8 @@ ECO_SETUP_TARGET := 20
 # extraction read 327 ps where this session's read under 310 ps
 ECO_SLEW_TARGET := 280
 ECO_SESSIONS := shift_fast shift_slow capture_fast capture_slow func_fast func_slow
+TOP_ECO_SDCS := func $(abspath constraints/ure_top.sdc) shift $(abspath constraints/ure_top_shift.sdc) \
+  capture $(abspath constraints/ure_top_capture.sdc)
 eco_list = $(abspath $(TOP)/eco)/round$(1)_$(2).txt
 eco_before_shift_slow := shift_fast
 eco_before_capture_fast := shift_fast shift_slow
@@ -208,6 +210,7 @@ eco_before_func_slow := $(eco_before_func_fast) func_fast
 define eco_find_session
 	$(call layout,ure_top,$(TOP_PARTITION) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_eco_find.tcl) \
 	  RUN_LOG_NAME_STEM=eco_find_$(2)_$(3)_$(4) ECO_MODE=$(3) ECO_CORNER=$(4) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
+	  ECO_MODE_SDCS="$(TOP_ECO_SDCS)" \
 	  ECO_SOURCE=$(abspath $(1)) ECO_LIST=$(call eco_list,$(2),$(3)_$(4)) ECO_PRIOR_LISTS="$(5)" \
 	  ECO_STRIP_CANDIDATES=$(call eco_list,$(2),strip))
 	grep -h "^eco find: $(3) $(4): [0-9]* pins" $(TOP)/logs/eco_find_$(2)_$(3)_$(4).log
@@ -222,6 +225,7 @@ define eco_round
 	mkdir -p $(TOP)/eco
 	$(call layout,ure_top,$(TOP_PARTITION) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_eco_find.tcl) \
 	  RUN_LOG_NAME_STEM=eco_find_$(2)_strip ECO_MODE=func ECO_CORNER=slow ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
+	  ECO_MODE_SDCS="$(TOP_ECO_SDCS)" \
 	  ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) \
 	  ECO_SOURCE=$(abspath $(1)) ECO_LIST=$(call eco_list,$(2),strip_session) \
 	  ECO_STRIP_FIND=$(call eco_list,$(2),strip))

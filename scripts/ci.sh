@@ -12,9 +12,8 @@ started=$SECONDS
 # The function checks take longest. Each builds three testbenches of four
 # threads, and the sign-off command starts a build while one of its cores is
 # free, so five cores run two builds at once where four would run them one
-# after another. The top's function lane runs the bench and coverage of
-# release 1.3 without mutants, whose runs alone took longer than the whole
-# aim. The partition and top lanes finish well inside that time on one
+# after another. The top's function lane runs the bench and coverage
+# without mutants, whose runs alone took longer than the whole aim. The partition and top lanes finish well inside that time on one
 # thread each.
 partition_function_threads=6
 top_function_threads=6
@@ -54,7 +53,7 @@ lane_partition_function() {
 }
 
 lane_top_function() {
-  step top-function signoff_step top-function signoff/ure_top_eco_ahb_ready.toml -j "$top_function_threads" \
+  step top-function signoff_step top-function signoff/ure_top.toml -j "$top_function_threads" \
     --only lock,design,bench,coverage
 }
 
@@ -71,22 +70,25 @@ lane_partition() {
 
 lane_top() {
   export THREADS=$lane_threads
-  step top-synthesis make top-abstract top-synth eco-top-synth
+  step top-synthesis make top-abstract top-synth
   step scan-inputs-top make scan-inputs-top
-  step top-early signoff_step top-early signoff/ure_top_eco_ahb_ready.toml -j "$lane_threads" \
-    --early build/ure_top_eco/synth/ure_top.v
+  step top-early signoff_step top-early signoff/ure_top.toml -j "$lane_threads" \
+    --early build/ure_top/synth/ure_top.v
   step pin-order make pin-order
   step four-state make xprop
+  step four-state-bad-input make xprop-bad-input
   step gate-fold make unit
+  step partition-credits make credits-unit
+  step partition-credits-release make credits-unit-release
   step scan-inputs-bad-input make scan-inputs-bad-input
 }
 
 steps=(partition-function top-function pin-order four-state gate-fold partition-placement partition-placed-checks
   partition-equivalence scan-inputs-partition floorplan-check-bad-input scan-inputs-bad-input top-synthesis
-  scan-inputs-top partition-early top-early eco-sources)
+  scan-inputs-top partition-early top-early four-state-bad-input partition-credits partition-credits-release sources)
 
-# Make the 1.1 and 1.3 sources once, before both top lanes read them
-step eco-sources make eco-sources ready-sources
+# Make the sources of release 1.4 once, before the lanes read them
+step sources make credits-sources
 
 # Run the lanes side by side
 lane_partition_function &

@@ -119,15 +119,18 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 # Counter faults that only the bench's own runs reach. The saturation run
 # needs the project's SRAM model, which preloads counts near the top, so it
-# is not among the twelve runs that this configuration names.
+# is not among the twelve runs that this configuration names. Each patch
+# goes on the released RTL, and the release 1.4 sources are made again.
 [[fault]]
 patch = "tests/cases/counter_saturation.patch"
-command = "tests/run_bench.sh test=saturation"
+build = "make credits-sources"
+command = "build/eco_slice_credits/src/tests/run_bench.sh test=saturation"
 says = "saturation: forwarded"
 
 [[fault]]
 patch = "tests/cases/counter_write_register.patch"
-command = "tests/run_bench.sh test=same_index"
+build = "make credits-sources"
+command = "build/eco_slice_credits/src/tests/run_bench.sh test=same_index"
 says = "write_register, 10 cycles apart"
 
 # Release 1.2's outline: the width that gives the smallest die, with rows

@@ -1,9 +1,9 @@
 include = "signoff/ure_top.limits.toml"
 design = "designs/ure_top.json"
 
-# Release 1.2's top is built from the 1.1 sources, the released RTL and
-# bench with eco/fabric_reset/*.patch applied by make eco-sources.
-# The top's layout checks run on 15,000 cells and four partitions' GDS.
+# The top is built from release 1.4's sources, the released RTL and bench
+# with the patches of eco/ applied by make credits-sources. Its layout checks
+# run on 21,000 cells and four partitions' GDS.
 patience = 2
 
 [files]
@@ -103,6 +103,9 @@ sources.VDD = [
   ["M9", 427.000, 20.000], ["M9", 427.000, 25.000], ["M9", 427.000, 30.000], ["M9", 417.000, 20.000],
   ["M9", 417.000, 25.000], ["M9", 417.000, 30.000], ["M9", 427.000, 120.000], ["M9", 427.000, 125.000],
   ["M9", 427.000, 130.000], ["M9", 417.000, 120.000], ["M9", 417.000, 125.000], ["M9", 417.000, 130.000],
+  ["M9", 477.000, 70.000], ["M9", 477.000, 75.000], ["M9", 477.000, 80.000], ["M9", 467.000, 70.000],
+  ["M9", 467.000, 75.000], ["M9", 467.000, 80.000], ["M9", 477.000, 170.000], ["M9", 477.000, 175.000],
+  ["M9", 477.000, 180.000], ["M9", 467.000, 170.000], ["M9", 467.000, 175.000], ["M9", 467.000, 180.000],
 ]
 sources.VSS = [
   ["M9", 32.000, 70.000], ["M9", 32.000, 75.000], ["M9", 32.000, 80.000], ["M9", 22.000, 70.000],
@@ -132,6 +135,9 @@ sources.VSS = [
   ["M9", 432.000, 70.000], ["M9", 432.000, 75.000], ["M9", 432.000, 80.000], ["M9", 422.000, 70.000],
   ["M9", 422.000, 75.000], ["M9", 422.000, 80.000], ["M9", 432.000, 170.000], ["M9", 432.000, 175.000],
   ["M9", 432.000, 180.000], ["M9", 422.000, 170.000], ["M9", 422.000, 175.000], ["M9", 422.000, 180.000],
+  ["M9", 482.000, 20.000], ["M9", 482.000, 25.000], ["M9", 482.000, 30.000], ["M9", 472.000, 20.000],
+  ["M9", 472.000, 25.000], ["M9", 472.000, 30.000], ["M9", 482.000, 120.000], ["M9", 482.000, 125.000],
+  ["M9", 482.000, 130.000], ["M9", 472.000, 120.000], ["M9", 472.000, 125.000], ["M9", 472.000, 130.000],
 ]
 
 # Scan ports are idle in functional mode and only bounded there; the tester
@@ -141,6 +147,22 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# The bus reset has the AHB-Lite budget against fabric_clk, as the other bus
+# inputs, and in shift and capture the tester drives it as a data pin
+[[timing.port]]
+name = "fabric_rst_n"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "fabric_rst_n"
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
@@ -176,32 +198,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
-# Both reset pins are asserted without a clock and released through a
-# two-stage synchronizer in each domain that they reach
+# The core reset pin is asserted without a clock and released through a
+# two-stage synchronizer in each domain that it reaches. The fabric reset pin
+# is an AHB-Lite input of fabric_clk, which the constraints time.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset_sync.stage1", "u_ahb_slave.u_core_reset_sync.stage1"]
 reason = "core reset pin, released through the core domain's synchronizer and seen by the AHB-Lite slave through its own"
 
-# The fabric reset pin clears the flag of an address phase taken during the
-# reset directly. The bus reset is released just after a fabric_clk edge, a
-# cycle before the master can drive its first transfer, and the flag's
-# recovery check times the release.
-[[crossing]]
-scheme = "other"
-from = ["fabric_rst_n"]
-to = ["u_ahb_slave.cut_pending"]
-reason = "asynchronous clear of the slave's cut-transfer flag, released a cycle before the bus can take an address phase and timed by its recovery check"
-
-[[crossing]]
-scheme = "reset"
-from = ["fabric_rst_n"]
-to = ["u_ahb_slave.u_reset_sync.stage1", "u_ahb_slave.u_reset_sync.stage2"]
-reason = "fabric reset pin, asserted at once into both flops of the slave's reset synchronizer and released through it"
-
-# The maintenance handshake: request from the fabric, busy and initialization
-# done from the core, each through a two-stage synchronizer
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_slave.core_request", "u_maintenance.busy", "init_done"]
@@ -217,12 +222,11 @@ reason = "flush handshake that ends the settling after a fabric reset; the flush
 # Scan ends that meet a functional clock
 # The top's eight chains are stitched by location towards their scan_out pins
 # on the west edge, so each ends on a register of the AHB-Lite slave: in this
-# layout two on the threshold field, one on the index field, one on the
-# snapshot that the slave returns on a read, two on the staged threshold and
-# two on the access address (build/ure_top/results/top_scan_chains.txt).
+# layout three on the snapshot's tag, one on the snapshot, two on the index
+# field and two on the access address (build/ure_top/results/top_scan_chains.txt).
 [[crossing]]
 scheme = "other"
-from = ["u_ahb_slave.core_threshold", "u_ahb_slave.core_index", "u_ahb_slave.snapshot", "u_ahb_slave.staged_threshold", "u_ahb_slave.access_address"]
+from = ["u_ahb_slave.snapshot_tag", "u_ahb_slave.snapshot", "u_ahb_slave.core_index", "u_ahb_slave.access_address"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "a chain ends on a slave register, and scan_out is idle in functional mode and bounded against core_clk only"
@@ -253,16 +257,25 @@ names = ["ahb_htrans[0]"]
 reason = "the interface document answers IDLE and BUSY alike, and NONSEQ and SEQ alike, so only htrans[1] is read"
 
 # A slave that is settled as soon as its reset ends and requests without
-# the flush. The fault patches the fabric reset change, so the sources are
-# made again. The fabric reset run's sweep catches it at the slow core periods.
+# the flush. The fault patches the slave reset change of eco/ahb_ready/, so
+# the sources are made again. The fabric reset run's sweep catches it at the
+# slow core periods.
 [[fault]]
-patch = "tests/cases/eco_settle_at_once.patch"
-build = "make eco-sources"
+patch = "tests/cases/ready_settle_at_once.patch"
+build = "make credits-sources"
 fails = "bench:run/test=fabric_reset"
 
-# Release 1.2's outline, from a partition at 54% utilization sized by the
-# floorplan equation of the Purslane-URE specification (Floorplan). The
-# limits file keeps the ceiling of 103,500 um2.
+# A slave whose pin clears the ready register instead of setting it, so that
+# ahb_hreadyout is low in reset. The bus protocol check of every run that
+# drives the AHB-Lite port catches it.
+[[fault]]
+patch = "tests/cases/ahb_ready_low_in_reset.patch"
+build = "make credits-sources"
+fails = "bench:run/test=ahb"
+
+# The outline of the Purslane-URE specification (Floorplan): the partition
+# of release 1.2 under a 30 um strip, which the request queues' wiring needs,
+# at the 2.4:1 aspect. The limits file keeps the ceiling of 103,500 um2.
 [[goal]]
 figure = "die_area_um2"
-max = 95600
+max = 100600

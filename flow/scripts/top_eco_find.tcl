@@ -1,4 +1,4 @@
-# ECO on the routed top: hold misses of one mode at one corner
+# ECO on a routed level: hold misses of one mode at one corner
 
 # The global routes that hold repair works from put some input paths of the
 # test modes 10 ps short of the extracted wires. This session extracts the
@@ -9,7 +9,8 @@
 set mode $::env(ECO_MODE)
 set corner $::env(ECO_CORNER)
 set target $::env(ECO_HOLD_TARGET)
-set sdc [dict get {func ure_top.sdc shift ure_top_shift.sdc capture ure_top_capture.sdc} $mode]
+# ECO_MODE_SDCS pairs each mode with its constraints file
+set sdc [dict get $::env(ECO_MODE_SDCS) $mode]
 
 foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
@@ -26,7 +27,7 @@ read_spef $spef
 # which the constraints choose as they are read: read them with the wires,
 # as the final report and sign-off do.
 set ::clock_tree_built 1
-read_sdc $::env(TOP_ROOT)/constraints/$sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # Slack of a pin in ps, INF where no path is constrained through it

@@ -41,7 +41,7 @@ export TOP_ASPECT = 2.4
 export TOP_WEST_COLUMN = 12.0
 export TOP_CHANNEL = 8.0
 export TOP_EAST_MARGIN = 1.5
-export TOP_STRIP = 25.0
+export TOP_STRIP = 30.0
 PARTITION_HEIGHT = $(shell awk '$$1 == "SIZE" {print $$4; exit}' $(PARTITION_LEF))
 TOP_DIE_HEIGHT = $(shell echo $(PARTITION_HEIGHT) | awk '{ \
   printf "%.3f", int(($(TOP_STRIP) + $$1) / 0.27 + 0.999) * 0.27 }')
