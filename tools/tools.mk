@@ -82,10 +82,11 @@ define equivalence
 	SYNTH_LIBS="$(SYNTH_LIBS)" $(TOOLS_DIR)/eqcheck.sh $($(1)_TOP) $(2) $(3) $(call synthesized_rtl,$(1))
 endef
 
-# $(call simulate,SOURCES,TOP,SEED): a four-state run of a testbench, which
-# fails on $$error or a failed assertion
+# $(call simulate,SOURCES,TOP,SEED[,THREADS]): a four-state run of a testbench,
+# which fails on $$error or a failed assertion. THREADS, where given, caps the
+# threads of its build and of its run.
 define simulate
-	poppy sim $(1) --top $(2) --seed $(3)
+	poppy sim $(1) --top $(2) --seed $(3)$(if $(4), --threads $(4) --build-threads $(4))
 endef
 
 # $(call picture,DEF,LEF files,PNG): layout picture by OpenROAD, since the layout tool draws none
