@@ -81,3 +81,45 @@ credits-unit-release: $(CREDITS_RELEASE_SOURCE)/applied $(CREDITS_UNIT_BENCH)
 	  || { echo "eco: the partition bench keeps the rate on release 1.3 with one lost grant per request"; exit 1; }; \
 	echo "eco: the partition bench fails on release 1.3: $$(grep '^credits: [0-9]* passed' $$log)"
 	touch $(CREDITS_UNIT_RELEASE)/fault_shown
+
+# Crossbar bench on the 1.4 queues: full queues ahead of a slice write, a
+# request written at the mark edge, and credits of several grants at one edge
+CROSSBAR_UNIT := build/eco_slice_credits/crossbar
+CROSSBAR_UNIT_BAD := build/eco_slice_credits/crossbar_bad
+CROSSBAR_UNIT_BENCH := tests/unit/ure_crossbar_tb.sv
+CROSSBAR_UNIT_FAULT := tests/cases/queue_mark_loses_to_write.patch
+
+# $(call crossbar_unit_sources,SOURCE): the bench and the crossbar from the copy in SOURCE
+crossbar_unit_sources = $(CROSSBAR_UNIT_BENCH) $(1)/rtl/ure_top_crossbar.sv $(1)/rtl/ure_top_request_queue.sv
+
+.PHONY: crossbar-unit crossbar-unit-bad-input
+
+crossbar-unit: $(CROSSBAR_UNIT)/pass
+
+$(CROSSBAR_UNIT)/pass: $(CREDITS_SOURCE)/applied $(CROSSBAR_UNIT_BENCH)
+	rm -rf $(CROSSBAR_UNIT)
+	mkdir -p $(CROSSBAR_UNIT)
+	$(call simulate,$(call crossbar_unit_sources,$(CREDITS_SOURCE)),ure_crossbar_tb,1,4) > $(CROSSBAR_UNIT)/crossbar.log 2>&1 \
+	  || (tail -20 $(CROSSBAR_UNIT)/crossbar.log; exit 1)
+	grep "^crossbar: r3[67] bank [0-3]: mark at edge" $(CROSSBAR_UNIT)/crossbar.log
+	grep -q "^crossbar: 9 passed, 0 failed" $(CROSSBAR_UNIT)/crossbar.log || (tail -20 $(CROSSBAR_UNIT)/crossbar.log; exit 1)
+	grep "^crossbar: [0-9]* passed" $(CROSSBAR_UNIT)/crossbar.log
+	touch $@
+
+# The same bench on a queue whose mark loses to the write
+# Every r37 test must fail by bank_waiting, and the other tests must still pass.
+crossbar-unit-bad-input: $(CREDITS_SOURCE)/applied $(CROSSBAR_UNIT_BENCH) $(CROSSBAR_UNIT_FAULT)
+	$(call eco_copy,$(CROSSBAR_UNIT_BAD)/src,$(ECO_PATCHES) $(READY_PATCHES) $(CREDITS_PATCHES) $(CROSSBAR_UNIT_FAULT))
+	-$(call simulate,$(call crossbar_unit_sources,$(CROSSBAR_UNIT_BAD)/src),ure_crossbar_tb,1,4) > $(CROSSBAR_UNIT_BAD)/crossbar.log 2>&1
+	@log=$(CROSSBAR_UNIT_BAD)/crossbar.log; \
+	grep -q "^crossbar: [0-9]* passed, [0-9]* failed" $$log || { echo "crossbar: the bench gave no summary"; tail -20 $$log; exit 1; }; \
+	for bank in 0 1 2 3; do \
+	  grep -q "^crossbar: ERROR r37 bank $$bank edge [0-9]*: bank $$bank: bank_waiting is 0 with 1 tagged request still queued" $$log \
+	    || { echo "crossbar: r37 bank $$bank does not fail by bank_waiting"; exit 1; }; \
+	  grep -q "^crossbar: r37 bank $$bank: FAIL" $$log || { echo "crossbar: r37 bank $$bank passes"; exit 1; }; \
+	  grep -q "^crossbar: r36 bank $$bank: PASS" $$log || { echo "crossbar: r36 bank $$bank fails as well"; exit 1; }; \
+	done; \
+	grep -q "^crossbar: credits: PASS" $$log || { echo "crossbar: the credit test fails as well"; exit 1; }; \
+	grep -q "^crossbar: 5 passed, 4 failed" $$log || { echo "crossbar: $$(grep '^crossbar: [0-9]* passed' $$log)"; exit 1; }; \
+	grep -h "^crossbar: ERROR r37" $$log | head -4; \
+	echo "crossbar: the mark losing to the write fails every r37 test, as it must"

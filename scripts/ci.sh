@@ -80,12 +80,15 @@ lane_top() {
   step gate-fold make unit
   step partition-credits make credits-unit
   step partition-credits-release make credits-unit-release
+  step crossbar-queues make crossbar-unit
+  step crossbar-queues-bad-input make crossbar-unit-bad-input
   step scan-inputs-bad-input make scan-inputs-bad-input
 }
 
 steps=(partition-function top-function pin-order four-state gate-fold partition-placement partition-placed-checks
   partition-equivalence scan-inputs-partition floorplan-check-bad-input scan-inputs-bad-input top-synthesis
-  scan-inputs-top partition-early top-early four-state-bad-input partition-credits partition-credits-release sources)
+  scan-inputs-top partition-early top-early four-state-bad-input partition-credits partition-credits-release crossbar-queues
+  crossbar-queues-bad-input sources)
 
 # Make the sources of release 1.4 once, before the lanes read them
 step sources make credits-sources
