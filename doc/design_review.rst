@@ -494,3 +494,76 @@ failing on the 1.2 sources.
        acknowledge still seen high, and raises the flush otherwise.
      - messages model (``messages_split``, fault ``drop_told``),
        ``reset_split`` (3 of 992 trials failed before the fix)
+
+Release 1.4: slice request credits
+----------------------------------
+
+The change that gives each partition 12 slice request credits and the
+crossbar a queue of 12 requests for each partition was reviewed before its
+layout run, by a reviewer who had no part in it and worked from the
+requirements, the plan and the change's description. The reviewer worked the
+credit loop at k lost grants, the queue's occupancy, the pending credit
+count, the order of one stream's requests to one slice, the round robin, the
+workload figure, the round trip, the grant path's timing budget, the
+maintenance tag wait, the core reset and the area near the bank column. That
+review gave R35 to R37. R38 is a fault of release 1.3's constraints that was
+reported against the port budgets, not a finding of this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - shown by
+   * - R35
+     - The queues grow from 2 to 12 entries and add about 1,540 flops and
+       5,000 cells to the top, next to the bank column, whose spine was
+       19.34 um wide. The floorplan had not been derived again for them.
+     - medium
+     - With the 25 um strip the first global route overflowed west of the
+       bank column, where the queues of ``u_part0`` and ``u_part1`` meet.
+       The strip is raised to 30 um, which makes the die 491.184 x
+       204.660 um (100,526 um2, within the 103,500 um2 ceiling) and the
+       spine 31.65 um.
+     - runs t12a, t12b and t12c (global route), then run t12 and its
+       sign-off
+   * - R36
+     - Four streams fill their queues with requests for one bank, and a
+       slice clear for that bank is marked. The 48 tagged requests are
+       granted one every two cycles before the clear, 96 cycles, where the
+       plan gave at most 16.
+     - low
+     - The specification states the bound of 96 cycles.
+     - ``make crossbar-unit`` (tests/unit/ure_crossbar_tb.sv, R36 at each
+       bank: 48 tagged requests, ``bank_waiting`` falls 96 cycles after the
+       mark and the clear is granted 3 cycles later)
+   * - R37
+     - A request registered at the partition at M-1 loses its bank at the
+       mark edge M and is written into a free entry at M. "Every entry is
+       tagged" and "a free entry loses its tag when it is written" give
+       opposite results for it, and if the write won, a clear could
+       overtake it.
+     - low
+     - The mark wins: every entry takes the tag at the mark edge, the one
+       written at that edge included, which costs at most one more grant
+       of wait.
+     - ``make crossbar-unit`` (R37 at each bank), and
+       ``make crossbar-unit-bad-input``, where a queue whose write beats
+       the mark fails all four R37 cases
+   * - R38
+     - ``fabric_rst_n`` was bounded only by a 943 ps maximum delay that
+       refers to no clock, and its hold was set false with the reason that
+       synchronizers take it, which release 1.3 no longer has. A release
+       that reaches the reset flag after edge N+1 keeps the slave in reset
+       at N+2, and the first address phase of a master reset by the same
+       pin ends OKAY without its operation. Neither sign-off would flag it.
+     - major
+     - The constraints time ``fabric_rst_n`` as an AHB-Lite input of
+       ``fabric_clk`` (1.0 ns maximum, 0 minimum) into the reset flag and
+       the two port registers, setup and recovery late, hold and removal
+       early, and the top's Liberty views give it setup and hold arcs.
+     - top sign-off ``slack``, ``constrained`` and ``exceptions``; hand-off
+       check of the views

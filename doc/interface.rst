@@ -19,7 +19,7 @@ port                    dir   width  clock        description
 ``fabric_clk``          in    1      \-           AHB-Lite clock, 500 MHz, asynchronous to the core
 ``test_clk``            in    1      \-           test clock, 400 MHz
 ``core_rst_n``          in    1      async        core reset, active low
-``fabric_rst_n``        in    1      async        fabric reset, active low
+``fabric_rst_n``        in    1      fabric_clk   AHB-Lite bus reset, active low, asserted at any time
 ``test_mode``           in    1      static       selects the shift phases as clocks
 ``scan_en``             in    1      test_phase0  shift enable
 ``scan_in``             in    40     test_phaseN  chain inputs, bits 8k+7:8k to partition k and 39:32 to the top
@@ -118,7 +118,8 @@ does not depend on ``desc<k>_valid`` in the same cycle. The engine raises
 ready at most every other cycle, so one stream carries at most one
 descriptor every two cycles. Ready is low during a core reset and until
 initialization has ended (about 260 cycles after the reset is released), and
-while a maintenance operation holds the stream.
+while a maintenance operation holds the stream. ``desc<k>_valid`` may fall,
+and ``desc<k>_data`` change, in a cycle without a transfer.
 
 Verdict link
 ------------
@@ -147,6 +148,9 @@ A descriptor whose session is within the lengths in flight of its threshold
 waits at the gate, with every descriptor behind it on that stream, until
 older verdicts decide it. This slows only that stream.
 
+With ``verdict<k>_ready`` not held high the rate is free, and no verdict is
+lost.
+
 Requests that meet
 ------------------
 
@@ -160,7 +164,8 @@ descriptors of several streams to one slice    The crossbar chooses the order be
                                                descriptor sees the slice wholly before or after each other
                                                one, and the final count is the sum.
 several streams to one bank                    The bank grants round robin, one request every two cycles.
-                                               A waiting stream stalls at its gate, and nothing is lost.
+                                               Waiting requests stay in the crossbar, a stream stops
+                                               accepting once its window is full, and nothing is lost.
 AHB read against descriptors in flight         The entry is read between two commits, so it holds a whole
                                                number of descriptors. The four words of one snapshot agree.
 AHB clear or threshold write, partition level  The owning stream stops accepting, every accepted descriptor
@@ -207,17 +212,19 @@ word 2                  15:0
 session or slice write  writes threshold = {write data, staged bits}
 word 3
 other words      write  ERROR
-status word 0    read   bit 0 initialization done, bit 1 core reset seen
+status word 0    read   bit 0 initialization done, bit 1 core reset seen, other bits read 0
 status word 0    write  writing 1 to bit 1 clears it
-status word 1    read   returns timestamp bits 31:0 and takes the whole timestamp into the
-                        snapshot
-status word 2    read   returns timestamp bits 47:32 from that snapshot
+status word 1    read   returns timestamp bits 31:0 and keeps bits 47:32 for status word 2; the
+                        entry snapshot is kept
+status word 2    read   returns in bits 15:0 the timestamp bits 47:32 kept by the last status
+                        word 1 read (0 after a fabric reset); bits 31:16 read 0
 status word 3    read   reads 0
 ================ ====== =========================================================================
 
-The staged threshold bits are cleared by a fabric reset. A clear or a
-threshold write empties the snapshot, and so does a core reset, from the
-time the slave sees it until initialization ends. A threshold write takes
+A clear or a threshold write empties the snapshot, and so does a core reset,
+from the time the slave sees it until initialization ends. The staging write
+keeps the snapshot, and a fabric reset empties it. The staged bits stay until
+the next word 2 write or a fabric reset. A threshold write takes
 effect at once. The session or slice is over from the next descriptor
 on if its count is at or above the new threshold. A clear keeps the
 threshold or timestamp.
@@ -233,10 +240,12 @@ Resets
 
 ``core_rst_n`` is asynchronous at its pin and is released inside through a
 synchronizer in each domain that it reaches. ``fabric_rst_n`` is the bus
-reset of AHB-Lite (HRESETn). It may fall at any time and must be released
-just after a rising edge of ``fabric_clk``, within the same 1.0 ns as the
-other AHB-Lite inputs. Every control register inside the block has a
-synchronous reset. Data registers that a valid bit qualifies have none.
+reset of AHB-Lite (HRESETn). It may fall at any time, without a clock, and
+must be released just after a rising edge of ``fabric_clk``, within the same
+1.0 ns as the other AHB-Lite inputs. Every control register inside the block
+has a synchronous reset, except the slave's reset flag and its ready and
+response registers, which ``fabric_rst_n`` sets or clears at once (Fabric
+reset at the port). Data registers that a valid bit qualifies have none.
 
 =========================================== =================================================================
 event                                       outcome
@@ -246,8 +255,8 @@ core reset alone                            Every descriptor in flight is droppe
                                             cycles of the pin falling and stay low until initialization
                                             ends. Every entry is reinitialized.
 AHB transfer while the core is in reset     ERROR, also for a transfer already waiting on the core,
-                                            unless its operation had finished before the reset, in which
-                                            case it ends OKAY with its data
+                                            unless the slave has seen its operation finish before it sees
+                                            the reset, in which case it ends OKAY with its data
 AHB transfer before initialization ends     ERROR, except the status words served without the core
 fabric reset alone                          The slave returns to idle. An operation already handed to the
                                             core completes there, at most once, and its result is
@@ -283,8 +292,9 @@ any edge up to N+1      None can be taken. The master drives IDLE, which is answ
                         wait state, and ``ahb_hreadyout`` stays high.
 N+2                     Served as at any later edge. A status word or the staging write takes one wait
                         state and ends OKAY. An entry or timestamp access waits, with ``ahb_hreadyout``
-                        low, for the flush (about 10 cycles) and then for its core operation, and ends
-                        OKAY with its result, or with ERROR while the core is in reset or initializing.
+                        low, for the flush and its core operation (at the specified clocks the flush
+                        adds up to about 6 ``fabric_clk`` cycles), and ends OKAY with its result, or
+                        with ERROR while the core is in reset or initializing.
 N+3                     Served as at N+2.
 ======================= =============================================================================
 
@@ -298,11 +308,12 @@ case, outside the stated use                    outcome
 address phase at any edge up to N+1             Ends OKAY at the next edge, and nothing is done. Read data
                                                 is 0. A bus protocol checker flags HTRANS not IDLE in reset
                                                 as the master's fault.
-data phase open when the pin falls              Ends OKAY at the first edge after the fall, a read with the
-                                                read data of the transfer before it. An operation already
-                                                handed to the core completes there at most once and its
-                                                result is discarded. A clear or threshold write still
-                                                waiting for the flush or for the core is not done.
+data phase open when the pin falls              Ends OKAY at the first edge after the fall, a read with its
+                                                own read data or that of the transfer before it. An
+                                                operation already handed to the core completes there at
+                                                most once and its result is discarded. A clear or threshold
+                                                write still waiting for the flush or for the core is not
+                                                done.
 =============================================== =============================================================
 
 After every fabric reset the slave flushes its request crossing before it
@@ -312,8 +323,8 @@ same edge, and it requests again only once the acknowledge has fallen. A
 reset that comes while the flush is being dropped, with the acknowledge
 still seen high, lets that phase finish.
 Status words and the staging write are served during the flush. An entry
-or timestamp access waits for it, and at the specified clocks the flush
-takes about 10 ``fabric_clk`` cycles.
+or timestamp access waits for it (at the specified clocks the flush adds up
+to about 6 ``fabric_clk`` cycles).
 
 The status bit "core reset seen" is set while the core is in reset or
 initializing, and a fabric reset or a write of 1 clears it.
@@ -366,7 +377,7 @@ port                dir   width  description
 ``rst_n``           in    1      synchronous reset, active low, from the top
 ``desc_valid``      in    1      descriptor from the top's pin register, never refused
 ``desc_data``       in    64     descriptor
-``desc_ready``      out   1      the top copies it into ``desc<k>_ready`` one cycle later
+``desc_ready``      out   1      the top copies it into ``desc<k>_ready`` one cycle later, low until ``mnt_init_done`` is high
 ``verdict_valid``   out   1      one-cycle pulse for each verdict, raised only at even edges
 ``verdict_data``    out   32     verdict
 ``verdict_ready``   in    1      the top can take a verdict at the next even edge
@@ -408,17 +419,21 @@ Verdicts
   already on the way, has room for one more.
 
 Slice requests
-  The partition starts with two credits, spends one on each request and gets
+  The partition starts with 12 credits, spends one on each request and gets
   one back in each cycle in which ``slreq_credit`` is high. The crossbar
-  holds up to two requests of each partition. It grants each bank at odd
-  edges, round robin over the partitions, and can grant a request at the
-  first odd edge after the one that registered it at the partition.
+  queues up to 12 requests of each partition and offers each bank the
+  partition's oldest request for it. It grants each bank at odd edges, round
+  robin over the partitions. A request can be granted at the first odd edge
+  after the one that registered it at the partition only when no held
+  request of that partition targets its bank. A credit returns a cycle after
+  its request's grant, and the credits of requests granted at one edge
+  return one per cycle.
 
 Slice responses
-  Each bank registers its response at an even edge and drives only the lane
-  of the requesting partition. A partition takes every response. Up to four
-  responses, one per bank, can arrive in one cycle, each for a different
-  slot.
+  Each bank registers its response at the third edge after the grant, an
+  even edge, and drives only the lane of the requesting partition. A
+  partition takes every response. Up to four responses, one per bank, can
+  arrive in one cycle, each for a different slot.
 
 Maintenance
   The top raises ``mnt_valid`` with stable fields and holds them until it
@@ -428,4 +443,6 @@ Maintenance
   write stops raising ``desc_ready``, waits until every ready pulse already
   given has either brought its descriptor into the window or lapsed (three
   edges), then until the window is empty, writes the entry and resumes.
-  ``mnt_filter_hold`` may rise at any time.
+  ``mnt_filter_hold`` may rise at any time. It falls no earlier than the
+  second edge after the bank registered the last response that it sent
+  before the operation.

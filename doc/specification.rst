@@ -226,7 +226,9 @@ count of all ones is over even for a threshold of all ones, so a sum that
 reaches the carry could never pass. Without the 49th bit, a session at
 0xFFFF_FFFF_FF00 with 1,024 bytes pending would wrap to 0x300 and pass.
 
-The gate also stalls while the partition has no slice request credit.
+The gate also stalls while the partition has no slice request credit. The
+partition has as many credits as the largest window has entries, so this
+stall never holds up a stream whose window has room (Crossbar).
 
 Over-slice filter
 -----------------
@@ -249,9 +251,12 @@ operation enters its bank, the maintenance controller raises
 ``mnt_filter_hold`` to every partition. Each partition empties its filter at
 once and takes no insertion while the hold is high. The controller drops the
 hold only when the bank has committed the operation and every response that
-the bank sent before it has arrived. A response that left the bank before a
-clear would otherwise put the slice back into an emptied filter, and the
-slice would stay blocked after the clear.
+the bank sent before it has arrived. A partition takes an over response into
+its filter one edge after it registers the response and samples the hold at
+that edge, so the hold falls no earlier than the second edge after the bank
+registered the last response that it sent before the operation. A response
+that left the bank before a clear would otherwise put the slice back into an
+emptied filter, and the slice would stay blocked after the clear.
 
 Three cycles after the hold rises, every descriptor that met the old filter
 has its request in the crossbar. The crossbar then tags every request that
@@ -259,8 +264,10 @@ waits in its queues, and the operation takes its bank's slot only when no
 tagged request for that bank is left. Without this, a clear could overtake
 an older request of a stream whose younger descriptor the filter had
 already dropped, and that stream would see the clear both before and after
-the same point. A queue holds two requests and grants are round robin, so
-the wait is at most 16 cycles.
+the same point. A queue holds up to 12 requests, and each bank grants round
+robin over the four partitions at one grant every two cycles, so a
+partition's tagged requests for one bank are granted within 12 rounds of 8
+cycles, and the operation waits at most 96 cycles.
 
 Ordered commit
 --------------
@@ -302,12 +309,25 @@ the strip, each stream's buses reach its partition's south pins in one cycle.
 Crossbar
 ~~~~~~~~
 
-Each partition starts with two request credits and spends one on each slice
-request. The crossbar holds up to two requests of each partition and returns
-a credit when it grants one. It grants each bank at odd edges, round robin
-over the partitions, one request every two cycles per bank. A request that
+Each partition starts with 12 request credits and spends one on each slice
+request. The crossbar queues up to 12 requests of each partition, as many as
+the largest window has entries, and keeps their age order, one bit for each
+pair of entries. It offers each bank the partition's oldest request for that
+bank, and it offers an incoming request at once only when no held request of
+that partition targets its bank. It grants each bank at odd edges, round
+robin over the partitions, one request every two cycles. A request that
 loses waits for the bank's next slot. Nothing is dropped and no request
 overwrites another.
+
+A credit returns a cycle after its request's grant. Up to four requests of
+one partition can leave at one odd edge, one for each bank, and their
+credits then return one per cycle. A partition never has more requests out
+than its window has entries, so the credits never stall a stream whose
+window has room. A stream whose requests each lose k grants sustains
+
+.. math::
+
+   \text{rate} = \min\left(\frac{W}{14 + 2k},\ 0.5\right) \text{ descriptors per cycle.}
 
 Slice banks
 ~~~~~~~~~~~
@@ -336,14 +356,12 @@ drops it only when the operation is done and it sees the request low.
 ``core_rst_n`` is also synchronized into the fabric domain, which ends a
 waiting transfer with ERROR as soon as a core reset is seen.
 
-A fabric reset clears the slave's reset synchronizer at once (``ure_reset_sync``),
-and the synchronized reset gates ``ahb_hreadyout``, so the bus takes no
-address phase from the moment the pin falls. A request cut by the reset can
-still be in the core's synchronizer, or taken there with its busy not yet
-seen, for as long as the core clock is slow. Release 1.0 waited four fabric
-cycles with busy low, which held only while the core period stayed under
-about 1.5 fabric periods. The slave now settles by a flush handshake
-instead:
+From the fall of ``fabric_rst_n``, ``ahb_hreadyout`` is high and
+``ahb_hresp`` is OKAY. With the pin released just after edge N, the slave runs
+from edge N+2. The interface document gives the outcome at each edge (Fabric
+reset at the port). A request cut by the reset can still be in the core's
+synchronizer, or taken there with its busy not yet seen, for as long as the
+core clock is slow, so the slave settles by a flush handshake:
 
 =============== ============================================================
 signal          rule
@@ -370,11 +388,9 @@ one falls, and its late acknowledge would answer a later flush. The message
 model checks this without any bound on the ratio of the two clock periods
 (see the model document).
 
-An address phase taken while the slave is in reset, which happens only where
-another slave drives HREADY during the reset's release, sets ``cut_pending``.
-The pin clears it, because the master's own reset ends any transfer that it
-had started. The slave leaves reset through a two-cycle ERROR response for
-it.
+An address phase taken while the slave is in reset, which happens only with
+a master that the pin does not reset, ends OKAY at the next edge with read
+data 0, and nothing is done.
 
 ``core_clk`` and ``fabric_clk`` are asynchronous. Every signal between them
 passes through ``ure_sync`` or is held data qualified by a synchronized
@@ -435,11 +451,15 @@ reads 1. The status words are served without the core and never get that
 ERROR. The 48-bit
 timestamp counter is cleared by the core reset.
 
-Both resets are asserted asynchronously at the pins and released inside
-through synchronizers. Every register has a synchronous reset, because no
-ASAP7 scan flop has an asynchronous one. The outcome of each reset alone, in
-mid-traffic and in the first cycle after it ends, is given in the interface
-document.
+Both resets can be asserted at any time. ``core_rst_n`` is released inside
+through synchronizers. ``fabric_rst_n`` is the AHB-Lite bus reset and is
+released just after an edge of ``fabric_clk``, timed as an AHB-Lite input.
+Every register has a synchronous reset except the slave's reset flag and its
+ready and response registers, which ``fabric_rst_n`` sets or clears at once.
+No ASAP7 scan flop has an asynchronous set or clear, so these three sit
+behind scan multiplexers (shift and capture guide). The outcome of each reset
+alone, in mid-traffic and in the first cycle after it ends, is given in the
+interface document.
 
 Clocks and test
 ---------------
@@ -563,8 +583,6 @@ from that partition's outline.
    * - west pins
      - 179 AHB-Lite, scan, test, clock and reset signals
 
-Release 1.1 had a partition of 91.908 x 182.520 um and a die of
-498.312 x 207.630 um (103,465 um2). The die of release 1.2 is 7.7% smaller.
 
 The four partitions sit in one row above the south strip, from west to east
 ``u_part0``, ``u_part1``, the bank column, ``u_part2`` and ``u_part3``.
@@ -597,8 +615,10 @@ The partition width w that gives the smallest die solves
 Here R is the row area at 54% utilization, 98 um is the width of the west
 column, four channels and a bank column of two SRAMs and a spine, 86.13 um
 is the SRAM band and 25 um is the strip. With the 8,400.6 um2 of rows
-derived below, w is 95.1 um, or 95.148 um in whole sites. Up to release
-1.1 the width came from the SRAM row instead. The four SRAMs take 66.88 um
+derived below, w is 95.1 um, or 95.148 um in whole sites. The partition
+keeps this outline, which the equation gives for a 25 um strip, and the top's
+strip is then raised to 30 um for the request queues (South strip). The four
+SRAMs take 66.88 um
 of the width, and the two pin channels share the rest, 14.134 um each. A
 channel must be at least 12.5 um wide, the width on which the SRAM pins of
 releases 1.0 and 1.1 were routed, so the partition is never narrower than
@@ -644,21 +664,18 @@ facing a central spine with the crossbar and the bank pipelines. A stack is
 strip, so the strip's horizontal buses pass below the bank column.
 
 The die height is the strip plus a partition in whole rows,
-25 + 174.420 = 199.420 um, rounded up to 199.530 um. Its width follows from
-the 2.4:1 aspect, 478.872 um in whole sites. The bank column's spine takes
+30 + 174.420 = 204.420 um, rounded up to 204.660 um. Its width follows from
+the 2.4:1 aspect, 491.184 um in whole sites. The bank column's spine takes
 what the west column, four partitions, four channels of 8 um, two SRAMs and
 a 1.5 um east margin leave:
 
 .. math::
 
-   478.872 - 12 - 4 \times 95.148 - 4 \times 8 - 2 \times 16.72 - 1.5 = 19.34 \text{ um}
+   491.184 - 12 - 4 \times 95.148 - 4 \times 8 - 2 \times 16.72 - 1.5 = 31.65 \text{ um}
 
-In release 1.1 the spine was 51.7 um. The die is 95,549 um2, within the
-die area goal of 95,600 um2 that the top's sign-off configuration sets, and
-the sign-off limits keep their ceiling of 103,500 um2. A partition of 328
-rows (174.69 um) would make the die 479.52 x 199.80 um, 95,808 um2, past
-that goal, so the 327 rows of the equation are also the most that the goal
-allows.
+The die is 100,526 um2, within the die area goal of 100,600 um2 that the
+top's sign-off configuration sets, and the sign-off limits keep their
+ceiling of 103,500 um2.
 
 South strip
 ~~~~~~~~~~~
@@ -690,10 +707,15 @@ partitions. The busiest cuts are those beside the bank column.
 M4 tracks are 48 nm apart and M6 tracks 64 nm, so a strip h um high gives
 h / 0.048 + h / 0.064 = 36.5 h horizontal tracks. At 25 um that is about 910
 tracks, of which the crossing signals take a little over half. The rest is
-left for the strip's own link registers and skid buffers and for the hold
-buffers that the phase crossings need. The strip must therefore stay at
-least 25 um high. The global router's overflow in the first placed run
-confirms the figure or raises it.
+left for the strip's own link registers and skid buffers, for the hold
+buffers that the phase crossings need and for the crossbar's request queues.
+Each queue holds 12 requests and offers each bank the oldest for it, and the
+placer puts it in the strip between its partition's request pins and the
+bank column, where the queues of ``u_part0`` and ``u_part1`` meet. With a
+25 um strip the global route of run t12a overflowed there on 2.8% of the die
+and stopped. At 28 um 1.6% and at 30 um 0.8% of the die stayed over the
+router's capacity and both routes completed (runs t12b and t12c). The
+strip is 30 um high, about 1,100 tracks.
 
 Power
 -----
