@@ -10,9 +10,9 @@ given in the interface document, and shift and capture in the shift and
 capture guide.
 
 Figures measured on the layout name the run that made them. This guide
-describes release 1.2. Run p12 is the partition's layout, and run t10 is
+describes release 1.4. Run p13 is the partition's layout, and run t12 is
 the top's layout on it. These are the layouts handed over. What changed
-against release 1.1 is listed under Changes in release 1.2.
+against release 1.3 is listed under Changes in release 1.4.
 
 Clocks
 ------
@@ -44,8 +44,11 @@ Every crossing between them is synchronized inside the block.
 The insertion delay below is the mean clock arrival at the block's
 registers, counted from the edge at the clock pin. Balance the chip's tree
 to each clock pin so that the chip's registers that talk to the block are
-clocked this much after the pin. The Liberty view of the top carries the
-same delay.
+clocked this much after the pin. The constraints drive every input, the
+clock pins included, from a ``BUFx2_ASAP7_75t_R``, and the timing figures
+include that cell. The hand-off views are written without it, because a
+driving cell would be counted into every arc of the view, so their clock
+latency files give smaller figures.
 
 .. list-table::
    :header-rows: 1
@@ -55,38 +58,48 @@ same delay.
      - slow
      - typical
      - fast
-     - source (run t10)
+     - source (run t12)
    * - ``core_clk``, the top's registers
-     - 788.8 ps
-     - 554.8 ps
-     - 421.7 ps
-     - sign-off timing
+     - 760.1 ps
+     - 538.5 ps
+     - 410.5 ps
+     - sign-off timing, the top's recording run
    * - ``core_clk``, every flop of the hierarchy
-     - 783.2 ps
+     - 763.0 ps
      - \-
-     - 417.2 ps
-     - flat skew check, 28,758 flops
+     - 409.6 ps
+     - flat skew check, 30,318 flops
+   * - ``core_clk``, no driving cell
+     - 674.1 ps
+     - 486.5 ps
+     - 377.6 ps
+     - hand-off views, clock latency files
    * - ``fabric_clk``, the AHB-Lite slave
-     - 686.1 ps
-     - 464.7 ps
-     - 340.8 ps
-     - sign-off timing
+     - 667.6 ps
+     - 452.0 ps
+     - 329.9 ps
+     - sign-off timing, the top's recording run
+   * - ``fabric_clk``, no driving cell
+     - 594.8 ps
+     - 409.4 ps
+     - 304.3 ps
+     - hand-off views, clock latency files
    * - ``test_clk``, phase 0 registers
-     - 835.2 ps
-     - 588.3 ps
-     - 447.1 ps
-     - sign-off timing, shift mode
+     - 894.8 ps
+     - 630.8 ps
+     - 479.3 ps
+     - sign-off timing, the top's recording run, shift mode
    * - ``test_clk``, ``test_phase0_out`` pin
-     - 489.7 ps
+     - 572.1 ps
      - \-
-     - 246.5 ps
-     - phase timing, shift mode
+     - 291.8 ps
+     - phase timing, shift mode (shift and capture guide)
 
-Across the hierarchy the core clock reaches its flops within 77.4 ps at the
-slow corner and 48.3 ps at the fast one (run t10, flat skew check), against
-the 100 ps limit. The flow's clock report of run t10 puts the core-clock
-registers between 740.1 and 791.0 ps at the slow corner and the AHB-Lite
-slave's between 652.2 and 745.9 ps.
+Across the hierarchy the core clock reaches its flops within 59.4 ps at the
+slow corner and 46.7 ps at the fast one (run t12 with p13, flat skew
+check), against the 100 ps limit. The flow's clock report of run t12 puts
+the top's core-clock registers between 729.0 and 775.0 ps at the slow
+corner and the AHB-Lite slave's between 639.4 and 718.5 ps.
 
 Port budgets
 ------------
@@ -112,7 +125,7 @@ registers. The constraints choose it with the sign-off command's helper
      - 380 ps
      - 0 ps
      - func
-   * - AHB-Lite (``ahb_*``)
+   * - AHB-Lite (``ahb_*``, ``fabric_rst_n``)
      - ``fabric_clk``
      - 1.0 ns
      - 0 ps
@@ -134,13 +147,17 @@ registers. The constraints choose it with the sign-off command's helper
      - shift, capture
 
 The constraints drive every input from a ``BUFx2_ASAP7_75t_R`` and load every
-output with 10 fF, and the link outputs with 5 fF. The reset pins are asserted
-without a clock and released through synchronizers, so they have no budget.
-Their delay to the first synchronizer stage is bounded to 943 ps in
-functional mode and 10 ns in test mode, and their hold is not checked. The
-idle scan ports get 100 ps because the chains of ``u_part3`` end near the
-east end of the die, far from their pins on the west edge, and the tester
-uses them only in shift and capture.
+output with 10 fF, and the link outputs with 5 fF. ``core_rst_n`` is
+asserted without a clock and released through two-stage synchronizers, so it
+has no budget. Its delay to the first synchronizer stage is bounded to
+943 ps in functional mode and 10 ns in test mode, and its hold is not
+checked. The release of ``fabric_rst_n`` is timed into the slave's reset
+flag for setup and hold, and into the set and clear pins of the slave's
+ready and response registers for recovery and removal. The Liberty views
+give it setup and hold arcs to ``fabric_clk``. The idle scan ports get
+100 ps because the chains of ``u_part3`` end near the east end of the die,
+far from their pins on the west edge, and the tester uses them only in
+shift and capture.
 
 The budgets count from the block's insertion delay, the mean clock arrival
 over every register of the hierarchy, the partitions' registers included.
@@ -155,17 +172,16 @@ clocked this much after the block's clock pin:
      - slow
      - fast
    * - ``core_clk``
-     - 783.1 ps
-     - 417.2 ps
+     - 763.0 ps
+     - 409.6 ps
    * - ``fabric_clk``
-     - 687.4 ps
-     - 340.7 ps
+     - 667.1 ps
+     - 329.2 ps
 
-These figures come from the flat timing of run t10, which counts the
+These figures come from the flat timing of run t12, which counts the
 budgets from them. Sign-off reads the partitions as blocks, so it counts the
-same budgets from the top's own registers, given for ``core_clk`` in the
-insertion delay table above. The two references lie within 5.7 ps of each
-other.
+same budgets from the top's own registers, given in the insertion delay
+table above. The two references lie within 2.9 ps of each other.
 
 Flat timing
 ~~~~~~~~~~~
@@ -173,8 +189,8 @@ Flat timing
 Sign-off reads the partitions as blocks. The project's flat timing reads both
 levels' routed netlists with every partition's parasitics, and counts the
 budgets from the mean arrival over every register of the hierarchy. The
-table gives its worst slacks on run t10, where every mode passes at both
-corners.
+table gives its worst slacks on runs t12 and p13, where every mode passes at
+both corners.
 
 .. list-table::
    :header-rows: 1
@@ -186,53 +202,52 @@ corners.
      - hold WNS
    * - func
      - slow
-     - 7.6 ps
-     - 12.3 ps
+     - 0.3 ps
+     - 6.5 ps
    * - func
      - fast
-     - 274.6 ps
-     - 3.6 ps
+     - 266.3 ps
+     - 4.6 ps
    * - shift
      - slow
-     - 1550.0 ps
-     - 14.5 ps
+     - 1550.3 ps
+     - 20.0 ps
    * - shift
      - fast
-     - 1946.7 ps
-     - 6.3 ps
+     - 1942.9 ps
+     - 7.5 ps
    * - capture
      - slow
-     - 1550.0 ps
-     - 12.3 ps
+     - 1550.3 ps
+     - 6.5 ps
    * - capture
      - fast
-     - 1946.7 ps
-     - 3.6 ps
+     - 1942.9 ps
+     - 4.6 ps
 
-The worst functional path is itself a link input, from ``verdict0_ready``
-to the clock gate of ``u_verdict_link0`` at 7.6 ps. The worst path between
-registers runs from a partition's slice request register into a slice
-bank's SRAM address register (``u_part0/u_slice_link.slreq_slice[1]`` to
-``u_bank3.sram_address[1]``) at 11.5 ps. In run t5 the flat timing missed
-setup by 9.3 ps at four descriptor inputs, whose hold padding the ECO after
-routing now trims wherever setup is under 20 ps.
+The three worst functional setup paths are link inputs at the slow corner,
+each from a verdict ready input into its link's ``held_count[1]`` register:
+``verdict0_ready`` at 0.3 ps, ``verdict2_ready`` at 24.0 ps and
+``verdict1_ready`` at 29.9 ps. Sign-off finds 27.4 ps on the same path of
+stream 0, so the classifier's 380 ps on ``verdict0_ready`` is met with
+almost no margin in flat timing. The path passes one hold buffer
+(``HB4xp67_ASAP7_75t_R``, 112.7 ps at the slow corner).
 
 Resets
 ------
 
-``core_rst_n`` and ``fabric_rst_n`` are active low. You can assert them
-asynchronously. ``core_rst_n`` is released internally through synchronizers,
-and every register inside resets synchronously, so it must be held low while
-its clocks run, for at least four cycles of ``core_clk`` and four cycles of
+``core_rst_n`` and ``fabric_rst_n`` are active low, and you can assert them
+without a clock. ``core_rst_n`` is released internally through synchronizers
+into registers that reset synchronously, so it must be held low while its
+clocks run, for at least four cycles of ``core_clk`` and four cycles of
 ``fabric_clk``, because the fabric side also samples it.
 
-``fabric_rst_n`` is the bus reset (HRESETn) and takes effect from any pulse.
-From its fall ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, as AMBA 5
-AHB requires. Release it just after an edge of ``fabric_clk``, within the
-1.0 ns of the other AHB-Lite inputs. The slave runs from the second edge
-after that, the first at which a master reset by the same pin can present
-an address phase. The two resets can be asserted and released in any order,
-at any ratio of the two clock periods, and neither needs the other.
+``fabric_rst_n`` is the bus reset (HRESETn). It takes effect from any pulse,
+and its release is timed as an AHB-Lite input (Port budgets). The slave runs
+from the second ``fabric_clk`` edge after the release, the first at which a
+master reset by the same pin can present an address phase. The two resets
+can be asserted and released in any order, at any ratio of the two clock
+periods, and neither needs the other.
 
 ``fabric_rst_n`` must be the reset of the AHB-Lite master and interconnect
 that reach the slave. A master that stays out of reset while the pin is low
@@ -260,19 +275,19 @@ register.
        of the pin falling and stay low until initialization ends. Every
        counter and timestamp returns to zero and every threshold to all
        ones, and the timestamp counter is cleared. An AHB transfer gets
-       ERROR, also one already waiting on the core, unless its operation had
-       finished before the reset, in which case it ends OKAY with its data.
+       ERROR, also one already waiting on the core, unless the slave has
+       seen its operation finish before it sees the reset, in which case it
+       ends OKAY with its data.
        The slave's snapshot is emptied, and status bit 1 (core reset seen)
        is set.
    * - ``fabric_rst_n``
-     - The AHB-Lite slave returns to idle and its staged threshold bits are
-       cleared. An operation already handed to the core completes there, at
-       most once, and its result is discarded. ``ahb_hreadyout`` is high and
-       ``ahb_hresp`` OKAY from the pin's fall, and the slave takes an
-       address phase from the second ``fabric_clk`` edge after the pin
-       rises. An entry or timestamp access after the reset waits until the
-       slave has flushed its request crossing, so it ends with its own
-       result at any ratio of the clock periods. Status bit 1 is cleared.
+     - The AHB-Lite slave returns to idle, its snapshot is emptied and its
+       staged threshold bits are cleared. An operation already handed to the
+       core completes there, at most once, and its result is discarded.
+       ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY from the pin's fall,
+       as AMBA 5 AHB requires. An entry or timestamp access after the reset
+       waits until the slave has flushed its request crossing, so it ends
+       with its own result at any ratio of the clock periods. Status bit 1 is cleared.
        Descriptors are not affected.
 
 The classifier must discard its record of outstanding descriptors on all
@@ -292,23 +307,23 @@ Bump map
 ~~~~~~~~
 
 The bumps sit at x = 25 + 50i um and y = 25 + 50j um wherever a 16 um
-bump lies wholly on the die. On the 478.872 x 199.530 um outline that is i
-from 0 to 8 and j from 0 to 3, 36 sites. A site carries VDD when i + j is
-even and VSS when it is odd, so each supply has 18 bumps.
+bump lies wholly on the die. On the 491.184 x 204.660 um outline that is i
+from 0 to 9 and j from 0 to 3, 40 sites. A site carries VDD when i + j is
+even and VSS when it is odd, so each supply has 20 bumps.
 
-============ ====== ====== ====== ====== ====== ====== ====== ====== ======
-y (um)       25     75     125    175    225    275    325    375    425
-============ ====== ====== ====== ====== ====== ====== ====== ====== ======
-175          VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS
-125          VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD
-75           VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS
-25           VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD
-============ ====== ====== ====== ====== ====== ====== ====== ====== ======
+============ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+y (um)       25     75     125    175    225    275    325    375    425    475
+============ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+175          VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD
+125          VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS
+75           VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD
+25           VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS
+============ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
 
 The header row gives x in um. Under each 16 um bump the block has a pin on
 each of its two M9 straps of that supply, 16 um tall. The block must be
 placed with the chip's bump grid on these sites. Sign-off feeds the grid at
-three points 5 um apart on each strap under each bump, 108 points for each
+three points 5 um apart on each strap under each bump, 120 points for each
 supply, as listed in the top's sign-off configuration.
 
 Rail current
@@ -325,21 +340,22 @@ the current into VDD, and the same current leaves by VSS.
      - power
      - at the load
      - 1.25 times
-   * - functional, workload run (t10 and p12 sign-off)
-     - 135.9 mW
-     - 194 mA
-     - 243 mA
-   * - shift (t10 checks)
-     - 24.7 mW
-     - 35.2 mA
-     - 44.0 mA
+   * - functional, workload run (recording runs of t12 and p13)
+     - 139.2 mW
+     - 199 mA
+     - 249 mA
+   * - shift (t12 and p13 checks)
+     - 27.6 mW
+     - 39.5 mA
+     - 49.3 mA
 
 The functional figure counts each of the 20 SRAMs at 5 mW, 100 mW in all,
 over the 4,000 cycles in which the workload runs at full rate. Of the
-functional power, each partition draws 27.4 mW (20.2 mW of it in its four
-SRAMs) and the top's own four SRAMs 20.0 mW; the top's sign-off of run t10
-counts each partition at its own sign-off figure of run p12. Spread over the
-18 bumps of a supply, the functional current is about 10.8 mA a bump.
+functional power, each partition draws 27.42 mW (20.2 mW of it in its four
+SRAMs) and the top's own four SRAMs 20.0 mW. The top's recording run of t12
+counts each partition at the figure of the partition's recording run of
+p13. Spread over the 20 bumps of a supply, the functional current is about
+9.9 mA a bump.
 
 IR drop
 ~~~~~~~
@@ -360,11 +376,11 @@ to the chip and must be covered by the chip's own budget.
      - top VSS
      - partition VDD
      - partition VSS
-   * - functional (t10, p12 sign-off)
-     - 1.085%
-     - 0.924%
-     - 0.227%
-     - 0.231%
+   * - functional (recording runs of t12 and p13)
+     - 1.105%
+     - 0.896%
+     - 0.322%
+     - 0.265%
    * - share
      - 1.8%
      - 1.8%
@@ -387,9 +403,9 @@ phase 0 rises first.
 In test mode the block divides ``test_clk`` into four shift phases and
 forwards phase 0 on ``test_phase0_out``. Time the scan ports from that pin.
 ``scan_en`` may change only between a rising edge of phase 3 and the next
-rising edge of phase 0. Timing narrows that to the first 1000 ps after
-phase 3's edge at the registers. ``make scan-en-window`` on runs p12 and
-t10 allows 1002.8 ps at the slow corner and 1697.1 ps at the fast one, and
+rising edge of phase 0. Timing narrows that to the first 700 ps after
+phase 3's edge at the registers. ``make scan-en-window`` on runs p13 and
+t12 allows 731.8 ps at the slow corner and 1499.1 ps at the fast one, and
 the shift and capture guide gives the table and the endpoints that set it.
 Each chain is launched and captured 5 ns from its own phase.
 
@@ -447,11 +463,11 @@ The block assumes the following of what surrounds it.
        drops its record of outstanding descriptors on every core reset.
    * - AHB-Lite fabric
      - It connects on the west edge, runs on ``fabric_clk`` and meets each
-       AHB-Lite port within 1.0 ns outside the block. Only one master
-       reaches the block at a time, or the masters take turns around
-       multi-word reads and threshold writes.
+       AHB-Lite port and ``fabric_rst_n`` within 1.0 ns outside the block.
+       Only one master reaches the block at a time, or the masters take
+       turns around multi-word reads and threshold writes.
    * - chip power
-     - The bump grid lies on the block's 36 sites, and the chip's own drop
+     - The bump grid lies on the block's 40 sites, and the chip's own drop
        above the bumps fits its own budget.
    * - chip routing
      - Nothing is routed over the block, whose signals use up to M7 and its
@@ -523,10 +539,10 @@ verdict        length                31:16            336 to 399
 
 Bit b of a field of stream k is at the field's first position plus
 4 (b - lowest bit) + k. The layout spreads the 400 pins evenly on M5 from
-x = 2.0 um to 476.872 um, 2 um in from each end of the edge and about
-1.19 um apart, each snapped to the track grid. The table below gives every
+x = 2.0 um to 489.184 um, 2 um in from each end of the edge and about
+1.22 um apart, each snapped to the track grid. The table below gives every
 pin's layer and the x of its center, at y = 0.042 um. It is generated from
-the top's layout of release 1.2 (run t10) by ``make pin-table``, as is the
+the top's layout of release 1.4 (run t12) by ``make pin-table``, as is the
 west edge's table.
 
 .. include:: ure_top_pins_south.inc
@@ -538,8 +554,8 @@ The block sets its west order. From south to north, the scan pins come
 first as ``scan_in`` and ``scan_out`` pairs by chain, beside the strip. The
 clocks, resets and test controls follow in the middle, and AHB-Lite takes
 the north end, with the write and read data paired by bit. The layout
-spreads the 179 pins evenly on M4 from y = 2.0 um to 197.530 um, about
-1.10 um apart. The table gives every pin's layer and the y of its center,
+spreads the 179 pins evenly on M4 from y = 2.0 um to 202.660 um, about
+1.13 um apart. The table gives every pin's layer and the y of its center,
 at x = 0.042 um.
 
 .. include:: ure_top_pins_west.inc
@@ -572,14 +588,15 @@ both levels are also kept in ``views/``.
    * - SDC
      - constraints for each mode (``func``, ``shift``, ``capture``)
    * - clock latency
-     - the mean insertion delay of each clock at each corner
+     - the mean insertion delay of each clock at each corner, without the
+       driving cell (Clocks)
    * - pin order
      - the south edge order file, ``constraints/ure_top_pin_order.txt``
    * - shift results
      - shift-mode timing and IR drop, in the shift and capture guide
 
-The views of release 1.2 come from runs p12 and t10. The README names the
-release commit and the clean-checkout run that rebuilt and signed it off.
+The views of release 1.4 come from runs p13 and t12, and ``views/ure_top``
+holds the top's views of run t12.
 
 Software
 --------
@@ -620,8 +637,8 @@ Reading a counter
 Read word 0 of the entry, then words 1, 2 and 3. The read of word 0 takes
 the whole entry into a snapshot, and the later words come from it, so the
 fields agree with each other. The slave has one snapshot, so no other entry
-read and no read of status word 1 may come between these reads. If several
-masters can reach the block, they must take turns.
+read may come between these reads. If several masters can reach the block,
+they must take turns.
 
 .. list-table::
    :header-rows: 1
@@ -651,6 +668,50 @@ the first write in one register for all entries, so no other threshold write
 may come between the two. For example, a threshold of 2^32 bytes is written
 as 0x0000_0000 to word 2 and 0x0000_0001 to word 3. The new threshold applies
 from the next descriptor on.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 gives each partition 12 slice request credits and times
+``fabric_rst_n`` as an AHB-Lite input. Both levels are laid out afresh from
+the released RTL with the patches of releases 1.1, 1.3 and 1.4 (runs p13
+and t12, run record "Slice request credits and the bus reset budget"). For
+the chip the changes are these:
+
+- Each partition has 12 slice request credits, and the crossbar queues up
+  to 12 requests of each partition, where release 1.3 had two of each. A
+  stream whose window has room no longer waits for a credit when its
+  requests lose grants at a busy bank. The change is inside the block, and
+  the ports, link protocols and registers are those of release 1.3.
+- ``fabric_rst_n`` is an AHB-Lite input of ``fabric_clk`` with the 1.0 ns
+  budget (Port budgets), and the top's Liberty views give it setup and hold
+  arcs to ``fabric_clk``. Release 1.3 bounded it only by a maximum delay
+  that referred to no clock.
+- The south strip is 30 um high instead of 25 um, to make room for the
+  crossbar's queues. The die is 491.184 x 204.660 um (100,526 um2), against
+  478.872 x 199.530 um (95,549 um2) in release 1.3. The specification
+  derives both (Floorplan, South strip). The partition keeps its
+  95.148 x 174.420 um outline, and its views are those of its new layout.
+- Every pin keeps its edge and its place in the order, and the south edge
+  keeps the classifier's order. The pin coordinates changed, because both
+  edges are longer, and the tables under Pins are generated from run t12.
+- The bump grid keeps its 50 um pitch and its origin. The wider die holds
+  ten columns of bumps instead of nine, 40 sites in all, 20 for each supply
+  (Bump map).
+- The top's own chains hold 564 flops (chains 32 to 35) and 563 flops
+  (chains 36 to 39), 4,508 in all, and each partition's chains 3 and 7 hold
+  816 flops and the others 815. The three slave flops with an asynchronous
+  set or clear are on chains 32, 33 and 34. Chains 36 to 39 invert, and
+  chains 33 and 35 no longer do. The order of the flops inside every chain
+  changed, so patterns written for release 1.3 must be generated again
+  (shift and capture guide, Scan chains).
+- The tester's ``scan_en`` window is the first 700 ps after phase 3's edge,
+  where release 1.3 allowed 1000 ps (Test interface).
+- The insertion delays, the skew, the flat timing, the rail current and the
+  IR drop are those of the new layouts, as this guide gives them.
+- Release 1.3's separate views of the ECO's top (``views/ure_top_eco``) are
+  not delivered with release 1.4. ``views/ure_top`` holds the top's views of
+  run t12.
 
 Changes in release 1.3
 ----------------------
@@ -756,12 +817,16 @@ waits with ``ahb_hreadyout`` low and holds the AHB-Lite bus for every master.
 Avoid such writes to a stream whose verdict consumer is stopped. Reads and
 slice writes do not wait on a verdict link.
 
-Each slice bank takes one request every two cycles. The block reaches two
-descriptors per cycle only when the four streams use four different banks in
-each two-cycle slot. When every stream sends to one bank, the block carries
-0.5 descriptors per cycle. With uniformly random slices, four different banks
-occur in only 9% of slots, and the rate falls between these two. The
-testbench's random run measures it.
+Each slice bank takes one request every two cycles, so the block reaches
+two descriptors per cycle only while every bank takes a request in every
+two-cycle slot, as it does when the four streams use four different banks
+in each slot. When every stream sends to one bank, the block carries 0.5
+descriptors per cycle. With uniformly random slices the rate falls between
+these two. The crossbar offers each bank a partition's oldest request for
+that bank, so a request that waits for a busy bank does not hold up the
+stream's requests for other banks. The testbench's random run measures the
+rate, and its contention run carries two streams on random slices at 0.5
+descriptors per cycle each.
 
 A session within the lengths in flight of its threshold makes its stream
 wait at the gate until older verdicts decide it, which slows only that

@@ -8,10 +8,12 @@ shift phases. A two-flop Johnson counter divides ``test_clk`` (2.5 ns) into
 AHB-Lite slave and ``u_part0``. Phase k clocks ``u_part<k>``. The stagger
 spreads the shift current over the phase period, and every chain stays on
 one phase because of it. This guide is for the test and power engineers who
-integrate the block. It describes release 1.2, and every layout figure
-comes from the handed-over layouts, run p12 of the partition and run t10
-of the top. The sign-off figures are from their sign-off runs, and the
-others from the project's checks on the same two layouts.
+integrate the block. It describes release 1.4, and every layout figure
+comes from the handed-over layouts, run p13 of the partition and run t12
+of the top. The sign-off figures are from the partition's recording run of
+p13 and the top's recording run of t12, and the others from the project's
+checks on the same two layouts. Where a check reads the top as its
+recording run exported it, its section says so.
 
 Clocks
 ------
@@ -86,7 +88,7 @@ the divider holds phases 2 and 3 high. When ``test_mode`` rises while
 ``core_clk`` is low, the clocks of ``u_part2`` and ``u_part3`` therefore
 rise once at that moment. That edge comes before any shift and does no
 harm, but your pattern generator must expect one extra clock in those two
-partitions at entry. The scan shift simulation of run t8 (release 1.0) saw
+partitions at entry. The scan shift simulation of runs p13 and t12 saw
 exactly that edge, one in domain 2 and one in domain 3, and no other rise
 off its phase.
 
@@ -104,13 +106,13 @@ of its own phase, at 100 MHz. Capture is a slow capture on the phases. With
 rising edge of phase 0. Outside that window a phase edge would find some
 flops shifting and others capturing. Timing narrows the window further,
 because the change must reach every scan enable, clock gate and SRAM enable
-of phase 0 before phase 0's edge. Read flat on runs p12 and t10
+of phase 0 before phase 0's edge. Read flat on runs p13 and t12
 (``make scan-en-window``), a change launched at phase 3's edge as it
 reaches the registers meets setup into phase 0 if it comes at most
-1002.8 ps after that edge at the slow corner and 1697.1 ps after it at the
-fast one. It meets hold into phase 3 if it comes no earlier than 785.4 ps
-(slow) or 441.1 ps (fast) before that edge. Change ``scan_en`` between phase
-3's rising edge at the registers and 1000 ps after it. The phase arrival
+731.8 ps after that edge at the slow corner and 1499.1 ps after it at the
+fast one. It meets hold into phase 3 if it comes no earlier than 1016.6 ps
+(slow) or 583.1 ps (fast) before that edge. Change ``scan_en`` between phase
+3's rising edge at the registers and 700 ps after it. The phase arrival
 table below relates that edge to ``test_phase0_out``. Each SRAM wrapper
 holds its chip enable low while ``scan_en`` is high, and every clock gate
 takes ``scan_en`` as its test enable, so the SRAMs stay quiet and every
@@ -148,20 +150,23 @@ registers, so your strobe must allow for the difference.
      - phase 0 at its registers, mean
      - difference
    * - slow
-     - 489.7 ps
-     - 825.3 ps
-     - 335.6 ps
+     - 572.1 ps
+     - 893.1 ps
+     - 321.0 ps
    * - fast
-     - 246.5 ps
-     - 433.0 ps
-     - 186.5 ps
+     - 291.8 ps
+     - 475.4 ps
+     - 183.6 ps
 
-Both columns count from the edge of ``test_clk`` at its pin. The pin's
-arrival comes from ``make phase-timing`` in shift mode on run t10, and the
-mean from the flat timing of the same run in shift mode. Both read both
-levels flat, so the mean includes the flops of ``u_part0``, and the flat
-skew check counts 9,478 flops on phase 0. In capture mode the mean is
-3.6 ps later at the slow corner and 2.5 ps later at the fast one.
+Both columns count from the edge of ``test_clk`` at its pin. Both come from
+``make phase-timing`` in shift mode on run t12 with the partitions of run
+p13, on the top's netlist and parasitics as the top's recording run
+exported them (Shift and capture timing). The session reads both levels
+flat, so the mean includes the flops of ``u_part0``, and the flat skew check
+counts 11,030 flops on phase 0. In capture mode the mean is 6.2 ps later at
+the slow corner and 1.7 ps earlier at the fast one. On the flow's routed
+files of t12 the same session at the slow corner puts the pin at 585.3 ps
+and the mean at 898.0 ps, 312.7 ps apart.
 
 Scan chains
 -----------
@@ -181,50 +186,70 @@ partition's eight chains run straight from the top's pins to its own.
      - run
    * - ``ure_partition``
      - 8
-     - 815 each, 6,520 in all
-     - 0%
-     - p12
+     - 816 (chains 3 and 7), 815 (the others), 6,522 in all
+     - 0.12%
+     - p13
    * - ``ure_top``, own flops
      - 8
-     - 371 (chain 33), 370 (chains 32 and 34), 369 (the others),
-       2,956 in all
-     - 0.54%
-     - r1
+     - 564 (chains 32 to 35), 563 (chains 36 to 39), 4,508 in all
+     - 0.18%
+     - t12
    * - block pins
      - 40
-     - 815 (chains 0 to 31), 369 to 371 (chains 32 to 39), 29,036 in all
+     - 815 or 816 (chains 0 to 31), 563 or 564 (chains 32 to 39),
+       30,596 in all
      - \-
-     - r1
+     - t12 with p13
 
 Each level must be balanced within 5%. The longest chain sets the shift
-time, so one load or unload takes 815 phase periods,
-8.15 us at 100 MHz.
+time, so one load or unload takes 816 phase periods,
+8.16 us at 100 MHz.
 
 Every scan flop of the kit drives its chain from its inverted output. A
 partition chain of odd length ends in an inverter, so all 32 partition
 chains at the block's pins are non-inverting. The top's own chains have no
 such inverter, so a chain of even length is non-inverting and a chain of
 odd length inverts. Your patterns must expect the complement at the outputs
-of chains 33, 35, 36, 37, 38 and 39. In release 1.2 (run t10) chain 33 was
-non-inverting, in release 1.1 (run e1) chains 32, 36 and 38 were the
-non-inverting ones, and in release 1.0 (run t8) chain 32 alone.
+of chains 36, 37, 38 and 39 (run t12). In release 1.3 (run r1) chains 33 and
+35 inverted as well.
 
 Three flops of the AHB-Lite slave have an asynchronous set or clear, for
 which the kit has no scan flop: the slave's reset flag
 (``u_ahb_slave.reset_hold``) and the registers that drive ``ahb_hreadyout``
-and ``ahb_hresp`` (``u_ahb_slave.ready`` and ``u_ahb_slave.hresp``). Since
-release 1.3 each sits behind a scan multiplexer (``eco_scan_mux_*``) whose
+and ``ahb_hresp`` (``u_ahb_slave.ready`` and ``u_ahb_slave.hresp``). Each
+sits behind a scan multiplexer (``scan_mux_0`` to ``scan_mux_2``) whose
 select is ``scan_en``, and ``test_mode`` holds its asynchronous input
-inactive, so all three shift and capture like any scan flop. ``ready`` and
-``hresp`` keep their places in chains 38 and 33, and the reset flag joined
-chain 33. In release 1.2 and 1.1 the reset synchronizer's two flops and
-the flag ``cut_pending`` were on no chain, and the tester had to pulse
-``fabric_rst_n`` once before the first pattern. That pulse is no longer
-needed, because every flop of the slave is now loaded by shift. In capture
-``fabric_rst_n`` is an ordinary input of the reset flag, so hold it high
-unless a pattern means to reset the slave.
+inactive, so all three shift and capture like any scan flop. Every flop of
+the slave is loaded by shift, so the tester needs no pulse of
+``fabric_rst_n`` before the first pattern. In capture ``fabric_rst_n`` is an
+ordinary input of the reset flag, so hold it high unless a pattern means to
+reset the slave.
 
-``make scan-capture`` simulates capture on the ECO's routed netlist, with
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 16 32
+
+   * - flop (run t12)
+     - chain
+     - position
+     - multiplexer
+   * - ``u_ahb_slave.hresp``
+     - 32
+     - 556
+     - ``scan_mux_0``
+   * - ``u_ahb_slave.ready``
+     - 33
+     - 246
+     - ``scan_mux_1``
+   * - ``u_ahb_slave.reset_hold``
+     - 34
+     - 526
+     - ``scan_mux_2``
+
+The position counts the flops from the chain's ``scan_in``, the first flop
+being 0.
+
+``make scan-capture`` simulates capture on the routed top of run t12, with
 cell models from the slow Liberty and no delays. It loads all eight chains
 of the top, gives one capture pulse with ``scan_en`` low inside its window,
 unloads, and checks that each of the three flops took the value of its
@@ -244,7 +269,9 @@ pattern fabric_rst_n  slave state loaded                captured
 ======= ============= ================================= =======================
 
 ``make scan-capture-bad-input`` ties the reset flag's multiplexer to its
-scan input, and the capture of that flop alone must fail.
+scan input, and the capture of that flop alone must fail. On run t12 all
+three flops passed in all four patterns, and the bad input failed on the
+reset flag alone, in all four patterns.
 
 Chain order
 ~~~~~~~~~~~
@@ -292,36 +319,38 @@ of hold uncertainty, in the order by location and in the order by leaf.
      - order
      - links failing hold
      - worst slack
-   * - partition (p12)
+   * - partition (p13)
      - by location
-     - 1,499 of 6,520
-     - -26.0 ps
-   * - partition (p12)
+     - 1,827 of 6,522
+     - -26.1 ps
+   * - partition (p13)
      - by leaf
-     - 105 of 6,520
-     - -28.7 ps
-   * - top (t10)
+     - 72 of 6,522
+     - -19.5 ps
+   * - top (t12)
      - by location
-     - 224 of 2,931
-     - -48.7 ps
-   * - top (t10)
+     - 247 of 4,484
+     - -34.1 ps
+   * - top (t12)
      - by leaf
-     - 23 of 2,853
-     - -48.9 ps
+     - 67 of 4,406
+     - -29.9 ps
 
-In the partition every link that still fails after the new order joins two
-leaves, and none lies within one leaf. Its leaves are clocked between 148.9
-and 167.4 ps at the fast corner (p12). The routed partition of run p12
-holds 405 hold buffers on its scan links, where run p9 of release 1.1 held
-5,556. The routed top of run t10 holds 297 hold buffers on its scan links.
+At both levels every link that still fails after the new order joins two
+leaves or starts at a port, and none lies within one leaf. The partition's
+leaves are clocked between 150.7 and 171.8 ps at the fast corner (p13), and
+the top's between 297.2 and 387.4 ps (t12). The routed partition of run p13
+holds 355 hold buffers on its scan links and 6 on its scan ports. The routed
+top of run t12 holds 395 on its scan links and 152 on its scan ports.
 
 The scan shift simulation shifts every chain with ``scan_en`` high and
 compares 112 bits on each, with every domain clocked on its own phase. It
-reads the top's routed layout, with its hold buffers and ECO. Its result on
-runs p12 and t10: all 8 chains of the partition and all 40 chains of the
-block passed. That simulation shifts only. Capture and the ``scan_en``
-window were not simulated. The window is timed instead
-(``make scan-en-window``, below).
+reads the routed netlists of both levels, with their hold buffers. Its
+result on runs p13 and t12: all 8 chains of the partition and all 40 chains
+of the block passed, 30,596 flops in all. That simulation shifts only.
+Capture is simulated for the three multiplexed flops alone (above), and the
+``scan_en`` window is timed instead of simulated (``make scan-en-window``,
+below).
 
 Lockup latches
 ~~~~~~~~~~~~~~
@@ -337,11 +366,12 @@ constraints, traces every chain from ``scan_in`` to ``scan_out`` through
 buffers, inverters and the partitions, and fails when two neighbouring
 stages of a chain sit on different clocks, whether or not a lockup latch
 lies between them. It also fails on a fork, a stage with no clock, or a
-chain that does not end at its own output. Its result on runs p12 and t10:
-40 chains and 29,035 flops traced, with no phase crossing and no lockup
-latch. ``make scan-phases-bad-input`` runs it on a small netlist whose
-second chain passes from phase 0 into phase 1, and passes only when the
-check fails there.
+chain that does not end at its own output. Its result on runs p13 and t12:
+40 chains and 30,596 flops traced, the three behind scan multiplexers
+included, with no phase crossing and no lockup latch.
+``make scan-phases-bad-input`` runs it on a small netlist whose second chain
+passes from phase 0 into phase 1, and passes only when the check fails
+there.
 
 Shift and capture timing
 ------------------------
@@ -359,40 +389,42 @@ sets it.
      - corner
      - slack
      - worst path
-   * - top (t10)
+   * - top (t12)
      - setup, slow
-     - 1551.1 ps
-     - ``u_part3/slreq_slice[0]`` to ``u_bank0.sram_address[3]`` (phase 3 into phase 0)
-   * - top (t10)
+     - 1543.3 ps
+     - ``u_part3/slreq_valid`` to ``u_crossbar.gen_queue[0].u_queue.left_count[1]`` (phase 3 into phase 0)
+   * - top (t12)
      - setup, fast
-     - 1945.5 ps
-     - ``u_part3/slreq_slice[1]`` to ``u_crossbar.gen_queue[3].u_queue.left_count[0]`` (phase 3 into phase 0)
-   * - top (t10)
+     - 1932.1 ps
+     - ``u_part3/slreq_valid`` to ``u_bank1.sram_address[7]`` (phase 3 into phase 0)
+   * - top (t12)
      - hold, slow
-     - 14.2 ps
-     - ``u_bank0.request_length[7]`` to ``u_bank0.lookup_length[7]``
-   * - top (t10)
+     - 10.3 ps
+     - ``u_descriptor_link3.partition_data[40]`` to the SI pin of ``u_descriptor_link2.partition_data[44]``
+   * - top (t12)
      - hold, fast
-     - 7.9 ps
-     - ``u_bank1.response_valid[1]`` to the SI pin of ``u_maintenance.result[32]``
-   * - partition (p12)
+     - 4.7 ps
+     - ``u_bank0.sram_enable`` to the chip enable of ``u_bank0.u_sram.u_ram`` (capture)
+   * - partition (p13)
      - setup, slow
-     - 1642.6 ps
-     - the input ``verdict_ready`` to the clock gate ``u_window.g_entry[3].u_flow_gate.u_icg``
-   * - partition (p12)
+     - 1656.6 ps
+     - the input ``mnt_index[5]`` to ``u_maintenance.buffer[92]``
+   * - partition (p13)
      - setup, fast
-     - 1747.9 ps
-     - ``u_slice_link.slreq_slot[1]`` to the output ``slreq_slot[1]``
-   * - partition (p12)
+     - 1760.5 ps
+     - ``u_slice_link.slreq_length[5]`` to the output ``slreq_length[5]``
+   * - partition (p13)
      - hold, slow
-     - 12.6 ps
-     - ``u_window.g_entry[9].session_base[44]`` to the SI pin of ``u_window.g_entry[8].session_base[44]``
-   * - partition (p12)
+     - 10.7 ps
+     - the input ``scan_in[7]`` to the SI pin of ``u_window.g_entry[3].descriptor[55]``
+   * - partition (p13)
      - hold, fast
-     - 3.6 ps
-     - ``u_window.g_entry[0].descriptor[56]`` to the SI pin of ``u_commit.verdict_data[5]``
+     - 3.7 ps
+     - the input ``scan_in[6]`` to the SI pin of ``u_window.g_entry[11].descriptor[46]``
 
-The figures are those of the sign-off runs of release 1.2.
+The figures are those of the top's recording run of t12 and the
+partition's recording run of p13. Shift and capture give the same figures
+except the top's fast hold, which is 7.7 ps in shift.
 
 In shift and capture the partition's port budgets are pushed out by 7.5 ns
 for setup, because a partition and the top can be that far apart in phase.
@@ -409,7 +441,11 @@ setup and hold slack of every pair of phases. It reads both levels' routed
 netlists flat, with each partition's parasitics under its instance, one mode
 at one corner per session.
 
-The tables give run t10, read with the partitions of run p12. Pairs that
+The tables give run t12, read with the partitions of run p13. The top's
+netlist and parasitics are those that the top's recording run of t12
+exported, with that run's own extraction. The same check on the flow's
+routed files of t12, run in shift at the slow corner alone, gives slacks
+within 11.1 ps of the first table's. Pairs that
 are missing have no path between them, since every path between two
 partitions passes a register of the top.
 
@@ -427,64 +463,64 @@ In shift:
      - hold, fast
    * - phase 0
      - phase 0
-     - 4204.6 ps
-     - 14.5 ps
-     - 9180.4 ps
-     - 6.3 ps
+     - 4207.3 ps
+     - 21.0 ps
+     - 9433.0 ps
+     - 7.5 ps
    * - phase 0
      - phase 1
-     - 1693.6 ps
-     - 7555.6 ps
-     - 2061.2 ps
-     - 7518.6 ps
+     - 1657.5 ps
+     - 7552.0 ps
+     - 2001.4 ps
+     - 7526.0 ps
    * - phase 0
      - phase 2
-     - 4249.6 ps
-     - 5020.7 ps
-     - 4588.3 ps
-     - 4997.0 ps
+     - 4195.9 ps
+     - 5008.6 ps
+     - 4535.5 ps
+     - 4992.5 ps
    * - phase 0
      - phase 3
-     - 6742.4 ps
-     - 2528.0 ps
-     - 7081.4 ps
-     - 2506.9 ps
+     - 6716.5 ps
+     - 2514.6 ps
+     - 7056.3 ps
+     - 2487.5 ps
    * - phase 1
      - phase 0
-     - 6584.5 ps
-     - 2600.4 ps
-     - 6976.5 ps
-     - 2560.0 ps
+     - 6608.7 ps
+     - 2575.0 ps
+     - 6998.2 ps
+     - 2539.9 ps
    * - phase 1
      - phase 1
-     - 3746.9 ps
-     - 14.5 ps
-     - 9513.6 ps
-     - 6.3 ps
+     - 9198.7 ps
+     - 21.0 ps
+     - 9550.9 ps
+     - 7.5 ps
    * - phase 2
      - phase 0
-     - 4088.0 ps
-     - 5132.7 ps
-     - 4477.8 ps
-     - 5080.7 ps
+     - 4096.3 ps
+     - 5078.8 ps
+     - 4482.2 ps
+     - 5045.3 ps
    * - phase 2
      - phase 2
-     - 3639.7 ps
-     - 14.5 ps
-     - 9513.6 ps
-     - 6.3 ps
+     - 9198.7 ps
+     - 21.0 ps
+     - 9550.9 ps
+     - 7.5 ps
    * - phase 3
      - phase 0
-     - 1550.0 ps
-     - 7655.2 ps
-     - 1946.7 ps
-     - 7604.0 ps
+     - 1543.5 ps
+     - 7653.3 ps
+     - 1932.3 ps
+     - 7587.9 ps
    * - phase 3
      - phase 3
-     - 3641.0 ps
-     - 14.5 ps
-     - 9513.6 ps
-     - 6.3 ps
+     - 9198.7 ps
+     - 21.0 ps
+     - 9550.9 ps
+     - 7.5 ps
 
 In capture:
 
@@ -500,78 +536,74 @@ In capture:
      - hold, fast
    * - phase 0
      - phase 0
-     - 4204.6 ps
-     - 12.3 ps
-     - 4540.6 ps
-     - 3.6 ps
+     - 4189.1 ps
+     - 10.3 ps
+     - 4516.3 ps
+     - 4.6 ps
    * - phase 0
      - phase 1
-     - 1693.6 ps
-     - 7534.1 ps
-     - 2048.5 ps
-     - 7501.2 ps
+     - 1657.5 ps
+     - 7544.7 ps
+     - 2001.4 ps
+     - 7522.1 ps
    * - phase 0
      - phase 2
-     - 4239.0 ps
-     - 5020.7 ps
-     - 4556.3 ps
-     - 4997.0 ps
+     - 4191.0 ps
+     - 5008.6 ps
+     - 4529.2 ps
+     - 4992.5 ps
    * - phase 0
      - phase 3
-     - 6685.2 ps
-     - 2528.0 ps
-     - 7028.3 ps
-     - 2506.9 ps
+     - 6697.4 ps
+     - 2514.6 ps
+     - 7024.7 ps
+     - 2487.5 ps
    * - phase 1
      - phase 0
-     - 6584.5 ps
-     - 2600.4 ps
-     - 6976.5 ps
-     - 2560.0 ps
+     - 6608.7 ps
+     - 2575.0 ps
+     - 6994.0 ps
+     - 2539.9 ps
    * - phase 1
      - phase 1
-     - 3728.7 ps
-     - 12.3 ps
-     - 4365.4 ps
-     - 3.6 ps
+     - 3791.0 ps
+     - 14.8 ps
+     - 4383.2 ps
+     - 4.6 ps
    * - phase 2
      - phase 0
-     - 4088.0 ps
-     - 5120.4 ps
-     - 4477.8 ps
-     - 5067.2 ps
+     - 4096.3 ps
+     - 5063.6 ps
+     - 4482.2 ps
+     - 5036.3 ps
    * - phase 2
      - phase 2
-     - 3613.0 ps
-     - 12.3 ps
-     - 4289.9 ps
-     - 3.6 ps
+     - 3690.3 ps
+     - 14.8 ps
+     - 4330.6 ps
+     - 4.6 ps
    * - phase 3
      - phase 0
-     - 1550.0 ps
-     - 7603.2 ps
-     - 1946.7 ps
-     - 7562.5 ps
+     - 1543.5 ps
+     - 7583.0 ps
+     - 1932.3 ps
+     - 7551.0 ps
    * - phase 3
      - phase 3
-     - 3561.1 ps
-     - 12.3 ps
-     - 4255.2 ps
-     - 3.6 ps
+     - 3609.0 ps
+     - 14.8 ps
+     - 4267.4 ps
+     - 4.6 ps
 
 Every crossing between phases has at least 2.5 ns of the phase period for
-setup, and its hold slack is at least 2506.9 ps, as the stagger intends.
-Within one phase, capture is tighter than shift in hold at both corners and
-in setup at the fast corner, where the functional paths replace the short
-scan paths. At the slow corner the setup slack within one phase is much the
-same in both modes, 4204.6 ps for phase 0 in each and at most 79.9 ps apart
-for the others, because the tester's own ports set it: the AHB-Lite inputs
-change 5 ns after phase 0, and the worst of them in shift at the slow corner
-is ``ahb_hwdata[30]`` into ``u_ahb_slave.staged_threshold[14]`` (4204.6 ps).
-The flat figures differ from
-sign-off's above because flat timing reads the partitions' own registers,
-where sign-off reads their timing views, and it finds a reference register
-on every phase.
+setup, and its hold slack is at least 2487.5 ps, as the stagger intends.
+Within one phase, capture is tighter than shift in hold at both corners, and
+in setup at the fast corner and within phases 1 to 3, where the functional
+paths replace the short scan paths. Within phase 0 the setup slack at the
+slow corner is much the same in both modes, 4207.3 ps in shift and
+4189.1 ps in capture. The flat figures differ from sign-off's above because
+flat timing reads the partitions' own registers, where sign-off reads their
+timing views, and it finds a reference register on every phase.
 
 Phase arrivals
 --------------
@@ -595,36 +627,37 @@ phase 0.
      - spread, fast (flat)
    * - 0
      - 0 ns
-     - 794.0 to 922.3 ps
-     - 94.0 ps
-     - -34.9 to +93.3 ps
-     - -16.4 to +27.1 ps
+     - 876.6 to 996.2 ps
+     - 97.1 ps
+     - -28.9 to +90.7 ps
+     - -13.4 to +23.5 ps
    * - 1
      - 2.5 ns
-     - 3341.5 ps
-     - 13.2 ps
-     - +4.6 to +39.4 ps
-     - +12.7 to +35.9 ps
+     - 3390.9 ps
+     - 8.2 ps
+     - -16.4 to +9.8 ps
+     - -2.0 to +20.4 ps
    * - 2
      - 5.0 ns
-     - 5879.7 ps
-     - 51.3 ps
-     - +42.5 to +77.3 ps
-     - +34.9 to +58.0 ps
+     - 5919.0 ps
+     - 19.8 ps
+     - +11.6 to +37.8 ps
+     - +20.3 to +42.6 ps
    * - 3
      - 7.5 ns
-     - 8383.8 ps
-     - 55.4 ps
-     - +46.6 to +81.4 ps
-     - +43.9 to +67.1 ps
+     - 8454.0 ps
+     - 54.9 ps
+     - +46.7 to +72.8 ps
+     - +45.9 to +68.3 ps
 
-All figures are from run t10. The flow report's figures count from the
-edge of ``test_clk`` at its pin. At the fast corner the flow report puts
-the phases within 21.9, 14.7, 36.9 and 45.9 ps of their offsets. The flat
-measurement includes 29,038 flops, every flop but the two divider flops,
-and its worst figure is 93.3 ps (phase 0, slow corner). Phase 0 also clocks
-the top's 280 fabric registers, which the flow report places at 828.6 to
-922.3 ps against 824.7 ps for the mean of the top's core registers.
+All figures are from run t12 with the partitions of run p13. The flow
+report's figures count from the edge of ``test_clk`` at its pin. At the fast
+corner the flow report puts the phases within 19.7, 0.9, 21.4 and 47.0 ps of
+their offsets. The flat measurement includes 30,596 flops, every flop but
+the two divider flops, and its worst figure is 90.7 ps (phase 0, slow
+corner). Phase 0 also clocks the top's 278 fabric registers, which the flow
+report places at 917.2 to 996.2 ps against 896.1 ps for the mean of the
+top's core registers.
 
 Timed ``scan_en`` window
 ------------------------
@@ -639,8 +672,8 @@ phase it reads the worst setup and hold slack of the paths from
 how much earlier. The check fails when the window is empty at a corner or
 when the corners' windows do not overlap, and ``make
 scan-en-window-bad-input`` shows it failing on a netlist whose phase 0 scan
-enable comes through 30 delay cells. The figures below are from runs p12
-and t10.
+enable comes through 30 delay cells. The figures below are from runs p13
+and t12.
 
 .. list-table::
    :header-rows: 1
@@ -652,50 +685,50 @@ and t10.
      - worst endpoints (setup; hold)
    * - 0
      - slow
-     - 1002.8, 7624.0 ps
-     - ``u_bank1.u_result_gate.u_icg``; ``u_ahb_slave.core_threshold[9]``
+     - 731.8, 7681.1 ps
+     - ``u_verdict_link3.pin_data[31]``; ``u_ahb_slave.access_address[0]``
    * - 1
      - slow
-     - 3741.0, 5561.6 ps
-     - ``u_part1/u_session_counter.u_write_gate.u_icg``; ``u_part1/u_gate.gate_slot[3]``
+     - 3647.1, 5636.1 ps
+     - ``u_part1/u_sram_session.u_ram``; ``u_part1/u_window.g_entry[3].descriptor[4]``
    * - 2
      - slow
-     - 5950.6, 3249.2 ps
-     - ``u_part2/u_session_counter.u_write_gate.u_icg``; ``u_part2/u_gate.gate_slot[3]``
+     - 5906.1, 3311.5 ps
+     - ``u_part2/u_sram_session.u_ram``; ``u_part2/u_window.g_entry[3].descriptor[4]``
    * - 3
      - slow
-     - 8454.0, 785.4 ps
-     - ``u_part3/u_session_counter.u_write_gate.u_icg``; ``u_part3/u_gate.gate_slot[3]``
+     - 8151.9, 1016.6 ps
+     - ``u_part3/u_sram_session.u_ram``; ``u_part3/u_window.g_entry[3].descriptor[4]``
    * - 0
      - fast
-     - 1697.1, 7610.0 ps
-     - ``u_bank1.u_result_gate.u_icg``; ``u_ahb_slave.core_threshold[9]``
+     - 1499.1, 7656.0 ps
+     - ``u_verdict_link3.pin_data[31]``; ``u_ahb_slave.access_address[0]``
    * - 1
      - fast
-     - 4271.3, 5316.9 ps
-     - ``u_part1/u_sram_session.u_ram``; ``u_part1/u_gate.gate_slot[3]``
+     - 4207.8, 5371.2 ps
+     - ``u_part1/u_sram_session.u_ram``; ``u_part1/u_window.g_entry[2].descriptor[2]``
    * - 2
      - fast
-     - 6621.8, 2923.5 ps
-     - ``u_part2/u_sram_session.u_ram``; ``u_part2/u_gate.gate_slot[3]``
+     - 6566.1, 2972.7 ps
+     - ``u_part2/u_sram_session.u_ram``; ``u_part2/u_window.g_entry[2].descriptor[2]``
    * - 3
      - fast
-     - 9118.1, 441.1 ps
-     - ``u_part3/u_sram_session.u_ram``; ``u_part3/u_gate.gate_slot[3]``
+     - 8939.3, 583.1 ps
+     - ``u_part3/u_sram_session.u_ram``; ``u_part3/u_window.g_entry[2].descriptor[2]``
 
-The change may therefore come from 785.4 ps before to 1002.8 ps after
-phase 3's edge at the slow corner, and from 441.1 ps before to 1697.1 ps
+The change may therefore come from 1016.6 ps before to 731.8 ps after
+phase 3's edge at the slow corner, and from 583.1 ps before to 1499.1 ps
 after it at the fast one. With the protocol's rule that phase 3 captures
-first, the tester's window is the first 1000 ps after phase 3's edge, not
-the whole 2.5 ns to phase 0. Phase 0 binds at the clock gate
-``u_bank1.u_result_gate.u_icg`` of slice bank 1, which takes ``scan_en``
-as its test enable. On the worst slow path, phase 3's edge reaches the
-reference register 955.9 ps after ``test_clk`` and phase 0's reaches the
-clock gate 644.1 ps after it, so the clock arrivals take 311.8 ps of the
-2.5 ns. ``scan_en`` then takes 1109.3 ps from its pin to the clock gate,
-through 19 buffers that the flow placed for slew and timing repair, and the
-gate's setup takes 71.1 ps more. The partitions' clock gates and SRAMs meet
-phases 1 to 3 with at least 3.7 ns to spare.
+first, the tester's window is the first 700 ps after phase 3's edge, not
+the whole 2.5 ns to phase 0. Phase 0 binds at the scan enable of
+``u_verdict_link3.pin_data[31]``, a register of stream 3's verdict link. On
+the worst slow path, phase 3's edge reaches the reference register
+1031.7 ps after ``test_clk`` and phase 0's reaches that register 825.0 ps
+after it, so the clock arrivals take 206.7 ps of the 2.5 ns. ``scan_en``
+then takes 1520.7 ps from its pin to the register's SE pin, through 22
+buffers that the flow placed for slew and timing repair, and the register's
+setup takes 40.5 ps more. The partitions' SRAMs meet phases 1 to 3 with at
+least 3.6 ns to spare.
 
 Shift power and IR drop
 -----------------------
@@ -704,30 +737,33 @@ The shift load is every flop output toggling in half the cycles of its
 phase, at 100 MHz, with each SRAM at 0.2 mW as the Power section of the
 specification gives.
 Power is taken at the typical corner and its 0.7 V supply. The top's
-analysis holds each partition at the partition's own shift load.
+analysis holds each partition at the partition's own shift load. It reads
+the top of run t12 as the top's recording run exported it (layout and
+parasitics), and the partition's analysis reads the flow's routed files of
+run p13.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - load (runs p12 and t10, checks)
+   * - load (runs p13 and t12, checks)
      - partition
      - block
    * - standard cells
-     - 3.220 mW
-     - 7.772 mW
+     - 3.199 mW
+     - 10.832 mW
    * - SRAMs, 0.2 mW each
      - 0.800 mW
      - 0.800 mW
    * - four partitions
      - \-
-     - 16.080 mW
+     - 15.996 mW
    * - load
-     - 4.020 mW
-     - 24.652 mW
+     - 3.999 mW
+     - 27.628 mW
    * - 1.25 times the load
-     - 5.025 mW
-     - 30.815 mW
+     - 4.999 mW
+     - 34.535 mW
 
 The drop is linear in the load, so the drop at 1.25 times the load is the
 analysed drop times 1.25. The project's script compares that figure with
@@ -743,16 +779,16 @@ stricter than the limit of 3% at 1.25 times the load.
      - partition VSS
      - top VDD
      - top VSS
-   * - shift, 1.25 times the load (p12, t10 checks)
-     - 0.168%
-     - 0.183%
-     - 0.501%
-     - 0.467%
-   * - functional, at the load (p12, t10 sign-off)
-     - 0.227%
-     - 0.231%
-     - 1.085%
-     - 0.924%
+   * - shift, 1.25 times the load (p13, t12 checks)
+     - 0.175%
+     - 0.163%
+     - 0.586%
+     - 0.543%
+   * - functional, at the load (recording runs of p13 and t12)
+     - 0.322%
+     - 0.265%
+     - 1.105%
+     - 0.896%
    * - share at the load
      - 0.6%
      - 0.6%
@@ -761,9 +797,9 @@ stricter than the limit of 3% at 1.25 times the load.
 
 The functional figures count each SRAM at 5 mW, as the Power section of the
 specification gives, over the workload's full-rate window, and the top
-counts each partition at its own sign-off power. The higher of the two drops at
-each level sets the grid, and in release 1.2 that is the functional load at
-both levels.
+counts each partition at the power of the partition's recording run. The
+higher of the two drops at each level sets the grid, and in release 1.4 that
+is the functional load at both levels.
 
 What was not run
 ----------------
@@ -771,6 +807,10 @@ What was not run
 These items were not checked in any run and remain open.
 
 * Capture was simulated for the three flops behind scan multiplexers only
-  (``make scan-capture``, four patterns on the ECO's routed netlist). No
+  (``make scan-capture``, four patterns on the routed top of run t12). No
   pattern was generated by ATPG or run for any other flop.
-* The pairwise phase timing was run at the slow and fast corners only.
+* The pairwise phase timing was run at the slow and fast corners only, and
+  on the flow's routed files of t12 only in shift at the slow corner.
+* The sign-off figures of this guide come from recording runs of t12 and
+  p13, which ran part of the sign-off checks, and not from whole sign-off
+  runs at the release bars.
