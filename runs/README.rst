@@ -41,7 +41,13 @@ power is composed (in release 1.1, 136.091 mW = 26.008 mW + 4 x 27.5208 mW).
 The release run's top counted the partitions and gave 135.86 mW, and its
 record check passed. Run p6 is a whole run of the
 partition on p5's layout after the top's RTL changed, since the partition's
-bench is the top's; it passed with the same figures.
+bench is the top's; it passed with the same figures. Rows p13 and t12 are
+release 1.4, laid out from its sources, with the flow's final timing; their
+rows in ``signoff.csv`` were written by recording runs with every check but
+coverage, mutants, the gate-level bench and faults (and DRC at the top).
+Rows t12a to t12g are placements of the 1.4 top judged at global route; their
+overflow column gives the share of the die over the router's capacity, and
+their WNS and hold are those after the global route's repair.
 
 ===== ============= ============================== ========= ================== ========= ======= ===== ====== =================== ==========================
 run   level         change                         stage     WNS                TNS       hold    ovfl  DRC    cells               outline (um)
@@ -71,6 +77,15 @@ t9    top           fresh top on p12, 1.1 sources  routed    -15.9 ps           
 t10   top           ECO strips its own cells       signed    +22.9 ps           0         +7.9    0     0      22,292              478.87 x 199.53
 t11   top           wider swaps, late leaves first routed    -20.0 ps           -138.1 ps +5.4    0     \-     \-                  478.87 x 199.53
 r1    top           slave reset ECO on t10         routed    +22.9 ps           0         +7.9    0     \-     22,339              478.87 x 199.53
+p13   partition     12 credits, hold ECO stage     routed    +66.6 ps           0         +2.6    0     \-     26,186              95.15 x 174.42
+t12a  top           12-entry queues, 25 um strip   global    +15.3 ps (placed)  0         \-      2.8%  \-     24,436 (placed)     478.87 x 199.53
+t12d  top           placement density 0.40         global    \-                 \-        \-      4.1%  \-     \-                  478.87 x 199.53
+t12e  top           density 0.45, padding          global    \-                 \-        \-      4.2%  \-     \-                  478.87 x 199.53
+t12f  top           queues fenced above the strip  global    \-                 \-        \-      \-    \-     \-                  478.87 x 199.53
+t12g  top           queues fenced along the strip  global    \-                 \-        \-      19.5% \-     \-                  478.87 x 199.53
+t12b  top           28 um strip                    global    -7.7 ps            \-        +0.7    1.6%  \-     \-                  486.00 x 202.50
+t12c  top           30 um strip                    global    -11.5 ps           \-        -0.1    0.8%  \-     \-                  491.18 x 204.66
+t12   top           30 um strip, release 1.4       routed    +22.1 ps           0         +6.5    0     \-     24,645 (placed)     491.18 x 204.66
 ===== ============= ============================== ========= ================== ========= ======= ===== ====== =================== ==========================
 
 Records:
@@ -96,9 +111,14 @@ Records:
   (p10 to p12, t9 to t11).
 - ``eco_ahb_ready.rst``: the slave reset ECO of release 1.3 on t10, its
   goals, and the before-and-after table against t10 (r1).
+- ``slice_credits.rst``: the slice request credits and the bus reset
+  budget of release 1.4, the strip raised for the request queues, and the
+  partition's hold ECO stage (p13, t12a to t12g, t12).
 
-Pictures: ``ure_partition_placed.png`` (p4), ``ure_partition_routed.png``
-(p12, signal wiring without fill and supplies), ``ure_top_placed.png`` (t3),
-``ure_top_routed.png`` (t10) and ``ure_top_eco_routed.png`` (r1), drawn
+Pictures: ``ure_partition_placed.png`` (p13), ``ure_partition_routed.png``
+(p13, signal wiring without fill and supplies), ``ure_top_placed.png`` (t12),
+``ure_top_routed.png`` (t12) and ``ure_top_eco_routed.png`` (r1), drawn
 from the DEF by ``make partition-check``, ``make partition-picture``,
-``make top``, ``make top-picture`` and ``make eco-top-picture``. Release 1.1's picture of e1 is kept at its tag.
+``make top``, ``make top-picture`` and, at release 1.3's commit,
+``make eco-top-picture``. The pictures of earlier runs are kept at their
+releases' commits.
