@@ -68,11 +68,25 @@ foreach target $targets {
     continue
   }
   lassign [dict get $found $target] flop port position
+  # Walk back from D through any delay cells that hold repair put there
   set data [pin_net $flop D]
   set mux ""
-  foreach iterm [$data getITerms] {
-    if {[$iterm isOutputSignal] && [stage_kind [$iterm getInst]] eq "scan_mux"} {
-      set mux [$iterm getInst]
+  for {set step 0} {$step < 8 && $mux eq "" && $data ne "NULL"} {incr step} {
+    set driver ""
+    foreach iterm [$data getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[stage_kind $driver] eq "scan_mux"} {
+      set mux $driver
+    } elseif {[stage_kind $driver] eq "buffer"} {
+      set data [[$driver findITerm A] getNet]
+    } else {
+      break
     }
   }
   if {$mux eq ""} {

@@ -108,17 +108,27 @@ proc next_stage {start} {
           }
         }
         scan_mux {
-          # A flop with no scan twin takes the chain through a multiplexer
+          # A flop with no scan twin takes the chain through a multiplexer,
+          # and hold repair may put delay cells between the two
           if {$port eq "B1"} {
-            set mux_loads [[$inst find_pin Y] connected_pin_iterator]
-            while {[$mux_loads has_next]} {
-              set load [$mux_loads next]
-              if {![$load is_top_level_port] && ![$load is_hierarchical]
-                  && [get_property $load lib_pin_name] eq "D"} {
-                lappend found [list flop [$load instance]]
+            set outputs [list [$inst find_pin Y]]
+            while {[llength $outputs]} {
+              set mux_loads [[lindex $outputs 0] connected_pin_iterator]
+              set outputs [lrange $outputs 1 end]
+              while {[$mux_loads has_next]} {
+                set load [$mux_loads next]
+                if {[$load is_top_level_port] || [$load is_hierarchical] || [sta::pin_direction $load] ne "input"} {
+                  continue
+                }
+                if {[get_property $load lib_pin_name] eq "D"} {
+                  lappend found [list flop [$load instance]]
+                } elseif {[stage_kind [$load instance]] eq "repeater"
+                          && [string match {[BH]*} [get_property [$load instance] ref_name]]} {
+                  lappend outputs [[$load instance] find_pin Y]
+                }
               }
+              $mux_loads finish
             }
-            $mux_loads finish
           }
         }
         repeater {

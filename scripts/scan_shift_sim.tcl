@@ -79,14 +79,26 @@ proc stage_kind {inst} {
 }
 
 # The flop that a scan multiplexer feeds
+# Hold repair may put buffers or delay cells between the two.
 proc muxed_flop {mux} {
-  set output [[$mux findITerm Y] getNet]
-  if {$output eq "NULL"} {
-    return ""
-  }
-  foreach iterm [$output getITerms] {
-    if {[[$iterm getMTerm] getName] eq "D" && [string match DFF* [[[$iterm getInst] getMaster] getName]]} {
-      return [$iterm getInst]
+  set nets [list [[$mux findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set output [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$output eq "NULL"} {
+      continue
+    }
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "D" && [string match DFF* [[$load getMaster] getName]]} {
+        return $load
+      }
+      if {[stage_kind $load] eq "buffer"} {
+        lappend nets [[$load findITerm Y] getNet]
+      }
     }
   }
   return ""
