@@ -6,10 +6,14 @@ design = "designs/ure_top.json"
 # run on 21,000 cells and four partitions' GDS.
 patience = 2
 
+# The top's build folder, which a copy of the layout can replace with -D
+[vars]
+top_build = "build/ure_top"
+
 [files]
-synth = "build/ure_top/synth/ure_top.v"
-def = "build/ure_top/results/6_final.def"
-gds = "build/ure_top/results/6_final.gds"
+synth = "$top_build/synth/ure_top.v"
+def = "$top_build/results/6_final.def"
+gds = "$top_build/results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -30,8 +34,8 @@ name = "fakeram_256x128"
 # GDS, which its whole sign-off run judged
 [[macro]]
 name = "ure_partition"
-lef = "build/ure_top/abstract/ure_partition.lef"
-lib = { slow = "build/ure_top/abstract/ure_partition_slow.lib", typical = "build/ure_top/abstract/ure_partition_typical.lib", fast = "build/ure_top/abstract/ure_partition_fast.lib" }
+lef = "$top_build/abstract/ure_partition.lef"
+lib = { slow = "$top_build/abstract/ure_partition_slow.lib", typical = "$top_build/abstract/ure_partition_typical.lib", fast = "$top_build/abstract/ure_partition_fast.lib" }
 gds = "build/ure_partition/results/6_final.gds"
 
 # The committed partition views, on which CI synthesizes the top and runs its
@@ -53,15 +57,15 @@ built = "build/ure_partition/views_plain/clock_latency_*.txt"
 # database (make top-views) and refreshed by make views-top
 [[rebuilt]]
 committed = "views/ure_top/ure_top.lef"
-built = "build/ure_top/views/ure_top.lef"
+built = "$top_build/views/ure_top.lef"
 
 [[rebuilt]]
 committed = "views/ure_top/ure_top_*.lib"
-built = "build/ure_top/views/ure_top_*.lib"
+built = "$top_build/views/ure_top_*.lib"
 
 [[rebuilt]]
 committed = "views/ure_top/clock_latency_*.txt"
-built = "build/ure_top/views/clock_latency_*.txt"
+built = "$top_build/views/clock_latency_*.txt"
 
 # Activity of the sustained minimum-size run at full rate, over the window
 # in which the bench measures its rate. Each SRAM of the slice banks is
