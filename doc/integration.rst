@@ -345,9 +345,9 @@ the current into VDD, and the same current leaves by VSS.
      - 199 mA
      - 249 mA
    * - shift (t12 and p13 checks)
-     - 27.6 mW
-     - 39.5 mA
-     - 49.3 mA
+     - 27.9 mW
+     - 39.9 mA
+     - 49.9 mA
 
 The functional figure counts each of the 20 SRAMs at 5 mW, 100 mW in all,
 over the 4,000 cycles in which the workload runs at full rate. Of the

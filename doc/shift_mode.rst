@@ -737,10 +737,8 @@ The shift load is every flop output toggling in half the cycles of its
 phase, at 100 MHz, with each SRAM at 0.2 mW as the Power section of the
 specification gives.
 Power is taken at the typical corner and its 0.7 V supply. The top's
-analysis holds each partition at the partition's own shift load. It reads
-the top of run t12 as the top's recording run exported it (layout and
-parasitics), and the partition's analysis reads the flow's routed files of
-run p13.
+analysis holds each partition at the partition's own shift load. Both
+analyses read the flow's routed files of runs p13 and t12.
 
 .. list-table::
    :header-rows: 1
@@ -751,7 +749,7 @@ run p13.
      - block
    * - standard cells
      - 3.199 mW
-     - 10.832 mW
+     - 11.132 mW
    * - SRAMs, 0.2 mW each
      - 0.800 mW
      - 0.800 mW
@@ -760,10 +758,10 @@ run p13.
      - 15.996 mW
    * - load
      - 3.999 mW
-     - 27.628 mW
+     - 27.928 mW
    * - 1.25 times the load
      - 4.999 mW
-     - 34.535 mW
+     - 34.910 mW
 
 The drop is linear in the load, so the drop at 1.25 times the load is the
 analysed drop times 1.25. The project's script compares that figure with
@@ -782,8 +780,8 @@ stricter than the limit of 3% at 1.25 times the load.
    * - shift, 1.25 times the load (p13, t12 checks)
      - 0.175%
      - 0.163%
-     - 0.586%
-     - 0.543%
+     - 0.600%
+     - 0.559%
    * - functional, at the load (recording runs of p13 and t12)
      - 0.322%
      - 0.265%

@@ -9,8 +9,88 @@ mutants check plants 30 faults in the RTL and 20 more in control logic, and
 a level passes it when the testbench catches at least 85% of the first and
 70% of the second. The figures below come from the release runs of 1.0
 (partition run p9, top run t8) and 1.1 (top run e1), which the "Release run"
-record describes. Release 1.2 changes neither the RTL nor the testbench.
-The README gives its figures.
+record describes, and for release 1.4 from its runs p13 and t12. Release 1.2
+changes neither the RTL nor the testbench, and the README of each release
+gives its figures.
+
+Release 1.4
+-----------
+
+Release 1.4 changes the slice request credits and the crossbar's queues,
+and its benches and checks are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - test
+     - release 1.3 sources
+     - release 1.4 sources
+   * - ``contention`` run, two streams at full offer on random slices
+       (2,000 cycles)
+     - FAIL, 0.4315 and 0.4430 descriptors per cycle
+       (``make credits-bench-release``)
+     - pass, 0.5000 and 0.5000, round trips 17 to 21 cycles
+   * - partition at WINDOW 8, 0 to 3 lost grants per request
+       (``make credits-unit``)
+     - FAIL at 1, 2 and 3 lost grants (0.3335, 0.2500, 0.2000)
+     - pass, 0.5000, 0.5000, 0.4445, 0.4000
+   * - crossbar tag wait and the mark against a write (R36, R37,
+       ``make crossbar-unit``)
+     - \-
+     - 9 of 9 cases pass; a queue whose write beats the mark fails the four
+       R37 cases (``make crossbar-unit-bad-input``)
+   * - four-state run of reset and test-mode entry (``make xprop``)
+     - \-
+     - pass; a test clock divider without its clear fails
+       (``make xprop-bad-input``)
+   * - workload run
+     - 2.0000 descriptors per cycle, 13 cycles
+     - 2.0000 descriptors per cycle, 13 cycles
+
+The release runs of 1.4 drew their own mutants from its sources. The
+partition's run caught 27 of 30 (90%) and 18 of 20 in control (90%); #2,
+#24, #95 and #109 survive as in 1.2, and #7 holds bit 1 of the credit count
+at 1 in ``credits != 0``, which changes no output by reasoning (with 12
+credits the count reaches zero only when no descriptor waits at the gate;
+no proof of it was run). The top's run caught 25 of 30 (83.3%) and 19 of 20
+in control (95%), short of the 85% bar, so the top is not signed off:
+
+- #8 and #104 take the request-seen and idle terms out of the flush
+  acknowledge, which only the project's probe bench reaches (as #9 and
+  #104 of 1.3).
+- #9 inverts a bit of the byte counter's saturation constant, which only
+  the saturation run reaches, and that run is not among the twelve that
+  sign-off takes.
+- #11 holds ``u_part3``'s initialization flag in one of its flow memory's
+  write conditions, and #26 holds ``u_part3``'s commit off one window
+  entry's older-group update.
+- #12 holds bit 0 of the slice of queue 2's twelfth entry at 1 in its bank
+  match, which only a queue holding 12 requests reaches.
+
+A bench phase that sends all four streams to the slices of one bank was
+tried against #12 in a scratch copy of the bench. The four streams carried
+0.5000 descriptors per cycle together, but a copy of #12 planted in every
+queue's twelfth entry still passed it: a granted request keeps its window
+entry until its verdict, so a queue seldom or never holds 12 requests. The
+phase was not kept. The crossbar's own bench (``make crossbar-unit``)
+fills the queues to 12 by holding the bank with maintenance grants, and it
+fails on that planted copy, but the sign-off command's mutants check runs
+only the top's bench.
+
+Weak points of these tests: the two-stream phase runs one seed over 2,000
+cycles, and at WINDOW 12 it never reaches the lost-grant counts at which
+the window's rate falls below 0.5, which only the partition bench at
+WINDOW 8 shows. The partition bench's crossbar model loses the same number
+of grants on every request and returns no two credits together. The
+crossbar bench fills the four queues by holding the bank with maintenance
+grants, which the controller never does, and models the controller rather
+than running it. The bench's slice clear case against requests at a
+contended bank was written for two credits: its sweep still passes, but no
+longer starts where it was meant to, since a request no longer waits for a
+credit there. The flat functional setup of the top's ``verdict0_ready``
+input is +0.3 ps at the slow corner (sign-off reads +27.4 ps on the same
+path).
 
 Results of releases 1.0 and 1.1
 -------------------------------
@@ -457,34 +537,30 @@ Scan enable, capture and patterns
 
 ``scan_en`` is held constant in every test-mode constraint set, so sign-off
 times no path from it. ``make scan-en-window``, added after the 1.0
-release, times it flat. On the release build of 1.2 (p12 and t10) the
-change must come within 1002.8 ps after phase 3's edge at the registers
-(slow corner, 1697.1 ps at the fast corner; 901.1 and 1601.4 ps on p9 and
-t8), not anywhere in the 2.5 ns before phase 0, because the banks' SRAM
-enables of phase 0 are the last to meet setup. The
+release, times it flat. On the layouts of release 1.4 (p13 and t12) the
+change must come within 731.8 ps after phase 3's edge at the registers
+(slow corner, 1499.1 ps at the fast corner; 1002.8 and 1697.1 ps on p12
+and t10 of release 1.2), not anywhere in the 2.5 ns before phase 0,
+because the phase 0 registers at the end of the longest scan enable tree
+are the last to meet setup. The
 scan protocol in "Purslane-URE shift and capture" now states that narrower
 window (section "Timed ``scan_en`` window").
 
 Capture with a changing ``scan_en`` was not simulated. Capture was
 simulated for the three flops behind scan multiplexers only, with four
-patterns on the routed netlist of run r1 and no delays. No test pattern was
+patterns on the routed netlist of run t12 and no delays. No test pattern was
 generated by ATPG or run ("Purslane-URE shift and capture", section "What
 was not run").
 
 CI time
 ~~~~~~~
 
-CI took 22.4 minutes on a clean clone of commit 1c1cce4 with an empty HOME
-(17 passed) beside the ECO's layout runs of 8 threads, and 19.1 minutes on
-commit 7c6ac6b beside ``make -j 3 eco-checks`` (17 passed), against an aim
-of 20. From release 1.2 the top's function lane runs the 1.1 bench, whose
-fabric reset sweeps take the bench check alone to 16 to 20 minutes, under
-coverage and mutants as well. CI took 38.0 minutes on a clean clone of
-commit 5b72f9d with an empty HOME (16 passed), beside the recording runs of
-both levels and ``make -j 3 checks``, and 37.1 minutes on commit 0790449
-(16 passed) beside the release run's checks. The top's function lane took
-all of it, the partition's about 19 minutes and the layout lanes under 12
-minutes. CI was not timed on an idle machine, and misses its aim.
+CI passed its 21 steps on a clean clone of commit 1828d22 with its own
+build folder in 44.5 minutes, beside the top's release run of sign-off on
+the same machine, against an aim of 20. The function lanes took most of
+it: each builds the top's bench, one C++ file that takes the compiler
+about 18 minutes under that load. CI was not timed on an idle machine for
+release 1.4, and misses its aim in the run that was made.
 
 Hand-off read-back of release 1.0
 ---------------------------------

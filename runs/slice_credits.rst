@@ -131,3 +131,19 @@ differ only in their time stamps). The top's sign-off, the project's checks
 and the hand-off read that copy (``-D top_build=...`` and the check and
 hand-off folder settings), and the partition's run read the untouched
 routed files of p13.
+
+The top's run (``signoff run signoff/ure_top.toml --release
+-D top_build=...`` on the copy of t12, 90 minutes beside CI) gave::
+
+  PASS  slack        60 of 60 items passed    (func setup +27.4 ps SS, hold +4.7 ps FF;
+                                               fabric_rst_n recovery +390.5 ps, removal +176.7 ps)
+  PASS  crossings    11 of 11 items passed
+  FAIL  mutants      1 of 2 items passed      (25 of 30 caught, 83.3% against 85%; 19 of 20 in control)
+  PASS  faults       2 of 2 items passed
+  PASS  record       22 of 22 items passed
+  SIGNOFF FAIL ure_top (not signed off): 31 passed; failed: mutants; not applicable: frozen, antenna
+
+The survivors are #8, #9, #11, #12, #26 and #104 ("Verification results and
+known misses", section "Release 1.4"). A bench phase of four streams on one
+bank, tried against #12 in a scratch copy, did not catch a planted copy of
+it and was not kept. The top of release 1.4 is not signed off.
